@@ -264,9 +264,19 @@ CRC handling
 ~~~~~~~~~~~~
 
 For every frame the lane checks the received FCS and, for RoCE frames, the
-received ICRC (the RoCEv2 invariant CRC, over 8 bytes of 0xFF, the IP header
-with its variant fields set to ones, the UDP header with its checksum set to
-ones, the BTH with byte 4 set to ones, and the payload).
+received ICRC. Both use the Ethernet CRC-32 (polynomial 0x04C11DB7, reflected,
+initial value and final XOR 0xFFFFFFFF) and are sent least significant byte
+first. The FCS covers every byte of the frame before it. The ICRC covers, in
+order:
+
+#. 8 bytes of 0xFF,
+#. the IP header, with these bytes set to 0xFF: for IPv4 byte 1 (DSCP and
+   ECN), byte 8 (TTL) and bytes 10 and 11 (checksum); for IPv6 the low 4 bits
+   of byte 0 and bytes 1 to 3 (traffic class and flow label) and byte 7 (hop
+   limit),
+#. the UDP header, with bytes 6 and 7 (checksum) set to 0xFF,
+#. the BTH, with byte 4 set to 0xFF,
+#. the rest of the IP datagram up to the ICRC.
 
 * A frame whose bytes did not change leaves exactly as it arrived.
 * A frame whose bytes changed (PSN rewrite or corruption) leaves with a new
@@ -706,12 +716,13 @@ register through one mux level, as AXI4-Stream needs.
      - out
      - 16
      - ``core_clk``
-     - one-cycle strobe per frame event, bit c for counter c (bits 9 and 10 unused)
+     - one-cycle strobe per event, bit c for counter c; bits 9 and 10 mark a beat
+       accepted on ``rx`` and a beat sent on ``tx``
    * - ``stat_rx_bytes``, ``stat_tx_bytes``
      - out
      - 5 each
      - ``core_clk``
-     - bytes to add to counters 9 and 10 in this cycle
+     - bytes of that beat (1 to 16), valid with bits 9 and 10 of ``stat_event``
    * - ``stat_idle``
      - out
      - 1
