@@ -6,20 +6,20 @@ module jam_rst_sync (
   output logic rst_sync_n
 );
 
-  logic stage1;
-  logic stage2;
+  logic reset_stage1;
+  logic reset_stage2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      reset_stage1 <= 1'b0;
+      reset_stage2 <= 1'b0;
     end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
+      reset_stage1 <= 1'b1;
+      reset_stage2 <= reset_stage1;
     end
   end
 
   // Scan shift holds the synchronized reset inactive
-  assign rst_sync_n = scan_mode | stage2;
+  assign rst_sync_n = scan_mode | reset_stage2;
 
 endmodule

@@ -9,19 +9,19 @@ module jam_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] stage1;
-  logic [WIDTH-1:0] stage2;
+  logic [WIDTH-1:0] sync_stage1;
+  logic [WIDTH-1:0] sync_stage2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= RESET_VALUE;
-      stage2 <= RESET_VALUE;
+      sync_stage1 <= RESET_VALUE;
+      sync_stage2 <= RESET_VALUE;
     end else begin
-      stage1 <= d;
-      stage2 <= stage1;
+      sync_stage1 <= d;
+      sync_stage2 <= sync_stage1;
     end
   end
 
-  assign q = stage2;
+  assign q = sync_stage2;
 
 endmodule
