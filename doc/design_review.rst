@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it, working concrete cases through it. A second
+set of cases (S1 to S3) came later from a reading of the plan. Each finding
+below was fixed in the plan or the specification, and each names the test or
+run that covers it. Result gives the latest outcome and the run it comes from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A host's SEND (PSN 1000) and the target's READ RESPONSE and ACK (PSN
+       50000) share one QP entry. One expected PSN fails the responses and then
+       the next SEND.
+     - high
+     - Opcode classes: requests are checked and advance the expected PSN and
+       take the request offset; responses take a response offset only; CNP passes.
+     - message model; bench ``+test=rules`` (interleaved requests and responses)
+   * - R2
+     - QPs 0x000105 and 0x000205 share index 0x05 and overwrite each other's
+       expected PSN, rule and offset.
+     - medium
+     - The entry holds the full QP as a tag. A mismatch passes the frame
+       unchanged, skips the write-back and is counted.
+     - message model; bench ``+test=rules`` (aliasing)
+   * - R3
+     - Sixteen flop descriptors hold 16 frames; a 100 ns delay at full rate drops
+       a fifth of the frames, and release in FIFO order lets a short delay wait
+       behind a long one.
+     - medium
+     - 32 frame slots per ring (S2 moved them out of the banks), sized for a
+       100 ns delay at full rate; arrival-order release and the overflow drop are
+       specified.
+     - bench ``+test=delay`` (depth, mixed delays, overflow counter)
+   * - R4
+     - A frame with a flipped bit and a bad ICRC and FCS gets a PSN rewrite, and
+       regenerating both CRCs makes it look good.
+     - high
+     - Received CRCs are checked; the matching new CRC is inverted where one was
+       bad or ``tuser`` was set; the frame is counted; its state update stands.
+     - bench ``+test=crc``
+   * - R5
+     - Lane-enable bits reset to 0 close every gate during reset, so flops with
+       synchronous resets keep power-up values and ``tx*_tvalid`` is X.
+     - high
+     - Every gate is open during the core reset and 16 cycles after; enable flops
+       on ungated leaves reset to open.
+     - four-state reset simulation; bench ``+test=core_reset``
+   * - R6
+     - State written before a lane is enabled hangs the bus behind a closed gate;
+       clearing a lane-enable bit or ``ctl_rst_n`` cuts frames.
+     - high
+     - A pending access opens the gate; the enable bit only admits at a first
+       beat; a lane drains before idle closes its gate.
+     - bench ``+test=regs`` (bring-up order), ``+test=enable``, ``+test=ctl_reset``
+   * - R7
+     - Power-up bank contents reach the rule logic, and X reaches the drop
+       decision in four-state simulation.
+     - high
+     - After the core reset each lane writes zero to all 256 entries with
+       ``rx_tready`` low and grants no access until done.
+     - four-state reset simulation; bench ``+test=core_reset`` (access in the first
+       cycle after the clear)
+   * - R8
+     - A register access holds only frame B's record; C, 4 cycles behind, reads
+       the bank before B's update lands.
+     - high
+     - The grant stalls the ingress read, parser, delay line and record issue
+       together for one cycle.
+     - pipeline model (with the faulty variant shown to fail); bench
+       ``+test=regs`` (writes under back-to-back frames on one QP)
+   * - R9
+     - ``port_rst_n_5`` alone mid-frame: the parser joins the next frame onto the
+       old header; one synchronizer per reset leaves the core side reset by an
+       unsynchronized signal.
+     - high
+     - Each reset is synchronized into every domain it reaches; the core side
+       ends the open frame with an error mark; egress drops beats until the next
+       first beat.
+     - bench ``+test=port_reset``; sign-off crossings check
+   * - R10
+     - Insertion 300 + 40 + 220 ps with the derate and the driving cell is 613 ps,
+       over 600.
+     - high
+     - Budgets include the derate and the driving cell: 280 + 40 + 170 ps, 540 ps.
+     - clock report at SS and FF
+   * - R11
+     - A lane's three banks put 2.9 W/mm2 into 50 x 84 um, 2.3 to 4.8% of drop in
+       the top, over its share.
+     - high
+     - 2.5% top and 0.5% lane; M8 and M9 mesh over the whole top; bumps fed as
+       points across their pads.
+     - sign-off ir check at both levels
+   * - R12
+     - Top sinks behind a gate clock 160 to 190 ps before the lane flops they
+       trade with.
+     - medium-high
+     - Every top sink behind a gate is balanced to the lane's tree latency within
+       30 ps.
+     - clock report (flat skew across ``core_clk``)
+   * - R13
+     - A first beat at a gated lane waits 7 to 8 ns for the read while the MAC
+       offers 9 or 10 beats into 8 entries.
+     - medium
+     - A 16-entry ingress FIFO.
+     - bench ``+test=enable`` (wake from idle at full rate)
+   * - R14
+     - Each bank has its pins on one 84 um edge, so a channel faces at most two
+       banks, and the third faces the back of another.
+     - medium
+     - Two pin channels per lane: delay pair MY, channel, R0; the state bank with
+       its own channel.
+     - floorplan script and the floorplan check in CI; global route congestion map
+   * - S1
+     - A delayed 65-beat frame is released while direct frames arrive at full
+       rate. The FIFOs hold 24 beats, so ``rx_tready`` drops or beats are lost.
+     - high
+     - Every frame goes through the delay banks: a bypass ring holds direct frames
+       while a released frame is sent, and a delayed frame is admitted only while
+       the bypass ring's free lines cover the delay ring's.
+     - bench ``+test=delay`` (release under full-rate direct traffic)
+   * - S2
+     - A descriptor line per frame in the banks needs 6 cycles of write slots per
+       minimum frame against 4.96 available.
+     - high
+     - Descriptors live in flops in the delay controller, 32 per ring; a full store
+       counts as no room.
+     - bench ``+test=delay`` and ``+test=workload`` (all frames delayed at full rate)
+   * - S3
+     - A READ REQUEST for 16 KB at a 4 KB path MTU consumes 4 PSNs; a plain advance
+       of 1 fails the next request.
+     - high
+     - The entry holds the path MTU, the record carries the RETH length, and the
+       expected PSN advances by ``max(1, ceil(length / MTU))``.
+     - message model; bench ``+test=rules`` (multi-packet READ)
+
+Results
+-------
+
+No test or run above has been run to completion yet on the integrated design.
+This section lists each result with its run once it exists.

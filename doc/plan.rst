@@ -1,0 +1,304 @@
+Helmsley-JAM plan
+=================
+
+Helmsley-JAM sits inline on eight storage link directions of a network test
+appliance. Each lane takes a 128-bit AXI4-Stream from its MAC, walks the
+headers down to the RoCEv2 transport header and the NVMe capsule, looks up the
+queue pair's state, applies that entry's rule (corrupt one capsule byte, drop,
+or delay), rewrites the PSN by a stored offset, recomputes the invariant CRC
+and the FCS, and hands the frame back to the MAC. The ASIC carries two blocks,
+for sixteen 100GbE link directions.
+
+The block is built in ASAP7 at a 1.0 GHz core clock and is signed off at SS
+(0.63 V, 100 C) for setup and at SS and FF for hold. What is seen at the ports
+and registers is specified in the Helmsley-JAM interface document. This plan
+gives the structure, clocking, floorplan and budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - contents
+   * - ``jam_lane``
+     - ``u_lane0`` to ``u_lane7``, hardened once
+     - port FIFOs, parser, state unit, corruption, CRC unit, line packing and
+       unpacking, egress
+   * - ``jam_top``
+     - 1
+     - 24 banks (``fakeram_256x128`` behind ``jam_sram``), delay controllers with
+       their frame stores, statistics, AXI4-Lite registers, clock entry, trunk and
+       nine regional gates, reset synchronizers
+
+The sizing parameter is ``STAT_COUNTERS``, the statistics counters per lane
+(accepted range 4 to 16). It lives in the top, so the lane stays one hardened
+design with no parameter override. The cell counts of the first synthesis and
+the chosen value are under *Size*.
+
+Lane pipeline
+-------------
+
+The lane runs on ``core_clk`` behind its regional gate, except for the MAC side
+of its two FIFOs, which runs on its own ``port_clk``. The lane micro-architecture
+note gives the split into the front, edit and back units and their streams.
+
+- Ingress FIFO. Asynchronous, 16 entries of 146 bits, Gray pointers through
+  two-flop synchronizers. Sixteen entries cover the 7 to 8 ns from a first beat
+  at a gated lane to its first read (wake synchronizer, enable flop, gate,
+  frozen pointer synchronizer), which was review finding R13.
+- Header gate and parser. A frame is read from the FIFO once its first 7 beats
+  (112 bytes, the deepest header: two VLAN tags, IPv6, UDP, BTH and RETH) or all
+  of it are present, so the header window holds consecutive beats. The parser
+  makes one header record per frame at a fixed latency from its first beat, and
+  beats wait in a delay line of matching depth.
+- State unit. The fixed schedule is the index register at cycle 0, the bank
+  address register at the lane's edge at cycle 1, the bank read at the cycle-2
+  edge, the read data registered inside the lane at cycle 3, the PSN check and
+  update into the write-data register at cycle 4 and the bank write at the
+  cycle-5 edge. The loop crosses the lane boundary three times and takes 5
+  cycles, within the 8 allowed. A read comes 3 cycles before its own write and
+  at least 1 cycle after the previous frame's write, so frames 4 cycles apart on
+  one queue pair read the bank after the earlier update has landed and no
+  forwarding path is needed.
+- PSN step. A READ REQUEST consumes one PSN for each response packet, so the
+  expected PSN advances by ``max(1, ceil(length / path MTU))``. The entry holds
+  the path MTU and the parser carries the RETH length, and the candidate steps
+  for every MTU are formed before cycle 4, which only selects and adds.
+- Register access. Software reaches one 128-bit entry through the lane's
+  management port. The lane grants it only in a cycle with no frame
+  read-modify-write open, and makes that cycle by stalling the ingress read, the
+  parser, the beat delay line and the record issue together for one cycle
+  (review finding R8). Records already issued finish on schedule.
+- Bank clear. After the core reset the lane writes zero to all 256 entries with
+  ``rx_tready`` low and grants no register access until the clear is done (R7).
+- Edit. The PSN rewrite and the corruption are applied, the received ICRC and
+  FCS are checked, and both are regenerated over the outgoing bytes where the
+  bytes changed, inverted where a received CRC was bad or ``tuser`` was set (R4).
+- Delay banks. Every forwarded frame passes through the lane's two delay banks,
+  which act as one memory of 256 lines of 32 bytes, written on even and read on
+  odd cycles of a free-running phase. Lines 0 to 95 are the delay ring and lines
+  96 to 255 the bypass ring.
+- Egress. At a frame boundary egress takes the delay ring's head if it is
+  complete and due, else the bypass ring's head. Direct frames wait in the
+  bypass ring while a released frame is sent, so the lane keeps accepting one
+  beat per cycle (see *Delay path sizing*).
+- Egress FIFO. Asynchronous, 8 entries, to the MAC on ``port_clk``.
+
+Every lane port is registered inside the lane. An input meets at most a buffer
+before its first flop, and an output leaves a flop through at most a buffer.
+``tx_tready`` alone drives the egress register's load enable through one mux.
+The lane keeps 150 ps of the cycle on each side of its boundary and the top has
+the rest.
+
+Delay path sizing
+~~~~~~~~~~~~~~~~~
+
+A line carries two beats, and the banks take one line write every two cycles
+and one line read every two cycles, which is one beat per core cycle each way
+against 0.806 beats per core cycle at the port rate. Because frames are packed
+from their first beat, a frame of ``b`` beats takes ``ceil(b/2)`` lines, or
+``b + 1`` cycles of write slots for odd ``b``. At the port rate it arrives in
+``1.241 b`` core cycles, so every frame of 4 beats or more fits (5 beats: 6
+cycles of slots in 6.2 cycles).
+
+Descriptors are kept in flops in the delay controller, 32 frames per ring, so
+the bank slots carry only frame data. Keeping them in the banks, as first
+planned, costs one line per frame and a minimum frame then needs 6 cycles of
+slots in 4.96.
+
+A released frame of ``L`` lines displaces about ``L`` lines of direct frames at
+full rate. A delayed frame is admitted only while the bypass ring's free lines
+cover every line in the delay ring, so the bypass ring can absorb the release
+of everything waiting. With a 100 ns delay on a full-rate stream of minimum
+frames, about 20 frames (40 lines) are in the delay ring, within its 96 lines
+and 32 slots.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - notes
+   * - ``core_clk``
+     - port ``core_clk``, southwest corner
+     - 1.000 ns
+     - trunk to nine gates
+   * - ``ctl_clk``
+     - divide-by-2 of ``core_clk`` at the entry
+     - 2.000 ns
+     - generated on the clock select after the divider, forwarded on ``ctl_clk_out``
+   * - ``port_clk_0`` .. ``port_clk_7``
+     - ports of the same names
+     - 1.24108 ns (805.664 MHz + 100 ppm)
+     - asynchronous to all other clocks
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 10 ns
+     - shift only
+
+The modes are ``func`` and ``shift``. Setup uncertainty is 3% of each period
+and hold uncertainty is 8 ps. The port clocks are asynchronous clock groups
+with ``-allow_paths``, and every crossing is bounded with ``set_max_delay
+-ignore_clock_latency`` and ``set_false_path -hold``, scoped from the launching
+registers to the first synchronizer stage or the FIFO read register.
+``ctl_clk`` and ``core_clk`` are timed together as one family, so registers
+that software changes at run time are timed into the core domain.
+
+The trunk runs from the southwest pin north along the west strip to the band
+centre line, east to the die centre, and from there as an H-tree to the nine
+gates. Eight gates sit in the fan-out channels at each lane's clock pin; each
+drives its lane, that lane's three banks and its delay controller. The ninth
+sits at the die centre and drives the statistics. Each gate's enable flop is
+clocked from an ungated leaf beside the gate and resets to open.
+
+Lane k's gate is open while the core reset is asserted and for 16 cycles after
+its release (R5), while a register access to lane k is pending (R6), while lane
+k is not idle, and while its lane-enable bit is set and its port side has data
+waiting. The top gate is open during and after reset, while any lane gate is
+open, and while a register access is in progress.
+
+Every sink behind a gate in the top is balanced to the lane's own tree latency
+within 30 ps, mostly by wire so that it tracks at SS and FF (R12). ``ctl_clk`` is
+balanced to the same leaf latency.
+
+Resets are ``core_rst_n``, ``ctl_rst_n`` and ``port_rst_n_0`` to
+``port_rst_n_7``, each asserted asynchronously and released through a
+synchronizer in every clock domain it reaches (R9). All other flops use
+synchronous resets, since ASAP7 scan flops have none.
+
+In ``shift``, ``scan_mode`` selects ``scan_clk`` at every clock select, holds
+the synchronized resets inactive and opens every gate. Chains stay within one
+clock tree or cross it through a lockup latch, and none ends on a
+synchronizer's first stage. The lane has four chains (three on its core tree,
+one on its port tree) and the top eight of its own.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. From north to south:
+
+#. a 5 um strip for the top's port buffers,
+#. lanes 0 to 3 in lane order, west to east, each placed R0 with its MAC pins
+   on its north edge,
+#. a 15 um fan-out channel holding the eight lane gates and the lanes'
+   boundary wiring,
+#. the north SRAM row with lanes 0 to 3's banks upright, each under its lane,
+#. a 20 um centre channel for the trunk spine, the top gate and the statistics,
+#. the south SRAM row for lanes 4 to 7,
+#. the south fan-out channel,
+#. lanes 4 to 7 placed MX with their MAC pins on the south edge,
+#. the south port-buffer strip.
+
+A 15 um strip on the west side carries the clock entry and the register block
+beside the AXI4-Lite pins. Channels between lanes are 10 um. Each bank
+(16.72 x 84 um) has its pins on M4 along one vertical edge, so a channel can
+face at most two of them. Each lane therefore gets two pin channels of about
+12 um: the delay pair stands MY, channel, R0 around its controller, and the
+state bank faces its own channel (R14). That is about 74 um under each lane.
+
+The lanes route on M1 to M6 and bring their supplies out on M6. The top routes
+signals on M1 to M7 and crosses the lanes on M7 only. Its grid has an M8 and M9
+mesh over the whole die, above the SRAM rows too. The floorplan note derives
+the sizes from the synthesized lanes and records the die.
+
+Pins per lane
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - signals
+     - pins
+   * - MAC (outer)
+     - ``rx_*`` 148, ``tx_*`` 148, ``port_clk``, ``port_rst_n``, scan 11
+     - 309
+   * - core (inner)
+     - ``st_*`` 266, ``dly_*`` 593, ``mgmt_*`` 268, ``cfg_*`` 18, ``stat_*`` 27,
+       ``core_clk``, ``core_rst_n``, ``rx_waiting``
+     - 1,175
+
+At a lane width of about 145 um the inner edge needs a pin every 0.12 um,
+which takes two vertical layers.
+
+Budgets
+-------
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The ``core_clk`` limit of 600 ps is through the hierarchy, at SS with the 5%
+late derate and the 25 ps of the port's driving cell. The budget is the trunk to
+the gate inputs 280 ps, the gate 40 ps and the lane tree from its clock pin
+170 ps, which is (280 + 40 + 170) x 1.05 + 25 = 540 ps, with 60 ps left. An
+earlier budget of 300 + 40 + 220 ps gave 613 ps (R10). The trunk to lane 3 is
+about 810 um, so the trunk spends most of its share before any branch.
+
+``ctl_clk`` (715 ps) is balanced to the core leaves, plus the divider.
+
+Skew is at most 100 ps across ``core_clk`` and 80 ps within each ``port_clk``,
+and the trunk arrives at the nine gates within 25 ps of each other, at SS and
+FF.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gates sit early on the trunk while their enable flops clock at leaf
+latency, so each enable loses the difference, about 210 ps, from its cycle.
+The enable flops therefore sit beside their gates on an ungated leaf, and the
+enable logic is one gate deep after them.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The 3% limit is shared as 2.5% for the top and 0.5% inside each lane, since
+their drops add. Each SRAM is counted at 4 mW (an estimate), so a lane's three
+banks put 12 mW into 50 x 84 um, or 2.9 W/mm2. Scaled from the kit's
+1.6 W/mm2 case, that is 2.3% to 4.8% of drop in the top without a mesh, over its
+share (R11), while a lane's own drop is nearer 0.2%. The M8 and M9 mesh over the
+whole top, with each bump fed as points across its pad, brings the top within
+its share.
+
+Port budgets
+~~~~~~~~~~~~
+
+MAC input 560 ps and output 500 ps on ``port_clk``, because the MACs are
+adjacent; AXI4-Lite input 1.0 ns and output 0.9 ns on ``ctl_clk``, because the
+fabric is across the die. At the lane's boundary each side keeps 150 ps.
+
+Size
+----
+
+The first synthesis of each level gives the cell counts below, which replace
+the estimates (lane 24,000, top 16,000 of its own, 208,000 in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - source
+   * - ``jam_lane``
+     - pending first synthesis
+     -
+   * - ``jam_top`` (own)
+     - pending first synthesis
+     -
+
+Verification
+------------
+
+The interface document and a SystemVerilog reference model come before the
+RTL. Two Murphi models precede the state unit RTL (the protocol models note).
+The self-checking top-level testbench is written from the interface document
+by an author other than the RTL's, tests each reset alone in mid-traffic and an
+access in the first cycle after each reset ends, and has a sustained workload
+that prints ``FIGURE line_rate_pct``. The design review note lists each review
+finding with the test or run that covers it.
