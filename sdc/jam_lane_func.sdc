@@ -1,0 +1,83 @@
+# Times in ps, loads in fF (ASAP7 Liberty units)
+source /opt/signoff/sdc.tcl
+
+# MODE
+# scan_mode low selects the functional clocks at both clock selects; scan_en low
+# deselects every scan input.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# CLOCKS
+create_clock -name core_clk -period 1000.0 [get_ports core_clk]
+create_clock -name port_clk -period 1241.08 [get_ports port_clk]
+
+set_clock_uncertainty -setup 30.0 [get_clocks core_clk]
+set_clock_uncertainty -setup 37.23 [get_clocks port_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks {core_clk port_clk}]
+
+# The port clock comes from the lane's SerDes and has no phase relation to the
+# core clock. Paths stay visible to the timer so that each crossing below keeps
+# its bound.
+set_clock_groups -asynchronous -allow_paths \
+  -group [get_clocks core_clk] \
+  -group [get_clocks port_clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# CORE INTERFACE
+# The lane keeps 150 ps of the cycle on each side of its boundary and the top
+# has the rest.
+set core_inputs [get_ports {st_rdata* dly_* mgmt_* cfg_*}]
+set core_inputs [remove_from_collection $core_inputs [get_ports {dly_wr_* dly_rd_ready}]]
+set core_outputs [get_ports {st_addr* st_ce st_we st_wdata* dly_wr_* dly_rd_ready mgmt_ack mgmt_rdata* mgmt_ready stat_*}]
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 850.0 $core_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_inputs
+set_output_delay {*}$core_outside -max 850.0 $core_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# MAC INTERFACE
+set mac_inputs [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tuser rx_tvalid tx_tready}]
+set mac_outputs [get_ports {rx_tready tx_tdata* tx_tkeep* tx_tlast tx_tuser tx_tvalid rx_waiting}]
+set port_outside [at_mean_arrival port_clk]
+set_input_delay {*}$port_outside -max 1091.08 $mac_inputs
+set_input_delay {*}$port_outside -min 0.0 $mac_inputs
+set_output_delay {*}$port_outside -max 1091.08 $mac_outputs
+set_output_delay {*}$port_outside -min 0.0 $mac_outputs
+
+# RESETS
+# The raw resets are asynchronous and reach only the reset synchronizers,
+# which release them on each domain's own clock.
+set reset_stages [get_cells -hierarchical *reset_stage*]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {core_rst_n port_rst_n}] -to $reset_stages
+set_false_path -hold -from [get_ports {core_rst_n port_rst_n}] -to $reset_stages
+
+# CLOCK CROSSINGS
+# Gray pointers and level flags enter the other domain only at a synchronizer's
+# first stage. One core period bounds each so that a Gray code never shows two
+# changes at once.
+set first_stages [get_cells -hierarchical *sync_stage1*]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks port_clk] -to $first_stages
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
+set_false_path -hold -from [get_clocks port_clk] -to $first_stages
+set_false_path -hold -from [get_clocks core_clk] -to $first_stages
+
+# FIFO storage is read by the other domain only after its write pointer has
+# passed the synchronizer, two destination cycles after the write.
+set fifo_storage [get_cells -hierarchical *storage*]
+set_max_delay 1000.0 -ignore_clock_latency -from $fifo_storage -to [get_clocks core_clk]
+set_max_delay 1000.0 -ignore_clock_latency -from $fifo_storage -to [get_clocks port_clk]
+set_false_path -hold -from $fifo_storage -to [get_clocks core_clk]
+set_false_path -hold -from $fifo_storage -to [get_clocks port_clk]
+
+# SCAN PORTS
+# scan_in reaches only scan inputs and scan_out leaves the last flop of a
+# chain; both are timed in the shift mode alone.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
