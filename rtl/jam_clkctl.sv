@@ -1,0 +1,134 @@
+// Clock entry, ctl_clk divider, regional gates and reset synchronizers of the top.
+module jam_clkctl (
+  input  logic       core_clk,
+  input  logic       scan_clk,
+  input  logic       scan_mode,
+  input  logic       core_rst_n,
+  input  logic       ctl_rst_n,
+
+  // GATE CAUSES
+  input  logic [7:0] mgmt_req,
+  input  logic [7:0] stat_idle,
+  input  logic [7:0] cfg_enable,
+  input  logic [7:0] rx_waiting,
+  input  logic       regs_busy,
+
+  output logic       ctl_clk,
+  output logic       core_rst_sync_n,
+  output logic       ctl_rst_sync_n,
+  output logic [7:0] lane_clk,
+  output logic       top_clk,
+  output logic [8:0] gate_status
+);
+
+  // CLOCK ENTRY
+  logic clk_root;
+
+  jam_clkmux u_core_clk_mux (
+    .clk_func  (core_clk),
+    .clk_scan  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (clk_root)
+  );
+
+  // RESET SYNCHRONIZERS
+  logic ctl_rst_root_n;
+
+  jam_rst_sync u_core_rst_sync (
+    .clk        (clk_root),
+    .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (core_rst_sync_n)
+  );
+
+  jam_rst_sync u_ctl_rst_sync (
+    .clk        (ctl_clk),
+    .rst_n      (ctl_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (ctl_rst_sync_n)
+  );
+
+  // Seen by the divider only.
+  jam_rst_sync u_ctl_rst_root_sync (
+    .clk        (clk_root),
+    .rst_n      (ctl_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (ctl_rst_root_n)
+  );
+
+  // CTL_CLK DIVIDER
+  // The toggle flop is reset only while both resets are held, so ctl_clk
+  // keeps running through a core reset or a register reset alone.
+  logic ctl_divide;
+
+  always_ff @(posedge clk_root) begin
+    if (!core_rst_sync_n && !ctl_rst_root_n) begin
+      ctl_divide <= 1'b0;
+    end else begin
+      ctl_divide <= !ctl_divide;
+    end
+  end
+
+  jam_clkmux u_ctl_clk_mux (
+    .clk_func  (ctl_divide),
+    .clk_scan  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (ctl_clk)
+  );
+
+  // RESET HOLD
+  // Every gate stays open while the core reset is held and 16 cycles after.
+  logic [4:0] hold_count;
+  logic       hold;
+
+  always_ff @(posedge clk_root) begin
+    if (!core_rst_sync_n) begin
+      hold_count <= 5'd16;
+    end else if (hold_count != '0) begin
+      hold_count <= hold_count - 1'b1;
+    end
+  end
+
+  assign hold = (hold_count != '0);
+
+  // LANE GATES
+  logic [7:0] lane_open_next;
+  logic [7:0] lane_enable;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    jam_lane_gate u_gate (
+      .clk        (clk_root),
+      .rst_n      (core_rst_sync_n),
+      .scan_mode  (scan_mode),
+      .hold       (hold),
+      .mgmt_req   (mgmt_req[lane]),
+      .stat_idle  (stat_idle[lane]),
+      .cfg_enable (cfg_enable[lane]),
+      .rx_waiting (rx_waiting[lane]),
+      .open_next  (lane_open_next[lane]),
+      .enable     (lane_enable[lane]),
+      .gclk       (lane_clk[lane])
+    );
+  end
+
+  // TOP GATE
+  logic top_enable;
+
+  always_ff @(posedge clk_root) begin
+    if (!core_rst_sync_n) begin
+      top_enable <= 1'b1;
+    end else begin
+      top_enable <= hold || (lane_open_next != '0) || regs_busy;
+    end
+  end
+
+  jam_icg u_top_icg (
+    .clk         (clk_root),
+    .enable      (top_enable),
+    .test_enable (scan_mode),
+    .gclk        (top_clk)
+  );
+
+  assign gate_status = {top_enable, lane_enable};
+
+endmodule

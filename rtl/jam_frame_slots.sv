@@ -1,0 +1,74 @@
+// Frame-slot queue of one delay ring, with its head entry held in a register.
+module jam_frame_slots #(
+  parameter int WIDTH = 14,
+  parameter int SLOTS = 32                    // power of two
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head,
+  output logic             full
+);
+
+  localparam int PTR_WIDTH = $clog2(SLOTS);
+
+  logic [WIDTH-1:0]     store [SLOTS];
+  logic [PTR_WIDTH-1:0] head_ptr;
+  logic [PTR_WIDTH-1:0] tail_ptr;
+  logic [PTR_WIDTH:0]   count;
+  logic [PTR_WIDTH-1:0] head_ptr_plus1;
+  logic                 last_one;
+
+  assign head_ptr_plus1 = head_ptr + 1'b1;
+  assign last_one = (count == (PTR_WIDTH+1)'(1));
+  assign full = count[PTR_WIDTH];
+
+  // STORE
+  always_ff @(posedge clk) begin
+    if (push) begin
+      store[tail_ptr] <= push_data;
+    end
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_ptr <= '0;
+      tail_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        tail_ptr <= tail_ptr + 1'b1;
+      end
+      if (pop) begin
+        head_ptr <= head_ptr_plus1;
+      end
+      count <= count + (PTR_WIDTH+1)'(push) - (PTR_WIDTH+1)'(pop);
+    end
+  end
+
+  // HEAD REGISTER
+  // The head is reloaded only when it moves or when a push lands in an empty
+  // queue, so the read mux sees the incremented pointer from flops alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (pop) begin
+      head_valid <= !last_one || push;
+    end else if (push) begin
+      head_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head <= (last_one && push) ? push_data : store[head_ptr_plus1];
+    end else if (push && count == '0) begin
+      head <= push_data;
+    end
+  end
+
+endmodule

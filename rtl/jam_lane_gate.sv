@@ -1,0 +1,45 @@
+// Regional clock gate of one lane with its enable flop and wake synchronizer.
+module jam_lane_gate (
+  input  logic clk,                           // ungated core clock
+  input  logic rst_n,                         // core reset synchronized into clk
+  input  logic scan_mode,
+  input  logic hold,                          // reset and the cycles after it
+  input  logic mgmt_req,
+  input  logic stat_idle,
+  input  logic cfg_enable,
+  input  logic rx_waiting,                    // port_clk domain
+  output logic open_next,
+  output logic enable,
+  output logic gclk
+);
+
+  // WAKE
+  logic waiting;
+
+  jam_sync u_wake_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (rx_waiting),
+    .q     (waiting)
+  );
+
+  // ENABLE
+  assign open_next = hold || mgmt_req || !stat_idle || (cfg_enable && waiting);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b1;
+    end else begin
+      enable <= open_next;
+    end
+  end
+
+  // GATE
+  jam_icg u_icg (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_mode),
+    .gclk        (gclk)
+  );
+
+endmodule
