@@ -41,6 +41,8 @@ module jam_async_fifo #(
   logic [PTR_WIDTH-1:0] rd_gray;
 
   // WRITE SIDE
+  // The synchronizers clear at once while the pointers clear at the next edge,
+  // so full and empty are forced during reset to keep a stale pointer from moving.
   logic [PTR_WIDTH-1:0] rd_gray_at_wr;
   logic [PTR_WIDTH-1:0] rd_bin_at_wr;
   logic                 wr_accept;
@@ -54,7 +56,7 @@ module jam_async_fifo #(
 
   assign rd_bin_at_wr = gray_to_bin(rd_gray_at_wr);
   assign wr_count     = wr_bin - rd_bin_at_wr;
-  assign wr_full      = (wr_count == PTR_WIDTH'(DEPTH));
+  assign wr_full      = !wr_rst_n || (wr_count == PTR_WIDTH'(DEPTH));
   assign wr_accept    = wr_en && !wr_full;
 
   always_ff @(posedge wr_clk) begin
@@ -87,7 +89,7 @@ module jam_async_fifo #(
 
   assign wr_bin_at_rd = gray_to_bin(wr_gray_at_rd);
   assign rd_count     = wr_bin_at_rd - rd_bin;
-  assign rd_empty     = (wr_gray_at_rd == rd_gray);
+  assign rd_empty     = !rd_rst_n || (wr_gray_at_rd == rd_gray);
   assign rd_accept    = rd_en && !rd_empty;
   assign rd_data      = storage[rd_bin[ADDR_WIDTH-1:0]];
 
