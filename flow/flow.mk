@@ -1,0 +1,120 @@
+# LEVELS
+# The stage scripts in flow/common are shared. Each level keeps its own in
+# LEVEL_DIR:
+#   settings.tcl   variables read by every stage
+#   floorplan.tcl  die, tracks, macros, keep-outs and taps
+#   pins.tcl       pin constraints and place_pins
+#   grid.tcl       the power grid's definition (the stage runs pdngen)
+#   image.tcl      the picture, run by the open tools on a DEF
+# and optional hooks named after the stage they end (post_floorplan.tcl,
+# post_place_global.tcl, post_place_detail.tcl).
+LEVELS := jam_lane jam_top
+LEVEL_DIR_jam_lane := flow/lane
+LEVEL_DIR_jam_top  := flow/top
+
+STAGES := floorplan place_global place_detail
+CORNERS := SS TT FF
+CORNER ?= SS
+
+# Synthesis maps to LVT and RVT and the router may use SLVT where repair
+# needs it, so the SLVT share stays under the specification's 28%.
+VT_SYNTH ?= LVT RVT
+VT_PNR   ?= LVT RVT SLVT
+
+# SOURCES
+rtl_from_json = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+RTL_jam_lane ?= $(if $(wildcard designs/jam_lane.json),$(call rtl_from_json,designs/jam_lane.json),$(filter-out rtl/jam_top.sv,$(wildcard rtl/*.sv)))
+RTL_jam_top  ?= $(if $(wildcard design.json),$(call rtl_from_json,design.json),$(wildcard rtl/*.sv))
+
+# Until the constraints exist, a clock-only file of one's own in build/ stands in.
+sdc_or_stand_in = $(firstword $(wildcard sdc/$(1)_$(2).sdc) $(BUILD)/$(1)/stand_in_$(2).sdc)
+SDC_FUNC_jam_lane  = $(call sdc_or_stand_in,jam_lane,func)
+SDC_SHIFT_jam_lane = $(call sdc_or_stand_in,jam_lane,shift)
+SDC_FUNC_jam_top   = $(call sdc_or_stand_in,jam_top,func)
+SDC_SHIFT_jam_top  = $(call sdc_or_stand_in,jam_top,shift)
+
+# MACROS
+# The top takes the lane as a black box in synthesis and as its abstract and
+# timing view in the layout.
+FAKERAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+FAKERAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+LANE_VIEWS  := $(BUILD)/jam_lane/views
+
+BLACKBOXES_jam_top := jam_lane
+SYNTH_LIBS_jam_top := $(FAKERAM_LIB)
+MACRO_LEFS_jam_top  = $(FAKERAM_LEF) $(LANE_VIEWS)/jam_lane.lef
+MACRO_LIBS_jam_top  = $(FAKERAM_LIB) $(LANE_VIEWS)/jam_lane_$(CORNER).lib
+
+# STAGES
+stage_scripts = flow/common/load.tcl flow/common/report.tcl tools/pnr_hooks.tcl \
+                $(wildcard $(LEVEL_DIR_$(1))/*.tcl)
+
+define level_stages
+$(BUILD)/synth/$(1).sha: tools/synth.tcl $(RTL_$(1)) $(SDC_FUNC_$(1))
+$(BUILD)/synth/$(1).sha: private STAMP_SETTINGS = $(VT_SYNTH) $(THREADS) $(BLACKBOXES_$(1)) $(SYNTH_LIBS_$(1))
+
+$(BUILD)/$(1)/floorplan.sha: $(BUILD)/synth/$(1).v flow/common/floorplan.tcl scripts/scan_swap.tcl \
+  $(call stage_scripts,$(1)) $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1))
+$(BUILD)/$(1)/place_global.sha: $(BUILD)/$(1)/floorplan.odb flow/common/place_global.tcl scripts/scan_stitch.tcl \
+  $(call stage_scripts,$(1)) $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1))
+$(BUILD)/$(1)/place_detail.sha: $(BUILD)/$(1)/place_global.odb flow/common/place_detail.tcl \
+  $(call stage_scripts,$(1)) $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1))
+
+$(BUILD)/$(1)/place_global.odb: private STAGE_INPUT = $(BUILD)/$(1)/floorplan.odb
+$(BUILD)/$(1)/place_detail.odb: private STAGE_INPUT = $(BUILD)/$(1)/place_global.odb
+$(BUILD)/$(1)/place_global.v: $(BUILD)/$(1)/place_global.odb ;
+
+# Timing views, one corner a session
+$(foreach corner,$(CORNERS),
+$(BUILD)/$(1)/views_$(corner).sha: $(BUILD)/$(1)/place_detail.odb flow/common/views.tcl \
+  $(call stage_scripts,$(1)) $(SDC_FUNC_$(1))
+$(BUILD)/$(1)/views_$(corner).sha: private STAMP_SETTINGS = $(corner)
+$(BUILD)/$(1)/views_$(corner).done: private STAGE_INPUT = $(BUILD)/$(1)/place_detail.odb
+$(BUILD)/$(1)/views_$(corner).done: private STAGE_SCRIPT = flow/common/views.tcl
+$(BUILD)/$(1)/views_$(corner).done: private CORNER = $(corner)
+)
+
+# Placed picture
+$(BUILD)/$(1)/image.sha: $(BUILD)/$(1)/place_detail.def $(LEVEL_DIR_$(1))/image.tcl
+$(BUILD)/$(1)/image.png: private IMAGE_DEF = $(BUILD)/$(1)/place_detail.def
+$(BUILD)/$(1)/image.png: private IMAGE_LEFS = $(MACRO_LEFS_$(1))
+$(BUILD)/$(1)/image.png: private IMAGE_SCRIPT = $(LEVEL_DIR_$(1))/image.tcl
+
+.PHONY: $(1)-synth $(addprefix $(1)-,$(STAGES)) $(1)-views $(1)-image
+$(1)-synth: $(BUILD)/synth/$(1).v
+$(foreach stage,$(STAGES),$(1)-$(stage): $(BUILD)/$(1)/$(stage).odb
+)
+$(1)-views: $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views_$(corner).done)
+$(1)-image: $(BUILD)/$(1)/image.png
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
+
+$(BUILD)/%.sha: private STAMP_SETTINGS ?= $(VT_PNR) $(THREADS)
+
+# The top's floorplan needs the lane's views.
+$(BUILD)/jam_top/floorplan.sha: $(LANE_VIEWS)/jam_lane.lef $(LANE_VIEWS)/jam_lane_SS.lib
+$(LANE_VIEWS)/jam_lane.lef $(LANE_VIEWS)/jam_lane_SS.lib: $(BUILD)/jam_lane/views_SS.done ;
+$(LANE_VIEWS)/jam_lane_TT.lib: $(BUILD)/jam_lane/views_TT.done ;
+$(LANE_VIEWS)/jam_lane_FF.lib: $(BUILD)/jam_lane/views_FF.done ;
+
+# EQUIVALENCE
+# The lane after global placement, with its scan chains stitched: scan_en is
+# held at 0 and the scan outputs are taken off both sides.
+EQUIV_KIT_LIBS = $(sort $(foreach vt,$(VT_PNR),$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))
+
+$(BUILD)/jam_lane/equiv/place_global.sha: $(BUILD)/jam_lane/place_global.v $(BUILD)/synth/jam_lane.v \
+  $(RTL_jam_lane) scripts/netlist_drop_ports.py tools/tools.mk
+$(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_TOP = jam_lane
+$(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_NETLIST = $(BUILD)/jam_lane/place_global.v
+$(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_STAGES = $(BUILD)/synth/jam_lane.stages
+$(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_LIBS = $(EQUIV_KIT_LIBS)
+$(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_CLOCKS = core_clk port_clk scan_clk
+$(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_HOLD = scan_en=0
+$(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_REMOVE_PORTS = scan_out
+$(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_IGNORED_CELLS = TAPCELL*
+
+.PHONY: jam_lane-equiv
+jam_lane-equiv: $(BUILD)/jam_lane/equiv/place_global.ok

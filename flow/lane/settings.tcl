@@ -1,0 +1,35 @@
+# ROUTING
+set signal_layers M2-M6
+set clock_layers  M4-M6
+set pin_layers    {M3 M5}
+
+# CELLS
+# The scan flops and clock gates are placed by script only, and the fractional
+# drives crowd pin access.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+
+# SLVT is held back until timing repair after legalization, which swaps it in
+# on failing paths only, to keep its share under the specification's 28%.
+set slvt_cells *_ASAP7_75t_SL
+set port_buffer BUFx4_ASAP7_75t_R
+
+# FLOORPLAN
+set core_utilization 0.54
+set lane_width       145.0
+set core_margin      1.08
+set tap_distance     25
+set tap_cell         TAPCELL_ASAP7_75t_R
+
+# SCAN
+# Chains 0 to 2 are on the core clock tree and chain 3 on the port clock tree.
+set scan_chains {
+  {0 core_clk}
+  {1 core_clk}
+  {2 core_clk}
+  {3 port_clk}
+}
+set scan_band_height 4.0
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin  0

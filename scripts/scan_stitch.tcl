@@ -1,0 +1,104 @@
+# SCAN STITCH
+# Each chain stays on one clock tree, so no lockup latch is needed. The scan
+# flops of a clock are ordered along a serpentine of horizontal bands from
+# north to south and cut into as many equal runs as that clock has chains.
+# SDFH has QN only, so every stage inverts.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {int($scan_band_height * $dbu)}]
+
+proc scan_net_of {iterm name} {
+  global block
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set chain_lengths {}
+foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
+  set chains [lmap chain $scan_chains {expr {[lindex $chain 1] eq $clock ? [lindex $chain 0] : [continue]}}]
+
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row [expr {-($y / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $row $key $inst]
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set flops [lsort -integer -index 0 $flops]
+
+  set count [llength $flops]
+  set parts [llength $chains]
+  for {set part 0} {$part < $parts} {incr part} {
+    set chain [lindex $chains $part]
+    set first [expr {$part * $count / $parts}]
+    set last [expr {($part + 1) * $count / $parts - 1}]
+
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    for {set index $first} {$index <= $last} {incr index} {
+      set inst [lindex $flops $index 2]
+      [$inst findITerm SI] connect $previous
+      set previous [scan_net_of [$inst findITerm QN] "scan_chain${chain}_$index"]
+    }
+
+    # The scan output was tied low in the RTL. Follow its buffers back to the
+    # tie cell and hang the last buffer on the chain instead.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [$port getNet]
+    set load ""
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set load [lindex [lmap iterm [[$driver getInst] getITerms] \
+        {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+      set net [$load getNet]
+    }
+    if {$load eq ""} {
+      $port disconnect
+      $port connect $previous
+    } else {
+      $load disconnect
+      $load connect $previous
+    }
+
+    lappend chain_lengths $chain [expr {$last - $first + 1}]
+  }
+}
+
+# Tie cells left without a load
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    set output [$inst findITerm L]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm H]
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
+foreach {chain length} [lsort -stride 2 -integer -index 0 $chain_lengths] {
+  puts "scan: chain $chain has $length flops"
+}
