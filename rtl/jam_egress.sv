@@ -122,6 +122,7 @@ module jam_egress #(
   // only selects the next value of the output register and the spare's valid.
   logic [WIDTH-1:0] spare;
   logic             spare_valid;
+  logic             out_valid;             // internal copy of tx_tvalid
   logic [WIDTH-1:0] offer;
   logic             offer_valid;
   logic [15:0]      offer_keep;
@@ -156,15 +157,16 @@ module jam_egress #(
   assign ready_user  = offer_valid && offer[0];
   assign ready_valid = port_rst_n && offer_valid;
 
-  assign wait_data        = tx_tvalid ? tx_tdata : ready_data;
-  assign wait_keep        = tx_tvalid ? tx_tkeep : ready_keep;
-  assign wait_last        = tx_tvalid ? tx_tlast : ready_last;
-  assign wait_user        = tx_tvalid ? tx_tuser : ready_user;
-  assign wait_valid       = port_rst_n && (tx_tvalid || offer_valid);
-  assign wait_spare_valid = port_rst_n && tx_tvalid && offer_valid;
+  assign wait_data        = out_valid ? tx_tdata : ready_data;
+  assign wait_keep        = out_valid ? tx_tkeep : ready_keep;
+  assign wait_last        = out_valid ? tx_tlast : ready_last;
+  assign wait_user        = out_valid ? tx_tuser : ready_user;
+  assign wait_valid       = port_rst_n && (out_valid || offer_valid);
+  assign wait_spare_valid = port_rst_n && out_valid && offer_valid;
 
   always_ff @(posedge clk_port) begin
     tx_tvalid   <= tx_tready ? ready_valid : wait_valid;
+    out_valid   <= tx_tready ? ready_valid : wait_valid;
     tx_tdata    <= tx_tready ? ready_data  : wait_data;
     tx_tkeep    <= tx_tready ? ready_keep  : wait_keep;
     tx_tlast    <= tx_tready ? ready_last  : wait_last;

@@ -32,7 +32,8 @@ module jam_packer (
   output logic         busy
 );
 
-  localparam int         LINES        = 3;       // line buffer entries
+  localparam int         LINES        = 2;       // line buffer entries, a power of two
+  localparam int         ENTRY_BITS   = $clog2(LINES);
   localparam logic [7:0] DELAY_LINES  = 8'd96;
   localparam logic [5:0] SLOTS        = 6'd32;
   localparam logic [1:0] ACTION_DROP  = 2'd1;
@@ -60,10 +61,6 @@ module jam_packer (
       end
     end
     return result;
-  endfunction
-
-  function automatic logic [1:0] next_entry(input logic [1:0] entry);
-    return (entry == 2'(LINES - 1)) ? 2'd0 : entry + 2'd1;
   endfunction
 
   // INPUT REGISTER
@@ -114,13 +111,16 @@ module jam_packer (
   logic [LINES-1:0] line_ring;
   logic [LINES-1:0] line_last;
   logic [LINES-1:0] line_first;
-  logic [1:0]       fill_ptr;
-  logic [1:0]       send_ptr;
+  logic [ENTRY_BITS-1:0] fill_ptr;
+  logic [ENTRY_BITS-1:0] send_ptr;
 
   // RING ACCOUNTING
   logic [7:0]        pending;              // delay lines held or buffered, not yet written
   logic [5:0]        frames_delay;         // frame slots in use as the lane counts them
   logic [5:0]        frames_bypass;
+  logic              sent_delay;           // internal copies of the line write register
+  logic              sent_bypass;
+  logic              sent_first_bypass;
   logic [4:0]        recent_delay;         // writes of the five cycles before this one
   logic [4:0]        recent_bypass;
   logic signed [9:0] avail_delay;          // delay room less unreflected and pending lines
@@ -272,22 +272,29 @@ module jam_packer (
         end else begin
           line_desc[fill_ptr] <= {head.tuser, head.bytes, fill_upper, delay_now};
         end
-        fill_ptr <= next_entry(fill_ptr);
+        fill_ptr <= fill_ptr + 1'b1;
       end
       if (send) begin
         line_full[send_ptr] <= 1'b0;
-        send_ptr <= next_entry(send_ptr);
+        send_ptr <= send_ptr + 1'b1;
       end
     end
   end
 
   // The data, ring, last and descriptor registers follow the buffer head in
-  // every cycle, and only dly_wr_valid marks a write.
+  // every cycle, and only dly_wr_valid marks a write. The port registers drive
+  // nothing inside, so the accounting keeps copies of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dly_wr_valid <= 1'b0;
+      dly_wr_valid      <= 1'b0;
+      sent_delay        <= 1'b0;
+      sent_bypass       <= 1'b0;
+      sent_first_bypass <= 1'b0;
     end else begin
-      dly_wr_valid <= send;
+      dly_wr_valid      <= send;
+      sent_delay        <= send && line_ring[send_ptr] == RING_DELAY;
+      sent_bypass       <= send && line_ring[send_ptr] == RING_BYPASS;
+      sent_first_bypass <= send && line_ring[send_ptr] == RING_BYPASS && line_first[send_ptr];
     end
     dly_wr_ring <= line_ring[send_ptr];
     dly_wr_last <= line_last[send_ptr];
@@ -298,8 +305,6 @@ module jam_packer (
   // PENDING DELAY LINES
   logic [7:0] pending_add;
   logic [7:0] pending_release;
-  logic       wrote_delay;
-  logic       wrote_bypass;
 
   always_comb begin
     pending_add = 8'd0;
@@ -314,16 +319,12 @@ module jam_packer (
   assign pending_release = (!first_beat && frame_ring == RING_DELAY && line_done && head.last)
                            ? reserve_left - 8'd1 : 8'd0;
 
-  assign wrote_delay  = dly_wr_valid && dly_wr_ring == RING_DELAY;
-  assign wrote_bypass = dly_wr_valid && dly_wr_ring == RING_BYPASS;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
       stale   <= 1'b0;
     end else begin
-      pending <= pending + pending_add - pending_release
-                 - 8'(send && line_ring[send_ptr] == RING_DELAY);
+      pending <= pending + pending_add - pending_release - 8'(sent_delay);
       stale   <= admit || extend;
     end
   end
@@ -335,16 +336,15 @@ module jam_packer (
       frames_bypass <= '0;
     end else begin
       frames_delay  <= frames_delay + 6'(admit) - 6'(freed_delay);
-      frames_bypass <= frames_bypass + 6'(send && line_ring[send_ptr] == RING_BYPASS
-                                           && line_first[send_ptr])
-                       - 6'(freed_bypass);
+      frames_bypass <= frames_bypass + 6'(sent_first_bypass) - 6'(freed_bypass);
     end
   end
 
   // ROOM AFTER OWN WRITES
   // The controller's counts lag a write by up to 3 cycles, and one more for the
   // lane's input register. The lane subtracts its writes of the last six cycles,
-  // which may count a write twice but never misses one.
+  // which may count a write twice but never misses one. A delay line is pending
+  // up to the cycle it is written in, and recent for the five cycles after.
   logic [2:0] count_delay;
   logic [2:0] count_bypass;
 
@@ -357,8 +357,8 @@ module jam_packer (
     return result;
   endfunction
 
-  assign count_delay  = ones({recent_delay, wrote_delay});
-  assign count_bypass = ones({recent_bypass, wrote_bypass});
+  assign count_delay  = ones({1'b0, recent_delay});
+  assign count_bypass = ones({recent_bypass, sent_bypass});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -368,8 +368,8 @@ module jam_packer (
       avail_guard   <= '0;
       bypass_room   <= 1'b0;
     end else begin
-      recent_delay  <= {recent_delay[3:0], wrote_delay};
-      recent_bypass <= {recent_bypass[3:0], wrote_bypass};
+      recent_delay  <= {recent_delay[3:0], sent_delay};
+      recent_bypass <= {recent_bypass[3:0], sent_bypass};
       avail_delay   <= signed'({2'b00, room_delay}) - signed'({7'd0, count_delay})
                        - signed'({2'b00, pending});
       avail_guard   <= signed'({2'b00, room_bypass}) - signed'({7'd0, count_bypass})
@@ -384,7 +384,7 @@ module jam_packer (
   assign ev_overflow_drop = (take && reject) || cut;
   assign ev_delayed       = admit;
 
-  assign busy = head_valid || spare_valid || in_frame || (|line_full) || dly_wr_valid
+  assign busy = head_valid || spare_valid || in_frame || (|line_full) || sent_delay || sent_bypass
                 || (|recent_delay) || (|recent_bypass) || (pending != 8'd0);
 
 endmodule

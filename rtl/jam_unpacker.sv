@@ -46,16 +46,19 @@ module jam_unpacker #(
   logic [1:0] line_beats;
   logic [5:0] committed;
   logic       hold_valid;
+  logic       requested;                   // internal copy of dly_rd_ready
 
   assign line_beats = line_valid ? (two_beats ? 2'd2 : 2'd1) : 2'd0;
   assign committed  = 6'(egress_used) + 6'(line_beats) + 6'(hold_valid)
-                      + (dly_rd_ready ? 6'd2 : 6'd0);
+                      + (requested ? 6'd2 : 6'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !egress_rst_n) begin
       dly_rd_ready <= 1'b0;
+      requested    <= 1'b0;
     end else if (read_slot_now) begin
       dly_rd_ready <= (committed + 6'd2 <= 6'(CAPACITY));
+      requested    <= (committed + 6'd2 <= 6'(CAPACITY));
     end
   end
 
