@@ -79,6 +79,7 @@ module jam_front (
   // skid register, so the edit's ready reaches only the last two registers.
   logic skid_full;
   logic stall;
+  logic clear_done;
   logic advance;
 
   assign advance = !skid_full && !stall;
@@ -108,7 +109,7 @@ module jam_front (
     .rx_tready       (rx_tready),
     .rx_waiting      (rx_waiting),
     .enable          (enable_q),
-    .clear_done      (mgmt_ready),
+    .clear_done      (clear_done),
     .take            (advance),
     .beat_valid      (beat_valid),
     .beat_first      (beat_first),
@@ -251,6 +252,7 @@ module jam_front (
     .mgmt_ack          (mgmt_ack),
     .mgmt_rdata        (mgmt_rdata),
     .mgmt_ready        (mgmt_ready),
+    .clear_done        (clear_done),
     .stall             (stall),
     .pop               (pop),
     .head_valid        (head_valid),

@@ -84,7 +84,7 @@ module jam_ingress (
   // The beat in the input registers was transferred when ready was high at its
   // edge. Ready for the edge after next is decided without the beat on the pins,
   // so with the lane disabled a frame in progress is taken every other cycle.
-  logic ready_q;
+  logic ready_q;                         // twin of rx_tready for the logic inside
   logic ready_held;                      // ready at the edge that loaded in_*
   logic accept;
   logic in_frame;
@@ -102,18 +102,19 @@ module jam_ingress (
   always_ff @(posedge clk_port) begin
     if (!fifo_port_rst_n) begin
       ready_q    <= 1'b0;
+      rx_tready  <= 1'b0;
       ready_held <= 1'b0;
       in_frame   <= 1'b0;
       rx_waiting <= 1'b0;
     end else begin
       ready_q    <= ready_next;
+      rx_tready  <= ready_next;
       ready_held <= ready_q;
       in_frame   <= in_frame_next;
       rx_waiting <= accept | (wr_count != '0);
     end
   end
 
-  assign rx_tready = ready_q;
   assign wr_en     = accept;
   assign wr_data   = {in_user, in_last, in_keep, in_data};
 
@@ -252,17 +253,30 @@ module jam_ingress (
   end
 
   // EVENTS
+  // The byte count of a beat is taken from a copy of its keep one cycle after
+  // the read, away from the FIFO's read multiplexer.
+  logic        read_q;
+  logic        read_last;
+  logic [15:0] read_keep;
+
+  always_ff @(posedge clk_core) begin
+    read_last <= rd_last;
+    read_keep <= rd_data[143:128];
+  end
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
+      read_q      <= 1'b0;
       ev_rx_frame <= 1'b0;
       ev_rx_bytes <= '0;
       ev_port_cut <= 1'b0;
       busy        <= 1'b0;
     end else begin
-      ev_rx_frame <= rd_en & rd_last;
-      ev_rx_bytes <= rd_en ? keep_bytes(rd_data[143:128]) : '0;
+      read_q      <= rd_en;
+      ev_rx_frame <= read_q & read_last;
+      ev_rx_bytes <= read_q ? keep_bytes(read_keep) : '0;
       ev_port_cut <= take & cut_pending;
-      busy        <= !rd_empty | frame_open | cut_pending;
+      busy        <= !rd_empty | frame_open | cut_pending | read_q;
     end
   end
 

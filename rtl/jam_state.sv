@@ -33,6 +33,7 @@ module jam_state (
   output logic         mgmt_ack,
   output logic [127:0] mgmt_rdata,
   output logic         mgmt_ready,
+  output logic         clear_done,        // copy of mgmt_ready for use inside the front
   output logic         stall,             // hold the front for one cycle to make a grant slot
 
   // decision of the oldest record, taken with its first beat
@@ -125,6 +126,9 @@ module jam_state (
   // NEXT PSN FOR EACH PATH MTU
   // The step of a READ REQUEST is ceil(DMA length / MTU), at least 1, so each
   // candidate is the PSN plus the shifted length with the round-up as carry in.
+  // The sums are split over cycles 0 and 1 and are ready for cycle 3.
+  logic [4:0][12:0] low_sum;             // low 12 bits with their carry out
+  logic [4:0][11:0] high_term;
   logic [4:0][23:0] next_psn;
 
   always_ff @(posedge clk) begin
@@ -133,7 +137,9 @@ module jam_state (
       automatic logic [31:0] low_mask = (32'd1 << shift) - 32'd1;
       automatic logic [23:0] whole = r_read ? 24'(r_dma >> shift) : 24'd0;
       automatic logic        round_up = !r_read || ((r_dma & low_mask) != 32'd0) || (r_dma == 32'd0);
-      next_psn[p] <= r_psn + whole + 24'(round_up);
+      low_sum[p]   <= 13'(r_psn[11:0]) + 13'(whole[11:0]) + 13'(round_up);
+      high_term[p] <= r_psn[23:12] + whole[23:12];
+      next_psn[p]  <= {high_term[p] + 12'(low_sum[p][12]), low_sum[p][11:0]};
     end
   end
 
@@ -172,6 +178,10 @@ module jam_state (
   logic        applies;
   logic [7:0]  new_count;
   logic [23:0] offset;
+  logic [23:0] request_psn;             // both sums are formed before the class selects one
+  logic [23:0] response_psn;
+  logic [23:0] new_psn;
+  logic [12:0] corrupt_pos;
   logic        corrupt;
   logic [1:0]  action;
   logic        delay;
@@ -203,6 +213,10 @@ module jam_state (
 
   assign new_count = (applies && (entry_count != 8'hFF)) ? entry_count - 8'd1 : entry_count;
   assign offset    = r_request ? entry_req_offset : entry_rsp_offset;
+  assign request_psn  = r_psn + entry_req_offset;
+  assign response_psn = r_psn + entry_rsp_offset;
+  assign new_psn   = r_request ? request_psn : response_psn;
+  assign corrupt_pos = 13'(r_capsule_pos) + 13'(entry_param[15:8]);
   assign corrupt   = applies
                      && (entry_action == 2'd1)
                      && (entry_param[7:0] != 8'd0)
@@ -228,7 +242,7 @@ module jam_state (
   logic        mgmt_read;
   logic        withdrawn;
 
-  assign pending   = (mgmt_state == MGMT_IDLE) && req_q && mgmt_ready;
+  assign pending   = (mgmt_state == MGMT_IDLE) && req_q && clear_done;
   assign slot_now  = (access == 4'd0);
   assign slot_next = (access[2:0] == 3'd0);
   assign grant     = pending && slot_now;
@@ -281,6 +295,8 @@ module jam_state (
   end
 
   // BANK CLEAR
+  // The port register mgmt_ready has a twin for the logic inside, so that the
+  // port sees one flop and a buffer.
   logic       clearing;
   logic [7:0] clear_index;
 
@@ -288,18 +304,22 @@ module jam_state (
     if (!rst_n) begin
       clearing    <= 1'b1;
       clear_index <= '0;
+      clear_done  <= 1'b0;
       mgmt_ready  <= 1'b0;
     end else if (clearing) begin
       clear_index <= clear_index + 8'd1;
       if (clear_index == 8'hFF) begin
         clearing   <= 1'b0;
+        clear_done <= 1'b1;
         mgmt_ready <= 1'b1;
       end
     end
   end
 
   // BANK PINS
-  // Clear, grant, record read and record write never fall in one cycle.
+  // Clear, grant, record read and record write never fall in one cycle. The
+  // write data is loaded for every checked record, and the tag check reaches
+  // only the enables, to keep it off the wide multiplexer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       st_ce   <= 1'b0;
@@ -332,7 +352,7 @@ module jam_state (
       st_wdata <= '0;
     end else if (grant) begin
       st_wdata <= wdata_q;
-    end else if (update) begin
+    end else if (check) begin
       st_wdata <= {entry_tag, new_epsn, entry[79:24], new_count, entry_param};
     end
   end
@@ -350,10 +370,8 @@ module jam_state (
     logic        rewrite;
     logic [6:0]  bth_pos;
     logic [23:0] psn;
-    logic [23:0] offset;
     logic        corrupt;
-    logic [6:0]  capsule_pos;
-    logic [7:0]  corrupt_offset;
+    logic [12:0] corrupt_pos;
     logic [7:0]  corrupt_mask;
   } decision_t;
 
@@ -374,11 +392,9 @@ module jam_state (
     decision.ip_end         = r_ip_end;
     decision.rewrite        = update && (offset != 24'd0);
     decision.bth_pos        = r_bth_pos;
-    decision.psn            = r_psn;
-    decision.offset         = update ? offset : 24'd0;
+    decision.psn            = update ? new_psn : r_psn;
     decision.corrupt        = corrupt;
-    decision.capsule_pos    = r_capsule_pos;
-    decision.corrupt_offset = corrupt ? entry_param[15:8] : 8'd0;
+    decision.corrupt_pos    = corrupt ? corrupt_pos : 13'd0;
     decision.corrupt_mask   = corrupt ? entry_param[7:0] : 8'd0;
   end
 
@@ -414,9 +430,9 @@ module jam_state (
   assign head_ip_end       = head.ip_end;
   assign head_rewrite      = head.rewrite;
   assign head_bth_pos      = head.bth_pos;
-  assign head_psn          = head.psn + head.offset;
+  assign head_psn          = head.psn;
   assign head_corrupt      = head.corrupt;
-  assign head_corrupt_pos  = 13'(head.capsule_pos) + 13'(head.corrupt_offset);
+  assign head_corrupt_pos  = head.corrupt_pos;
   assign head_corrupt_mask = head.corrupt_mask;
 
   // EVENTS
