@@ -2,6 +2,8 @@
 module jam_dlyctl (
   input  logic        clk,                    // the lane's gated core clock
   input  logic        rst_n,
+  input  logic        scan_mode,
+  input  logic [19:0] now,                    // free-running cycle count
 
   // LANE SIDE
   output logic        dly_phase,
@@ -58,17 +60,6 @@ module jam_dlyctl (
   assign write_bypass = !phase && dly_wr_valid && dly_wr_ring;
   assign read_delay   = phase && go && !read_ring;
   assign read_bypass  = phase && go && read_ring;
-
-  // TIME
-  logic [TIME_WIDTH-1:0] now;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      now <= '0;
-    end else begin
-      now <= now + 1'b1;
-    end
-  end
 
   // DELAY RING POINTERS
   logic [6:0] delay_wr_ptr;
@@ -135,6 +126,26 @@ module jam_dlyctl (
   assign release_base = delay_open ? delay_first : now;
   assign release_time = release_base + TIME_WIDTH'({dly_wr_desc[15:0], 2'b00});
 
+  // A delay frame's slot is pushed at the read-slot edge after its last
+  // line, so the release adder does not drive the whole store. Its first
+  // read could not come sooner anyway.
+  logic                  delay_push;
+  logic [DELAY_SLOT-1:0] delay_push_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_push <= 1'b0;
+    end else begin
+      delay_push <= write_delay && dly_wr_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_delay && dly_wr_last) begin
+      delay_push_data <= {delay_wr_ptr, dly_wr_desc[21:16], release_time};
+    end
+  end
+
   // FRAME SLOTS
   // A slot holds the frame's last line, descriptor bits 21:16 and, in the
   // delay ring, the release time. The delay field itself is not kept.
@@ -155,8 +166,9 @@ module jam_dlyctl (
   jam_frame_slots #(.WIDTH(DELAY_SLOT)) u_delay_slots (
     .clk        (clk),
     .rst_n      (rst_n),
-    .push       (write_delay && dly_wr_last),
-    .push_data  ({delay_wr_ptr, dly_wr_desc[21:16], release_time}),
+    .scan_mode  (scan_mode),
+    .push       (delay_push),
+    .push_data  (delay_push_data),
     .pop        (delay_pop),
     .head_valid (delay_head_valid),
     .head       (delay_head),
@@ -166,6 +178,7 @@ module jam_dlyctl (
   jam_frame_slots #(.WIDTH(BYPASS_SLOT)) u_bypass_slots (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
     .push       (write_bypass && dly_wr_last),
     .push_data  ({bypass_wr_ptr, dly_wr_desc[21:16]}),
     .pop        (bypass_pop),
@@ -303,7 +316,7 @@ module jam_dlyctl (
   a_bypass_room : assert property (@(posedge clk) disable iff (!rst_n)
     write_bypass |-> bypass_used < BYPASS_LINES);
   a_delay_slot : assert property (@(posedge clk) disable iff (!rst_n)
-    (write_delay && dly_wr_last) |-> !delay_full);
+    delay_push |-> !delay_full || delay_pop);
   a_bypass_slot : assert property (@(posedge clk) disable iff (!rst_n)
     (write_bypass && dly_wr_last) |-> !bypass_full);
 

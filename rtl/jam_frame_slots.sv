@@ -5,6 +5,7 @@ module jam_frame_slots #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_mode,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -27,10 +28,24 @@ module jam_frame_slots #(
   assign full = count[PTR_WIDTH];
 
   // STORE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store[tail_ptr] <= push_data;
+  // Each entry has its own clock gate, so the store needs no hold mux.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic slot_clk;
+
+    jam_icg u_icg (
+      .clk         (clk),
+      .enable      (push && tail_ptr == PTR_WIDTH'(slot)),
+      .test_enable (scan_mode),
+      .gclk        (slot_clk)
+    );
+
+    logic [WIDTH-1:0] entry;
+
+    always_ff @(posedge slot_clk) begin
+      entry <= push_data;
     end
+
+    assign store[slot] = entry;
   end
 
   // POINTERS

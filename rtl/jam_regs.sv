@@ -4,6 +4,7 @@ module jam_regs #(
 ) (
   input  logic              clk,              // ctl_clk
   input  logic              rst_n,            // ctl_rst_n synchronized into ctl_clk
+  input  logic              scan_mode,
 
   // AXI4-LITE
   // verilator lint_off UNUSEDSIGNAL
@@ -37,7 +38,7 @@ module jam_regs #(
   output logic [7:0]        mgmt_req,
   output logic              mgmt_we,
   output logic [7:0]        mgmt_index,
-  output logic [127:0]      mgmt_wdata,
+  output logic [127:0]      mgmt_wdata,       // shared by all lanes
   input  logic [7:0]        mgmt_ack,
   input  logic [7:0][127:0] mgmt_rdata,
   input  logic [7:0]        mgmt_ready,
@@ -151,7 +152,7 @@ module jam_regs #(
   command_state_t command_state;
   logic [2:0]     command_lane;
   logic           command_ack;
-  logic [127:0]   st_data [8];
+  logic [7:0][15:0][7:0] st_data;
 
   assign command_busy = (command_state != CMD_IDLE);
   assign command_ack  = mgmt_ack[command_lane];
@@ -195,13 +196,6 @@ module jam_regs #(
     end
   end
 
-  // One write bus serves every lane, since only one access is open at a time.
-  always_ff @(posedge clk) begin
-    if (write_st_cmd && command_state == CMD_IDLE) begin
-      mgmt_wdata <= st_data[write_lane_number];
-    end
-  end
-
   // WRITE RESPONSE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,30 +210,56 @@ module jam_regs #(
   end
 
   // ST_DATA
+  // Every byte has its own clock gate. A read result loads all sixteen
+  // bytes of its lane, an AXI write the bytes its strobes select, and reset
+  // loads zero through the write path.
+  logic [31:0] write_bytes;
+
+  assign write_bytes = rst_n ? write_data : '0;
+
   for (genvar lane = 0; lane < 8; lane++) begin : g_st_data
     logic result;
 
-    assign result = (command_state == CMD_REQUEST) && command_ack && !mgmt_we
+    assign result = rst_n && (command_state == CMD_REQUEST) && command_ack && !mgmt_we
                     && (command_lane == 3'(lane));
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        st_data[lane] <= '0;
-      end else if (result) begin
-        st_data[lane] <= mgmt_rdata[lane];
-      end else if (write_st_data && write_lane_number == 3'(lane)) begin
-        for (int b = 0; b < 4; b++) begin
-          if (write_strb[b]) begin
-            st_data[lane][32*write_addr[3:2] + 8*b +: 8] <= write_data[8*b +: 8];
-          end
-        end
+    for (genvar b = 0; b < 16; b++) begin : g_byte
+      logic byte_clk;
+      logic load;
+
+      assign load = result || !rst_n
+                    || (write_st_data && write_lane_number == 3'(lane)
+                        && write_addr[3:2] == 2'(b / 4) && write_strb[b % 4]);
+
+      jam_icg u_icg (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_mode),
+        .gclk        (byte_clk)
+      );
+
+      logic [7:0] stored;
+
+      always_ff @(posedge byte_clk) begin
+        stored <= result ? mgmt_rdata[lane][8*b +: 8] : write_bytes[8*(b % 4) +: 8];
       end
+
+      assign st_data[lane][b] = stored;
+    end
+  end
+
+  // One write bus serves every lane, since only one access is open at a time.
+  always_ff @(posedge clk) begin
+    if (write_st_cmd && command_state == CMD_IDLE) begin
+      mgmt_wdata <= st_data[write_lane_number];
     end
   end
 
   // READ CHANNEL
   logic        read_ready;
   logic        read_apply;
+  logic        read_second;
+  logic        read_sample;
   logic [15:2] read_addr;
   logic        read_resp;
   logic [31:0] read_data;
@@ -251,11 +271,13 @@ module jam_regs #(
     if (!rst_n) begin
       read_ready <= 1'b0;
       read_apply <= 1'b0;
+      read_second <= 1'b0;
       read_resp <= 1'b0;
     end else begin
-      read_ready <= !read_accept && !read_apply && !(read_resp && !s_axil_rready);
+      read_ready <= !read_accept && !read_apply && !read_second && !(read_resp && !s_axil_rready);
       read_apply <= read_accept;
-      if (read_apply) begin
+      read_second <= read_apply && read_stat;
+      if (read_sample) begin
         read_resp <= 1'b1;
       end else if (s_axil_rready) begin
         read_resp <= 1'b0;
@@ -307,7 +329,7 @@ module jam_regs #(
     end else if (read_stat_exists) begin
       read_value = read_addr[2] ? {16'h0, snapshot} : stat_value[31:0];
     end else if (read_lane && read_addr[7:4] == 4'h0) begin
-      read_value = st_data[read_lane_number][32*read_addr[3:2] +: 32];
+      read_value = st_data[read_lane_number][4*read_addr[3:2] +: 4];
     end else if (read_lane && read_addr[7:2] == 6'h05) begin
       read_value = {30'h0,
                     command_busy && command_lane == read_lane_number,
@@ -315,11 +337,16 @@ module jam_regs #(
     end
   end
 
+  // Registers are sampled in the cycle after acceptance. Counters are
+  // sampled a cycle later, because the top gate may only open on the
+  // access and the statistics register their read one core cycle after it.
+  assign read_sample = (read_apply && !read_stat) || read_second;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_data <= '0;
       snapshot <= '0;
-    end else if (read_apply) begin
+    end else if (read_sample) begin
       read_data <= read_value;
       if (read_stat && !read_addr[2]) begin
         snapshot <= read_stat_exists ? stat_value[47:32] : '0;
@@ -328,6 +355,6 @@ module jam_regs #(
   end
 
   // Keeps the top gate open for the statistics and lane status reads.
-  assign busy = write_apply || write_resp || command_busy || read_apply || read_resp;
+  assign busy = write_apply || write_resp || command_busy || read_apply || read_second || read_resp;
 
 endmodule

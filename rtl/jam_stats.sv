@@ -4,20 +4,30 @@ module jam_stats #(
 ) (
   input  logic             clk,               // top gate
   input  logic             rst_n,
+  input  logic             scan_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [7:0][15:0] stat_event,       // bits from STAT_COUNTERS up are dropped
+  input  logic [7:0][15:0] stat_event,        // bits from STAT_COUNTERS up are dropped
   input  logic [7:0][4:0]  stat_rx_bytes,
   input  logic [7:0][4:0]  stat_tx_bytes,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [2:0]       read_lane,
   input  logic [3:0]       read_index,
-  output logic [47:0]      read_value
+  output logic [47:0]      read_value         // two clk edges after read_lane and read_index
 );
 
-  localparam int RX_BYTES = 9;
-  localparam int TX_BYTES = 10;
+  localparam int RX_BYTES    = 9;
+  localparam int TX_BYTES    = 10;
+  localparam int EVENT_LOW   = 5;             // wraps after 32 events, at least 32 cycles
+  localparam int BYTES_LOW   = 9;             // wraps after 512 bytes, at least 32 cycles
+  localparam int HIGH_WIDTH  = 48 - EVENT_LOW;
 
-  logic [47:0] count [8][STAT_COUNTERS];
+  // Each counter has a low part with its own adder and a high part that a
+  // carry marks as pending. One incrementer per lane serves the pending high
+  // parts, lowest counter first. Every low part wraps no sooner than 32 cycles
+  // and at most 16 counters share the incrementer, so a carry is always served
+  // before the next.
+  logic [47:0]              value [8][STAT_COUNTERS];  // high and low parts side by side
+  logic [STAT_COUNTERS-1:0] pending [8];
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
 
@@ -34,45 +44,114 @@ module jam_stats #(
       end
     end
 
+    // SHARED HIGH INCREMENTER
+    logic [STAT_COUNTERS-1:0] waiting;
+    logic [STAT_COUNTERS-1:0] serve;
+    logic [HIGH_WIDTH-1:0]    high_parts [STAT_COUNTERS];
+    logic [HIGH_WIDTH-1:0]    high_selected;
+    logic [HIGH_WIDTH-1:0]    high_next;
+
+    assign serve = waiting & (~waiting + 1'b1);
+
+    always_comb begin
+      high_selected = '0;
+      for (int c = 0; c < STAT_COUNTERS; c++) begin
+        if (serve[c]) begin
+          high_selected = high_parts[c];
+        end
+      end
+    end
+
+    assign high_next = rst_n ? high_selected + 1'b1 : '0;
+
     // COUNTERS
     for (genvar c = 0; c < STAT_COUNTERS; c++) begin : g_counter
-      logic [4:0] step;
+      localparam int LOW = (c == RX_BYTES || c == TX_BYTES) ? BYTES_LOW : EVENT_LOW;
 
-      if (c == RX_BYTES) begin : g_rx
+      logic [4:0]     step;
+      logic [LOW-1:0] low;
+      logic [LOW:0]   low_sum;
+      logic [47:LOW]  high;
+      logic           high_clk;
+      logic           carry_waiting;
+
+      if (c == RX_BYTES || c == TX_BYTES) begin : g_bytes
         logic [4:0] bytes_q;
+
         always_ff @(posedge clk) begin
-          bytes_q <= stat_rx_bytes[lane];
+          if (!rst_n) begin
+            bytes_q <= '0;
+          end else begin
+            bytes_q <= (c == RX_BYTES) ? stat_rx_bytes[lane] : stat_tx_bytes[lane];
+          end
         end
-        assign step = bytes_q;
-      end else if (c == TX_BYTES) begin : g_tx
-        logic [4:0] bytes_q;
-        always_ff @(posedge clk) begin
-          bytes_q <= stat_tx_bytes[lane];
-        end
+
         assign step = bytes_q;
       end else begin : g_one
         assign step = 5'd1;
       end
 
+      assign low_sum = {1'b0, low} + (LOW+1)'(step);
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          count[lane][c] <= '0;
-        end else if (event_q[c]) begin
-          count[lane][c] <= count[lane][c] + 48'(step);
+          low <= '0;
+          carry_waiting <= 1'b0;
+        end else begin
+          if (event_q[c]) begin
+            low <= low_sum[LOW-1:0];
+          end
+          carry_waiting <= (event_q[c] && low_sum[LOW]) || (carry_waiting && !serve[c]);
         end
       end
+
+      assign waiting[c] = carry_waiting;
+
+      // The high part loads only when served, or zero in reset.
+      jam_icg u_icg (
+        .clk         (clk),
+        .enable      (serve[c] || !rst_n),
+        .test_enable (scan_mode),
+        .gclk        (high_clk)
+      );
+
+      always_ff @(posedge high_clk) begin
+        high <= high_next[47-LOW:0];
+      end
+
+      assign high_parts[c] = HIGH_WIDTH'(high);
+      assign value[lane][c] = {high, low};
+
+      a_carry_served : assert property (@(posedge clk) disable iff (!rst_n)
+        (event_q[c] && low_sum[LOW]) |-> (!carry_waiting || serve[c]));
     end
+
+    assign pending[lane] = waiting;
   end
 
   // READ
-  // Sampled by the register block on ctl_clk as a timed path.
-  always_comb begin
-    read_value = '0;
-    for (int c = 0; c < STAT_COUNTERS; c++) begin
-      if (read_index == 4'(c)) begin
-        read_value = count[read_lane][c];
+  // The selected counter is registered here and its pending carry added on
+  // the way to the register block, which samples it on ctl_clk.
+  logic [47:0] read_raw;
+  logic        read_pending;
+  logic        read_bytes;
+
+  always_ff @(posedge clk) begin
+    read_raw <= '0;
+    read_pending <= 1'b0;
+    read_bytes <= 1'b0;
+    if (rst_n) begin
+      for (int c = 0; c < STAT_COUNTERS; c++) begin
+        if (read_index == 4'(c)) begin
+          read_raw <= value[read_lane][c];
+          read_pending <= pending[read_lane][c];
+        end
       end
+      read_bytes <= (read_index == 4'(RX_BYTES)) || (read_index == 4'(TX_BYTES));
     end
   end
+
+  assign read_value = read_raw + (read_bytes ? 48'(read_pending) << BYTES_LOW
+                                             : 48'(read_pending) << EVENT_LOW);
 
 endmodule

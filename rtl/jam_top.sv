@@ -242,6 +242,7 @@ module jam_top #(
   jam_regs #(.STAT_COUNTERS(STAT_COUNTERS)) u_regs (
     .clk            (ctl_clk),
     .rst_n          (ctl_rst_sync_n),
+    .scan_mode      (scan_mode),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
@@ -281,6 +282,7 @@ module jam_top #(
   jam_stats #(.STAT_COUNTERS(STAT_COUNTERS)) u_stats (
     .clk           (top_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_mode     (scan_mode),
     .stat_event    (stat_event),
     .stat_rx_bytes (stat_rx_bytes),
     .stat_tx_bytes (stat_tx_bytes),
@@ -288,6 +290,20 @@ module jam_top #(
     .read_index    (stat_index),
     .read_value    (stat_value)
   );
+
+  // TIME BASE
+  // One cycle count on the top gate serves every delay controller. The top
+  // gate is open whenever a lane gate is, so it counts every cycle in which a
+  // delayed frame can wait.
+  logic [19:0] now;
+
+  always_ff @(posedge top_clk) begin
+    if (!core_rst_sync_n) begin
+      now <= '0;
+    end else begin
+      now <= now + 1'b1;
+    end
+  end
 
   // BANKS AND DELAY CONTROLLERS
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -307,6 +323,8 @@ module jam_top #(
     jam_dlyctl u_dlyctl (
       .clk             (lane_clk[lane]),
       .rst_n           (core_rst_sync_n),
+      .scan_mode       (scan_mode),
+      .now             (now),
       .dly_phase       (dly_phase[lane]),
       .dly_wr_valid    (dly_wr_valid[lane]),
       .dly_wr_ring     (dly_wr_ring[lane]),

@@ -1,0 +1,144 @@
+// Stand-in for jam_lane in the top's unit tests: management responder, event strobes and idle from rx beats.
+module jam_lane (
+  input  logic         core_clk,
+  input  logic         port_clk,
+  input  logic         scan_clk,
+  input  logic         core_rst_n,
+  input  logic         port_rst_n,
+  input  logic         scan_mode,
+  input  logic         scan_en,
+  input  logic [3:0]   scan_in,
+  output logic [3:0]   scan_out,
+  input  logic [127:0] rx_tdata,
+  input  logic [15:0]  rx_tkeep,
+  input  logic         rx_tlast,
+  input  logic         rx_tuser,
+  input  logic         rx_tvalid,
+  output logic         rx_tready,
+  output logic [127:0] tx_tdata,
+  output logic [15:0]  tx_tkeep,
+  output logic         tx_tlast,
+  output logic         tx_tuser,
+  output logic         tx_tvalid,
+  input  logic         tx_tready,
+  output logic         rx_waiting,
+  output logic [7:0]   st_addr,
+  output logic         st_ce,
+  output logic         st_we,
+  output logic [127:0] st_wdata,
+  input  logic [127:0] st_rdata,
+  output logic         dly_wr_valid,
+  output logic         dly_wr_ring,
+  output logic         dly_wr_last,
+  output logic [255:0] dly_wr_data,
+  output logic [23:0]  dly_wr_desc,
+  output logic         dly_rd_ready,
+  input  logic         dly_phase,
+  input  logic [255:0] dly_rd_data,
+  input  logic         dly_rd_valid,
+  input  logic         dly_rd_last,
+  input  logic [23:0]  dly_rd_desc,
+  input  logic         dly_rd_ring,
+  input  logic [7:0]   dly_room_delay,
+  input  logic [7:0]   dly_room_bypass,
+  input  logic [7:0]   dly_used_delay,
+  input  logic         dly_empty,
+  input  logic         mgmt_req,
+  input  logic         mgmt_we,
+  input  logic [7:0]   mgmt_index,
+  input  logic [127:0] mgmt_wdata,
+  output logic         mgmt_ack,
+  output logic [127:0] mgmt_rdata,
+  output logic         mgmt_ready,
+  input  logic         cfg_enable,
+  input  logic         cfg_rules,
+  input  logic [15:0]  cfg_udp_port,
+  output logic [15:0]  stat_event,
+  output logic [4:0]   stat_rx_bytes,
+  output logic [4:0]   stat_tx_bytes,
+  output logic         stat_idle
+);
+
+  // The unit tests run port_clk from the core clock, so rx beats are core events here.
+  logic clk;
+  logic rst_n;
+  assign clk = scan_mode ? scan_clk : core_clk;
+
+  always_ff @(posedge clk) rst_n <= core_rst_n;
+
+  assign scan_out = scan_en ? scan_in : 4'h0;
+  assign rx_tready = rst_n && cfg_enable;
+  assign rx_waiting = rx_tvalid && port_rst_n;
+  assign tx_tdata = '0;
+  assign tx_tkeep = '0;
+  assign tx_tlast = 1'b0;
+  assign tx_tuser = 1'b0;
+  assign tx_tvalid = 1'b0;
+  assign st_addr = '0;
+  assign st_ce = 1'b0;
+  assign st_we = 1'b0;
+  assign st_wdata = '0;
+  assign dly_wr_valid = 1'b0;
+  assign dly_wr_ring = 1'b0;
+  assign dly_wr_last = 1'b0;
+  assign dly_wr_data = '0;
+  assign dly_wr_desc = '0;
+  assign dly_rd_ready = 1'b0;
+
+  // Beats drive the strobes: tdata bit c strobes counter c, bits 20:16 and 28:24 carry byte counts.
+  logic [4:0] quiet;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_event <= '0;
+      stat_rx_bytes <= '0;
+      stat_tx_bytes <= '0;
+      quiet <= '0;
+      stat_idle <= 1'b0;
+    end else begin
+      stat_event <= (rx_tvalid && rx_tready) ? rx_tdata[15:0] : 16'h0;
+      stat_rx_bytes <= rx_tdata[20:16];
+      stat_tx_bytes <= rx_tdata[28:24];
+      if (rx_tvalid || mgmt_req || mgmt_ack) begin
+        quiet <= '0;
+      end else if (quiet != 5'd16) begin
+        quiet <= quiet + 1'b1;
+      end
+      stat_idle <= (quiet == 5'd16) && !rx_tvalid;
+    end
+  end
+
+  // Management responder with a bank clear of 40 cycles and a grant delay set by the index.
+  logic [127:0] bank [256];
+  logic [5:0]   clear;
+  logic [3:0]   wait_count;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear <= '0;
+      mgmt_ready <= 1'b0;
+      mgmt_ack <= 1'b0;
+      mgmt_rdata <= '0;
+      wait_count <= '0;
+    end else begin
+      if (!mgmt_ready) begin
+        clear <= clear + 1'b1;
+        mgmt_ready <= (clear == 6'd40);
+      end
+      if (mgmt_req && !mgmt_ack && mgmt_ready) begin
+        if (wait_count == mgmt_index[3:0]) begin
+          mgmt_ack <= 1'b1;
+          wait_count <= '0;
+          if (mgmt_we) begin
+            bank[mgmt_index] <= mgmt_wdata;
+          end else begin
+            mgmt_rdata <= bank[mgmt_index];
+          end
+        end else begin
+          wait_count <= wait_count + 1'b1;
+        end
+      end else if (!mgmt_req) begin
+        mgmt_ack <= 1'b0;
+      end
+    end
+  end
+
+endmodule
