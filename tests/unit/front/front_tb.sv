@@ -405,6 +405,7 @@ module front_tb;
   int      frames_seen = 0;
   int      cut_seen = 0;
   int      lost_seen = 0;
+  int      cut_kept = 0;                 // cut after the record, which stands
   int      roce_seen = 0;
   int      count_rx_frame = 0;
   int      count_rx_bytes = 0;
@@ -489,6 +490,7 @@ module front_tb;
       if (seen_record.roce) begin
         if (!same_record(seen_record, x.record)) fail($sformatf("cut frame %0d record differs", frames_seen));
         roce_seen++;
+        cut_kept++;
       end else if (seen_record.lines != 132 || seen_record.action != 0 || seen_record.rewrite
                    || seen_record.corrupt) begin
         fail("cut frame without record carries a decision");
@@ -590,6 +592,11 @@ module front_tb;
       if (st_ce && ($isunknown(st_addr) || (st_we && $isunknown(st_wdata)))) fail("bank pins unknown");
       if (fr_valid && fr_last === 1'bx) fail("fr_last unknown");
     end
+  end
+
+  // No transfer before the bank clear is done
+  always @(posedge clk_port) begin
+    if (core_rst_core_n && !mgmt_ready && rx_tready) fail("ready during the bank clear");
   end
 
   // RATE
@@ -790,6 +797,27 @@ module front_tb;
     gap_percent = 0;
     check_entry(8'h05);
 
+    // Edit holds the front long enough to fill the FIFO
+    for (int i = 0; i < 12; i++) send(build(i % 3, 0, 4791, 8'h0A, qp_a, 1100 + i, 0, 100));
+    repeat (20) @(posedge clk_core);
+    ready_percent = 0;
+    repeat (300) @(posedge clk_core);
+    if (rx_tready) fail("ready high with the FIFO full");
+    ready_percent = 100;
+    drain();
+    check_entry(8'h05);
+
+    // Lane disabled in the middle of a frame: the frame finishes, the next waits
+    send(build(0, 0, 4791, 8'h04, qp_a, 1200, 0, 1200));
+    send(build(0, 0, 4791, 8'h04, qp_a, 1201, 0, 8));
+    repeat (30) @(posedge clk_port);
+    cfg_enable = 1'b0;
+    repeat (400) @(posedge clk_core);
+    if (frames_seen != frames_sent - 1) fail($sformatf("%0d of %0d frames with the lane disabled mid-frame",
+                                                      frames_seen, frames_sent));
+    cfg_enable = 1'b1;
+    drain();
+
     // Lane disabled between frames
     cfg_enable = 1'b0;
     repeat (20) @(posedge clk_core);
@@ -852,7 +880,7 @@ module front_tb;
     $display("front_tb: writes under traffic landed after frames%s of 24", places);
 
     // Port cuts at several points of a long frame
-    for (int cut_at = 1; cut_at < 60; cut_at += 3) begin
+    for (int cut_at = 1; cut_at < 60; cut_at += (cut_at < 30) ? 1 : 4) begin
       automatic frame_t f = build(cut_at % 3, cut_at % 2, 4791, 8'h04, qp_a, 1000 + cut_at, 0, 1000);
       gap_percent = 50;
       send(f, 0, 1);
@@ -886,16 +914,25 @@ module front_tb;
     seen_first = 1;
     core_rst_raw = 1'b1;
     for (int i = 0; i < 256; i++) shadow[i] = '0;
-    wait (mgmt_ready);
+    // The read is raised during the clear and waits for it.
+    repeat (20) @(posedge clk_core);
+    if (mgmt_ready) fail("clear done too early");
     mgmt_access(0, 8'h05, '0, value);
+    if (value !== '0) fail("entry not cleared after core reset");
+    repeat (8) @(posedge clk_core);
+    core_rst_raw = 1'b0;
+    repeat (4) @(posedge clk_core);
+    core_rst_raw = 1'b1;
+    wait (mgmt_ready);
+    mgmt_access(0, 8'hFF, '0, value);
     if (value !== '0) fail("entry not cleared after core reset");
     write_entry(8'h05, make_entry(qp_a, 5, 0, 0, 1, 0, 0, 0, 1, 0, 0));
     send(build(0, 0, 4791, 8'h04, qp_a, 5, 0, 4));
     check_entry(8'h05);
     drain();
 
-    $display("front_tb: %0d frames sent, %0d seen, %0d RoCE, %0d cut, %0d lost in the FIFO",
-             frames_sent, frames_seen, roce_seen, cut_seen, lost_seen);
+    $display("front_tb: %0d frames sent, %0d seen, %0d RoCE, %0d cut (%0d after the record), %0d lost in the FIFO",
+             frames_sent, frames_seen, roce_seen, cut_seen, cut_kept, lost_seen);
     $display("front_tb: events rx %0d, requests %0d, responses %0d, other %0d, mismatch %0d, psn errors %0d, cuts %0d",
              count_rx_frame, count_requests, count_responses, count_other, count_mismatch, count_psn_errors,
              count_port_cut);

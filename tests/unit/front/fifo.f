@@ -1,0 +1,3 @@
+rtl/jam_sync.sv
+rtl/jam_async_fifo.sv
+tests/unit/front/fifo_tb.sv
