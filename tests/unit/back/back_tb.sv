@@ -155,11 +155,11 @@ module back_tb;
     if (ed_valid && ed_ready) begin
       accepted_beats++;
     end
+    source_credit += source_rate;
+    if (source_credit > source_limit) source_credit = source_limit;
+    if (source_credit / 1000 > max_backlog) max_backlog = source_credit / 1000;
     if (!ed_valid || ed_ready) begin
       ed_valid <= 1'b0;
-      source_credit += source_rate;
-      if (source_credit > source_limit) source_credit = source_limit;
-      if (source_credit / 1000 > max_backlog) max_backlog = source_credit / 1000;
       if (core_rst_n && send_queue.size() > 0 && source_credit >= 1000) begin
         int id;
         int beat;
