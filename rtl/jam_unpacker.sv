@@ -67,7 +67,7 @@ module jam_unpacker #(
   // cut in the middle never leaves joined to the next one.
   logic first_line;
   logic dropping;
-  logic keep_line;
+  logic pass_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,7 +85,7 @@ module jam_unpacker #(
     end
   end
 
-  assign keep_line = line_valid && egress_rst_n && (first_line || !dropping);
+  assign pass_line = line_valid && egress_rst_n && (first_line || !dropping);
 
   // BEATS
   logic [127:0] hold_data;
@@ -97,7 +97,7 @@ module jam_unpacker #(
     if (!egress_rst_n) begin
       hold_valid <= 1'b0;
     end else begin
-      hold_valid <= keep_line && two_beats;
+      hold_valid <= pass_line && two_beats;
     end
     hold_data  <= line_data[255:128];
     hold_bytes <= line_last ? last_bytes : 4'd15;
@@ -105,7 +105,7 @@ module jam_unpacker #(
     hold_tuser <= line_last && last_tuser;
   end
 
-  assign beat_valid = hold_valid || keep_line;
+  assign beat_valid = hold_valid || pass_line;
   assign beat_data  = hold_valid ? hold_data : line_data[127:0];
   assign beat_bytes = hold_valid ? hold_bytes : ((line_last && !two_beats) ? last_bytes : 4'd15);
   assign beat_last  = hold_valid ? hold_last : (line_last && !two_beats);
