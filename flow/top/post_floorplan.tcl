@@ -1,0 +1,167 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Fixes a cell on the row that holds (x, y), in the row's orientation, at the
+# nearest free sites to the east.
+proc place_fixed {inst x y} {
+  global block
+  set master [$inst getMaster]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    while {$x + [$master getWidth] <= [$box xMax]} {
+      set clear 1
+      foreach other [$block getInsts] {
+        if {$other eq $inst || ![$other isPlaced]} {
+          continue
+        }
+        set taken [$other getBBox]
+        if {[$taken xMin] < $x + [$master getWidth] && [$taken xMax] > $x &&
+            [$taken yMin] < [$box yMax] && [$taken yMax] > [$box yMin]} {
+          set clear 0
+          set x [expr {[$box xMin] + (([$taken xMax] - [$box xMin] + $site - 1) / $site) * $site}]
+          break
+        }
+      }
+      if {$clear} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        return
+      }
+    }
+  }
+  error "regions: no row site for [$inst getName] at ($x, $y)"
+}
+
+proc make_region {name x1 y1 x2 y2 insts} {
+  global block
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  return $region
+}
+
+# Follows a pin back through buffers and inverters to the flop that drives it.
+proc driving_flop {iterm} {
+  set cells {}
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    if {[[$inst getMaster] isSequential]} {
+      return $cells
+    }
+    set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set iterm [lindex $inputs 0]
+  }
+  error "regions: no flop found behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# REGIONAL GATES
+# A gate whose output reaches a lane's core_clk pin is that lane's gate; the
+# one left on the trunk is the top gate.
+set lane_gates [dict create]
+set top_gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  set inst [$block findInst [get_full_name $cell]]
+  set lane ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "jam_lane" && [[$iterm getMTerm] getName] eq "core_clk"} {
+      regexp {(\d+)$} [[$iterm getInst] getName] -> lane
+    }
+  }
+  if {$lane eq ""} {
+    lappend top_gates $inst
+  } else {
+    dict set lane_gates $lane $inst
+  }
+}
+if {[dict size $lane_gates] != 8 || [llength $top_gates] != 1} {
+  error "regions: found [dict size $lane_gates] lane gates and [llength $top_gates] top gates, expected 8 and 1"
+}
+
+# The lane gates sit in the middle of the fan-out channel under (or over) the
+# lane's clock pin; the top gate at the die centre.
+set gate_box_half_width [expr {int(6.0 * $dbu)}]
+set gate_box_half_height [expr {int(2.16 * $dbu)}]
+set gate_sites [dict create]
+set gate_names [dict create [lindex $top_gates 0] gate_top]
+dict for {lane gate} $lane_gates {
+  dict set gate_names $gate gate_lane$lane
+  set lane_inst [$block findInst u_lane$lane]
+  lassign [centre_of [[$lane_inst findITerm core_clk] getBBox]] pin_x pin_y
+  set offset [expr {int($fanout_channel / 2.0 * $dbu)}]
+  set y [expr {$lane < 4 ? [[$lane_inst getBBox] yMin] - $offset : [[$lane_inst getBBox] yMax] + $offset}]
+  dict set gate_sites $gate [list $pin_x $y]
+}
+set die [$block getDieArea]
+dict set gate_sites [lindex $top_gates 0] [centre_of $die]
+
+# Each gate's enable flop, and a lane gate's wake synchronizer, are held in a
+# small box around the gate.
+set wake_stages [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\.u_wake_sync\.} [$inst getName] -> prefix]} {
+    dict lappend wake_stages $prefix $inst
+  }
+}
+
+dict for {gate site} $gate_sites {
+  lassign $site x y
+  place_fixed $gate $x $y
+  set members [driving_flop [$gate findITerm ENA]]
+  regsub {\.u_icg\.u_cell$} [$gate getName] {} prefix
+  if {[dict exists $wake_stages $prefix]} {
+    lappend members {*}[dict get $wake_stages $prefix]
+  }
+  lassign [centre_of [$gate getBBox]] x y
+  make_region [dict get $gate_names $gate] \
+    [expr {$x - $gate_box_half_width}] [expr {$y - $gate_box_half_height}] \
+    [expr {$x + $gate_box_half_width}] [expr {$y + $gate_box_half_height}] $members
+  puts "regions: [$gate getName] at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) with [llength $members] cells beside it"
+}
+
+# CLOCK ENTRY
+# The core clock select and the ctl_clk divider with its select sit in the
+# west strip beside the core_clk pin.
+set entry {}
+foreach cell [get_cells -hierarchical {*core_clk_mux* *ctl_clk_mux*}] {
+  lappend entry [$block findInst [get_full_name $cell]]
+}
+set ctl_select [$block findInst [get_full_name [get_cells -hierarchical *ctl_clk_mux*u_select]]]
+lappend entry {*}[driving_flop [$ctl_select findITerm A1]]
+
+set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+lassign [centre_of $clock_pin] pin_x pin_y
+set entry_box_height [expr {int(8.0 * $dbu)}]
+make_region clock_entry \
+  [expr {int($core_margin * $dbu)}] [expr {max(int($core_margin * $dbu), $pin_y - $entry_box_height / 2)}] \
+  [expr {int($west_strip * $dbu)}] [expr {$pin_y + $entry_box_height / 2}] $entry
+puts "regions: clock entry of [llength $entry] cells at the core_clk pin"

@@ -1,0 +1,40 @@
+# ROUTING
+# The top routes on M2 to M7 and crosses the lanes on M7 alone. M8 and M9
+# carry only the supply mesh.
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set pin_layers    {M5}
+
+# CELLS
+# The scan flops and clock gates are placed by script only, and the fractional
+# drives crowd pin access.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+
+# SLVT waits for timing repair after legalization, which swaps it in on
+# failing paths only.
+set slvt_cells *_ASAP7_75t_SL
+set port_buffer BUFx4_ASAP7_75t_R
+
+# FLOORPLAN
+set core_margin  1.08
+set tap_distance 25
+set tap_cell     TAPCELL_ASAP7_75t_R
+
+# SCAN
+# The top's flops are on two trees: the core clock (behind the trunk and its
+# nine gates) and ctl_clk. Each chain keeps to one of them.
+set scan_chains {
+  {0 core_clk}
+  {1 core_clk}
+  {2 core_clk}
+  {3 core_clk}
+  {4 core_clk}
+  {5 core_clk}
+  {6 core_clk}
+  {7 ctl_clk}
+}
+set scan_band_height 5.0
+
+# PLACEMENT
+set place_density 0.55
+set setup_margin  0
