@@ -32,6 +32,10 @@ module jam_clkctl (
   );
 
   // RESET SYNCHRONIZERS
+  // ctl_rst_n is first synchronized into the core clock, which always runs,
+  // and that copy feeds the ctl_clk synchronizer. Its first release then
+  // reaches the register block over ctl_clk edges that follow a known
+  // divider state.
   logic ctl_rst_root_n;
 
   jam_rst_sync u_core_rst_sync (
@@ -41,14 +45,6 @@ module jam_clkctl (
     .rst_sync_n (core_rst_sync_n)
   );
 
-  jam_rst_sync u_ctl_rst_sync (
-    .clk        (ctl_clk),
-    .rst_n      (ctl_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (ctl_rst_sync_n)
-  );
-
-  // Seen by the divider only.
   jam_rst_sync u_ctl_rst_root_sync (
     .clk        (clk_root),
     .rst_n      (ctl_rst_n),
@@ -56,13 +52,26 @@ module jam_clkctl (
     .rst_sync_n (ctl_rst_root_n)
   );
 
+  jam_rst_sync u_ctl_rst_sync (
+    .clk        (ctl_clk),
+    .rst_n      (ctl_rst_root_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (ctl_rst_sync_n)
+  );
+
   // CTL_CLK DIVIDER
-  // The toggle flop is reset only while both resets are held, so ctl_clk
-  // keeps running through a core reset or a register reset alone.
+  // The toggle flop is cleared for one cycle as the register reset is
+  // released, which at most lengthens one low phase of ctl_clk. A core reset
+  // never touches it, so ctl_clk runs through every core reset.
+  logic ctl_rst_root_seen;
   logic ctl_divide;
 
   always_ff @(posedge clk_root) begin
-    if (!core_rst_sync_n && !ctl_rst_root_n) begin
+    ctl_rst_root_seen <= ctl_rst_root_n;
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (ctl_rst_root_n && !ctl_rst_root_seen) begin
       ctl_divide <= 1'b0;
     end else begin
       ctl_divide <= !ctl_divide;

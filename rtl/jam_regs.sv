@@ -264,8 +264,18 @@ module jam_regs #(
   logic        read_resp;
   logic [31:0] read_data;
   logic        read_accept;
+  logic        read_global;
+  logic        read_lane;
+  logic [2:0]  read_lane_number;
+  logic        read_stat;
+  logic        read_stat_exists;
 
-  assign read_accept = s_axil_arvalid && read_ready;
+  assign read_accept      = s_axil_arvalid && read_ready;
+  assign read_global      = (read_addr[15:5] == '0);
+  assign read_lane        = (read_addr[15:11] == 5'b00010);
+  assign read_lane_number = read_addr[10:8];
+  assign read_stat        = read_lane && read_addr[7];
+  assign read_stat_exists = read_stat && (5'(read_addr[6:3]) < 5'(STAT_COUNTERS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -297,21 +307,11 @@ module jam_regs #(
   assign s_axil_rdata   = read_data;
 
   // READ MUX
-  logic        read_global;
-  logic        read_lane;
-  logic [2:0]  read_lane_number;
-  logic        read_stat;
-  logic        read_stat_exists;
   logic [15:0] snapshot;
   logic [31:0] read_value;
 
-  assign read_global      = (read_addr[15:5] == '0);
-  assign read_lane        = (read_addr[15:11] == 5'b00010);
-  assign read_lane_number = read_addr[10:8];
-  assign read_stat        = read_lane && read_addr[7];
-  assign read_stat_exists = read_stat && (5'(read_addr[6:3]) < 5'(STAT_COUNTERS));
-  assign stat_lane        = read_lane_number;
-  assign stat_index       = read_addr[6:3];
+  assign stat_lane  = read_lane_number;
+  assign stat_index = read_addr[6:3];
 
   always_comb begin
     read_value = '0;

@@ -1,4 +1,4 @@
-// Stand-in for jam_lane in the top's unit tests: management responder, event strobes and idle from rx beats.
+// Stand-in for jam_lane in the top's unit tests: management responder, and event strobes and idle from rx beats.
 module jam_lane (
   input  logic         core_clk,
   input  logic         port_clk,
@@ -59,16 +59,17 @@ module jam_lane (
   output logic         stat_idle
 );
 
-  // The unit tests run port_clk from the core clock, so rx beats are core events here.
   logic clk;
   logic rst_n;
+  logic port_clk_sel;
+  logic port_ready;
   assign clk = scan_mode ? scan_clk : core_clk;
+  assign port_clk_sel = scan_mode ? scan_clk : port_clk;
 
   always_ff @(posedge clk) rst_n <= core_rst_n;
+  always_ff @(posedge port_clk_sel) port_ready <= core_rst_n && port_rst_n;
 
   assign scan_out = scan_en ? scan_in : 4'h0;
-  assign rx_tready = rst_n && cfg_enable;
-  assign rx_waiting = rx_tvalid && port_rst_n;
   assign tx_tdata = '0;
   assign tx_tkeep = '0;
   assign tx_tlast = 1'b0;
@@ -85,25 +86,49 @@ module jam_lane (
   assign dly_wr_desc = '0;
   assign dly_rd_ready = 1'b0;
 
-  // Beats drive the strobes: tdata bit c strobes counter c, bits 20:16 and 28:24 carry byte counts.
+  // Ingress queue: beats enter on port_clk and leave one a cycle on the
+  // gated core clock, as through the real lane's FIFO.
+  logic [28:0] queue [16];
+  int          queue_in;
+  int          queue_out;
+
+  assign rx_tready  = port_ready && cfg_enable && (queue_in - queue_out < 16);
+  assign rx_waiting = (queue_in != queue_out);
+
+  always @(posedge port_clk_sel) begin
+    if (!port_ready) begin
+      queue_in <= queue_out;
+    end else if (rx_tvalid && rx_tready) begin
+      queue[queue_in % 16] <= rx_tdata[28:0];
+      queue_in <= queue_in + 1;
+    end
+  end
+
+  // Each beat strobes the counters named by its bits 15:0; bits 20:16 and
+  // 28:24 carry the byte counts.
   logic [4:0] quiet;
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
+      queue_out <= queue_in;
       stat_event <= '0;
       stat_rx_bytes <= '0;
       stat_tx_bytes <= '0;
       quiet <= '0;
       stat_idle <= 1'b0;
     end else begin
-      stat_event <= (rx_tvalid && rx_tready) ? rx_tdata[15:0] : 16'h0;
-      stat_rx_bytes <= rx_tdata[20:16];
-      stat_tx_bytes <= rx_tdata[28:24];
-      if (rx_tvalid || mgmt_req || mgmt_ack) begin
+      stat_event <= '0;
+      if (queue_in != queue_out) begin
+        stat_event <= queue[queue_out % 16][15:0];
+        stat_rx_bytes <= queue[queue_out % 16][20:16];
+        stat_tx_bytes <= queue[queue_out % 16][28:24];
+        queue_out <= queue_out + 1;
+      end
+      if (queue_in != queue_out || mgmt_req || mgmt_ack) begin
         quiet <= '0;
       end else if (quiet != 5'd16) begin
         quiet <= quiet + 1'b1;
       end
-      stat_idle <= (quiet == 5'd16) && !rx_tvalid;
+      stat_idle <= (quiet == 5'd16) && (queue_in == queue_out) && mgmt_ready;
     end
   end
 
