@@ -48,7 +48,7 @@ MACRO_LIBS_jam_top  = $(FAKERAM_LIB) $(LANE_VIEWS)/jam_lane_$(CORNER).lib
 
 # STAGES
 stage_scripts = flow/common/load.tcl flow/common/report.tcl tools/pnr_hooks.tcl \
-                $(wildcard $(LEVEL_DIR_$(1))/*.tcl)
+                $(filter-out %/image.tcl,$(wildcard $(LEVEL_DIR_$(1))/*.tcl))
 
 define level_stages
 $(BUILD)/synth/$(1).sha: tools/synth.tcl $(RTL_$(1)) $(SDC_FUNC_$(1))
@@ -61,8 +61,8 @@ $(BUILD)/$(1)/place_global.sha: $(BUILD)/$(1)/floorplan.odb flow/common/place_gl
 $(BUILD)/$(1)/place_detail.sha: $(BUILD)/$(1)/place_global.odb flow/common/place_detail.tcl \
   $(call stage_scripts,$(1)) $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1))
 
-$(BUILD)/$(1)/place_global.odb: private STAGE_INPUT = $(BUILD)/$(1)/floorplan.odb
-$(BUILD)/$(1)/place_detail.odb: private STAGE_INPUT = $(BUILD)/$(1)/place_global.odb
+$(BUILD)/$(1)/place_global.odb $(BUILD)/$(1)/place_global.def: private STAGE_INPUT = $(BUILD)/$(1)/floorplan.odb
+$(BUILD)/$(1)/place_detail.odb $(BUILD)/$(1)/place_detail.def: private STAGE_INPUT = $(BUILD)/$(1)/place_global.odb
 $(BUILD)/$(1)/place_global.v: $(BUILD)/$(1)/place_global.odb ;
 
 # Timing views, one corner a session

@@ -40,10 +40,18 @@ foreach inst $flops {
   incr swapped
 }
 
+# Only the synchronizers' stages may stay out of the chains.
 set kept 0
+set strays {}
 foreach inst [$block getInsts] {
   if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
     incr kept
+    if {![regexp {(sync|reset)_stage[12]} [$inst getName]]} {
+      lappend strays [$inst getName]
+    }
   }
 }
-puts "scan: $swapped flops swapped to their scan twins, $kept sequential cells kept"
+puts "scan: $swapped flops swapped to their scan twins, $kept synchronizer stages kept"
+if {[llength $strays] > 0} {
+  error "scan: [llength $strays] flops have no scan twin: [lrange $strays 0 9]"
+}

@@ -3,13 +3,19 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Instances/Names" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible false
-gui::set_display_controls "Layers/M3" visible true
-gui::set_display_controls "Layers/M5" visible true
+# Cells and pins only, without the power straps that cover them
+set options {}
+foreach {control value} {
+  Layers/* false
+  Layers/M3 true
+  Layers/M5 true
+  Nets/* false
+  Instances/* true
+  Instances/Physical/* false
+  Misc/Instances/Names false
+  Misc/Instances/Pins false
+} {
+  lappend options [list $control $value]
+}
 
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+save_image -width $::env(IMAGE_WIDTH) {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(IMAGE_PNG)
