@@ -65,20 +65,24 @@ report_cell_usage > $out.stat
 report_checks -path_count 20 > $out.paths
 report_estimate -path_count 4 > $out.estimate
 
+# Kit cells by flavour; macros and black boxes are counted apart.
 set counts [dict create L 0 R 0 SL 0]
 set area 0.0
 set cells 0
+set macros 0
 foreach cell [get_cells *] {
-  set name [get_property $cell ref_name]
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> tag]} {
-    dict incr counts $tag
+  if {![regexp {_ASAP7_75t_(SL|L|R)$} [get_property $cell ref_name] -> tag]} {
+    incr macros
+    continue
   }
+  dict incr counts $tag
   set area [expr {$area + [get_property $cell area]}]
   incr cells
 }
 set summary [open $out.summary w]
 puts $summary "cells $cells"
 puts $summary [format "area_um2 %.1f" $area]
+puts $summary "macros $macros"
 foreach tag {L R SL} {
   puts $summary [format "vt_%s %d %.1f%%" $tag [dict get $counts $tag] \
     [expr {$cells ? 100.0 * [dict get $counts $tag] / $cells : 0}]]

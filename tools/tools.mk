@@ -37,7 +37,7 @@ $(BUILD)/synth/%.v: $(BUILD)/synth/%.sha
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	$(SYNTH) tools/synth.tcl > $(BUILD)/synth/$*.log 2>&1 \
 	  || { tail -30 $(BUILD)/synth/$*.log; exit 1; }
-	@grep -E '^(cells|area|vt)' $(BUILD)/synth/$*.summary
+	@grep -E '^(cells|area|macros|vt)' $(BUILD)/synth/$*.summary
 
 # PLACE AND ROUTE
 # $(BUILD)/LEVEL/STAGE.odb (or .done) runs flow/common/STAGE.tcl, or
