@@ -468,6 +468,15 @@ module back_tb;
     int expected_rejected;
     int expected_cut;
     int expected_sent;
+    // Frames at the end of a ring's order that a port reset took are lost too
+    if (resync[1]) begin
+      lost += bypass_order.size() - bypass_next;
+      bypass_next = bypass_order.size();
+    end
+    if (resync[0]) begin
+      lost += delay_order.size() - delay_next;
+      delay_next = delay_order.size();
+    end
     expected_rule = 0;
     expected_admitted = 0;
     expected_rejected = 0;
@@ -623,10 +632,15 @@ module back_tb;
         tready_percent = 95;
         mixed_frames(600, 20);
         for (int i = 0; i < 4; i++) begin
+          int waited;
           cycles($urandom_range(1500, 3000));
-          // wait for a frame in the middle of leaving
-          while (!(tx_tvalid && !tx_tlast && rx_beats.size() > 0)) @(posedge clk_port);
-          port_reset($urandom_range(10, 60));
+          // wait for a frame in the middle of leaving, while traffic lasts
+          waited = 0;
+          while (!(tx_tvalid && !tx_tlast && rx_beats.size() > 0) && waited < 20000) begin
+            @(posedge clk_port);
+            waited++;
+          end
+          if (waited < 20000) port_reset($urandom_range(10, 60));
         end
         drain(400000);
         final_checks(1'b0);
