@@ -76,7 +76,6 @@ module jam_edit (
     logic       icrc_end;                   // the ICRC ends in this beat
     logic [3:0] icrc_lane;                  // lane of the ICRC's last byte
     logic [3:0] keep_lane;                  // lane of the beat's last byte
-    logic       short_frame;                // single beat under 4 bytes
   } mark_t;
 
   // RESIDUES
@@ -263,7 +262,6 @@ module jam_edit (
     mark.icrc_end    = roce && (icrc_last[12:4] == index);
     mark.icrc_lane   = icrc_last[3:0];
     mark.keep_lane   = keep_lane;
-    mark.short_frame = !in_frame && fr_last && (keep_lane < 4'd3);
   end
 
   logic        s1_valid;
@@ -412,7 +410,7 @@ module jam_edit (
 
   assign icrc_bad   = s2_mark.icrc_end ? (icrc_state != RESIDUE[s2_mark.icrc_lane])
                                        : (!s2_beat.first && icrc_bad_seen);
-  assign fcs_good   = (fcs_state == RESIDUE[s2_mark.keep_lane]) && !s2_mark.short_frame;
+  assign fcs_good   = fcs_state == RESIDUE[s2_mark.keep_lane];
   assign icrc_value = icrc_state ^ delta_state;
 
   always_comb begin
