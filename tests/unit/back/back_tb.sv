@@ -526,7 +526,6 @@ module back_tb;
   // TESTS
   string test;
   int seed;
-  int errors_before;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "mixed";
@@ -618,9 +617,14 @@ module back_tb;
         tready_random = 1'b0;
         tx_tready <= 1'b0;
         cycles(3000);
-        if (!u_model.dly_empty && ed_ready && send_queue.size() > 0 && u_model.lines[1].size() < 150) begin
-          $display("bypass ring holds %0d lines", u_model.lines[1].size());
+        // A direct frame still to come must now be held off, not dropped
+        foreach (send_queue[i]) begin
+          if (frame_action[send_queue[i]] == ACTION_FORWARD && ed_ready) begin
+            $error("ed_ready high with the port stalled and a direct frame waiting");
+            break;
+          end
         end
+        $display("port stalled: bypass ring holds %0d lines", u_model.lines[1].size());
         tready_random = 1'b1;
         drain(400000);
         final_checks(1'b1);
