@@ -329,7 +329,9 @@ Back-pressure
 * while lane N's port side or core side is in reset, and for the 256 cycles of
   the bank clear after the core reset,
 * from a first beat while the lane-enable bit is clear (the frame in progress is
-  accepted to its end),
+  accepted to its end, at one beat every other port cycle, because
+  ``rx_tready`` comes from a register and the port side learns of ``tlast`` only
+  when the beat has been taken),
 * when the ingress FIFO is full, which happens only while the bypass ring waits
   for room, during the one-cycle stalls of register accesses beyond the 24%
   headroom of the core clock, or while ``tx<N>_tready`` is held low.
@@ -338,7 +340,9 @@ Lane enable and idle
 ~~~~~~~~~~~~~~~~~~~~
 
 A lane whose ``LANE_ENABLE`` bit is clear holds ``rx<N>_tready`` low from the next
-first beat, finishes the frames already inside and then reports idle. Setting
+first beat, finishes the frames already inside and then reports idle. The
+frame in progress when the bit is cleared is accepted at half rate, as listed
+under *Back-pressure*. Setting
 the bit again admits frames from the next first beat. Lane N is idle
 (``IDLE_STATUS`` bit N) when its FIFOs, pipeline and delay rings have been empty
 for 16 cycles.
@@ -555,7 +559,10 @@ Resets
      - lanes, delay rings, statistics
    * - ``port_rst_n_<N>``
      - both sides of lane N's ingress and egress FIFOs; ``rx<N>_tready`` and
-       ``tx<N>_tvalid`` are low while it is asserted. The core side ends the open
+       ``tx<N>_tvalid`` are low from the first ``port_clk_<N>`` edge after it is
+       asserted until it is released. Beats still in the ingress FIFO are lost
+       without a count; a frame that had not yet left the FIFO is lost whole.
+       Frames already in the delay rings are kept and sent after the release. The core side ends the open
        ingress frame, if any, with an error mark: the frame ends with an extra
        one-byte beat of value 0, ``tuser`` is taken as set, and ``port_cut`` is
        counted. If the cut comes before the frame's header record, no rule and
