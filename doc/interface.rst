@@ -447,10 +447,10 @@ Each lane has ``STAT_COUNTERS`` counters (default 8, accepted 4 to 16) of
      - increments on
    * - 0
      - ``rx_frames``
-     - each frame accepted on ``rx`` (at its last beat)
+     - each frame whose last beat leaves the ingress FIFO
    * - 1
      - ``tx_frames``
-     - each frame sent on ``tx`` (at its last beat)
+     - each frame whose last beat enters the egress FIFO
    * - 2
      - ``rule_drop``
      - each frame discarded by a drop rule
@@ -474,10 +474,10 @@ Each lane has ``STAT_COUNTERS`` counters (default 8, accepted 4 to 16) of
      - each frame in which corruption changed a byte
    * - 9
      - ``rx_bytes``
-     - bytes of each accepted beat
+     - bytes of each beat that leaves the ingress FIFO
    * - 10
      - ``tx_bytes``
-     - bytes of each sent beat
+     - bytes of each beat that enters the egress FIFO
    * - 11
      - ``port_cut``
      - each ingress frame cut by a port reset
@@ -489,7 +489,8 @@ Each lane has ``STAT_COUNTERS`` counters (default 8, accepted 4 to 16) of
      - each RoCE response frame
    * - 14
      - ``other``
-     - each frame that is not a request or response
+     - each frame that is not a RoCE request or response, a frame cut before its
+       header record included
    * - 15
      - ``delay_released``
      - each delayed frame that starts to leave
