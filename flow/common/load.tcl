@@ -66,7 +66,6 @@ foreach sdc $::env(SDC_FUNC) {
 }
 source $platform/setRC.tcl
 set_dont_use $dont_use
-set_dont_use $slvt_cells
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }

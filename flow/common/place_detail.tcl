@@ -7,7 +7,6 @@ optimize_mirroring
 
 # TIMING
 estimate_parasitics -placement
-unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

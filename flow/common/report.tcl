@@ -74,6 +74,7 @@ proc stage_report {} {
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} -digits 1 > $reports/$stage.paths
   report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/$stage.hold
+  unit_report $reports/$stage.units
   puts [exec cat $reports/$stage.summary]
 }
 
@@ -101,4 +102,35 @@ proc fanout_tree {net} {
     }
   }
   return [list $pins $cells]
+}
+
+# Worst setup slack by unit of the endpoint, from the first two levels of its
+# instance name, with the start of that path.
+proc unit_of {pin_name} {
+  set instance [lindex [split $pin_name /] 0]
+  set levels [lrange [split $instance .] 0 end-1]
+  if {[llength $levels] == 0} {
+    return "(lane ports and top registers)"
+  }
+  return [join [lrange $levels 0 1] .]
+}
+
+proc unit_report {file} {
+  set worst [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 100] {
+    set endpoint [get_full_name [get_property $end endpoint]]
+    set startpoint [get_full_name [get_property $end startpoint]]
+    set clock [get_full_name [get_property $end endpoint_clock]]
+    set unit [unit_of $endpoint]
+    set slack [get_property $end slack]
+    if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
+      dict set worst $unit [list $slack $clock $startpoint $endpoint]
+    }
+  }
+  set out [open $file w]
+  foreach unit [lsort [dict keys $worst]] {
+    lassign [dict get $worst $unit] slack clock startpoint endpoint
+    puts $out [format "%-40s %8.1f  %-9s %s -> %s" $unit $slack $clock $startpoint $endpoint]
+  }
+  close $out
 }

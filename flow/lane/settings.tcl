@@ -8,9 +8,6 @@ set pin_layers    {M3 M5}
 # drives crowd pin access.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
-# SLVT is held back until timing repair after legalization, which swaps it in
-# on failing paths only, to keep its share under the specification's 28%.
-set slvt_cells *_ASAP7_75t_SL
 set port_buffer BUFx4_ASAP7_75t_R
 
 # FLOORPLAN
