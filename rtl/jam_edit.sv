@@ -48,10 +48,10 @@ module jam_edit (
   // coverage on bytes it does not mask, so their effect on the FCS is undone
   // by the new ICRC, and only a bad received ICRC reaches the new FCS.
 
+  // A beat keeps only the lane of its last byte, because tkeep is 2**k - 1.
   typedef struct packed {
     logic [127:0] data;
-    logic [15:0]  keep;
-    logic         first;
+    logic [3:0]   keep_lane;
     logic         last;
     logic         err;
     logic [1:0]   action;
@@ -60,22 +60,11 @@ module jam_edit (
   } beat_t;
 
   typedef struct packed {
-    logic [127:0] data;
-    logic [15:0]  keep;
-    logic         last;
-    logic         err;
-    logic [1:0]   action;
-    logic [15:0]  delay;
-    logic [7:0]   lines;
-  } out_t;
-
-  typedef struct packed {
     logic       roce;
     logic       edited;                     // rewrite or corrupt
     logic       corrupt;
     logic       icrc_end;                   // the ICRC ends in this beat
     logic [3:0] icrc_lane;                  // lane of the ICRC's last byte
-    logic [3:0] keep_lane;                  // lane of the beat's last byte
   } mark_t;
 
   // RESIDUES
@@ -116,6 +105,10 @@ module jam_edit (
     return 16'd0;
   endfunction
 
+  function automatic logic [15:0] lanes_upto(logic [3:0] last_lane);
+    return 16'hFFFF >> (4'd15 - last_lane);
+  endfunction
+
   function automatic logic [127:0] byte_mask(logic [15:0] lanes);
     logic [127:0] mask;
     for (int lane = 0; lane < 16; lane++) begin
@@ -126,9 +119,8 @@ module jam_edit (
 
   // Lanes of the 4 CRC bytes ending at last_lane, in its beat and in the beat before.
   function automatic logic [15:0] tail_lanes(logic [3:0] last_lane);
-    logic [15:0] upto;
-    upto = 16'hFFFF >> (4'd15 - last_lane);
-    return (last_lane >= 4'd3) ? (upto & (16'hFFFF << (last_lane - 4'd3))) : upto;
+    return (last_lane >= 4'd3) ? (lanes_upto(last_lane) & (16'hFFFF << (last_lane - 4'd3)))
+                               : lanes_upto(last_lane);
   endfunction
 
   function automatic logic [15:0] spill_lanes(logic [3:0] last_lane);
@@ -148,12 +140,14 @@ module jam_edit (
   endfunction
 
   // FLOW CONTROL
-  // Every stage moves on advance, and the hold stage squeezes out bubbles.
+  // Every stage moves on advance. The front and the back register their own
+  // side of each handshake, so ready passes through here combinationally.
   logic advance;
   logic take;
   logic in_frame;
 
-  assign take = fr_valid && fr_ready;
+  assign fr_ready = advance;
+  assign take     = fr_valid && advance;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,7 +242,7 @@ module jam_edit (
 
   always_comb begin
     keep_lane = 4'd0;
-    for (int lane = 0; lane < 16; lane++) begin
+    for (int lane = 1; lane < 16; lane++) begin
       if (fr_keep[lane]) begin
         keep_lane = lane[3:0];
       end
@@ -256,15 +250,15 @@ module jam_edit (
   end
 
   always_comb begin
-    mark.roce        = roce;
-    mark.edited      = rewrite || corrupt;
-    mark.corrupt     = corrupt;
-    mark.icrc_end    = roce && (icrc_last[12:4] == index);
-    mark.icrc_lane   = icrc_last[3:0];
-    mark.keep_lane   = keep_lane;
+    mark.roce      = roce;
+    mark.edited    = rewrite || corrupt;
+    mark.corrupt   = corrupt;
+    mark.icrc_end  = roce && (icrc_last[12:4] == index);
+    mark.icrc_lane = icrc_last[3:0];
   end
 
   logic        s1_valid;
+  logic        s1_first;
   beat_t       s1_beat;
   mark_t       s1_mark;
   logic [15:0] s1_icrc_data;                // lanes taken as received
@@ -288,25 +282,25 @@ module jam_edit (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      s1_beat.data    <= fr_data;
-      s1_beat.keep    <= fr_keep;
-      s1_beat.first   <= !in_frame;
-      s1_beat.last    <= fr_last;
-      s1_beat.err     <= fr_err;
-      s1_beat.action  <= fr_action;
-      s1_beat.delay   <= fr_delay;
-      s1_beat.lines   <= fr_lines;
-      s1_mark         <= mark;
-      s1_icrc_data    <= icrc_on & ~icrc_fill;
-      s1_icrc_fill    <= icrc_on & icrc_fill;
-      s1_icrc_nibble  <= icrc_on & icrc_nibble;
-      s1_fcs_invert   <= in_frame ? 4'd0 : fr_keep[3:0];
-      s1_psn_high     <= rewrite ? lanes_at(bth_pos + 13'd9, index) : 16'd0;
-      s1_psn_middle   <= rewrite ? lanes_at(bth_pos + 13'd10, index) : 16'd0;
-      s1_psn_low      <= rewrite ? lanes_at(bth_pos + 13'd11, index) : 16'd0;
-      s1_corrupt      <= corrupt ? lanes_at(corrupt_pos, index) : 16'd0;
-      s1_psn          <= in_frame ? ctx_psn : fr_psn;
-      s1_corrupt_mask <= in_frame ? ctx_corrupt_mask : fr_corrupt_mask;
+      s1_first          <= !in_frame;
+      s1_beat.data      <= fr_data;
+      s1_beat.keep_lane <= keep_lane;
+      s1_beat.last      <= fr_last;
+      s1_beat.err       <= fr_err;
+      s1_beat.action    <= fr_action;
+      s1_beat.delay     <= fr_delay;
+      s1_beat.lines     <= fr_lines;
+      s1_mark           <= mark;
+      s1_icrc_data      <= icrc_on & ~icrc_fill;
+      s1_icrc_fill      <= icrc_on & icrc_fill;
+      s1_icrc_nibble    <= icrc_on & icrc_nibble;
+      s1_fcs_invert     <= in_frame ? 4'd0 : fr_keep[3:0];
+      s1_psn_high       <= rewrite ? lanes_at(bth_pos + 13'd9, index) : 16'd0;
+      s1_psn_middle     <= rewrite ? lanes_at(bth_pos + 13'd10, index) : 16'd0;
+      s1_psn_low        <= rewrite ? lanes_at(bth_pos + 13'd11, index) : 16'd0;
+      s1_corrupt        <= corrupt ? lanes_at(corrupt_pos, index) : 16'd0;
+      s1_psn            <= in_frame ? ctx_psn : fr_psn;
+      s1_corrupt_mask   <= in_frame ? ctx_corrupt_mask : fr_corrupt_mask;
     end
   end
 
@@ -316,6 +310,9 @@ module jam_edit (
   logic [127:0] delta_stream;
   logic [127:0] icrc_stream;
   logic [127:0] fcs_stream;
+  logic [15:0]  fcs_lanes;
+
+  assign fcs_lanes = lanes_upto(s1_beat.keep_lane);
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
@@ -343,7 +340,7 @@ module jam_edit (
                                | {8{s1_icrc_fill[lane]}}
                                | {4'd0, {4{s1_icrc_nibble[lane]}}};
 
-      fcs_stream[8*lane +: 8] = received & {8{s1_beat.keep[lane]}};
+      fcs_stream[8*lane +: 8] = received & {8{fcs_lanes[lane]}};
       if (lane < 4) begin
         fcs_stream[8*lane +: 8] = fcs_stream[8*lane +: 8] ^ {8{s1_fcs_invert[lane]}};
       end
@@ -360,7 +357,7 @@ module jam_edit (
   jam_crc u_fcs_crc (
     .clk   (clk),
     .load  (crc_load),
-    .first (s1_beat.first),
+    .first (s1_first),
     .data  (fcs_stream),
     .state (fcs_state)
   );
@@ -368,7 +365,7 @@ module jam_edit (
   jam_crc u_icrc_crc (
     .clk   (clk),
     .load  (crc_load),
-    .first (s1_beat.first),
+    .first (s1_first),
     .data  (icrc_stream),
     .state (icrc_state)
   );
@@ -376,12 +373,13 @@ module jam_edit (
   jam_crc u_delta_crc (
     .clk   (clk),
     .load  (crc_load),
-    .first (s1_beat.first),
+    .first (s1_first),
     .data  (delta_stream),
     .state (delta_state)
   );
 
   logic        s2_valid;
+  logic        s2_first;
   beat_t       s2_beat;
   mark_t       s2_mark;
 
@@ -395,6 +393,7 @@ module jam_edit (
 
   always_ff @(posedge clk) begin
     if (advance) begin
+      s2_first     <= s1_first;
       s2_beat      <= s1_beat;
       s2_beat.data <= edited_data;
       s2_mark      <= s1_mark;
@@ -402,6 +401,7 @@ module jam_edit (
   end
 
   // CHECK STAGE
+  // A frame under 4 bytes needs no guard here: no such frame matches a residue.
   logic        icrc_bad_seen;               // an earlier beat of this frame ended a bad ICRC
   logic        icrc_bad;
   logic        fcs_good;
@@ -409,8 +409,8 @@ module jam_edit (
   logic [31:0] fcs_value;
 
   assign icrc_bad   = s2_mark.icrc_end ? (icrc_state != RESIDUE[s2_mark.icrc_lane])
-                                       : (!s2_beat.first && icrc_bad_seen);
-  assign fcs_good   = fcs_state == RESIDUE[s2_mark.keep_lane];
+                                       : (!s2_first && icrc_bad_seen);
+  assign fcs_good   = fcs_state == RESIDUE[s2_beat.keep_lane];
   assign icrc_value = icrc_state ^ delta_state;
 
   always_comb begin
@@ -454,11 +454,11 @@ module jam_edit (
   jam_crc32_rewind #(.BYTES(8)) u_fcs_back8  (.value(fcs_value),  .result(fcs_back8));
 
   logic        s3_valid;
+  logic        s3_first;
   beat_t       s3_beat;
   logic        s3_icrc_here;                // the ICRC of an edited frame ends in this beat
   logic        s3_fcs_here;                 // last beat of an edited frame
   logic [3:0]  s3_icrc_lane;
-  logic [3:0]  s3_keep_lane;
   logic        s3_icrc_good;
   logic        s3_fcs_good;                 // good and no error mark
   logic [31:0] s3_icrc_part;
@@ -474,15 +474,15 @@ module jam_edit (
 
   always_ff @(posedge clk) begin
     if (advance) begin
+      s3_first     <= s2_first;
       s3_beat      <= s2_beat;
       s3_icrc_here <= s2_mark.edited && s2_mark.roce && s2_mark.icrc_end;
       s3_fcs_here  <= s2_mark.edited && s2_beat.last;
       s3_icrc_lane <= s2_mark.icrc_lane;
-      s3_keep_lane <= s2_mark.keep_lane;
       s3_icrc_good <= !icrc_bad;
       s3_fcs_good  <= fcs_good && !s2_beat.err;
       s3_icrc_part <= !s2_mark.icrc_lane[2] ? icrc_back8 : icrc_back4;
-      s3_fcs_part  <= !s2_mark.keep_lane[2] ? fcs_back8 : fcs_back4;
+      s3_fcs_part  <= !s2_beat.keep_lane[2] ? fcs_back8 : fcs_back4;
     end
   end
 
@@ -505,18 +505,17 @@ module jam_edit (
   jam_crc32_rewind #(.BYTES(1)) u_icrc_near_back1 (.value(icrc_near),    .result(icrc_near_back1));
 
   jam_crc32_rewind #(.BYTES(8)) u_fcs_far_back8   (.value(s3_fcs_part),  .result(fcs_far_back8));
-  assign fcs_far = !s3_keep_lane[3] ? fcs_far_back8 : s3_fcs_part;
+  assign fcs_far = !s3_beat.keep_lane[3] ? fcs_far_back8 : s3_fcs_part;
   jam_crc32_rewind #(.BYTES(2)) u_fcs_far_back2   (.value(fcs_far),      .result(fcs_far_back2));
-  assign fcs_near = !s3_keep_lane[1] ? fcs_far_back2 : fcs_far;
+  assign fcs_near = !s3_beat.keep_lane[1] ? fcs_far_back2 : fcs_far;
   jam_crc32_rewind #(.BYTES(1)) u_fcs_near_back1  (.value(fcs_near),     .result(fcs_near_back1));
 
   logic        s4_valid;
-  out_t        s4_beat;
   logic        s4_first;
+  beat_t       s4_beat;
   logic        s4_icrc_here;
   logic        s4_fcs_here;
   logic [3:0]  s4_icrc_lane;
-  logic [3:0]  s4_keep_lane;
   logic [31:0] s4_icrc_patch;
   logic [31:0] s4_fcs_patch;
 
@@ -530,26 +529,22 @@ module jam_edit (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      s4_beat.data   <= s3_beat.data;
-      s4_beat.keep   <= s3_beat.keep;
-      s4_beat.last   <= s3_beat.last;
-      s4_beat.err    <= s3_beat.err;
-      s4_beat.action <= s3_beat.action;
-      s4_beat.delay  <= s3_beat.delay;
-      s4_beat.lines  <= s3_beat.lines;
-      s4_first       <= s3_beat.first;
-      s4_icrc_here   <= s3_icrc_here;
-      s4_fcs_here    <= s3_fcs_here;
-      s4_icrc_lane   <= s3_icrc_lane;
-      s4_keep_lane   <= s3_keep_lane;
-      s4_icrc_patch  <= (!s3_icrc_lane[0] ? icrc_near_back1 : icrc_near) ^ {32{s3_icrc_good}};
-      s4_fcs_patch   <= (!s3_keep_lane[0] ? fcs_near_back1 : fcs_near) ^ {32{s3_fcs_good}};
+      s4_first      <= s3_first;
+      s4_beat       <= s3_beat;
+      s4_icrc_here  <= s3_icrc_here;
+      s4_fcs_here   <= s3_fcs_here;
+      s4_icrc_lane  <= s3_icrc_lane;
+      s4_icrc_patch <= (!s3_icrc_lane[0] ? icrc_near_back1 : icrc_near) ^ {32{s3_icrc_good}};
+      s4_fcs_patch  <= (!s3_beat.keep_lane[0] ? fcs_near_back1 : fcs_near) ^ {32{s3_fcs_good}};
     end
   end
 
   // HOLD STAGE
   // A beat waits here for the next beat of its frame, because a CRC that
-  // ends in the first 3 lanes of a beat starts in the beat before.
+  // ends in the first 3 lanes of a beat starts in the beat before. The held
+  // beat is offered on ed_* once its successor is in the patch stage, or at
+  // once if it is a last beat.
+  logic [3:0]   s4_keep_lane;
   logic [15:0]  icrc_tail;
   logic [15:0]  fcs_tail;
   logic [15:0]  icrc_spill;
@@ -559,26 +554,26 @@ module jam_edit (
   logic [127:0] patch_new;
   logic [127:0] patch_held;
   logic         hold_valid;
-  out_t         hold_beat;
-  logic         release_beat;
-  out_t         push_beat;
+  beat_t        hold_beat;
 
-  assign icrc_tail   = s4_icrc_here ? tail_lanes(s4_icrc_lane) : 16'd0;
-  assign fcs_tail    = s4_fcs_here ? tail_lanes(s4_keep_lane) : 16'd0;
-  assign icrc_spill  = s4_icrc_here ? spill_lanes(s4_icrc_lane) : 16'd0;
-  assign fcs_spill   = s4_fcs_here ? spill_lanes(s4_keep_lane) : 16'd0;
-  assign icrc_spread = spread(s4_icrc_patch, s4_icrc_lane[1:0]);
-  assign fcs_spread  = spread(s4_fcs_patch, s4_keep_lane[1:0]);
-  assign patch_new   = (icrc_spread & byte_mask(icrc_tail)) | (fcs_spread & byte_mask(fcs_tail));
-  assign patch_held  = (icrc_spread & byte_mask(icrc_spill)) | (fcs_spread & byte_mask(fcs_spill));
+  assign s4_keep_lane = s4_beat.keep_lane;
+  assign icrc_tail    = s4_icrc_here ? tail_lanes(s4_icrc_lane) : 16'd0;
+  assign fcs_tail     = s4_fcs_here ? tail_lanes(s4_keep_lane) : 16'd0;
+  assign icrc_spill   = (s4_icrc_here && !s4_first) ? spill_lanes(s4_icrc_lane) : 16'd0;
+  assign fcs_spill    = (s4_fcs_here && !s4_first) ? spill_lanes(s4_keep_lane) : 16'd0;
+  assign icrc_spread  = spread(s4_icrc_patch, s4_icrc_lane[1:0]);
+  assign fcs_spread   = spread(s4_fcs_patch, s4_keep_lane[1:0]);
+  assign patch_new    = (icrc_spread & byte_mask(icrc_tail)) | (fcs_spread & byte_mask(fcs_tail));
+  assign patch_held   = (icrc_spread & byte_mask(icrc_spill)) | (fcs_spread & byte_mask(fcs_spill));
 
-  assign release_beat = hold_valid && (s4_valid || hold_beat.last);
+  assign ed_valid = hold_valid && (s4_valid || hold_beat.last);
+  assign advance  = !ed_valid || ed_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
     end else if (advance) begin
-      hold_valid <= s4_valid || (hold_valid && !release_beat);
+      hold_valid <= s4_valid || (hold_valid && !ed_valid);
     end
   end
 
@@ -589,44 +584,15 @@ module jam_edit (
     end
   end
 
-  // The held beat takes the spill only from the next beat of its own frame.
-  always_comb begin
-    push_beat      = hold_beat;
-    push_beat.data = hold_beat.data ^ ((s4_valid && !s4_first) ? patch_held : 128'd0);
-  end
+  // OUTPUTS
+  assign ed_data   = hold_beat.data ^ (s4_valid ? patch_held : 128'd0);
+  assign ed_keep   = lanes_upto(hold_beat.keep_lane);
+  assign ed_last   = hold_beat.last;
+  assign ed_tuser  = hold_beat.last && hold_beat.err;
+  assign ed_action = hold_beat.action;
+  assign ed_delay  = hold_beat.delay;
+  assign ed_lines  = hold_beat.lines;
 
-  // OUTPUT STAGE
-  // The front and the back both register their side of the handshake, so
-  // ready passes through here without a skid register.
-  logic out_valid;
-  out_t out_beat;
-
-  assign advance  = !out_valid || ed_ready;
-  assign fr_ready = advance;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (advance) begin
-      out_valid <= release_beat;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && release_beat) begin
-      out_beat <= push_beat;
-    end
-  end
-
-  assign ed_valid  = out_valid;
-  assign ed_data   = out_beat.data;
-  assign ed_keep   = out_beat.keep;
-  assign ed_last   = out_beat.last;
-  assign ed_tuser  = out_beat.last && out_beat.err;
-  assign ed_action = out_beat.action;
-  assign ed_delay  = out_beat.delay;
-  assign ed_lines  = out_beat.lines;
-
-  assign busy = s1_valid || s2_valid || s3_valid || s4_valid || hold_valid || out_valid;
+  assign busy = s1_valid || s2_valid || s3_valid || s4_valid || hold_valid;
 
 endmodule
