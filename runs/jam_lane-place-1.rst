@@ -68,9 +68,9 @@ ports (output buffer after a flop against the 150 ps the lane keeps).
 Scan and equivalence
 --------------------
 
-Chains 0 to 2 (core clock) hold 2,947, 2,948 and 2,948 flops and chain 3 (port
-clock) 2,803; 60 synchronizer stages stay out. ``scan_en`` reaches its 11,646
-scan inputs through a tree of 505 buffers and inverters. The netlist after
+Chains 0 to 2 (core clock) hold 2,978, 2,978 and 2,979 flops and chain 3 (port
+clock) 2,804; 60 synchronizer stages stay out. ``scan_en`` reaches its 11,739
+scan inputs through a tree of 647 buffers and inverters. The netlist after
 global placement was proved equal to the RTL with ``scan_en`` held at 0 and the
 scan outputs removed.
 
