@@ -77,6 +77,7 @@ $(BUILD)/$(1)/views_$(corner).done: private CORNER = $(corner)
 
 # Placed picture
 $(BUILD)/$(1)/image.sha: $(BUILD)/$(1)/place_detail.def $(LEVEL_DIR_$(1))/image.tcl
+$(BUILD)/$(1)/image.sha: private STAMP_SETTINGS = $(IMAGE_WIDTH)
 $(BUILD)/$(1)/image.png: private IMAGE_DEF = $(BUILD)/$(1)/place_detail.def
 $(BUILD)/$(1)/image.png: private IMAGE_LEFS = $(MACRO_LEFS_$(1))
 $(BUILD)/$(1)/image.png: private IMAGE_SCRIPT = $(LEVEL_DIR_$(1))/image.tcl
@@ -86,12 +87,18 @@ $(1)-synth: $(BUILD)/synth/$(1).v
 $(foreach stage,$(STAGES),$(1)-$(stage): $(BUILD)/$(1)/$(stage).odb
 )
 $(1)-views: $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views_$(corner).done)
-$(1)-image: $(BUILD)/$(1)/image.png
+$(1)-image: $(BUILD)/$(1)/image_small.png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
 $(BUILD)/%.sha: private STAMP_SETTINGS ?= $(VT_PNR) $(THREADS)
+
+# Pictures for the documents: drawn large so that every cell shows, then
+# averaged down.
+IMAGE_WIDTH = 1600
+$(BUILD)/%/image_small.png: $(BUILD)/%/image.png scripts/png_shrink.py
+	$(PYTHON) scripts/png_shrink.py $< $@ 4
 
 # The top's floorplan needs the lane's views.
 $(BUILD)/jam_top/floorplan.sha: $(LANE_VIEWS)/jam_lane.lef $(LANE_VIEWS)/jam_lane_SS.lib
