@@ -146,8 +146,8 @@ module jam_edit (
   logic take;
   logic in_frame;
 
-  assign fr_ready = advance;
-  assign take     = fr_valid && advance;
+  assign fr_ready = advance && rst_n;
+  assign take     = fr_valid && fr_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

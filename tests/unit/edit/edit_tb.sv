@@ -226,6 +226,7 @@ module edit_tb;
   endfunction
 
   // DRIVER
+  bit     flush = 1'b0;                     // drop every frame not yet sent or checked
   int     valid_pct = 100;
   int     ready_pct = 100;
   frame_c sending;
@@ -243,7 +244,12 @@ module edit_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (fr_valid && fr_ready) begin
+    if (flush) begin
+      send_queue.delete();
+      sending = null;
+      send_beat = 0;
+      fr_valid <= 1'b0;
+    end else if (fr_valid && fr_ready) begin
       taken_beats++;
       if (fr_last) begin
         sending = null;
@@ -252,7 +258,7 @@ module edit_tb;
         send_beat++;
       end
     end
-    if (!fr_valid || fr_ready) begin
+    if (!flush && (!fr_valid || fr_ready)) begin
       if (sending == null && send_queue.size() > 0) begin
         sending = send_queue.pop_front();
       end
@@ -317,7 +323,11 @@ module edit_tb;
       crc_errors += int'(ev_crc_error);
       corrupted  += int'(ev_corrupted);
     end
-    if (ed_valid && ed_ready) begin
+    if (flush) begin
+      expect_queue.delete();
+      receiving = null;
+      receive_beat = 0;
+    end else if (ed_valid && ed_ready) begin
       int beats;
       int bytes_left;
       logic [15:0] keep;
@@ -400,7 +410,8 @@ module edit_tb;
     void'($urandom(seed));
 
     repeat (5) @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     repeat (3) @(posedge clk);
 
     // Known-good frames without edits pass bit-exact.
@@ -474,6 +485,45 @@ module edit_tb;
     end
     drain();
 
+    // Core reset in mid-traffic, and a frame offered in the first cycle after it.
+    valid_pct = 90;
+    ready_pct = 70;
+    for (int i = 0; i < 20; i++) begin
+      roce_case(1'($urandom), $urandom_range(0, 2), $urandom_range(0, 100), 0, 80, 30);
+    end
+    repeat (37) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    flush = 1'b1;
+    @(negedge clk);
+    flush = 1'b0;
+    repeat (4) begin
+      @(negedge clk);
+      if (fr_ready !== 1'b0 || ed_valid !== 1'b0 || busy !== 1'b0) begin
+        $error("in reset: fr_ready %b ed_valid %b busy %b", fr_ready, ed_valid, busy);
+        errors++;
+      end
+    end
+    expected_crc_errors = crc_errors;
+    expected_corrupted = corrupted;
+    valid_pct = 100;
+    for (int i = 0; i < 20; i++) begin
+      roce_case(1'($urandom), $urandom_range(0, 2), $urandom_range(0, 100), 0, 80, 30);
+    end
+    repeat (2) @(negedge clk);
+    if (fr_valid !== 1'b1) begin
+      $error("no beat offered for the first cycle after reset");
+      errors++;
+    end
+    start_taken = taken_beats;
+    rst_n = 1'b1;
+    @(negedge clk);
+    if (taken_beats != start_taken + 1) begin
+      $error("beat offered in the first cycle after reset not taken");
+      errors++;
+    end
+    drain();
+
     for (int k = 1; k <= 16; k++) begin
       if (edited_last_lengths[k] == 0) begin
         $error("no edited frame ended with %0d bytes in its last beat", k);
@@ -493,6 +543,17 @@ module edit_tb;
       $display("FAIL");
     end
     $finish;
+  end
+
+  // Control outputs are never unknown once the reset has acted.
+  logic reset_seen = 1'b0;
+
+  always @(negedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+    if (reset_seen && $isunknown({fr_ready, ed_valid, busy, ev_crc_error, ev_corrupted})) begin
+      $error("unknown control output");
+      errors++;
+    end
   end
 
   initial begin
