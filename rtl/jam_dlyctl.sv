@@ -3,7 +3,6 @@ module jam_dlyctl (
   input  logic        clk,                    // the lane's gated core clock
   input  logic        rst_n,
   input  logic        scan_mode,
-  input  logic [19:0] now,                    // free-running cycle count
 
   // LANE SIDE
   output logic        dly_phase,
@@ -51,6 +50,7 @@ module jam_dlyctl (
 
   logic go;                                        // read at the slot edge ending this cycle
   logic read_ring;                                 // ring of that read, 1 bypass
+  logic read_last;                                 // that read ends its frame
   logic write_delay;
   logic write_bypass;
   logic read_delay;
@@ -60,6 +60,19 @@ module jam_dlyctl (
   assign write_bypass = !phase && dly_wr_valid && dly_wr_ring;
   assign read_delay   = phase && go && !read_ring;
   assign read_bypass  = phase && go && read_ring;
+
+  // TIME
+  // The count runs on the lane's gate, which stays open while a delayed
+  // frame waits.
+  logic [TIME_WIDTH-1:0] now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= '0;
+    end else begin
+      now <= now + 1'b1;
+    end
+  end
 
   // DELAY RING POINTERS
   logic [6:0] delay_wr_ptr;
@@ -104,9 +117,10 @@ module jam_dlyctl (
   end
 
   // RELEASE TIME
+  // Until a delay frame opens, delay_first follows the time base one cycle
+  // behind, so the release adder takes it with a carry in and needs no mux.
   logic                  delay_open;               // a delay frame has lines written
   logic [TIME_WIDTH-1:0] delay_first;
-  logic [TIME_WIDTH-1:0] release_base;
   logic [TIME_WIDTH-1:0] release_time;
 
   always_ff @(posedge clk) begin
@@ -118,13 +132,12 @@ module jam_dlyctl (
   end
 
   always_ff @(posedge clk) begin
-    if (write_delay && !delay_open) begin
+    if (!delay_open && !write_delay) begin
       delay_first <= now;
     end
   end
 
-  assign release_base = delay_open ? delay_first : now;
-  assign release_time = release_base + TIME_WIDTH'({dly_wr_desc[15:0], 2'b00});
+  assign release_time = delay_first + TIME_WIDTH'({dly_wr_desc[15:0], 2'b00}) + 1'b1;
 
   // A delay frame's slot is pushed at the read-slot edge after its last
   // line, so the release adder does not drive the whole store. Its first
@@ -200,10 +213,19 @@ module jam_dlyctl (
   logic                  bypass_ready;
   logic                  pick_bypass;
   logic                  pick_any;
+  logic                  delay_last;
+  logic                  bypass_last;
 
   assign delay_wait   = now - delay_head_release;
   assign delay_due    = delay_head_valid && !delay_wait[TIME_WIDTH-1];
   assign bypass_ready = (bypass_used != '0) || write_bypass;
+
+  // Whether the next read ends its frame is decided with the choice, so the
+  // read-slot edge only acts on flops. A bypass frame whose last line is
+  // written at this edge is not in the slots yet.
+  assign delay_last  = delay_head_valid && (delay_rd_ptr == delay_head_last);
+  assign bypass_last = bypass_head_valid ? (bypass_rd_ptr == bypass_head_last)
+                                         : (write_bypass && dly_wr_last && bypass_rd_ptr == bypass_wr_ptr);
 
   always_comb begin
     if (in_frame) begin
@@ -219,24 +241,21 @@ module jam_dlyctl (
     if (!rst_n) begin
       go <= 1'b0;
       read_ring <= 1'b0;
+      read_last <= 1'b0;
+      delay_pop <= 1'b0;
+      bypass_pop <= 1'b0;
     end else begin
       go <= !phase && dly_rd_ready && pick_any;
       if (!phase) begin
         read_ring <= pick_bypass;
+        read_last <= pick_bypass ? bypass_last : delay_last;
       end
+      // The slot pops have flops of their own, since they fan out to the
+      // whole head register.
+      delay_pop <= !phase && dly_rd_ready && pick_any && !pick_bypass && delay_last;
+      bypass_pop <= !phase && dly_rd_ready && pick_any && pick_bypass && bypass_last;
     end
   end
-
-  // READ SLOT
-  logic delay_last;
-  logic bypass_last;
-  logic read_last;
-
-  assign delay_last  = delay_head_valid && (delay_rd_ptr == delay_head_last);
-  assign bypass_last = bypass_head_valid && (bypass_rd_ptr == bypass_head_last);
-  assign read_last   = read_ring ? bypass_last : delay_last;
-  assign delay_pop   = read_delay && delay_last;
-  assign bypass_pop  = read_bypass && bypass_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

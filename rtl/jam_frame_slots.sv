@@ -78,12 +78,17 @@ module jam_frame_slots #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      head <= (last_one && push) ? push_data : store[head_ptr_plus1];
-    end else if (push && count == '0) begin
-      head <= push_data;
-    end
+  logic head_clk;
+
+  jam_icg u_head_icg (
+    .clk         (clk),
+    .enable      (pop || (push && count == '0)),
+    .test_enable (scan_mode),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= (pop && !(last_one && push)) ? store[head_ptr_plus1] : push_data;
   end
 
 endmodule

@@ -338,8 +338,9 @@ module jam_regs #(
   end
 
   // Registers are sampled in the cycle after acceptance. Counters are
-  // sampled a cycle later, because the top gate may only open on the
-  // access and the statistics register their read one core cycle after it.
+  // sampled one ctl_clk cycle later: the top gate may open only on the
+  // access itself, and the statistics take two top-gate edges to select the
+  // counter, which just fit before that sample.
   assign read_sample = (read_apply && !read_stat) || read_second;
 
   always_ff @(posedge clk) begin

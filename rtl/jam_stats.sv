@@ -12,7 +12,7 @@ module jam_stats #(
   // verilator lint_on UNUSEDSIGNAL
   input  logic [2:0]       read_lane,
   input  logic [3:0]       read_index,
-  output logic [47:0]      read_value         // two clk edges after read_lane and read_index
+  output logic [47:0]      read_value         // three clk edges after read_lane and read_index
 );
 
   localparam int RX_BYTES    = 9;
@@ -23,9 +23,10 @@ module jam_stats #(
 
   // Each counter has a low part with its own adder and a high part that a
   // carry marks as pending. One incrementer per lane serves the pending high
-  // parts, lowest counter first. Every low part wraps no sooner than 32 cycles
-  // and at most 16 counters share the incrementer, so a carry is always served
-  // before the next.
+  // parts, lowest counter first: it picks a counter, registers its high part,
+  // and writes it back incremented, one cycle each. Every low part wraps no
+  // sooner than 32 cycles and at most 16 counters share the incrementer, so
+  // a carry is always served before the next.
   logic [47:0]              value [8][STAT_COUNTERS];  // high and low parts side by side
   logic [STAT_COUNTERS-1:0] pending [8];
 
@@ -46,23 +47,62 @@ module jam_stats #(
 
     // SHARED HIGH INCREMENTER
     logic [STAT_COUNTERS-1:0] waiting;
-    logic [STAT_COUNTERS-1:0] serve;
+    logic [STAT_COUNTERS-1:0] candidates;
+    logic [STAT_COUNTERS-1:0] serve;           // picked, high part read this cycle
+    logic [STAT_COUNTERS-1:0] update;          // high part written this cycle
     logic [HIGH_WIDTH-1:0]    high_parts [STAT_COUNTERS];
+    logic [HIGH_WIDTH-1:0]    high_picked;
     logic [HIGH_WIDTH-1:0]    high_selected;
     logic [HIGH_WIDTH-1:0]    high_next;
 
-    assign serve = waiting & (~waiting + 1'b1);
+    assign candidates = waiting & ~serve & ~update;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        serve <= '0;
+        update <= '0;
+      end else begin
+        serve <= candidates & (~candidates + 1'b1);
+        update <= serve;
+      end
+    end
 
     always_comb begin
-      high_selected = '0;
+      high_picked = '0;
       for (int c = 0; c < STAT_COUNTERS; c++) begin
         if (serve[c]) begin
-          high_selected = high_parts[c];
+          high_picked = high_parts[c];
         end
       end
     end
 
-    assign high_next = rst_n ? high_selected + 1'b1 : '0;
+    always_ff @(posedge clk) begin
+      high_selected <= high_picked;
+    end
+
+    // The increment looks ahead over 8-bit groups to keep the carry short.
+    localparam int GROUPS = (HIGH_WIDTH + 7) / 8;
+
+    logic [GROUPS-2:0]     group_full;
+    logic [GROUPS-1:0]     group_carry;
+    logic [HIGH_WIDTH-1:0] high_sum;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      localparam int FIRST = 8 * g;
+      localparam int WIDTH = (g == GROUPS - 1) ? HIGH_WIDTH - FIRST : 8;
+
+      if (g < GROUPS - 1) begin : g_full
+        assign group_full[g] = &high_selected[FIRST +: WIDTH];
+      end
+      if (g == 0) begin : g_first
+        assign group_carry[g] = 1'b1;
+      end else begin : g_next
+        assign group_carry[g] = &group_full[g-1:0];
+      end
+      assign high_sum[FIRST +: WIDTH] = high_selected[FIRST +: WIDTH] + WIDTH'(group_carry[g]);
+    end
+
+    assign high_next = rst_n ? high_sum : '0;
 
     // COUNTERS
     for (genvar c = 0; c < STAT_COUNTERS; c++) begin : g_counter
@@ -101,7 +141,7 @@ module jam_stats #(
           if (event_q[c]) begin
             low <= low_sum[LOW-1:0];
           end
-          carry_waiting <= (event_q[c] && low_sum[LOW]) || (carry_waiting && !serve[c]);
+          carry_waiting <= (event_q[c] && low_sum[LOW]) || (carry_waiting && !update[c]);
         end
       end
 
@@ -110,7 +150,7 @@ module jam_stats #(
       // The high part loads only when served, or zero in reset.
       jam_icg u_icg (
         .clk         (clk),
-        .enable      (serve[c] || !rst_n),
+        .enable      (update[c] || !rst_n),
         .test_enable (scan_mode),
         .gclk        (high_clk)
       );
@@ -123,18 +163,26 @@ module jam_stats #(
       assign value[lane][c] = {high, low};
 
       a_carry_served : assert property (@(posedge clk) disable iff (!rst_n)
-        (event_q[c] && low_sum[LOW]) |-> (!carry_waiting || serve[c]));
+        (event_q[c] && low_sum[LOW]) |-> (!carry_waiting || update[c]));
     end
 
     assign pending[lane] = waiting;
   end
 
   // READ
-  // The selected counter is registered here and its pending carry added on
-  // the way to the register block, which samples it on ctl_clk.
+  // The counter number from the register block is registered first, then the
+  // selected counter, whose waiting carry is added on the way back to the
+  // register block on ctl_clk.
+  logic [2:0]  select_lane;
+  logic [3:0]  select_index;
   logic [47:0] read_raw;
   logic        read_pending;
   logic        read_bytes;
+
+  always_ff @(posedge clk) begin
+    select_lane <= read_lane;
+    select_index <= read_index;
+  end
 
   always_ff @(posedge clk) begin
     read_raw <= '0;
@@ -142,12 +190,12 @@ module jam_stats #(
     read_bytes <= 1'b0;
     if (rst_n) begin
       for (int c = 0; c < STAT_COUNTERS; c++) begin
-        if (read_index == 4'(c)) begin
-          read_raw <= value[read_lane][c];
-          read_pending <= pending[read_lane][c];
+        if (select_index == 4'(c)) begin
+          read_raw <= value[select_lane][c];
+          read_pending <= pending[select_lane][c];
         end
       end
-      read_bytes <= (read_index == 4'(RX_BYTES)) || (read_index == 4'(TX_BYTES));
+      read_bytes <= (select_index == 4'(RX_BYTES)) || (select_index == 4'(TX_BYTES));
     end
   end
 

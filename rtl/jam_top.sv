@@ -291,20 +291,6 @@ module jam_top #(
     .read_value    (stat_value)
   );
 
-  // TIME BASE
-  // One cycle count on the top gate serves every delay controller. The top
-  // gate is open whenever a lane gate is, so it counts every cycle in which a
-  // delayed frame can wait.
-  logic [19:0] now;
-
-  always_ff @(posedge top_clk) begin
-    if (!core_rst_sync_n) begin
-      now <= '0;
-    end else begin
-      now <= now + 1'b1;
-    end
-  end
-
   // BANKS AND DELAY CONTROLLERS
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic       dly_ce;
@@ -324,7 +310,6 @@ module jam_top #(
       .clk             (lane_clk[lane]),
       .rst_n           (core_rst_sync_n),
       .scan_mode       (scan_mode),
-      .now             (now),
       .dly_phase       (dly_phase[lane]),
       .dly_wr_valid    (dly_wr_valid[lane]),
       .dly_wr_ring     (dly_wr_ring[lane]),

@@ -2,16 +2,14 @@
 `timescale 1ns/1ps
 module dlyctl_tb;
 
-  localparam int WRAP_START = 20'hFF000;      // the time base wraps early in the run
-
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic [19:0] now;
+  logic [19:0] now;                           // the controller's own count, kept alongside
 
   always #0.5 clk = ~clk;
 
   always_ff @(posedge clk) begin
-    now <= rst_n ? now + 1'b1 : 20'(WRAP_START);
+    now <= rst_n ? now + 1'b1 : 20'h0;
   end
 
   // DUT
@@ -39,7 +37,6 @@ module dlyctl_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_mode       (1'b0),
-    .now             (now),
     .dly_phase       (dly_phase),
     .dly_wr_valid    (wr_valid),
     .dly_wr_ring     (wr_ring),
@@ -155,6 +152,11 @@ module dlyctl_tb;
         empty_history[h] = 1'b1;
       end
     end else begin
+
+      if (dut.now !== now) begin
+        $error("time base %0d, expected %0d", dut.now, now);
+        errors++;
+      end
 
       // RETURNED LINE
       if (rd_valid !== expect_valid) begin
@@ -475,6 +477,7 @@ module dlyctl_tb;
     $display("cut-through: bypass lines left before their frame was complete");
 
     // Longest delay, across the wrap of the time base.
+    wait (now == 20'hC0100);
     write_frame(0, 2, 65535, random_desc());
     for (int f = 0; f < 40; f++) begin
       write_frame(1, 3, 0, random_desc());
@@ -519,7 +522,7 @@ module dlyctl_tb;
   end
 
   initial begin
-    #2ms;
+    #4ms;
     $error("watchdog");
     $finish;
   end

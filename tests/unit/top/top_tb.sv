@@ -600,12 +600,17 @@ module top_tb;
     $display("statistics: STAT_HI returns the snapshot of the STAT_LO read");
 
     // A carry still waiting for the shared incrementer is counted in a read.
+    // Exactly one carry of the 5-bit low part is held back.
     before_read = model_count[3][0];
     force dut.u_stats.g_lane[3].serve = '0;
-    send_beats(3, 40, 16'h0000, 16'h0001);
+    send_beats(3, 35 - int'(before_read % 32), 16'h0000, 16'h0001);
     wait_core(10);
+    if (dut.u_stats.pending[3][0] !== 1'b1) begin
+      $error("no carry waiting");
+      errors++;
+    end
     read_counter(3, 0, value);
-    if (value != model_count[3][0] || value - before_read != 40) begin
+    if (value != model_count[3][0] || value - before_read != 35 - before_read % 32) begin
       $error("counter with a waiting carry read %0d, expected %0d", value, model_count[3][0]);
       errors++;
     end
