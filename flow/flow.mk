@@ -65,6 +65,11 @@ $(BUILD)/$(1)/place_global.odb $(BUILD)/$(1)/place_global.def: private STAGE_INP
 $(BUILD)/$(1)/place_detail.odb $(BUILD)/$(1)/place_detail.def: private STAGE_INPUT = $(BUILD)/$(1)/place_global.odb
 $(BUILD)/$(1)/place_global.v: $(BUILD)/$(1)/place_global.odb ;
 
+# Checks on the placed database, for CI
+$(BUILD)/$(1)/check.sha: $(BUILD)/$(1)/place_global.odb flow/common/check.tcl \
+  $(call stage_scripts,$(1)) $(SDC_FUNC_$(1))
+$(BUILD)/$(1)/check.done: private STAGE_INPUT = $(BUILD)/$(1)/place_global.odb
+
 # Timing views, one corner a session
 $(foreach corner,$(CORNERS),
 $(BUILD)/$(1)/views_$(corner).sha: $(BUILD)/$(1)/place_detail.odb flow/common/views.tcl \
@@ -82,10 +87,11 @@ $(BUILD)/$(1)/image.png: private IMAGE_DEF = $(BUILD)/$(1)/place_detail.def
 $(BUILD)/$(1)/image.png: private IMAGE_LEFS = $(MACRO_LEFS_$(1))
 $(BUILD)/$(1)/image.png: private IMAGE_SCRIPT = $(LEVEL_DIR_$(1))/image.tcl
 
-.PHONY: $(1)-synth $(addprefix $(1)-,$(STAGES)) $(1)-views $(1)-image
+.PHONY: $(1)-synth $(addprefix $(1)-,$(STAGES)) $(1)-check $(1)-views $(1)-image
 $(1)-synth: $(BUILD)/synth/$(1).v
 $(foreach stage,$(STAGES),$(1)-$(stage): $(BUILD)/$(1)/$(stage).odb
 )
+$(1)-check: $(BUILD)/$(1)/check.done
 $(1)-views: $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views_$(corner).done)
 $(1)-image: $(BUILD)/$(1)/image_small.png
 endef

@@ -40,6 +40,9 @@ foreach inst $flops {
   incr swapped
 }
 
+# The new flops join the supply nets by the grid's rules.
+global_connect
+
 # Only the synchronizers' stages may stay out of the chains.
 set kept 0
 set strays {}

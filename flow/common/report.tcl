@@ -78,8 +78,10 @@ proc stage_report {} {
   puts [exec cat $reports/$stage.summary]
 }
 
+# Cells added by the stage join the supply nets before the database is saved.
 proc write_stage {} {
   global results stage
+  global_connect
   write_db $results/$stage.odb
   write_def $results/$stage.def
 }
