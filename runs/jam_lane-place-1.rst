@@ -74,4 +74,23 @@ scan inputs through a tree of 647 buffers and inverters. The netlist after
 global placement was proved equal to the RTL with ``scan_en`` held at 0 and the
 scan outputs removed.
 
-Not checked here: hold after the clock tree, routing, and the shift mode.
+A copy of that netlist with one inverter made a buffer was found not equal
+(exit 1, the suspect named at ``stat_event[0]``), so the check is seen to fail.
+
+Supplies and routing
+--------------------
+
+The first check of the placed database found all 11,739 scan flops without
+their supply pins joined: the swap made them after the grid's global
+connection. The swap and every stage now connect before saving, and the check
+passes on supplies and grid. It still fails on eight unconstrained endpoints in
+the functional mode, the four ``scan_out`` ports and the first scan input of
+each chain, which the constraints cut with false paths.
+
+A trial global route of the placed lane on M2 to M6 (not a flow stage) used
+25% of the tracks and left 10 gcell edges over the adjusted capacity, all with
+free tracks, with setup at -30.6 ps after global-route parasitics. The core
+margin of 1.08 um round the rows is kept as the only keep-out.
+
+Not checked here: hold after the clock tree, detailed routing, and the shift
+mode.
