@@ -8,6 +8,7 @@ module jam_clkctl (
 
   // GATE CAUSES
   input  logic [7:0] mgmt_req,
+  input  logic [7:0] mgmt_ack,
   input  logic [7:0] stat_idle,
   input  logic [7:0] cfg_enable,
   input  logic [7:0] rx_waiting,
@@ -111,6 +112,7 @@ module jam_clkctl (
       .scan_mode  (scan_mode),
       .hold       (hold),
       .mgmt_req   (mgmt_req[lane]),
+      .mgmt_ack   (mgmt_ack[lane]),
       .stat_idle  (stat_idle[lane]),
       .cfg_enable (cfg_enable[lane]),
       .rx_waiting (rx_waiting[lane]),

@@ -5,6 +5,7 @@ module jam_lane_gate (
   input  logic scan_mode,
   input  logic hold,                          // reset and the cycles after it
   input  logic mgmt_req,
+  input  logic mgmt_ack,
   input  logic stat_idle,
   input  logic cfg_enable,
   input  logic rx_waiting,                    // port_clk domain
@@ -24,7 +25,9 @@ module jam_lane_gate (
   );
 
   // ENABLE
-  assign open_next = hold || mgmt_req || !stat_idle || (cfg_enable && waiting);
+  // A state access holds the gate until the lane has lowered its
+  // acknowledge, which it does only on its own clock.
+  assign open_next = hold || mgmt_req || mgmt_ack || !stat_idle || (cfg_enable && waiting);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

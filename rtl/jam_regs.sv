@@ -155,7 +155,18 @@ module jam_regs #(
   logic [7:0][15:0][7:0] st_data;
 
   assign command_busy = (command_state != CMD_IDLE);
-  assign command_ack  = mgmt_ack[command_lane];
+  // The acknowledge is registered before any use. ctl_clk leaves a flop on
+  // the core clock, so a zero-delay simulation clocks this block a step
+  // after the core flops of the same edge and reads their new values, while
+  // the byte clock gates latched the old ones. One registered copy gives every
+  // user the same value in simulation and in silicon.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_ack <= 1'b0;
+    end else begin
+      command_ack <= mgmt_ack[command_lane];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

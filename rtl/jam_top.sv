@@ -220,6 +220,7 @@ module jam_top #(
     .core_rst_n      (core_rst_n),
     .ctl_rst_n       (ctl_rst_n),
     .mgmt_req        (mgmt_req),
+    .mgmt_ack        (mgmt_ack),
     .stat_idle       (stat_idle),
     .cfg_enable      (cfg_enable),
     .rx_waiting      (rx_waiting),

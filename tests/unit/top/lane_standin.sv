@@ -123,7 +123,8 @@ module jam_lane (
         stat_tx_bytes <= queue[queue_out % 16][28:24];
         queue_out <= queue_out + 1;
       end
-      if (queue_in != queue_out || mgmt_req || mgmt_ack) begin
+      // A state access does not count against idle, as in the lane.
+      if (queue_in != queue_out) begin
         quiet <= '0;
       end else if (quiet != 5'd16) begin
         quiet <= quiet + 1'b1;
@@ -132,8 +133,21 @@ module jam_lane (
     end
   end
 
-  // Management responder with a bank clear of 40 cycles and a grant delay set by the index.
+  // Management responder with a bank clear of 40 cycles and a grant delay set
+  // by the index. Its inputs are registered first, as every lane port is.
   logic [127:0] bank [256];
+  logic         req_q;
+  logic         we_q;
+  logic [7:0]   index_q;
+  logic [127:0] wdata_q;
+
+  always @(posedge clk) begin
+    req_q <= mgmt_req;
+    we_q <= mgmt_we;
+    index_q <= mgmt_index;
+    wdata_q <= mgmt_wdata;
+  end
+
   logic [5:0]   clear;
   logic [3:0]   wait_count;
   always_ff @(posedge clk) begin
@@ -148,19 +162,19 @@ module jam_lane (
         clear <= clear + 1'b1;
         mgmt_ready <= (clear == 6'd40);
       end
-      if (mgmt_req && !mgmt_ack && mgmt_ready) begin
-        if (wait_count == mgmt_index[3:0]) begin
+      if (req_q && !mgmt_ack && mgmt_ready) begin
+        if (wait_count == index_q[3:0]) begin
           mgmt_ack <= 1'b1;
           wait_count <= '0;
-          if (mgmt_we) begin
-            bank[mgmt_index] <= mgmt_wdata;
+          if (we_q) begin
+            bank[index_q] <= wdata_q;
           end else begin
-            mgmt_rdata <= bank[mgmt_index];
+            mgmt_rdata <= bank[index_q];
           end
         end else begin
           wait_count <= wait_count + 1'b1;
         end
-      end else if (!mgmt_req) begin
+      end else if (!req_q) begin
         mgmt_ack <= 1'b0;
       end
     end

@@ -33,6 +33,8 @@ module top_tb;
   logic [1:0]  rresp;
   logic        rvalid;
   logic        rready = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic        scan_en = 1'b0;
   logic [39:0] scan_out;
 
   initial begin
@@ -175,8 +177,8 @@ module top_tb;
     .s_axil_rready   (rready),
     .scan_clk        (1'b0),
     .scan_mode       (1'b0),
-    .scan_en         (1'b0),
-    .scan_in         (40'h0),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
 
@@ -377,6 +379,11 @@ module top_tb;
     end
     if (hold_cycles < 16) begin
       $error("gates held open %0d cycles after the core reset", hold_cycles);
+      errors++;
+    end
+
+    if ($isunknown({awready, wready, bvalid, bresp, arready, rvalid, rresp, rdata, ctl_clk, rx_tready})) begin
+      $error("a register-port output is unknown after reset");
       errors++;
     end
 
@@ -684,6 +691,18 @@ module top_tb;
       errors++;
     end
     $display("resets: each alone leaves the other domain and ctl_clk running");
+
+    // SCAN PORTS
+    // The stand-in lanes pass their chains straight through while scan_en is high.
+    scan_en = 1'b1;
+    scan_in = {$urandom, $urandom};
+    #1;
+    if (scan_out !== {scan_in[39:8], 8'h00}) begin
+      $error("scan_out %h for scan_in %h", scan_out, scan_in);
+      errors++;
+    end
+    scan_en = 1'b0;
+    $display("scan: lane chains on bits 39:8, top chains low until stitched");
 
     if (errors == 0) begin
       $display("TOP PASS");
