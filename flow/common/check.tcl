@@ -25,6 +25,82 @@ foreach net {VDD VSS} {
   }
 }
 
+# SCAN CHAINS
+# Each chain is followed from its scan input, through buffers and inverters,
+# from scan input to scan output of its flops; every scan flop must be met
+# once, on the clock of its chain.
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      }
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[scan_loads $output]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+set clock_of [dict create]
+foreach clock [get_clocks *] {
+  foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+    dict set clock_of [[$block findInst [get_full_name $cell]] getName] [get_full_name $clock]
+  }
+}
+
+set visited [dict create]
+foreach chain $scan_chains {
+  lassign $chain index clock
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  while {1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      lappend faults "chain $index: [llength $loads] scan loads after $length flops"
+      break
+    }
+    set next [lindex $loads 0]
+    if {[string match *dbBTerm* $next]} {
+      if {[$next getName] ne "scan_out\[$index\]"} {
+        lappend faults "chain $index ends at [$next getName]"
+      }
+      break
+    }
+    set name [$next getName]
+    if {[dict exists $visited $name]} {
+      lappend faults "chain $index meets $name a second time"
+      break
+    }
+    dict set visited $name $index
+    if {![dict exists $clock_of $name] || [dict get $clock_of $name] ne $clock} {
+      lappend faults "chain $index ($clock) holds $name"
+    }
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  puts "check: chain $index has $length flops on $clock"
+}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $visited [$inst getName]]} {
+    lappend faults "scan flop [$inst getName] is in no chain"
+  }
+}
+
 # MACROS
 # Every block is placed and fixed inside the core, and none overlaps another.
 set core [$block getCoreArea]

@@ -5,6 +5,7 @@ set results   $::env(RESULTS_DIR)
 set reports   $results/reports
 set platform  $::env(PLATFORM_DIR)
 set corner    $::env(CORNER)
+file mkdir $reports
 
 source flow/common/report.tcl
 source $level_dir/settings.tcl
