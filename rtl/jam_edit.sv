@@ -60,7 +60,6 @@ module jam_edit (
   } beat_t;
 
   typedef struct packed {
-    logic       roce;
     logic       edited;                     // rewrite or corrupt
     logic       corrupt;
     logic       icrc_end;                   // the ICRC ends in this beat
@@ -220,6 +219,7 @@ module jam_edit (
   logic [15:0] icrc_fill;
   logic [15:0] icrc_nibble;
   logic [3:0]  keep_lane;
+  logic [15:0] edit_lanes;                  // a cut frame can end before its edits
   mark_t       mark;
 
   always_comb begin
@@ -249,11 +249,13 @@ module jam_edit (
     end
   end
 
+  assign edit_lanes = lanes_upto(keep_lane);
+
+  // A cut frame can end before its ICRC does, and then has none.
   always_comb begin
-    mark.roce      = roce;
     mark.edited    = rewrite || corrupt;
     mark.corrupt   = corrupt;
-    mark.icrc_end  = roce && (icrc_last[12:4] == index);
+    mark.icrc_end  = roce && (icrc_last[12:4] == index) && (!fr_last || icrc_last[3:0] <= keep_lane);
     mark.icrc_lane = icrc_last[3:0];
   end
 
@@ -295,10 +297,10 @@ module jam_edit (
       s1_icrc_fill      <= icrc_on & icrc_fill;
       s1_icrc_nibble    <= icrc_on & icrc_nibble;
       s1_fcs_invert     <= in_frame ? 4'd0 : fr_keep[3:0];
-      s1_psn_high       <= rewrite ? lanes_at(bth_pos + 13'd9, index) : 16'd0;
-      s1_psn_middle     <= rewrite ? lanes_at(bth_pos + 13'd10, index) : 16'd0;
-      s1_psn_low        <= rewrite ? lanes_at(bth_pos + 13'd11, index) : 16'd0;
-      s1_corrupt        <= corrupt ? lanes_at(corrupt_pos, index) : 16'd0;
+      s1_psn_high       <= rewrite ? lanes_at(bth_pos + 13'd9, index) & edit_lanes : 16'd0;
+      s1_psn_middle     <= rewrite ? lanes_at(bth_pos + 13'd10, index) & edit_lanes : 16'd0;
+      s1_psn_low        <= rewrite ? lanes_at(bth_pos + 13'd11, index) & edit_lanes : 16'd0;
+      s1_corrupt        <= corrupt ? lanes_at(corrupt_pos, index) & edit_lanes : 16'd0;
       s1_psn            <= in_frame ? ctx_psn : fr_psn;
       s1_corrupt_mask   <= in_frame ? ctx_corrupt_mask : fr_corrupt_mask;
     end
@@ -402,19 +404,23 @@ module jam_edit (
 
   // CHECK STAGE
   // A frame under 4 bytes needs no guard here: no such frame matches a residue.
-  logic        icrc_bad_seen;               // an earlier beat of this frame ended a bad ICRC
+  // Without an ICRC, as in other traffic, the edits reach the FCS.
+  logic        icrc_seen;                   // an earlier beat of this frame ended its ICRC
+  logic        icrc_bad_seen;               // ... and the ICRC was bad
+  logic        icrc_done;
   logic        icrc_bad;
   logic        fcs_good;
   logic [31:0] icrc_value;
   logic [31:0] fcs_value;
 
+  assign icrc_done  = s2_mark.icrc_end || (!s2_first && icrc_seen);
   assign icrc_bad   = s2_mark.icrc_end ? (icrc_state != RESIDUE[s2_mark.icrc_lane])
                                        : (!s2_first && icrc_bad_seen);
   assign fcs_good   = fcs_state == RESIDUE[s2_beat.keep_lane];
   assign icrc_value = icrc_state ^ delta_state;
 
   always_comb begin
-    if (!s2_mark.roce) begin
+    if (!icrc_done) begin
       fcs_value = fcs_state ^ delta_state;
     end else if (icrc_bad) begin
       fcs_value = fcs_state ^ icrc_state;
@@ -425,8 +431,10 @@ module jam_edit (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      icrc_seen     <= 1'b0;
       icrc_bad_seen <= 1'b0;
     end else if (advance && s2_valid) begin
+      icrc_seen     <= icrc_done;
       icrc_bad_seen <= icrc_bad;
     end
   end
@@ -476,7 +484,7 @@ module jam_edit (
     if (advance) begin
       s3_first     <= s2_first;
       s3_beat      <= s2_beat;
-      s3_icrc_here <= s2_mark.edited && s2_mark.roce && s2_mark.icrc_end;
+      s3_icrc_here <= s2_mark.edited && s2_mark.icrc_end;
       s3_fcs_here  <= s2_mark.edited && s2_beat.last;
       s3_icrc_lane <= s2_mark.icrc_lane;
       s3_icrc_good <= !icrc_bad;
@@ -563,8 +571,9 @@ module jam_edit (
   assign fcs_spill    = (s4_fcs_here && !s4_first) ? spill_lanes(s4_keep_lane) : 16'd0;
   assign icrc_spread  = spread(s4_icrc_patch, s4_icrc_lane[1:0]);
   assign fcs_spread   = spread(s4_fcs_patch, s4_keep_lane[1:0]);
-  assign patch_new    = (icrc_spread & byte_mask(icrc_tail)) | (fcs_spread & byte_mask(fcs_tail));
-  assign patch_held   = (icrc_spread & byte_mask(icrc_spill)) | (fcs_spread & byte_mask(fcs_spill));
+  // The two patches can share bytes in a cut frame, so they add.
+  assign patch_new    = (icrc_spread & byte_mask(icrc_tail)) ^ (fcs_spread & byte_mask(fcs_tail));
+  assign patch_held   = (icrc_spread & byte_mask(icrc_spill)) ^ (fcs_spread & byte_mask(fcs_spill));
 
   assign ed_valid = hold_valid && (s4_valid || hold_beat.last);
   assign advance  = !ed_valid || ed_ready;

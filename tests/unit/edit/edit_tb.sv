@@ -115,6 +115,7 @@ module edit_tb;
   frame_c expect_queue[$];
   int     expected_crc_errors = 0;
   int     expected_corrupted = 0;
+  int     overlap_frames = 0;             // edited, with the ICRC reaching into the last 4 bytes
   int     last_lengths[17];
   int     edited_last_lengths[17];
   int     errors = 0;
@@ -158,31 +159,34 @@ module edit_tb;
   // The outgoing bytes and events as the specification gives them.
   function automatic void finish(frame_c frame);
     int  length;
+    bit  icrc_here;
     bit  icrc_bad;
     bit  fcs_bad;
     length = frame.data.size();
-    icrc_bad = frame.roce && (icrc_of(frame.data, frame.ipv6, frame.ip_pos, frame.bth_pos, frame.ip_end)
-                              != read32(frame.data, frame.ip_end - 4));
+    icrc_here = frame.roce && (frame.ip_end <= length);
+    icrc_bad = icrc_here && (icrc_of(frame.data, frame.ipv6, frame.ip_pos, frame.bth_pos, frame.ip_end)
+                             != read32(frame.data, frame.ip_end - 4));
     fcs_bad = (length < 4) || (crc32(frame.data, length - 4) != read32(frame.data, length - 4));
     frame.crc_error = icrc_bad || fcs_bad || frame.err;
     frame.action = 2'($urandom_range(0, 2));
     frame.delay  = 16'($urandom);
     frame.expected = frame.data;
     if (frame.rewrite || frame.corrupt) begin
-      if (frame.rewrite) begin
-        frame.expected[frame.bth_pos + 9]  = frame.psn[23:16];
-        frame.expected[frame.bth_pos + 10] = frame.psn[15:8];
-        frame.expected[frame.bth_pos + 11] = frame.psn[7:0];
+      for (int i = 0; i < 3; i++) begin
+        if (frame.rewrite && frame.bth_pos + 9 + i < length) begin
+          frame.expected[frame.bth_pos + 9 + i] = frame.psn[23 - 8*i -: 8];
+        end
       end
-      if (frame.corrupt) begin
+      if (frame.corrupt && frame.corrupt_pos < length) begin
         frame.expected[frame.corrupt_pos] = frame.expected[frame.corrupt_pos] ^ frame.corrupt_mask;
       end
-      if (frame.roce) begin
+      if (icrc_here) begin
         write32(frame.expected, frame.ip_end - 4,
                 icrc_of(frame.expected, frame.ipv6, frame.ip_pos, frame.bth_pos, frame.ip_end)
                 ^ {32{icrc_bad}});
       end
       write32(frame.expected, length - 4, crc32(frame.expected, length - 4) ^ {32{fcs_bad || frame.err}});
+      overlap_frames += int'(icrc_here && frame.ip_end > length - 4);
       edited_last_lengths[(length - 1) % 16 + 1]++;
     end
     last_lengths[(length - 1) % 16 + 1]++;
@@ -222,6 +226,28 @@ module edit_tb;
       end
     end
     frame.err = ($urandom_range(0, 99) < damage_pct / 2);
+    finish(frame);
+  endfunction
+
+  // A RoCE frame cut after some full beats by a port reset: a one-byte beat of
+  // value 0 and the error mark end it, and its ICRC may be missing or reach
+  // into the last 4 bytes.
+  function automatic void roce_cut_case(bit ipv6, int vlans, int payload, bit near_icrc);
+    frame_c frame;
+    int     beats;
+    frame = roce_frame(ipv6, vlans, payload, 0);
+    beats = near_icrc ? (frame.ip_end + 2) / 16 : $urandom_range(1, frame.data.size() / 16 - 1);
+    if (beats < 1) beats = 1;
+    while (frame.data.size() > 16 * beats) begin
+      void'(frame.data.pop_back());
+    end
+    frame.data.push_back(8'd0);
+    frame.rewrite = $urandom_range(0, 1);
+    frame.psn = 24'($urandom);
+    frame.corrupt = $urandom_range(0, 1) && (frame.ip_end - 4 > frame.bth_pos + 12);
+    frame.corrupt_pos = $urandom_range(frame.bth_pos + 12, frame.ip_end - 5);
+    frame.corrupt_mask = 8'($urandom_range(1, 255));
+    frame.err = 1'b1;
     finish(frame);
   endfunction
 
@@ -350,10 +376,10 @@ module edit_tb;
         end
         for (int lane = 0; lane < 16 && lane < bytes_left; lane++) begin
           if (ed_data[8*lane +: 8] !== receiving.expected[16 * receive_beat + lane]) begin
-            $error("frame %0d byte %0d: %h, expected %h (received %h, length %0d, roce %0d, edited %0d)",
+            $error("frame %0d byte %0d: %h, expected %h (received %h, length %0d, roce %0d, edited %0d, ip_end %0d, rewrite %0d, corrupt %0d at %0d)",
                    frames_done, 16 * receive_beat + lane, ed_data[8*lane +: 8],
                    receiving.expected[16 * receive_beat + lane], receiving.data[16 * receive_beat + lane],
-                   receiving.data.size(), receiving.roce, receiving.rewrite || receiving.corrupt);
+                   receiving.data.size(), receiving.roce, receiving.rewrite || receiving.corrupt, receiving.ip_end, receiving.rewrite, receiving.corrupt, receiving.corrupt_pos);
             errors++;
           end
         end
@@ -456,6 +482,18 @@ module edit_tb;
     end
     drain();
     $display("other frames: %0d, errors %0d", frames_done, errors);
+
+    // Cut RoCE frames, edited or not.
+    for (int i = 0; i < 150; i++) begin
+      roce_cut_case(1'($urandom), $urandom_range(0, 2), $urandom_range(0, 120), $urandom_range(0, 1));
+    end
+    drain();
+    $display("cut frames: %0d, %0d with the ICRC in the last 4 bytes, errors %0d",
+             frames_done, overlap_frames, errors);
+    if (overlap_frames == 0) begin
+      $error("no edited frame had its ICRC in the last 4 bytes");
+      errors++;
+    end
 
     // Minimum frames back to back with no stalls: one beat per cycle in and out.
     valid_pct = 100;
