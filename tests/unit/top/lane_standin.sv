@@ -92,7 +92,12 @@ module jam_lane (
   int          queue_in;
   int          queue_out;
 
-  assign rx_tready  = port_ready && cfg_enable && (queue_in - queue_out < 16);
+  // As in the lane, the enable bit is taken on the gated core clock before
+  // the port side sees it.
+  logic enable_q;
+  always @(posedge clk) enable_q <= cfg_enable;
+
+  assign rx_tready  = port_ready && enable_q && (queue_in - queue_out < 16);
   assign rx_waiting = (queue_in != queue_out);
 
   always @(posedge port_clk_sel) begin

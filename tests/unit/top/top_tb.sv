@@ -549,6 +549,21 @@ module top_tb;
     expect_gate(6, 1'b0, "data waiting on a disabled lane");
     @(negedge core_clk);
     rx_tvalid[6] = 1'b0;
+
+    // Clearing the bit of a closed lane reaches the lane, which then refuses data.
+    write(16'h0004, 32'h0000_0000);
+    wait_core(20);
+    expect_gate(5, 1'b0, "after the enable was cleared");
+    @(negedge core_clk);
+    rx_tvalid[5] = 1'b1;
+    wait_core(40);
+    expect_gate(5, 1'b0, "data offered to a cleared lane");
+    if (rx_tready[5] !== 1'b0) begin
+      $error("lane 5 ready after its enable was cleared");
+      errors++;
+    end
+    @(negedge core_clk);
+    rx_tvalid[5] = 1'b0;
     $display("gates: data waiting opens an enabled lane only, idle closes it");
 
     // STATISTICS
