@@ -22,7 +22,12 @@ set_load 5.0 [all_outputs]
 
 # TESTER INTERFACE
 # The tester drives and samples every port on scan_clk while it shifts.
-set tester_inputs [remove_from_collection [all_inputs] [get_ports {scan_clk core_clk port_clk scan_mode scan_en core_rst_n port_rst_n}]]
+set tester_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {scan_clk core_clk port_clk scan_mode scan_en core_rst_n port_rst_n}} {
+    lappend tester_inputs $port
+  }
+}
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 2000.0 $tester_inputs
 set_input_delay {*}$scan_outside -min 0.0 $tester_inputs

@@ -24,9 +24,13 @@ set_load 5.0 [all_outputs]
 
 # TESTER INTERFACE
 # The tester drives and samples every port on scan_clk while it shifts.
-set clock_ports [get_ports {scan_clk core_clk port_clk_*}]
-set static_ports [get_ports {scan_mode scan_en core_rst_n ctl_rst_n port_rst_n_*}]
-set tester_inputs [remove_from_collection [all_inputs] [concat $clock_ports $static_ports]]
+set tester_inputs {}
+foreach port [all_inputs] {
+  if {![string match {port_clk_*} [get_full_name $port]] && ![string match {port_rst_n_*} [get_full_name $port]]
+      && [get_full_name $port] ni {scan_clk core_clk scan_mode scan_en core_rst_n ctl_rst_n}} {
+    lappend tester_inputs $port
+  }
+}
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 2000.0 $tester_inputs
 set_input_delay {*}$scan_outside -min 0.0 $tester_inputs
