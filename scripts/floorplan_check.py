@@ -602,25 +602,32 @@ def check_top(design, masters, settings, results, pin_net):
     results.check("top:lane_port_counts", all(lane_port_counts.get(lane) == LANE_PORTS for lane in range(LANES)),
                   "ports a lane: " + ", ".join(str(lane_port_counts.get(lane, 0)) for lane in range(LANES)))
 
-    # Regional gates
+    # Regional gates: the lane gates drive a lane's core_clk, the top gate
+    # shares their trunk net. The register stores' gates hang on gated clocks.
     gates = [name for name, item in design.components.items() if item[0].startswith("ICG")]
+    lane_of = {}
+    for gate in gates:
+        for component, pin in design.nets.get(pin_net.get((gate, "GCLK")), []):
+            if component in boxes and pin == "core_clk":
+                lane_of[gate] = component
+    trunks = {pin_net.get((gate, "CLK")) for gate in lane_of}
+    trunk_gates = [gate for gate in gates if pin_net.get((gate, "CLK")) in trunks]
     placed_gates = 0
     problems = []
-    die_centre = centre(die)
-    for gate in gates:
-        gate_box = placed_box(design, masters, gate)
-        gate_centre = centre(gate_box)
-        lane = None
-        for component, pin in forward(design, masters, pin_net, pin_net.get((gate, "GCLK")), depth=0):
-            if component in boxes and pin == "core_clk":
-                lane = component
+    array_centre = ((boxes[north[0]][0] + boxes[north[3]][2]) / 2, centre(die)[1])
+    for gate in trunk_gates:
+        gate_centre = centre(placed_box(design, masters, gate))
+        lane = lane_of.get(gate)
         if lane is None:
-            distance = max(abs(gate_centre[0] - die_centre[0]), abs(gate_centre[1] - die_centre[1]))
+            distance = max(abs(gate_centre[0] - array_centre[0]), abs(gate_centre[1] - array_centre[1]))
             good = distance <= GATE_FROM_CENTRE_UM * dbu
         else:
             clock_pin = centre(pin_box(design, masters, lane, "core_clk"))
             box = boxes[lane]
-            in_channel = (north_bank_top <= gate_centre[1] <= box[1]) if lane in north else (box[3] <= gate_centre[1] <= south_bank_bottom)
+            if lane in north:
+                in_channel = north_bank_top <= gate_centre[1] <= box[1]
+            else:
+                in_channel = box[3] <= gate_centre[1] <= south_bank_bottom
             good = in_channel and abs(gate_centre[0] - clock_pin[0]) <= GATE_FROM_CLOCK_PIN_UM * dbu
         source = driver(design, masters, pin_net.get((gate, "ENA")))
         for _ in range(3):
@@ -638,8 +645,9 @@ def check_top(design, masters, settings, results, pin_net):
             placed_gates += 1
         else:
             problems.append(gate)
-    results.check("top:gates", len(gates) == LANES + 1 and not problems,
-                  f"{placed_gates} of {len(gates)} gates in place with their enable flops" + (f"; {problems[0]} is not" if problems else ""))
+    results.check("top:gates", len(lane_of) == LANES and len(trunk_gates) == LANES + 1 and not problems,
+                  f"{placed_gates} of {len(trunk_gates)} trunk gates in place with their enable flops"
+                  + (f"; {problems[0]} is not" if problems else ""))
 
     # Utilization of the top's own cells over the free rows
     row_height = 0.27 * dbu

@@ -40,15 +40,19 @@ set lane_channel 10.0
 set lane_channel_max 12.0
 set pin_channel 12.0
 
-set stack_height [expr {2 * ($port_strip + $lane_height + $fanout_channel + $bank_height) + $centre_channel}]
+# Two rows more than the stack leave room for rounding the bands to rows.
+set stack_height [expr {2 * ($port_strip + $lane_height + $fanout_channel + $bank_height) + $centre_channel + 2 * $row_height}]
 set row_width [expr {$west_strip + 4 * $lane_width + 3 * $lane_channel + $east_margin}]
 
 # The die is held to 2:1. Spare width widens the lane channels up to their
 # limit and then the east margin; spare height goes to the centre channel.
+# place_macro moves a lane by up to a track to put its pins on tracks, so the
+# channels stop a quarter micron short of their limit.
+set track_allowance 0.25
 if {2 * $stack_height >= $row_width} {
   set die_height [snap [expr {$stack_height + $row_height - 1e-6}] $row_height]
   set spare [expr {2 * $die_height - $row_width}]
-  set widen [expr {min($spare / 3.0, $lane_channel_max - $lane_channel)}]
+  set widen [expr {min($spare / 3.0, $lane_channel_max - $track_allowance - $lane_channel)}]
   set lane_channel [expr {$lane_channel + $widen}]
 } else {
   set die_height [snap [expr {$row_width / 2.0 + $row_height - 1e-6}] $row_height]
@@ -62,7 +66,8 @@ source $platform/openRoad/make_tracks.tcl
 
 # LANE PLACEMENT
 # Lanes 0 to 3 face their MAC pins north (R0), lanes 4 to 7 south (MX).
-set lane_step [expr {$lane_width + $lane_channel}]
+# Whole sites between lane origins, rounded down, keep every channel within its limit.
+set lane_step [snap [expr {$lane_width + $lane_channel}] $site_width]
 set lane_y_north [snap [expr {$die_height - $port_strip - $lane_height}] $row_height]
 set lane_y_south [snap [expr {$port_strip + $row_height - 1e-6}] $row_height]
 set bank_y_north [snap [expr {$lane_y_north - $fanout_channel - $bank_height}] $row_height]
@@ -70,7 +75,7 @@ set bank_y_south [snap [expr {$lane_y_south + $lane_height + $fanout_channel + $
 
 set lane_x {}
 for {set column 0} {$column < 4} {incr column} {
-  lappend lane_x [snap [expr {$west_strip + $column * $lane_step + $site_width - 1e-6}] $site_width]
+  lappend lane_x [expr {[snap [expr {$west_strip + $site_width - 1e-6}] $site_width] + $column * $lane_step}]
 }
 
 foreach name $lane_names {
@@ -197,6 +202,14 @@ set macro_halo_y 0.54
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-puts [format "floorplan: die %.3f x %.3f um, lane %.3f x %.3f um, lane channel %.3f um, centre channel %.3f um" \
+puts [format "floorplan: die %.3f x %.3f um, lane %.3f x %.3f um, lane channel %.3f um, centre channel %.3f um, east margin %.3f um" \
   $die_width $die_height $lane_width $lane_height $lane_channel \
-  [expr {$bank_y_north - $bank_y_south - $bank_height}]]
+  [expr {$bank_y_north - $bank_y_south - $bank_height}] \
+  [expr {$die_width - [lindex $lane_x 3] - $lane_width}]]
+
+# A lane of the same area whose width exceeds its height by this much fills
+# the 2:1 die with no spare band.
+set excess [expr {($stack_height - 2 * $lane_height) / 2.0 - ($row_width - 4 * $lane_width) / 4.0}]
+set matched_width [expr {($excess + sqrt($excess * $excess + 4 * $lane_width * $lane_height)) / 2.0}]
+puts [format "floorplan: a %.1f x %.1f um lane of the same area would leave no spare band" \
+  $matched_width [expr {$lane_width * $lane_height / $matched_width}]]

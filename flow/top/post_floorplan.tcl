@@ -85,30 +85,37 @@ proc driving_flop {iterm} {
 }
 
 # REGIONAL GATES
-# A gate whose output reaches a lane's core_clk pin is that lane's gate; the
-# one left on the trunk is the top gate.
+# A gate whose output reaches a lane's core_clk pin is that lane's gate. The
+# top gate is the other one on the same trunk net; the gates of the register
+# stores hang on gated clocks and are left to the placer.
 set lane_gates [dict create]
-set top_gates {}
+set trunk ""
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
   set inst [$block findInst [get_full_name $cell]]
-  set lane ""
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "jam_lane" && [[$iterm getMTerm] getName] eq "core_clk"} {
       regexp {(\d+)$} [[$iterm getInst] getName] -> lane
+      dict set lane_gates $lane $inst
+      set trunk [[$inst findITerm CLK] getNet]
     }
   }
-  if {$lane eq ""} {
-    lappend top_gates $inst
-  } else {
-    dict set lane_gates $lane $inst
+}
+set top_gates {}
+if {$trunk ne ""} {
+  foreach iterm [$trunk getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK" &&
+        [lsearch -exact [dict values $lane_gates] $inst] < 0} {
+      lappend top_gates $inst
+    }
   }
 }
 if {[dict size $lane_gates] != 8 || [llength $top_gates] != 1} {
-  error "regions: found [dict size $lane_gates] lane gates and [llength $top_gates] top gates, expected 8 and 1"
+  error "regions: found [dict size $lane_gates] lane gates and [llength $top_gates] top gates on the trunk, expected 8 and 1"
 }
 
 # The lane gates sit in the middle of the fan-out channel under (or over) the
-# lane's clock pin; the top gate at the die centre.
+# lane's clock pin; the top gate at the centre of the lane array.
 set gate_box_half_width [expr {int(6.0 * $dbu)}]
 set gate_box_half_height [expr {int(2.16 * $dbu)}]
 set gate_sites [dict create]
@@ -121,8 +128,13 @@ dict for {lane gate} $lane_gates {
   set y [expr {$lane < 4 ? [[$lane_inst getBBox] yMin] - $offset : [[$lane_inst getBBox] yMax] + $offset}]
   dict set gate_sites $gate [list $pin_x $y]
 }
+# The trunk's H-tree is centred on the lane array, which is the die centre
+# less the difference between the west strip and the east margin.
 set die [$block getDieArea]
-dict set gate_sites [lindex $top_gates 0] [centre_of $die]
+set array_west [[[$block findInst u_lane0] getBBox] xMin]
+set array_east [[[$block findInst u_lane3] getBBox] xMax]
+dict set gate_sites [lindex $top_gates 0] \
+  [list [expr {($array_west + $array_east) / 2}] [lindex [centre_of $die] 1]]
 
 # Each gate's enable flop, and a lane gate's wake synchronizer, are held in a
 # small box around the gate.
