@@ -82,7 +82,17 @@ set_false_path -hold -from $fifo_storage -to [get_clocks core_clk]
 set_false_path -hold -from $fifo_storage -to [get_clocks port_clk]
 
 # SCAN PORTS
-# scan_in reaches only scan inputs and scan_out leaves the last flop of a
-# chain; both are timed in the shift mode alone.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The tester uses the chains in the shift mode alone, but their first scan
+# inputs and last outputs are timed here too, on each chain's own clock, so
+# that no scan input is left unchecked. Chains 0 to 2 are on the core tree and
+# chain 3 on the port tree.
+set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$core_outside -max 500.0 $core_chain_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_chain_inputs
+set_output_delay {*}$core_outside -max 500.0 $core_chain_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_chain_outputs
+set_input_delay {*}$port_outside -max 500.0 [get_ports {scan_in[3]}]
+set_input_delay {*}$port_outside -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay {*}$port_outside -max 500.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$port_outside -min 0.0 [get_ports {scan_out[3]}]
