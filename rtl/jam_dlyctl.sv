@@ -137,13 +137,14 @@ module jam_dlyctl (
     end
   end
 
-  assign release_time = delay_first + TIME_WIDTH'({dly_wr_desc[15:0], 2'b00}) + 1'b1;
-
   // A delay frame's slot is pushed at the read-slot edge after its last
-  // line, so the release adder does not drive the whole store. Its first
-  // read could not come sooner anyway.
-  logic                  delay_push;
-  logic [DELAY_SLOT-1:0] delay_push_data;
+  // line, with the release time added up in that cycle from registered
+  // inputs. delay_first holds the frame's base until that edge. The frame's
+  // first read could not come sooner anyway.
+  logic        delay_push;
+  logic [6:0]  delay_push_last;
+  logic [5:0]  delay_push_desc;
+  logic [15:0] delay_push_delay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,9 +156,13 @@ module jam_dlyctl (
 
   always_ff @(posedge clk) begin
     if (write_delay && dly_wr_last) begin
-      delay_push_data <= {delay_wr_ptr, dly_wr_desc[21:16], release_time};
+      delay_push_last <= delay_wr_ptr;
+      delay_push_desc <= dly_wr_desc[21:16];
+      delay_push_delay <= dly_wr_desc[15:0];
     end
   end
+
+  assign release_time = delay_first + TIME_WIDTH'({delay_push_delay, 2'b00}) + 1'b1;
 
   // FRAME SLOTS
   // A slot holds the frame's last line, descriptor bits 21:16 and, in the
@@ -181,7 +186,7 @@ module jam_dlyctl (
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
     .push       (delay_push),
-    .push_data  (delay_push_data),
+    .push_data  ({delay_push_last, delay_push_desc, release_time}),
     .pop        (delay_pop),
     .head_valid (delay_head_valid),
     .head       (delay_head),
