@@ -38,15 +38,11 @@ module jam_edit (
   output logic         busy
 );
 
-  // Both CRCs are kept in a form with a zero initial value: the FCS stream
-  // has its first 4 bytes inverted, and the ICRC stream starts with 4 bytes
-  // of 0xFF just before the IP header. Bytes after a CRC's end enter as zeros,
-  // so every beat takes the same 16-byte step. A received CRC is then good
-  // when the state after its beat equals the residue for its end lane, and
-  // the value to XOR into it is the state rewound by the bytes after its
-  // start, which needs no byte extraction. Edits lie inside the ICRC's
-  // coverage on bytes it does not mask, so their effect on the FCS is undone
-  // by the new ICRC, and only a bad received ICRC reaches the new FCS.
+  // Both CRCs run from a zero state, which gives the same states as the usual
+  // initial value: the FCS stream has its first 4 bytes inverted, and the
+  // ICRC stream has 4 bytes of 0xFF just before the IP header. Bytes after a
+  // CRC's end enter as zeros, so every beat takes the same 16-byte step and
+  // no beat is shifted.
 
   // A beat keeps only the lane of its last byte, because tkeep is 2**k - 1.
   typedef struct packed {
@@ -60,8 +56,8 @@ module jam_edit (
   } beat_t;
 
   typedef struct packed {
-    logic       edited;                     // rewrite or corrupt
-    logic       corrupt;
+    logic       edited;                     // an edit lands in this beat
+    logic       corrupted;                  // ... the corruption does
     logic       icrc_end;                   // the ICRC ends in this beat
     logic [3:0] icrc_lane;                  // lane of the ICRC's last byte
   } mark_t;
@@ -220,6 +216,10 @@ module jam_edit (
   logic [15:0] icrc_nibble;
   logic [3:0]  keep_lane;
   logic [15:0] edit_lanes;                  // a cut frame can end before its edits
+  logic [15:0] psn_high_lanes;
+  logic [15:0] psn_middle_lanes;
+  logic [15:0] psn_low_lanes;
+  logic [15:0] corrupt_lanes;
   mark_t       mark;
 
   always_comb begin
@@ -249,12 +249,16 @@ module jam_edit (
     end
   end
 
-  assign edit_lanes = lanes_upto(keep_lane);
+  assign edit_lanes       = lanes_upto(keep_lane);
+  assign psn_high_lanes   = rewrite ? lanes_at(bth_pos + 13'd9, index) & edit_lanes : 16'd0;
+  assign psn_middle_lanes = rewrite ? lanes_at(bth_pos + 13'd10, index) & edit_lanes : 16'd0;
+  assign psn_low_lanes    = rewrite ? lanes_at(bth_pos + 13'd11, index) & edit_lanes : 16'd0;
+  assign corrupt_lanes    = corrupt ? lanes_at(corrupt_pos, index) & edit_lanes : 16'd0;
 
   // A cut frame can end before its ICRC does, and then has none.
   always_comb begin
-    mark.edited    = rewrite || corrupt;
-    mark.corrupt   = corrupt;
+    mark.edited    = (psn_high_lanes | psn_middle_lanes | psn_low_lanes | corrupt_lanes) != 16'd0;
+    mark.corrupted = corrupt_lanes != 16'd0;
     mark.icrc_end  = roce && (icrc_last[12:4] == index) && (!fr_last || icrc_last[3:0] <= keep_lane);
     mark.icrc_lane = icrc_last[3:0];
   end
@@ -297,10 +301,10 @@ module jam_edit (
       s1_icrc_fill      <= icrc_on & icrc_fill;
       s1_icrc_nibble    <= icrc_on & icrc_nibble;
       s1_fcs_invert     <= in_frame ? 4'd0 : fr_keep[3:0];
-      s1_psn_high       <= rewrite ? lanes_at(bth_pos + 13'd9, index) & edit_lanes : 16'd0;
-      s1_psn_middle     <= rewrite ? lanes_at(bth_pos + 13'd10, index) & edit_lanes : 16'd0;
-      s1_psn_low        <= rewrite ? lanes_at(bth_pos + 13'd11, index) & edit_lanes : 16'd0;
-      s1_corrupt        <= corrupt ? lanes_at(corrupt_pos, index) & edit_lanes : 16'd0;
+      s1_psn_high       <= psn_high_lanes;
+      s1_psn_middle     <= psn_middle_lanes;
+      s1_psn_low        <= psn_low_lanes;
+      s1_corrupt        <= corrupt_lanes;
       s1_psn            <= in_frame ? ctx_psn : fr_psn;
       s1_corrupt_mask   <= in_frame ? ctx_corrupt_mask : fr_corrupt_mask;
     end
@@ -403,16 +407,28 @@ module jam_edit (
   end
 
   // CHECK STAGE
-  // A frame under 4 bytes needs no guard here: no such frame matches a residue.
-  // Without an ICRC, as in other traffic, the edits reach the FCS.
+  // A received CRC is good when the state after its beat equals the residue
+  // for its end lane. No frame under 4 bytes matches one. Rewound to the CRC's
+  // first byte, the state is the received CRC XOR the one the bytes call for,
+  // so it gives the patch without taking the CRC out of the beats.
+  //
+  // Edits lie inside the ICRC's coverage on bytes that it does not mask, so
+  // the new ICRC undoes their effect on the FCS, and only a bad received ICRC
+  // reaches it. In a frame without an ICRC the edits reach the FCS directly.
+  logic        edited_seen;                 // an edit landed in an earlier beat of this frame
+  logic        corrupted_seen;
   logic        icrc_seen;                   // an earlier beat of this frame ended its ICRC
   logic        icrc_bad_seen;               // ... and the ICRC was bad
+  logic        edited;
+  logic        corrupted;
   logic        icrc_done;
   logic        icrc_bad;
   logic        fcs_good;
   logic [31:0] icrc_value;
   logic [31:0] fcs_value;
 
+  assign edited     = s2_mark.edited || (!s2_first && edited_seen);
+  assign corrupted  = s2_mark.corrupted || (!s2_first && corrupted_seen);
   assign icrc_done  = s2_mark.icrc_end || (!s2_first && icrc_seen);
   assign icrc_bad   = s2_mark.icrc_end ? (icrc_state != RESIDUE[s2_mark.icrc_lane])
                                        : (!s2_first && icrc_bad_seen);
@@ -431,11 +447,15 @@ module jam_edit (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      icrc_seen     <= 1'b0;
-      icrc_bad_seen <= 1'b0;
+      edited_seen    <= 1'b0;
+      corrupted_seen <= 1'b0;
+      icrc_seen      <= 1'b0;
+      icrc_bad_seen  <= 1'b0;
     end else if (advance && s2_valid) begin
-      icrc_seen     <= icrc_done;
-      icrc_bad_seen <= icrc_bad;
+      edited_seen    <= edited;
+      corrupted_seen <= corrupted;
+      icrc_seen      <= icrc_done;
+      icrc_bad_seen  <= icrc_bad;
     end
   end
 
@@ -445,7 +465,7 @@ module jam_edit (
       ev_corrupted <= 1'b0;
     end else begin
       ev_crc_error <= advance && s2_valid && s2_beat.last && (icrc_bad || !fcs_good || s2_beat.err);
-      ev_corrupted <= advance && s2_valid && s2_beat.last && s2_mark.corrupt;
+      ev_corrupted <= advance && s2_valid && s2_beat.last && corrupted;
     end
   end
 
@@ -484,8 +504,8 @@ module jam_edit (
     if (advance) begin
       s3_first     <= s2_first;
       s3_beat      <= s2_beat;
-      s3_icrc_here <= s2_mark.edited && s2_mark.icrc_end;
-      s3_fcs_here  <= s2_mark.edited && s2_beat.last;
+      s3_icrc_here <= edited && s2_mark.icrc_end;
+      s3_fcs_here  <= edited && s2_beat.last;
       s3_icrc_lane <= s2_mark.icrc_lane;
       s3_icrc_good <= !icrc_bad;
       s3_fcs_good  <= fcs_good && !s2_beat.err;

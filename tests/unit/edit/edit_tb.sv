@@ -160,6 +160,7 @@ module edit_tb;
   function automatic void finish(frame_c frame);
     int  length;
     bit  icrc_here;
+    bit  changed;
     bit  icrc_bad;
     bit  fcs_bad;
     length = frame.data.size();
@@ -171,7 +172,9 @@ module edit_tb;
     frame.action = 2'($urandom_range(0, 2));
     frame.delay  = 16'($urandom);
     frame.expected = frame.data;
-    if (frame.rewrite || frame.corrupt) begin
+    // A cut frame may end before its edits, and then its bytes do not change.
+    changed = (frame.rewrite && frame.bth_pos + 9 < length) || (frame.corrupt && frame.corrupt_pos < length);
+    if (changed) begin
       for (int i = 0; i < 3; i++) begin
         if (frame.rewrite && frame.bth_pos + 9 + i < length) begin
           frame.expected[frame.bth_pos + 9 + i] = frame.psn[23 - 8*i -: 8];
@@ -191,7 +194,7 @@ module edit_tb;
     end
     last_lengths[(length - 1) % 16 + 1]++;
     expected_crc_errors += int'(frame.crc_error);
-    expected_corrupted  += int'(frame.corrupt);
+    expected_corrupted  += int'(frame.corrupt && frame.corrupt_pos < length);
     send_queue.push_back(frame);
     expect_queue.push_back(frame);
   endfunction
@@ -404,6 +407,14 @@ module edit_tb;
   end
 
   // PHASES
+  function automatic void check_events(string phase);
+    if (crc_errors != expected_crc_errors || corrupted != expected_corrupted) begin
+      $error("%s: crc_error %0d, expected %0d; corrupted %0d, expected %0d",
+             phase, crc_errors, expected_crc_errors, corrupted, expected_corrupted);
+      errors++;
+    end
+  endfunction
+
   task automatic drain();
     int idle;
     idle = 0;
@@ -523,6 +534,8 @@ module edit_tb;
     end
     drain();
 
+    check_events("before reset");
+
     // Core reset in mid-traffic, and a frame offered in the first cycle after it.
     valid_pct = 90;
     ready_pct = 70;
@@ -568,11 +581,7 @@ module edit_tb;
         errors++;
       end
     end
-    if (crc_errors != expected_crc_errors || corrupted != expected_corrupted) begin
-      $error("events: crc_error %0d, expected %0d; corrupted %0d, expected %0d",
-             crc_errors, expected_crc_errors, corrupted, expected_corrupted);
-      errors++;
-    end
+    check_events("after reset");
     $display("frames %0d, crc_error %0d, corrupted %0d, errors %0d",
              frames_done, crc_errors, corrupted, errors);
     if (errors == 0) begin
