@@ -1,4 +1,4 @@
-// Delay-buffer controller of one lane: two rings in the 256-line bank pair, their frame slots and the egress choice.
+// Delay controller of one lane and its bank pair.
 module jam_dlyctl (
   input  logic        clk,                    // the lane's gated core clock
   input  logic        rst_n,

@@ -1,4 +1,4 @@
-// AXI4-Lite register block on ctl_clk: configuration, state bank window and statistics reads.
+// AXI4-Lite register block on ctl_clk.
 module jam_regs #(
   parameter int STAT_COUNTERS = 8
 ) (
@@ -155,11 +155,10 @@ module jam_regs #(
   logic [7:0][15:0][7:0] st_data;
 
   assign command_busy = (command_state != CMD_IDLE);
-  // The acknowledge is registered before any use. ctl_clk leaves a flop on
-  // the core clock, so a zero-delay simulation clocks this block a step
-  // after the core flops of the same edge and reads their new values, while
-  // the byte clock gates latched the old ones. One registered copy gives every
-  // user the same value in simulation and in silicon.
+
+  // The acknowledge is registered before any use. In zero-delay simulation
+  // the flop-made ctl_clk lets plain flops see core values of the same edge,
+  // but not the byte clock gates, so every user takes this one copy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_ack <= 1'b0;

@@ -1,4 +1,4 @@
-// Per-lane statistics counters, 48 bits each, fed by the lanes' event strobes.
+// Statistics counters of the eight lanes.
 module jam_stats #(
   parameter int STAT_COUNTERS = 8
 ) (
@@ -12,7 +12,7 @@ module jam_stats #(
   // verilator lint_on UNUSEDSIGNAL
   input  logic [2:0]       read_lane,
   input  logic [3:0]       read_index,
-  output logic [47:0]      read_value         // three clk edges after read_lane and read_index
+  output logic [47:0]      read_value         // two clk edges after read_lane and read_index
 );
 
   localparam int RX_BYTES    = 9;

@@ -1,4 +1,4 @@
-// Helmsley-JAM top level: eight lanes, their banks and delay controllers, statistics, registers and clock control.
+// Helmsley-JAM top level with its eight lanes.
 module jam_top #(
   parameter int STAT_COUNTERS = 8               // counters per lane, 4 to 16
 ) (

@@ -1,4 +1,4 @@
-// Stand-in for jam_lane in the top's unit tests: management responder, and event strobes and idle from rx beats.
+// Stand-in for jam_lane in the top's unit tests.
 module jam_lane (
   input  logic         core_clk,
   input  logic         port_clk,
