@@ -1,5 +1,7 @@
 // Ethernet CRC-32 (reflected) over one 16-byte beat, byte 0 first.
-module jam_crc32_step (
+module jam_crc32_step #(
+  parameter int REWIND = 0                 // result taken back over this many zero bytes
+) (
   input  logic [31:0]  state,
   input  logic [127:0] data,
   output logic [31:0]  next
@@ -15,6 +17,9 @@ module jam_crc32_step (
     value = crc;
     for (int i = 0; i < 128; i++) begin
       value = {1'b0, value[31:1]} ^ ((value[0] ^ bits[i]) ? POLY : 32'd0);
+    end
+    for (int n = 0; n < 8 * REWIND; n++) begin
+      value = {value[30:0] ^ (value[31] ? POLY[30:0] : 31'd0), value[31]};
     end
     return value;
   endfunction

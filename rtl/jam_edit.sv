@@ -63,7 +63,8 @@ module jam_edit (
   } mark_t;
 
   // RESIDUES
-  // State after a good CRC ending at lane L and 15 - L zero bytes.
+  // State after a good CRC ending at lane L and 15 - L zero bytes, taken back
+  // over 4 bytes as every state here is.
   localparam logic [31:0] POLY = 32'hEDB88320;
 
   function automatic logic [31:0] zero_bytes(logic [31:0] crc, int count);
@@ -78,7 +79,7 @@ module jam_edit (
   function automatic logic [15:0][31:0] residue_table();
     logic [15:0][31:0] table_;
     for (int lane = 0; lane < 16; lane++) begin
-      table_[lane] = zero_bytes(32'hFFFFFFFF, 19 - lane);
+      table_[lane] = zero_bytes(32'hFFFFFFFF, 15 - lane);
     end
     return table_;
   endfunction
@@ -360,7 +361,7 @@ module jam_edit (
 
   assign crc_load = advance && s1_valid;
 
-  jam_crc u_fcs_crc (
+  jam_crc #(.REWIND(4)) u_fcs_crc (
     .clk   (clk),
     .load  (crc_load),
     .first (s1_first),
@@ -368,7 +369,7 @@ module jam_edit (
     .state (fcs_state)
   );
 
-  jam_crc u_icrc_crc (
+  jam_crc #(.REWIND(4)) u_icrc_crc (
     .clk   (clk),
     .load  (crc_load),
     .first (s1_first),
@@ -376,7 +377,7 @@ module jam_edit (
     .state (icrc_state)
   );
 
-  jam_crc u_delta_crc (
+  jam_crc #(.REWIND(4)) u_delta_crc (
     .clk   (clk),
     .load  (crc_load),
     .first (s1_first),
@@ -469,16 +470,13 @@ module jam_edit (
     end
   end
 
-  // The ICRC value is rewound by 4 + (15 - icrc_lane) bytes and the FCS
-  // value by 4 + (15 - keep_lane), over this stage and the next.
-  logic [31:0] icrc_back4;
+  // The states are taken back 4 bytes already. The rest, 15 - icrc_lane bytes
+  // for the ICRC and 15 - keep_lane for the FCS, is taken here and in the
+  // next stage.
   logic [31:0] icrc_back8;
-  logic [31:0] fcs_back4;
   logic [31:0] fcs_back8;
 
-  jam_crc32_rewind #(.BYTES(4)) u_icrc_back4 (.value(icrc_value), .result(icrc_back4));
   jam_crc32_rewind #(.BYTES(8)) u_icrc_back8 (.value(icrc_value), .result(icrc_back8));
-  jam_crc32_rewind #(.BYTES(4)) u_fcs_back4  (.value(fcs_value),  .result(fcs_back4));
   jam_crc32_rewind #(.BYTES(8)) u_fcs_back8  (.value(fcs_value),  .result(fcs_back8));
 
   logic        s3_valid;
@@ -509,31 +507,31 @@ module jam_edit (
       s3_icrc_lane <= s2_mark.icrc_lane;
       s3_icrc_good <= !icrc_bad;
       s3_fcs_good  <= fcs_good && !s2_beat.err;
-      s3_icrc_part <= !s2_mark.icrc_lane[2] ? icrc_back8 : icrc_back4;
-      s3_fcs_part  <= !s2_beat.keep_lane[2] ? fcs_back8 : fcs_back4;
+      s3_icrc_part <= !s2_mark.icrc_lane[3] ? icrc_back8 : icrc_value;
+      s3_fcs_part  <= !s2_beat.keep_lane[3] ? fcs_back8 : fcs_value;
     end
   end
 
   // PATCH STAGE
-  logic [31:0] icrc_far_back8;
+  logic [31:0] icrc_far_back4;
   logic [31:0] icrc_far;
   logic [31:0] icrc_far_back2;
   logic [31:0] icrc_near;
   logic [31:0] icrc_near_back1;
-  logic [31:0] fcs_far_back8;
+  logic [31:0] fcs_far_back4;
   logic [31:0] fcs_far;
   logic [31:0] fcs_far_back2;
   logic [31:0] fcs_near;
   logic [31:0] fcs_near_back1;
 
-  jam_crc32_rewind #(.BYTES(8)) u_icrc_far_back8  (.value(s3_icrc_part), .result(icrc_far_back8));
-  assign icrc_far = !s3_icrc_lane[3] ? icrc_far_back8 : s3_icrc_part;
+  jam_crc32_rewind #(.BYTES(4)) u_icrc_far_back4  (.value(s3_icrc_part), .result(icrc_far_back4));
+  assign icrc_far = !s3_icrc_lane[2] ? icrc_far_back4 : s3_icrc_part;
   jam_crc32_rewind #(.BYTES(2)) u_icrc_far_back2  (.value(icrc_far),     .result(icrc_far_back2));
   assign icrc_near = !s3_icrc_lane[1] ? icrc_far_back2 : icrc_far;
   jam_crc32_rewind #(.BYTES(1)) u_icrc_near_back1 (.value(icrc_near),    .result(icrc_near_back1));
 
-  jam_crc32_rewind #(.BYTES(8)) u_fcs_far_back8   (.value(s3_fcs_part),  .result(fcs_far_back8));
-  assign fcs_far = !s3_beat.keep_lane[3] ? fcs_far_back8 : s3_fcs_part;
+  jam_crc32_rewind #(.BYTES(4)) u_fcs_far_back4   (.value(s3_fcs_part),  .result(fcs_far_back4));
+  assign fcs_far = !s3_beat.keep_lane[2] ? fcs_far_back4 : s3_fcs_part;
   jam_crc32_rewind #(.BYTES(2)) u_fcs_far_back2   (.value(fcs_far),      .result(fcs_far_back2));
   assign fcs_near = !s3_beat.keep_lane[1] ? fcs_far_back2 : fcs_far;
   jam_crc32_rewind #(.BYTES(1)) u_fcs_near_back1  (.value(fcs_near),     .result(fcs_near_back1));
