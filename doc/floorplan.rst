@@ -1,0 +1,325 @@
+Helmsley-JAM floorplan
+======================
+
+The top, ``jam_top``, is a stack of horizontal bands on a 2:1 die. The eight
+lanes form two rows of four along the north and south edges, facing their MACs,
+and the 24 banks stand upright in two rows between them, each group of three
+under (or over) its own lane. The register block and the clock entry take a
+strip along the west edge. Everything is placed by the floorplan scripts from
+queries on the netlist, and the sizes below follow from the lane's abstract,
+so they are worked out again whenever the lane changes.
+
+.. image:: img/jam_top_placed.png
+   :width: 100%
+
+Bands
+-----
+
+From north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height
+     - contents
+   * - north port strip
+     - 5 um
+     - the top's port buffers for lanes 0 to 3
+   * - north lanes
+     - lane height *h*
+     - ``u_lane0`` to ``u_lane3``, west to east, R0, MAC pins north
+   * - north fan-out channel
+     - 15 um
+     - lane gates 0 to 3 with their enable flops, the lanes' boundary wiring
+   * - north bank row
+     - 84 um
+     - banks of lanes 0 to 3, delay controllers, hold buffers
+   * - centre channel
+     - 20 um or more
+     - trunk spine, top gate, statistics
+   * - south bank row
+     - 84 um
+     - banks of lanes 4 to 7
+   * - south fan-out channel
+     - 15 um
+     - lane gates 4 to 7
+   * - south lanes
+     - *h*
+     - ``u_lane4`` to ``u_lane7``, MX, MAC pins south
+   * - south port strip
+     - 5 um
+     - port buffers for lanes 4 to 7
+
+Across the die, from west to east, a 15 um west strip holds the clock entry,
+the ctl_clk divider and the register block. Then come four lane columns of
+the lane width *w* with 10 um channels between them, and at least 5 um at the
+east edge. Lane *k + 4* stands under lane *k*, so the south half is the north
+half mirrored about the centre line.
+
+Die
+---
+
+With *w* and *h* taken from the lane's abstract, the stack gives
+
+* height *H* = 2 (5 + *h* + 15 + 84) + 20 = 2 *h* + 228 um,
+* width *W* = 15 + 4 *w* + 3 x 10 + 5 = 4 *w* + 50 um.
+
+The die is 2 *H* by *H*. When 2 *H* is the larger, the lane channels widen up to
+their limit of 12 um and the east margin takes the rest. When 4 *w* + 50 is the
+larger, *H* is raised to half of it and the centre channel takes the extra
+height. Both edges are rounded up to the 0.27 um row pitch.
+
+The two sides match, with no spare band, when *w* = *h* + 101.5 um. A lane of
+area *A* (its cell area over the 54% starting utilization) is then
+
+    *w* = (101.5 + sqrt(101.5² + 4 *A*)) / 2.
+
+For the plan's 24,000 cells (6,300 um² at 54%) that is 145 x 43 um and a die of
+630 x 315 um. A lane twice that size should grow to about 174 x 72 um, not
+taller at 145 um: a 145 x 87 um lane would leave an east margin of 170 um.
+
+Present die
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - lane abstract
+     - 145.000 x 103.680 um
+   * - die
+     - 872.100 x 436.050 um
+   * - lane channels
+     - 11.67 to 11.82 um
+   * - fan-out channels
+     - 15.05 um (north), 15.15 um (south)
+   * - centre channel
+     - 20.23 um
+   * - east margin
+     - 242 um
+
+The lane has grown to 40,700 cells, twice the plan's estimate, and its
+floorplan keeps the plan's width of 145 um, so the stack is 436 um tall and
+the 2:1 die leaves a margin of 242 um of empty rows east of the lanes. At the
+same area a lane of about 184 x 82 um would fill the die (the floorplan prints
+this figure on every run), with a die of about 785 x 392 um.
+
+Banks
+-----
+
+Each bank (``fakeram_256x128``, 16.72 x 84 um) has all its signal pins on M4
+along its west edge as drawn, with the read data at the south end, the write
+data in the middle and the address, enables and clock at the north end. A
+channel can face at most two banks, so each lane's three banks form a group
+with two pin channels of 12 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the group's west edge
+     - north row
+     - south row
+   * - 0 to 16.72 um: delay bank a
+     - MY, pins east
+     - R180, pins east
+   * - 16.72 to 28.72 um: delay channel
+     - delay controller, hold buffers
+     -
+   * - 28.72 to 45.44 um: delay bank b
+     - R0, pins west
+     - MX, pins west
+   * - 45.44 to 57.44 um: state channel
+     - hold buffers
+     -
+   * - 57.44 to 74.16 um: state bank
+     - R0, pins west
+     - MX, pins west
+
+The group, 74.16 um wide, is centred under its lane, so the delay channel is
+centred 14.36 um west of the lane's centre and the state channel 14.36 um east
+of it. The lane's core-side pins are grouped over these channels (``dly_*``
+over the delay pair, ``st_*`` over the state bank, ``core_clk`` between them).
+The south row is mirrored in X as well as the lanes, which keeps the clock,
+address and enables at the end nearest the fan-out channel in both rows.
+
+The banks are told apart by connectivity, not by name: the net of a bank's
+``rd_out[0]`` reaches ``st_rdata`` of one lane (the state bank) or
+``dly_rd_data`` of one lane (a delay bank, the low half being bank a).
+
+The rest of the bank row, about 35 um on either side of each group, holds the
+rest of the delay controller with its frame stores and the memory wiring of
+about 1,000 signals a lane.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - north, over lane *N* (0 to 3)
+     - ``rx<N>_*`` 148, ``tx<N>_*`` 148, ``port_clk_<N>``, ``port_rst_n_<N>``,
+       ``scan_in`` and ``scan_out`` bits 8 + 4 *N* to 11 + 4 *N*
+     - 306 a lane, 1,224
+   * - south, under lane *N* (4 to 7)
+     - as north
+     - 306 a lane, 1,224
+   * - west, southwest corner (5 to 15 um)
+     - ``core_clk``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_clk_out``
+     - 4
+   * - west, south half
+     - ``s_axil_*``
+     - 114
+   * - west, north half
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 19
+   * - east
+     -
+     - 0
+
+The lane's 306 ports lie on M5 over the lane's own span, which has about 1,500
+places at two tracks apart, so a fifth of them are used. The west pins are on
+M4. Each group is found by name patterns (``rx<N>_*`` and so on), restricted to
+its edge and span, and ``place_pins`` orders the pins within it.
+
+Keep-outs
+---------
+
+* Over each lane, routing blockages on M1 to M6 cover the lane less a 1 um
+  margin, which keeps the lane's own pins reachable. The top crosses a lane on
+  M7 only.
+* The channels between lanes carry soft placement blockages, so they stay free
+  for wiring while their rows keep legal taps and end caps.
+* Rows stop 1.0 um from a macro's side and 0.54 um from its top and bottom.
+* The top routes signals on M2 to M7 (clocks on M4 to M7); M8 and M9 carry only
+  the supply mesh.
+
+Supply grid
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of a pair
+     - where
+   * - M1, M2
+     - rails
+     - 0.018 um
+     - 0.54 um
+     - rows
+   * - M5
+     - vertical
+     - 0.12 um
+     - 2.16 um
+     - rows and over the banks, on the banks' M4 bars
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 4.32 um
+     - rows and over the banks
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - whole die, over the lanes on their M6 pins
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10 um
+     - whole die
+   * - M9
+     - vertical
+     - 1.6 um
+     - 10 um
+     - whole die
+
+The V6 and V7 arrays are cut at a 0.078 um pitch, which keeps the cuts at the
+rule's 45 nm spacing, and the V8 arrays at 0.114 um, which keeps them clear of
+the wide-metal rule on M8 and M9. The kit gives M8 and M9 no resistance, so the
+grid script sets the extraction rules' 8.4 and 8.9 mohm per square.
+
+The mesh is fed at the chip's bumps: VDD on a 50 um grid starting at (25, 25) um,
+VSS on the same grid shifted by half a pitch, each bump a 16 um pad. Every bump
+is given to the drop analysis as points 4 um apart along each M9 strap of its
+net under its pad. ``scripts/bump_points.py`` prints them from a placed DEF, in
+the form of the sign-off configuration's ``sources`` keys. At the present die
+that is 153 VDD and 136 VSS bumps, with five points each.
+
+Each bank row draws about 48 mW from 4 mW a bank. The top's share of the drop is
+2.5% of the supply, against 0.5% inside each lane. The drop has not been
+analysed yet.
+
+Gates and clock entry
+---------------------
+
+The nine regional gates are the kit's clock-gate cells of the ``jam_icg``
+instances. A gate whose output reaches a lane's ``core_clk`` pin is that lane's
+gate and is fixed in the middle of the fan-out channel under (or over) that
+pin, so every lane gate sees the same trunk geometry. The remaining gate is the
+top gate and is fixed on the centre line, midway across the lane array (the die
+centre less half the difference between the west strip and the east margin). Each gate's enable flop, found by
+following its enable pin back through an inverter, and a lane gate's wake
+synchronizer are held in a 12 x 4.3 um region around the gate.
+
+The core clock select, the ctl_clk select and the divide-by-2 flop are held in
+a region of the west strip beside the ``core_clk`` pin.
+
+Scan
+----
+
+The top's own flops are swapped for their scan twins after the floorplan and
+stitched by place after a first global placement, into eight chains from
+``scan_in[7:0]`` to ``scan_out[7:0]``. Each chain keeps to one clock tree, so no
+lockup latch is needed: chains 0 to 6 share the core clock's flops (those
+behind the nine gates, which scan mode opens) and chain 7 takes the ctl_clk
+flops. The synchronizer stages have asynchronous resets, so they keep their
+plain flops and stay out of the chains, and no chain ends on a first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+   * - 0 to 6
+     - ``core_clk``
+     - 2,439 or 2,440
+   * - 7
+     - ``ctl_clk``
+     - 1,318
+
+Checks
+------
+
+``scripts/floorplan_check.py`` holds a placed DEF of either level, and the
+level's settings, to the rules above. For the top it checks the aspect ratio,
+the lane order, orientation and strips, the channel widths, each bank's row,
+orientation and the width of the channel its pins face, the keep-outs and
+halos, the side and span of every port, the gates and their enable flops, the
+routing layers and the eight chains. For the lane it checks the utilization of
+the rows, the sides of the MAC and core pins, the supply pins on M6 and the
+four chains. It ends with a line of passed and failed checks and exits 1 on any
+failure.
+
+Engineering notes
+-----------------
+
+* The top's netlist has 41,560 cells (18,418 flops) against the plan's 16,000.
+  Most are the delay controllers' frame stores and the statistics. Their area,
+  about 10,600 um² after placement, fills about 5% of the free rows, so the bank rows
+  and the centre channel hold it without crowding.
+* The register stores gate their clocks per entry, which brings 704 more clock
+  gates into the top. The scripts therefore find the nine regional gates by the
+  trunk net they share, never by count or name.
+* Of the 2,493 port buffers, all but the 53 of the west pins sit in the north and
+  south port strips.
+* The worst core_clk ends after placement are the lanes' scan outputs, timed in
+  the functional mode at 500 ps, which the lane's view reaches only after 471 ps
+  (first placement run). The top's own ends meet by 57 ps or more.
