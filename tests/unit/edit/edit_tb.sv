@@ -109,6 +109,7 @@ module edit_tb;
     logic [15:0] delay;
     logic [7:0]  lines;
     bit          crc_error;
+    longint      taken_cycle;
   endclass
 
   frame_c send_queue[$];
@@ -261,6 +262,7 @@ module edit_tb;
   frame_c sending;
   int     send_beat = 0;
   longint taken_beats = 0;
+  longint cycle = 0;
 
   function automatic logic [127:0] beat_data(frame_c frame, int beat);
     logic [127:0] value;
@@ -273,6 +275,10 @@ module edit_tb;
   endfunction
 
   always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge clk) begin
     if (flush) begin
       send_queue.delete();
       sending = null;
@@ -280,6 +286,9 @@ module edit_tb;
       fr_valid <= 1'b0;
     end else if (fr_valid && fr_ready) begin
       taken_beats++;
+      if (send_beat == 0) begin
+        sending.taken_cycle = cycle;
+      end
       if (fr_last) begin
         sending = null;
         send_beat = 0;
@@ -345,6 +354,8 @@ module edit_tb;
   int     crc_errors = 0;
   int     corrupted = 0;
   int     frames_done = 0;
+  longint latency_min = 1000;
+  longint latency_max = 0;
 
   always @(posedge clk) begin
     ed_ready <= ($urandom_range(0, 99) < ready_pct);
@@ -385,6 +396,10 @@ module edit_tb;
                    receiving.data.size(), receiving.roce, receiving.rewrite || receiving.corrupt, receiving.ip_end, receiving.rewrite, receiving.corrupt, receiving.corrupt_pos);
             errors++;
           end
+        end
+        if (receive_beat == 0) begin
+          if (cycle - receiving.taken_cycle < latency_min) latency_min = cycle - receiving.taken_cycle;
+          if (cycle - receiving.taken_cycle > latency_max) latency_max = cycle - receiving.taken_cycle;
         end
         if (receive_beat == 0 && (ed_action !== receiving.action || ed_delay !== receiving.delay
                                   || ed_lines !== receiving.lines)) begin
@@ -519,6 +534,7 @@ module edit_tb;
     repeat (window) @(posedge clk);
     $display("FIGURE edit_in_beats_per_cycle %0.3f", real'(taken_beats - start_taken) / window);
     $display("FIGURE edit_out_beats_per_cycle %0.3f", real'(sent_beats - start_sent) / window);
+    $display("FIGURE edit_latency_cycles %0d", latency_min);
     if (taken_beats - start_taken != longint'(window) || sent_beats - start_sent != longint'(window)) begin
       $error("rate below one beat per cycle");
       errors++;
