@@ -86,7 +86,7 @@ module jam_edit (
 
   localparam logic [15:0][31:0] RESIDUE = residue_table();
 
-  // LANE HELPERS
+  // LANE MASKS
   function automatic logic [15:0] lanes_at(logic [12:0] position, logic [8:0] beat);
     return (position[12:4] == beat) ? (16'd1 << position[3:0]) : 16'd0;
   endfunction
