@@ -663,13 +663,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[],
-                        help="extra LEF (the lane's abstract for the top)")
+                        help="the lane's abstract for the top; default build/jam_lane/views/jam_lane.lef")
     parser.add_argument("--settings", help="the level's settings.tcl")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs.append(os.path.join(platform, f"{BANK}.lef"))
+    lane_views = os.path.join("build", "jam_lane", "views", f"{LANE}.lef")
+    if not args.lef and os.path.exists(lane_views):
+        lefs.append(lane_views)
     lefs += args.lef
     masters = read_lefs(lefs)
     design = read_def(args.def_file)
