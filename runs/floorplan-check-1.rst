@@ -31,7 +31,7 @@ copies of them with one fault put in by hand, to see each fault caught.
      - a net on M8, a net on M3 over a lane
      - 58 passed, 2 failed
      - 1
-   * - top, without the lane's abstract
+   * - top, with no lane abstract given (before the check looked in the build)
      - no LEF for ``jam_lane``
      - 0 passed, 1 failed
      - 1
