@@ -253,8 +253,27 @@ the form of the sign-off configuration's ``sources`` keys. At the present die
 that is 153 VDD and 136 VSS bumps, with five points each.
 
 Each bank row draws about 48 mW from 4 mW a bank. The top's share of the drop is
-2.5% of the supply, against 0.5% inside each lane. The drop has not been
-analysed yet.
+2.5% of the supply, against 0.5% inside each lane. A first estimate on the
+placed top, with the bumps as 16 um sources, gave the figures below. They are
+estimates: the lanes' power is assumed, the cells' activity is a flat 0.1 at
+TT, and there is no clock tree yet, so the worst VDD point is the top gate,
+which drives every top flop on one net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power a lane (assumed)
+     - total power
+     - VDD drop
+     - VSS drop
+   * - 30 mW
+     - 373 mW
+     - 1.38%
+     - 1.52%
+   * - 60 mW
+     - 613 mW
+     - 1.38%
+     - 2.19%
 
 Gates and clock entry
 ---------------------
