@@ -138,6 +138,12 @@ datagram at or before the start of the FCS and at least 4 bytes after the
 BTH. The last 4 bytes of the IP datagram are the ICRC. Bytes between the end
 of the IP datagram and the FCS are Ethernet padding and are left as they are.
 
+The lane classifies a frame from its first 7 beats, before a long frame's end
+is known. A frame longer than 112 bytes is taken as RoCE when its IP length is
+at most 4220 bytes past the Ethernet header, even if the datagram then runs
+past the frame's end. Such a frame has no ICRC: none is checked or written, its
+rule and state update apply, and if its bytes changed it leaves with a new FCS.
+
 Every other frame, CNP (opcode 0x81) and RoCE frames with an opcode outside
 the two classes below pass unchanged, except for the CRC handling of a frame
 that arrived with an error.
@@ -343,7 +349,9 @@ A lane whose ``LANE_ENABLE`` bit is clear holds ``rx<N>_tready`` low from the ne
 first beat, finishes the frames already inside and then reports idle. The
 frame in progress when the bit is cleared is accepted at half rate, as listed
 under *Back-pressure*. Setting
-the bit again admits frames from the next first beat. Lane N is idle
+the bit again admits frames from the next first beat. The lane takes the bit
+on its own gated clock, so its gate opens for 4 cycles after every change of
+the bit. Lane N is idle
 (``IDLE_STATUS`` bit N) when its FIFOs, pipeline and delay rings have been empty
 for 16 cycles.
 
@@ -390,7 +398,8 @@ are always OKAY. Unmapped addresses read 0 and ignore writes.
      - ``GATE_STATUS``
      - RO
      -
-     - bits 7:0: lane gates open; bit 8: top gate open
+     - bits 7:0: lane gates open; bit 8: top gate open (always 1 when read,
+       because the read itself opens it)
    * - 0x0014
      - ``IDLE_STATUS``
      - RO
@@ -574,8 +583,10 @@ Resets
 Each reset is asserted asynchronously and released through a synchronizer in
 every clock domain it reaches. A port accepts nothing while the logic behind
 it is in reset. An access in the first cycle after a reset ends is handled
-normally: on ``rx``, it waits for ``rx_tready``; on AXI4-Lite, the first cycle
-after ``ctl_rst_n`` is released already accepts a transfer.
+normally: on ``rx``, it waits for ``rx_tready``; on AXI4-Lite, ``awready``,
+``wready`` and ``arready`` stay low until the register block leaves reset,
+2 core cycles and 2 ``ctl_clk`` cycles after ``ctl_rst_n`` rises, and a request
+offered in the first cycle waits until then.
 
 Scan
 ----

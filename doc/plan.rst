@@ -159,10 +159,22 @@ sits at the die centre and drives the statistics. Each gate's enable flop is
 clocked from an ungated leaf beside the gate and resets to open.
 
 Lane k's gate is open while the core reset is asserted and for 16 cycles after
-its release (R5), while a register access to lane k is pending (R6), while lane
-k is not idle, and while its lane-enable bit is set and its port side has data
-waiting. The top gate is open during and after reset, while any lane gate is
-open, and while a register access is in progress.
+its release (R5), while a register access to lane k is pending or its
+acknowledge is still high (R6), while lane k is not idle, while its lane-enable
+bit is set and its port side has data waiting, and for 4 cycles after every
+change of the lane-enable bit. The last two causes were added when the
+register block was tested against the lane. The lane lowers its acknowledge
+and takes a new enable bit only on its own gated clock, so without them a
+closed lane would hang the handshake or never see the bit that admits the
+data it would wake on. The top gate is open during and after reset, while any
+lane gate is open, and while a register access is in progress.
+
+Below the nine regional gates, register files that load rarely (the delay
+controllers' frame slots, the ``ST_DATA`` bytes and the counters' high parts)
+load through their own clock gates instead of hold muxes, since ASAP7 has no
+enable flop. That took the top from about 75,500 cells to 42,000 at its first
+synthesis. These gates are leaves of their regional gate's tree and play no
+part in the trunk.
 
 Every sink behind a gate in the top is balanced to the lane's own tree latency
 within 30 ps, mostly by wire so that it tracks at SS and FF (R12). ``ctl_clk`` is

@@ -64,22 +64,23 @@ set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {core_rst_n port_rst
 set_false_path -hold -from [get_ports {core_rst_n port_rst_n}] -to $reset_stages
 
 # CLOCK CROSSINGS
-# Gray pointers and level flags enter the other domain only at a synchronizer's
-# first stage. One core period bounds each so that a Gray code never shows two
-# changes at once.
-set first_stages [get_cells -hierarchical *sync_stage1*]
-set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks port_clk] -to $first_stages
-set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
-set_false_path -hold -from [get_clocks port_clk] -to $first_stages
-set_false_path -hold -from [get_clocks core_clk] -to $first_stages
+# Gray pointers and level flags enter the other domain only at the data input
+# of a synchronizer's first stage. One core period bounds each so that a Gray
+# code never shows two changes at once.
+set first_stage_inputs [get_pins -hierarchical *sync_stage1*/D]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks port_clk] -to $first_stage_inputs
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stage_inputs
+set_false_path -hold -from [get_clocks port_clk] -to $first_stage_inputs
+set_false_path -hold -from [get_clocks core_clk] -to $first_stage_inputs
 
 # FIFO storage is read by the other domain only after its write pointer has
 # passed the synchronizer, two destination cycles after the write.
-set fifo_storage [get_cells -hierarchical *storage*]
-set_max_delay 1000.0 -ignore_clock_latency -from $fifo_storage -to [get_clocks core_clk]
-set_max_delay 1000.0 -ignore_clock_latency -from $fifo_storage -to [get_clocks port_clk]
-set_false_path -hold -from $fifo_storage -to [get_clocks core_clk]
-set_false_path -hold -from $fifo_storage -to [get_clocks port_clk]
+set ingress_storage [get_cells -hierarchical *u_ingress*storage*]
+set egress_storage [get_cells -hierarchical *u_egress*storage*]
+set_max_delay 1000.0 -ignore_clock_latency -from $ingress_storage -to [get_clocks core_clk]
+set_max_delay 1000.0 -ignore_clock_latency -from $egress_storage -to [get_clocks port_clk]
+set_false_path -hold -from $ingress_storage -to [get_clocks core_clk]
+set_false_path -hold -from $egress_storage -to [get_clocks port_clk]
 
 # SCAN PORTS
 # The tester uses the chains in the shift mode alone, but their first scan

@@ -81,9 +81,9 @@ set_false_path -hold -from $reset_ports -to [concat $reset_stages $lane_reset_pi
 # CLOCK CROSSINGS
 # Each lane's data-waiting flag leaves a port-domain flop and enters the core
 # domain only at the wake synchronizer's first stage.
-set first_stages [get_cells -hierarchical *sync_stage1*]
-set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks $port_clocks] -to $first_stages
-set_false_path -hold -from [get_clocks $port_clocks] -to $first_stages
+set first_stage_inputs [get_pins -hierarchical *sync_stage1*/D]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks $port_clocks] -to $first_stage_inputs
+set_false_path -hold -from [get_clocks $port_clocks] -to $first_stage_inputs
 
 # SCAN PORTS
 # The tester uses the chains in the shift mode alone, but their first scan
