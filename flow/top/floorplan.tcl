@@ -115,7 +115,7 @@ proc bank_role {inst} {
             return [list [$load getName] state]
           }
           if {[regexp {^dly_rd_data\[(\d+)\]} $pin -> bit]} {
-            return [list [$load getName] [expr {$bit < 128 ? "delay0" : "delay1"}]]
+            return [list [$load getName] [expr {$bit < 128 ? "delay_a" : "delay_b"}]]
           }
         } elseif {[$master getType] eq "CORE"} {
           foreach output [$load getITerms] {
@@ -140,14 +140,14 @@ if {[llength $bank_names] != 24} {
 }
 
 # Group of three per lane, centred under it, every pin edge facing a channel:
-#   delay0 (pins east) | delay channel | delay1 (pins west) | state channel | state (pins west)
+#   delay bank a (pins east) | delay channel | delay bank b (pins west) | state channel | state bank (pins west)
 set group_width [expr {3 * $bank_width + 2 * $pin_channel}]
 set bank_offset [dict create \
-  delay0 0.0 \
-  delay1 [expr {$bank_width + $pin_channel}] \
+  delay_a 0.0 \
+  delay_b [expr {$bank_width + $pin_channel}] \
   state [expr {2 * ($bank_width + $pin_channel)}]]
-set north_orient [dict create delay0 MY delay1 R0 state R0]
-set south_orient [dict create delay0 R180 delay1 MX state MX]
+set north_orient [dict create delay_a MY delay_b R0 state R0]
+set south_orient [dict create delay_a R180 delay_b MX state MX]
 
 set placed {}
 foreach name $bank_names {
