@@ -202,7 +202,7 @@ Findings
    * - ``model_psn_response_space``
      - messages
      - decided
-     - Responses take rsp_offset, leave req_epsn alone and consume the shared
+     - Responses take rsp_offset, leave req_epsn alone and consume the one
        count when on_rsp is set.
 
 Decisions

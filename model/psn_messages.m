@@ -323,7 +323,7 @@ end;
 -- STARTSTATE
 
 -- Rule settings: none; drop of a request and of its retransmission; drop
--- with the count shared by both classes; one delayed request; one delayed
+-- with one count for both classes; one delayed request; one delayed
 -- response; every request delayed. A drop of every request would stop the
 -- queue pair for good, so it is left out.
 ruleset setting: 0..5 do
