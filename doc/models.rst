@@ -202,8 +202,8 @@ Findings
    * - ``model_psn_response_space``
      - messages
      - decided
-     - Responses take rsp_offset, leave req_epsn alone and consume the one
-       count when on_rsp is set.
+     - Responses take rsp_offset, leave req_epsn alone and use up the
+       rule's count along with requests when on_rsp is set.
 
 Decisions
 ---------
