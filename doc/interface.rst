@@ -266,6 +266,18 @@ The write-back of one frame lands before the next frame's read of the bank, so
 frames on one queue pair are processed in arrival order with no limit on their
 spacing beyond the 4 port cycles of a minimum frame.
 
+A dropped request, or a delayed request dropped for want of room, has already
+advanced ``req_epsn`` and used up one of the rule's count, so its retransmission
+is counted as ``psn_error`` (duplicate). A duplicate takes its offset and meets
+the rule again. A delay never changes ``req_epsn``.
+
+The half-window rule assumes that every request PSN in flight lies less than
+2^23 behind the requester's newest. Offsets are set per direction: a
+connection keeps working only if each entry's ``rsp_offset`` is minus the
+``req_offset`` of the entry for the reverse direction on the other lane, and the
+other way round, so that acknowledgements and responses return to the PSN
+space of their requester.
+
 CRC handling
 ~~~~~~~~~~~~
 
@@ -520,10 +532,15 @@ Where requests meet
      - outcome
    * - frame update against register access
      - state bank entry
-     - The lane grants the access in a cycle with no frame read-modify-write open.
-       A register write lands after every update of frames whose record came
-       earlier and before every later one. A register read returns the entry as
-       those earlier updates left it.
+     - A frame's read-modify-write is open from its bank read to its bank write.
+       The lane grants the access at a bank edge with no frame read-modify-write
+       open, stalling the next record for one cycle to make such an edge, and
+       grants it within 6 cycles once the bank clear is done. The order is set
+       at the bank: a register write lands after the update of every frame whose
+       bank read came earlier and before every later one, and a register read
+       returns the entry as those earlier updates left it. A frame whose record
+       was issued just before the grant can therefore still read the register
+       write.
    * - two frames on one index
      - state bank entry
      - In arrival order; the later frame reads the earlier one's update.
