@@ -79,6 +79,16 @@ die 872 um wide, while the lanes take 661 um of it. The east margin is 242 um
 of empty rows, visible in the picture. A lane of the same area fills the die at
 about 184 x 82 um (floorplan log).
 
+Second run
+----------
+
+The same steps through the shared make targets, on the netlist of commit
+3bc983f (42,270 cells) with the same lane views, met both clocks: core_clk
++25.6 ps and ctl_clk +187.9 ps after detailed placement, hold +25.1 ps, and the
+floorplan check passed. The worst core_clk end is still a lane's scan output
+(``u_lane3/scan_out[2]`` to ``scan_out[22]``); the worst of the top's own is
++79.7 ps, in the statistics.
+
 Not checked
 -----------
 

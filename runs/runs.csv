@@ -6,3 +6,4 @@ jam_lane-place-2,2026-12-21,f257c1b,jam_lane,place_detail,-27.8,-3520.7,29.7,-,-
 jam_lane-place-3,2026-12-21,2f61450,jam_lane,place_detail,-27.8,-3520.7,29.7,10,-,8164.6,jam_lane-place-1.rst
 jam_lane-place-4,2026-12-21,046f732,jam_lane,place_detail,-38.2,-5043.0,29.7,-,-,8044.3,-
 jam_top-place-1,2026-12-21,08159f0,jam_top,place_detail,-22.9,-182.9,30.1,-,-,10632.6,jam_top-place-1.rst
+jam_top-place-2,2026-12-21,3bc983f,jam_top,place_detail,25.6,0.0,25.1,-,-,10894.2,jam_top-place-1.rst
