@@ -118,22 +118,28 @@ with two pin channels of 12 um:
 .. list-table::
    :header-rows: 1
 
-   * - from the group's west edge
+   * - part
+     - span from the group's west edge
      - north row
      - south row
-   * - 0 to 16.72 um: delay bank a
+   * - delay bank a
+     - 0 to 16.72 um
      - MY, pins east
      - R180, pins east
-   * - 16.72 to 28.72 um: delay channel
+   * - delay channel
+     - 16.72 to 28.72 um
      - delay controller, hold buffers
-     -
-   * - 28.72 to 45.44 um: delay bank b
+     - as north
+   * - delay bank b
+     - 28.72 to 45.44 um
      - R0, pins west
      - MX, pins west
-   * - 45.44 to 57.44 um: state channel
+   * - state channel
+     - 45.44 to 57.44 um
      - hold buffers
-     -
-   * - 57.44 to 74.16 um: state bank
+     - as north
+   * - state bank
+     - 57.44 to 74.16 um
      - R0, pins west
      - MX, pins west
 
@@ -147,6 +153,10 @@ address and enables at the end nearest the fan-out channel in both rows.
 The banks are told apart by connectivity, not by name: the net of a bank's
 ``rd_out[0]`` reaches ``st_rdata`` of one lane (the state bank) or
 ``dly_rd_data`` of one lane (a delay bank, the low half being bank a).
+
+The bank inputs need about five hold buffers each at every corner, which is
+about 60 um² for a state bank (138 inputs) and 120 um² for the delay pair,
+against about 1,000 um² of rows in each pin channel.
 
 The rest of the bank row, about 35 um on either side of each group, holds the
 rest of the delay controller with its frame stores and the memory wiring of
