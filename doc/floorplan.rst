@@ -88,23 +88,23 @@ Present die
    * - item
      - size
    * - lane abstract
-     - 145.000 x 103.680 um
+     - 145.000 x 102.600 um
    * - die
-     - 872.100 x 436.050 um
+     - 867.780 x 433.890 um
    * - lane channels
      - 11.67 to 11.82 um
    * - fan-out channels
-     - 15.05 um (north), 15.15 um (south)
+     - 15.07 um (north), 15.13 um (south)
    * - centre channel
      - 20.23 um
    * - east margin
-     - 242 um
+     - 238 um
 
 The lane has grown to 40,700 cells, twice the plan's estimate, and its
-floorplan keeps the plan's width of 145 um, so the stack is 436 um tall and
-the 2:1 die leaves a margin of 242 um of empty rows east of the lanes. At the
-same area a lane of about 184 x 82 um would fill the die (the floorplan prints
-this figure on every run), with a die of about 785 x 392 um.
+floorplan keeps the plan's width of 145 um, so the stack is 434 um tall and
+the 2:1 die leaves a margin of 238 um of empty rows east of the lanes. At the
+same area a lane of about 183 x 81 um would fill the die (the floorplan prints
+this figure on every run), with a die of about 783 x 391 um.
 
 Banks
 -----

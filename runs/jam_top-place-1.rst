@@ -83,7 +83,8 @@ Second run
 ----------
 
 The same steps through the shared make targets, on the netlist of commit
-3bc983f (42,270 cells) with the same lane views, met both clocks: core_clk
+3bc983f (42,270 cells) with the lane's next views (145 x 102.6 um, a die of
+867.8 x 433.9 um), met both clocks: core_clk
 +25.6 ps and ctl_clk +187.9 ps after detailed placement, hold +25.1 ps, and the
 floorplan check passed. The worst core_clk end is still a lane's scan output
 (``u_lane3/scan_out[2]`` to ``scan_out[22]``); the worst of the top's own is
