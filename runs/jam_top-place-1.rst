@@ -2,7 +2,7 @@ First placement of the top
 ==========================
 
 The top was taken from its netlist (41,560 cells with ``jam_lane`` as a black
-box, the shared synthesis of commit ef73352) through floorplan, scan swap and
+box, from the synthesis target at commit ef73352) through floorplan, scan swap and
 stitch, global placement and detailed placement, with the floorplan scripts of
 commit 08159f0. The lanes are the abstract and SS timing view written from the
 lane's detailed placement of the same hour (145.0 x 103.68 um). Timing is at
@@ -82,7 +82,7 @@ about 184 x 82 um (floorplan log).
 Second run
 ----------
 
-The same steps through the shared make targets, on the netlist of commit
+The same steps through the make targets, on the netlist of commit
 3bc983f (42,270 cells) with the lane's next views (145 x 102.6 um, a die of
 867.8 x 433.9 um), met both clocks: core_clk
 +25.6 ps and ctl_clk +187.9 ps after detailed placement, hold +25.1 ps, and the

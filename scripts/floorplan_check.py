@@ -521,9 +521,9 @@ def check_top(design, masters, settings, results, pin_net):
     results.check("top:pin_channels", not narrow,
                   f"every bank's pin edge faces at least {PIN_CHANNEL_MIN_UM} um" + (f"; {narrow[0]}" if narrow else ""))
     crowded = [banks_here for banks_here in facing.values() if len(banks_here) > 2]
-    shared_state = [banks_here for banks_here in facing.values()
+    state_sharing = [banks_here for banks_here in facing.values()
                     if len(banks_here) > 1 and any(roles.get(bank) and roles[bank][1] == "state" for bank in banks_here)]
-    results.check("top:channel_sharing", not crowded and not shared_state,
+    results.check("top:channel_sharing", not crowded and not state_sharing,
                   "at most two banks per channel, and the state bank on its own channel")
 
     # Keep-outs
