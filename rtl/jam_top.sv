@@ -350,13 +350,31 @@ module jam_top #(
     );
   end
 
+  // PORT CLOCK SELECTS
+  // In scan shift the lanes' port trees take scan_clk from here, so that the
+  // lane's timing view sees a clock at its port_clk pin in both modes.
+  logic [7:0] port_clk_in;
+  logic [7:0] lane_port_clk;
+
+  assign port_clk_in = {port_clk_7, port_clk_6, port_clk_5, port_clk_4,
+                        port_clk_3, port_clk_2, port_clk_1, port_clk_0};
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_port_clk
+    jam_clkmux u_port_clk_mux (
+      .clk_func  (port_clk_in[lane]),
+      .clk_scan  (scan_clk),
+      .scan_mode (scan_mode),
+      .clk_out   (lane_port_clk[lane])
+    );
+  end
+
   // LANES
   // The top's own chains in scan bits 7:0 are stitched after synthesis.
   assign scan_out[7:0] = 8'h00;
 
   jam_lane u_lane0 (
     .core_clk        (lane_clk[0]),
-    .port_clk        (port_clk_0),
+    .port_clk        (lane_port_clk[0]),
     .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_0),
@@ -416,7 +434,7 @@ module jam_top #(
 
   jam_lane u_lane1 (
     .core_clk        (lane_clk[1]),
-    .port_clk        (port_clk_1),
+    .port_clk        (lane_port_clk[1]),
     .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_1),
@@ -476,7 +494,7 @@ module jam_top #(
 
   jam_lane u_lane2 (
     .core_clk        (lane_clk[2]),
-    .port_clk        (port_clk_2),
+    .port_clk        (lane_port_clk[2]),
     .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_2),
@@ -536,7 +554,7 @@ module jam_top #(
 
   jam_lane u_lane3 (
     .core_clk        (lane_clk[3]),
-    .port_clk        (port_clk_3),
+    .port_clk        (lane_port_clk[3]),
     .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_3),
@@ -596,7 +614,7 @@ module jam_top #(
 
   jam_lane u_lane4 (
     .core_clk        (lane_clk[4]),
-    .port_clk        (port_clk_4),
+    .port_clk        (lane_port_clk[4]),
     .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_4),
@@ -656,7 +674,7 @@ module jam_top #(
 
   jam_lane u_lane5 (
     .core_clk        (lane_clk[5]),
-    .port_clk        (port_clk_5),
+    .port_clk        (lane_port_clk[5]),
     .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_5),
@@ -716,7 +734,7 @@ module jam_top #(
 
   jam_lane u_lane6 (
     .core_clk        (lane_clk[6]),
-    .port_clk        (port_clk_6),
+    .port_clk        (lane_port_clk[6]),
     .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_6),
@@ -776,7 +794,7 @@ module jam_top #(
 
   jam_lane u_lane7 (
     .core_clk        (lane_clk[7]),
-    .port_clk        (port_clk_7),
+    .port_clk        (lane_port_clk[7]),
     .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_7),

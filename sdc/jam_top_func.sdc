@@ -15,6 +15,10 @@ create_clock -name core_clk -period 1000.0 [get_ports core_clk]
 set ctl_select [get_pins -of_objects [get_cells -hierarchical *ctl_clk_mux*u_select] -filter "direction == output"]
 create_generated_clock -name ctl_clk -source [get_ports core_clk] -divide_by 2 $ctl_select
 
+# The fabric receives ctl_clk from ctl_clk_out; the register ports are
+# budgeted against ctl_clk's mean arrival at the registers.
+create_generated_clock -name ctl_clk_out -source $ctl_select -divide_by 1 [get_ports ctl_clk_out]
+
 set port_clocks {}
 foreach lane {0 1 2 3 4 5 6 7} {
   create_clock -name port_clk_$lane -period 1241.08 [get_ports port_clk_$lane]

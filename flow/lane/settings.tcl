@@ -12,7 +12,11 @@ set port_buffer BUFx4_ASAP7_75t_R
 
 # FLOORPLAN
 set core_utilization 0.54
-set lane_width       145.0
+# Four lanes, three 10 um channels and the 15 um west strip span the die's
+# width, and two lanes, two SRAM rows and the channels its height; a 2:1 die
+# then needs w = (101.5 + sqrt(101.5^2 + 4A)) / 2 for a lane of area A. At the
+# synthesized size (about 14,900 um2 at 54%) that is 183.6 um.
+set lane_width       183.6
 set core_margin      1.08
 set tap_distance     25
 set tap_cell         TAPCELL_ASAP7_75t_R
