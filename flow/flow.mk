@@ -70,13 +70,14 @@ $(BUILD)/$(1)/check.sha: $(BUILD)/$(1)/place_global.odb flow/common/check.tcl \
   $(call stage_scripts,$(1)) $(SDC_FUNC_$(1))
 $(BUILD)/$(1)/check.done: private STAGE_INPUT = $(BUILD)/$(1)/place_global.odb
 
-# Timing views, one corner a session
+# Timing views, one corner a session, from the placed database or, where
+# VIEWS_FROM_LEVEL names it, the final one
 $(foreach corner,$(CORNERS),
-$(BUILD)/$(1)/views_$(corner).sha: $(BUILD)/$(1)/place_detail.odb flow/common/views.tcl \
+$(BUILD)/$(1)/views_$(corner).sha: $(BUILD)/$(1)/$(or $(VIEWS_FROM_$(1)),place_detail).odb $(or $(VIEWS_SCRIPT_$(1)),flow/common/views.tcl) \
   $(call stage_scripts,$(1)) $(SDC_FUNC_$(1))
 $(BUILD)/$(1)/views_$(corner).sha: private STAMP_SETTINGS = $(corner)
-$(BUILD)/$(1)/views_$(corner).done: private STAGE_INPUT = $(BUILD)/$(1)/place_detail.odb
-$(BUILD)/$(1)/views_$(corner).done: private STAGE_SCRIPT = flow/common/views.tcl
+$(BUILD)/$(1)/views_$(corner).done: private STAGE_INPUT = $(BUILD)/$(1)/$(or $(VIEWS_FROM_$(1)),place_detail).odb
+$(BUILD)/$(1)/views_$(corner).done: private STAGE_SCRIPT = $(or $(VIEWS_SCRIPT_$(1)),flow/common/views.tcl)
 $(BUILD)/$(1)/views_$(corner).done: private CORNER = $(corner)
 )
 
@@ -131,3 +132,46 @@ $(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_IGNORED_CELLS = TAPCELL*
 
 .PHONY: jam_lane-equiv
 jam_lane-equiv: $(BUILD)/jam_lane/equiv/place_global.ok
+
+# CLOCK TREE, ROUTING AND FINISH
+# The lane goes on from its placement to a final DEF, netlist, SPEF and GDS.
+# These stages time both modes at SS and FF. Global routing stops on overflow
+# and detailed routing on a far setup miss, so each is judged before the next.
+late_scripts = flow/common/load_scenes.tcl flow/common/report.tcl tools/pnr_hooks.tcl \
+               $(LEVEL_DIR_$(1))/settings.tcl $(LEVEL_DIR_$(1))/routing.tcl
+
+define late_stages
+$(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place_detail.odb flow/common/cts.tcl \
+  $(call late_scripts,$(1)) $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1))
+$(BUILD)/$(1)/route_global.sha: $(BUILD)/$(1)/cts.odb flow/common/route_global.tcl \
+  $(call late_scripts,$(1)) $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1))
+$(BUILD)/$(1)/route_detail.sha: $(BUILD)/$(1)/route_global.odb flow/common/route_detail.tcl \
+  $(call late_scripts,$(1)) $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1))
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/route_detail.odb flow/common/finish.tcl \
+  $(call late_scripts,$(1)) $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1))
+
+$(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/cts.def: private STAGE_INPUT = $(BUILD)/$(1)/place_detail.odb
+$(BUILD)/$(1)/route_global.odb $(BUILD)/$(1)/route_global.def: private STAGE_INPUT = $(BUILD)/$(1)/cts.odb
+$(BUILD)/$(1)/route_detail.odb $(BUILD)/$(1)/route_detail.def: private STAGE_INPUT = $(BUILD)/$(1)/route_global.odb
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def: private STAGE_INPUT = $(BUILD)/$(1)/route_detail.odb
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def: private STAGE_SCRIPT = flow/common/finish.tcl
+$(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb ;
+
+# GDS: the final DEF with the kit's cells as instances
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/gds_merge.py
+	$(KLAYOUT) -zz -r scripts/gds_merge.py -rd design=$(BUILD)/$(1)/final.def -rd out=$$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd lefs='$(MACRO_LEFS_$(1))' > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/logs/gds.log
+
+.PHONY: $(1)-cts $(1)-route_global $(1)-route_detail $(1)-final $(1)-gds
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-route_global: $(BUILD)/$(1)/route_global.odb
+$(1)-route_detail: $(BUILD)/$(1)/route_detail.odb
+$(1)-final: $(BUILD)/$(1)/final.odb
+$(1)-gds: $(BUILD)/$(1)/final.gds
+endef
+
+KLAYOUT ?= klayout
+LATE_LEVELS := jam_lane
+$(foreach level,$(LATE_LEVELS),$(eval $(call late_stages,$(level))))

@@ -1,0 +1,82 @@
+set level     $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+set stage     $::env(STAGE)
+set results   $::env(RESULTS_DIR)
+set reports   $results/reports
+set platform  $::env(PLATFORM_DIR)
+file mkdir $reports
+
+source flow/common/report.tcl
+source $level_dir/settings.tcl
+source $level_dir/routing.tcl
+
+# VIEWS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(VT_FLAVOURS) {
+  set tag [string map {SLVT SL LVT L RVT R} $vt]
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+# LIBRARIES
+# Setup is timed at SS and hold at SS and FF. The FF SIMPLE group has a later
+# release beside the first; only the first is read, as at SS.
+foreach corner $scene_corners {
+  set libraries($corner) {}
+  foreach vt $::env(VT_FLAVOURS) {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+      lappend libraries($corner) [lindex $files 0]
+    }
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    lappend libraries($corner) [string map [list _SS $corner] $lib]
+  }
+  foreach lib $libraries($corner) {
+    read_liberty $lib
+  }
+}
+
+# DESIGN
+read_db $::env(STAGE_INPUT)
+
+# MODES AND SCENES
+# Both modes are timed at every step, so that hold repair also sees the scan
+# paths of the shift mode.
+set mode_sdc [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
+proc read_modes {} {
+  global mode_sdc
+  dict for {mode sdc} $mode_sdc {
+    read_sdc -mode $mode $sdc
+  }
+}
+read_modes
+dict for {mode sdc} $mode_sdc {
+  foreach corner $scene_corners {
+    define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner)
+  }
+}
+
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# BEHIND THE TREE
+# The constraints are read again once the tree stands and wires are
+# estimated, so that each port's delay counts from the register nearest the
+# mean clock arrival at every corner.
+proc read_modes_after_tree {} {
+  set ::clock_tree_built 1
+  read_modes
+  foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+if {[file exists $::env(STAGE_HOOKS)]} {
+  source $::env(STAGE_HOOKS)
+}
