@@ -34,3 +34,87 @@ jam_top-bumps: $(BUILD)/jam_top/place_detail.def
 # The placed top for the documents, copied by hand when the floorplan changes.
 jam_top-picture: $(BUILD)/jam_top/image.png
 	cp $< doc/img/jam_top_placed.png
+
+# CLOCK TRUNK, TREES, ROUTING AND FINISH
+# The top builds its trunk, the trees below the gates and the delay chains
+# that balance them at SS in one stage (clock), repairs timing behind them in
+# both modes at SS and FF (cts), and then takes the shared routing and finish
+# stages with its own routing settings. Its stages run on six threads.
+$(BUILD)/jam_top/%: private THREADS = 6
+
+TOP_LANE_VIEWS = $(BUILD)/jam_top/lane_views
+top_late_scripts = flow/common/load_scenes.tcl flow/common/report.tcl tools/pnr_hooks.tcl \
+  flow/top/settings.tcl flow/top/routing.tcl $(SDC_FUNC_jam_top) $(SDC_SHIFT_jam_top) \
+  $(LANE_VIEWS)/jam_lane.lef $(LANE_VIEWS)/jam_lane_SS.lib $(LANE_VIEWS)/jam_lane_FF.lib
+
+$(BUILD)/jam_top/clock.sha: $(BUILD)/jam_top/place_detail.odb flow/top/clock.tcl flow/top/trunk.tcl \
+  flow/top/balance.tcl flow/top/routing.tcl $(call stage_scripts,jam_top) $(SDC_FUNC_jam_top) \
+  $(LANE_VIEWS)/jam_lane_SS.lib
+$(BUILD)/jam_top/cts.sha: $(BUILD)/jam_top/clock.odb flow/top/cts.tcl $(top_late_scripts)
+$(BUILD)/jam_top/route_global.sha: $(BUILD)/jam_top/cts.odb flow/common/route_global.tcl $(top_late_scripts)
+$(BUILD)/jam_top/route_detail.sha: $(BUILD)/jam_top/route_global.odb flow/common/route_detail.tcl $(top_late_scripts)
+$(BUILD)/jam_top/final.sha: $(BUILD)/jam_top/route_detail.odb flow/common/finish.tcl $(top_late_scripts)
+
+$(BUILD)/jam_top/clock.odb $(BUILD)/jam_top/clock.def: private STAGE_INPUT = $(BUILD)/jam_top/place_detail.odb
+$(BUILD)/jam_top/clock.odb $(BUILD)/jam_top/clock.def: private STAGE_SCRIPT = flow/top/clock.tcl
+$(BUILD)/jam_top/cts.odb $(BUILD)/jam_top/cts.def: private STAGE_INPUT = $(BUILD)/jam_top/clock.odb
+$(BUILD)/jam_top/cts.odb $(BUILD)/jam_top/cts.def: private STAGE_SCRIPT = flow/top/cts.tcl
+$(BUILD)/jam_top/route_global.odb $(BUILD)/jam_top/route_global.def: private STAGE_INPUT = $(BUILD)/jam_top/cts.odb
+$(BUILD)/jam_top/route_detail.odb $(BUILD)/jam_top/route_detail.def: private STAGE_INPUT = $(BUILD)/jam_top/route_global.odb
+$(BUILD)/jam_top/final.odb $(BUILD)/jam_top/final.def: private STAGE_INPUT = $(BUILD)/jam_top/route_detail.odb
+$(BUILD)/jam_top/final.odb $(BUILD)/jam_top/final.def: private STAGE_SCRIPT = flow/common/finish.tcl
+$(BUILD)/jam_top/final.v $(BUILD)/jam_top/final.spef: $(BUILD)/jam_top/final.odb ;
+
+# The stages that time SS and FF together find the lane's FF view by the name
+# of its SS view with the corner in place of SS, spelt either way.
+$(foreach stage,cts route_global route_detail final,$(eval \
+$(BUILD)/jam_top/$(stage).odb $(BUILD)/jam_top/$(stage).def: private MACRO_LIBS_jam_top = $(FAKERAM_LIB) $(TOP_LANE_VIEWS)/jam_lane_SS.lib))
+$(BUILD)/jam_top/cts.sha: | $(TOP_LANE_VIEWS)/jam_lane_SS.lib
+$(TOP_LANE_VIEWS)/jam_lane_SS.lib:
+	@mkdir -p $(@D)
+	@for corner in SS TT FF; do \
+	  ln -sf $(abspath $(LANE_VIEWS))/jam_lane_$$corner.lib $(@D)/jam_lane_$$corner.lib; \
+	  ln -sf $(abspath $(LANE_VIEWS))/jam_lane_$$corner.lib $(@D)/jam_lane$$corner.lib; \
+	done
+
+# GDS: the final DEF with the kit's cells and the lanes' own GDS
+$(BUILD)/jam_top/final.gds: $(BUILD)/jam_top/final.def flow/top/gds.py $(BUILD)/jam_lane/final.gds
+	$(KLAYOUT) -zz -r flow/top/gds.py -rd design=$(BUILD)/jam_top/final.def -rd out=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd lefs='$(MACRO_LEFS_jam_top)' -rd blocks='$(BUILD)/jam_lane/final.gds' \
+	  > $(BUILD)/jam_top/logs/gds.log 2>&1 || { tail -20 $(BUILD)/jam_top/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/jam_top/logs/gds.log
+
+.PHONY: jam_top-clock jam_top-cts jam_top-route_global jam_top-route_detail jam_top-final jam_top-gds
+jam_top-clock: $(BUILD)/jam_top/clock.odb
+jam_top-cts: $(BUILD)/jam_top/cts.odb
+jam_top-route_global: $(BUILD)/jam_top/route_global.odb
+jam_top-route_detail: $(BUILD)/jam_top/route_detail.odb
+jam_top-final: $(BUILD)/jam_top/final.odb
+jam_top-gds: $(BUILD)/jam_top/final.gds
+
+# CLOCK REPORT
+# Trunk arrival and enable slack at each gate, insertion, skew and the balance
+# below the gates, at SS and FF in both modes, each against its limit. The
+# lanes are timed flat from their routed netlist and parasitics once both
+# exist, and by their timing view until then. Exits 1 on any miss.
+CLOCK_REPORT_STAGE ?= final
+CLOCK_REPORT_DIR = $(BUILD)/jam_top/clock_report
+clock_report_flat = $(and $(wildcard $(BUILD)/jam_lane/final.v),$(wildcard $(BUILD)/jam_lane/final.spef),$(wildcard $(BUILD)/jam_top/final.v),$(filter final,$(CLOCK_REPORT_STAGE)))
+
+.PHONY: jam_top-clock-report
+jam_top-clock-report: $(BUILD)/jam_top/$(CLOCK_REPORT_STAGE).odb scripts/clock_report.tcl
+	@rm -rf $(CLOCK_REPORT_DIR); mkdir -p $(CLOCK_REPORT_DIR)
+	@for session in func_SS func_FF shift_SS shift_FF; do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_OUT=$(CLOCK_REPORT_DIR)/$$session.txt \
+	  CLOCK_REPORT_SDC=sdc/jam_top_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LEFS='$(MACRO_LEFS_jam_top)' FAKERAM_LIB=$(FAKERAM_LIB) LANE_VIEWS=$(LANE_VIEWS) \
+	  TOP_DB=$(BUILD)/jam_top/$(CLOCK_REPORT_STAGE).odb \
+	  TOP_SPEF=$(if $(filter final,$(CLOCK_REPORT_STAGE)),$(wildcard $(BUILD)/jam_top/final.spef)) \
+	  TOP_NETLIST=$(if $(clock_report_flat),$(BUILD)/jam_top/final.v) \
+	  LANE_NETLIST=$(if $(clock_report_flat),$(BUILD)/jam_lane/final.v) \
+	  LANE_SPEF=$(if $(clock_report_flat),$(BUILD)/jam_lane/final.spef) \
+	  $(PNR) -no_init -no_splash -exit -threads 6 scripts/clock_report.tcl \
+	    > $(CLOCK_REPORT_DIR)/$$session.log 2>&1 || { tail -5 $(CLOCK_REPORT_DIR)/$$session.log; }; \
+	done
+	@set -o pipefail; tclsh scripts/clock_report.tcl summary $(CLOCK_REPORT_DIR) | tee $(CLOCK_REPORT_DIR)/summary.txt

@@ -136,11 +136,11 @@ set array_east [[[$block findInst u_lane3] getBBox] xMax]
 dict set gate_sites [lindex $top_gates 0] \
   [list [expr {($array_west + $array_east) / 2}] [lindex [centre_of $die] 1]]
 
-# Each gate's enable flop, and a lane gate's wake synchronizer, are held in a
-# small box around the gate.
+# Each gate's enable flop, and a lane gate's other flops on the ungated clock
+# (wake synchronizer, enable change), are held in a small box around the gate.
 set wake_stages [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(.*)\.u_wake_sync\.} [$inst getName] -> prefix]} {
+  if {[[$inst getMaster] isSequential] && [regexp {^(u_clkctl\.g_lane\\\[\d\\\]\.u_gate)\.} [$inst getName] -> prefix]} {
     dict lappend wake_stages $prefix $inst
   }
 }
@@ -151,7 +151,11 @@ dict for {gate site} $gate_sites {
   set members [driving_flop [$gate findITerm ENA]]
   regsub {\.u_icg\.u_cell$} [$gate getName] {} prefix
   if {[dict exists $wake_stages $prefix]} {
-    lappend members {*}[dict get $wake_stages $prefix]
+    foreach inst [dict get $wake_stages $prefix] {
+      if {[lsearch -exact $members $inst] < 0} {
+        lappend members $inst
+      }
+    }
   }
   lassign [centre_of [$gate getBBox]] x y
   make_region [dict get $gate_names $gate] \
@@ -169,6 +173,15 @@ foreach cell [get_cells -hierarchical {*core_clk_mux* *ctl_clk_mux*}] {
 }
 set ctl_select [$block findInst [get_full_name [get_cells -hierarchical *ctl_clk_mux*u_select]]]
 lappend entry {*}[driving_flop [$ctl_select findITerm A1]]
+
+# The reset synchronizers and the reset hold count are clocked beside the
+# entry too, on a tap of the trunk root.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [lsearch -exact $entry $inst] < 0 &&
+      [regexp {^u_clkctl\.(u_core_rst_sync|u_ctl_rst_root_sync|ctl_rst_root_seen|hold_count)} [$inst getName]]} {
+    lappend entry $inst
+  }
+}
 
 set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 lassign [centre_of $clock_pin] pin_x pin_y

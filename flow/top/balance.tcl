@@ -1,0 +1,175 @@
+# Register and macro clock pins behind a net, through the tree's buffers and
+# the register stores' gates
+proc clock_sinks {net} {
+  set sinks {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+          lappend sinks $iterm
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $sinks
+}
+
+proc clock_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [clock_arrival $iterm]}]
+  }
+  return [expr {$total / max(1, [llength $iterms])}]
+}
+
+# The lane's register latency from its clock pin, from its timing view
+proc lane_latency {lib} {
+  set text [read [set channel [open $lib]]]
+  close $channel
+  set start [string first {pin("core_clk")} $text]
+  set block [string range $text $start [string first {pin(} $text [expr {$start + 5}]]]
+  if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $block -> value]} {
+    return $value
+  }
+  return 0.0
+}
+
+# Each delay stage goes in just ahead of the group's pad buffer.
+proc pad_stages {group} {
+  return [dict get $::pad_chains $group]
+}
+
+proc add_pad_stage {group pad} {
+  global pad_buffer
+  set input_net [[$pad findITerm A] getNet]
+  set index [expr {[llength [pad_stages $group]] + 1}]
+  set stage [clock_cell $pad_buffer clk_${group}_delay_$index [pin_centre [$pad findITerm A]]]
+  [$stage findITerm A] connect $input_net
+  set net [clock_net clk_${group}_delay_$index]
+  [$stage findITerm Y] connect $net
+  [$pad findITerm A] disconnect
+  [$pad findITerm A] connect $net
+  dict lappend ::pad_chains $group $stage
+}
+
+proc remove_pad_stage {group pad} {
+  set stage [lindex [pad_stages $group] end]
+  set input_net [[$stage findITerm A] getNet]
+  set net [[$stage findITerm Y] getNet]
+  [$pad findITerm A] disconnect
+  [$stage findITerm A] disconnect
+  [$stage findITerm Y] disconnect
+  [$pad findITerm A] connect $input_net
+  set ::clock_cells [lsearch -all -inline -not -exact $::clock_cells $stage]
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $net
+  dict set ::pad_chains $group [lrange [pad_stages $group] 0 end-1]
+}
+
+# TARGETS
+# A lane gate's groups aim at its lane's register latency: the arrival at the
+# lane's clock pin plus the lane's own tree. The top gate, the entry and
+# ctl_clk aim at the mean of the lanes. The divider stays at the entry.
+set lane_tree [lane_latency [lindex $::env(MACRO_LIBS) end]]
+if {$lane_tree <= 0.0} {
+  puts "balance: the lane's view carries no clock latency; the budget of $lane_latency_budget ps stands in"
+  set lane_tree $lane_latency_budget
+}
+
+set pad_chains [dict create]
+set group_sinks [dict create]
+foreach group $leaf_groups {
+  lassign $group name pad net
+  dict set pad_chains $name {}
+  dict set group_sinks $name [clock_sinks $net]
+}
+
+proc group_targets {} {
+  global block lane_tree
+  set targets [dict create]
+  set total 0.0
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set target [expr {[clock_arrival [[$block findInst u_lane$lane] findITerm core_clk]] + $lane_tree}]
+    dict set targets gate_$lane $target
+    dict set targets free_$lane $target
+    set total [expr {$total + $target}]
+  }
+  foreach name {gate_top free_top entry ctl} {
+    dict set targets $name [expr {$total / 8.0}]
+  }
+  return $targets
+}
+
+# PADS
+# Three rounds: the first guesses a stage's delay, the later ones take it
+# from what the first round's stages added.
+set stage_delay 25.0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set targets [group_targets]
+  set before [dict create]
+  set added 0
+  set gained 0.0
+  foreach group $leaf_groups {
+    lassign $group name pad net
+    if {![dict exists $targets $name]} {
+      continue
+    }
+    set mean [mean_arrival [dict get $group_sinks $name]]
+    dict set before $name [list $mean 0]
+    set count [expr {int(round(([dict get $targets $name] - $mean) / $stage_delay))}]
+    for {set step 0} {$step < $count} {incr step} {
+      add_pad_stage $name $pad
+    }
+    for {set step 0} {$step > $count && [llength [pad_stages $name]] > 0} {incr step -1} {
+      remove_pad_stage $name $pad
+    }
+    dict set before $name [list $mean $count]
+  }
+  estimate_parasitics -placement
+  foreach name [dict keys $before] {
+    lassign [dict get $before $name] mean count
+    if {$count != 0} {
+      set gained [expr {$gained + [mean_arrival [dict get $group_sinks $name]] - $mean}]
+      incr added $count
+    }
+  }
+  if {$added != 0 && $gained / $added > 5.0} {
+    set stage_delay [expr {$gained / $added}]
+  }
+  puts [format "balance: round %d moved %d stages, %.1f ps a stage" $round $added $stage_delay]
+}
+
+# RESULT
+estimate_parasitics -placement
+set targets [group_targets]
+set table [open $reports/balance.txt w]
+puts $table [format "%-10s %6s %8s %8s %8s %8s" group sinks stages target mean error]
+foreach group $leaf_groups {
+  lassign $group name pad net
+  set mean [mean_arrival [dict get $group_sinks $name]]
+  set target [expr {[dict exists $targets $name] ? [dict get $targets $name] : $mean}]
+  puts $table [format "%-10s %6d %8d %8.1f %8.1f %8.1f" $name [llength [dict get $group_sinks $name]] \
+    [llength [pad_stages $name]] $target $mean [expr {$mean - $target}]]
+}
+puts $table [format "lane tree %.1f ps" $lane_tree]
+close $table
+puts [exec cat $reports/balance.txt]

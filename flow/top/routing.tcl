@@ -1,0 +1,42 @@
+# TIMING SCENES
+set scene_corners {SS FF}
+
+# TRUNK
+# Every stage of the trunk is the same buffer, so that each gate sees the same
+# cells. The trunk runs about 900 um to a gate, so it takes SLVT buffers (some
+# forty cells) and double-width wires on M6 and M7 to keep within its share of
+# the insertion. A stage drives at most this much wire.
+set trunk_buffer      BUFx16f_ASAP7_75t_SL
+set trunk_segment     150.0
+set trunk_layers      M6-M7
+
+# Delay chains that bring each group of sinks to the lane's register latency
+set pad_buffer        BUFx4_ASAP7_75t_R
+
+# The lane's register latency from its clock pin at SS, used where its timing
+# view carries none (a view written from a placement with ideal clocks)
+set lane_latency_budget 170.0
+
+# CLOCK TREE
+# Clock wires are estimated as M5, on which the trunk and trees mostly run, in
+# place of the platform's thin-layer value.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer  M5
+set clock_max_skew    25
+set hold_margin       10
+
+# GLOBAL ROUTE
+set route_adjustment  0.25
+set route_start_slack -20
+
+# DETAILED ROUTE
+set top_routing_layer M7
+
+# FINISH
+# Decap fills the larger gaps and plain filler the rest, so every row is full.
+set fill_cells {
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}

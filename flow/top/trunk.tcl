@@ -1,0 +1,325 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc to_dbu {microns} {
+  return [expr {int(round($microns * $::dbu))}]
+}
+
+proc to_um {dbu_value} {
+  return [expr {double($dbu_value) / $::dbu}]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# A new clock cell at (x, y) um, left for the legalizer to settle on a site.
+# Trunk and pad cells are kept from the repairs once they are wired.
+set clock_cells {}
+proc clock_cell {master_name name point} {
+  global block clock_cells
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [to_dbu [expr {[lindex $point 0] - [to_um [$master getWidth]] / 2.0}]] \
+    [to_dbu [expr {[lindex $point 1] - [to_um [$master getHeight]] / 2.0}]]
+  $inst setPlacementStatus PLACED
+  lappend clock_cells $inst
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Follows a pin back through buffers and inverters to the flop that drives it.
+proc enable_flop {iterm} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        set iterm $pin
+      }
+    }
+  }
+  error "trunk: no flop behind [[$iterm getInst] getName]"
+}
+
+# ENTRY AND GATES
+set entry_select [$block findInst [get_full_name [get_cells -hierarchical *core_clk_mux*u_select]]]
+set root_net [[$entry_select findITerm Y] getNet]
+set entry_point [pin_centre [$entry_select findITerm Y]]
+
+set lane_gates [dict create]
+set top_gate ""
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+    continue
+  }
+  set lane ""
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] getName] eq "jam_lane" && [[$load getMTerm] getName] eq "core_clk"} {
+      regexp {(\d+)$} [[$load getInst] getName] -> lane
+    }
+  }
+  if {$lane eq ""} {
+    set top_gate $inst
+  } else {
+    dict set lane_gates $lane $inst
+  }
+}
+if {[dict size $lane_gates] != 8 || $top_gate eq ""} {
+  error "trunk: found [dict size $lane_gates] lane gates and top gate '$top_gate' on the trunk net"
+}
+
+# H-TREE GEOMETRY
+# The tree is centred on the lane gates' clock pins, which sit in the middle of
+# the fan-out channels: level 1 runs east and west along the centre line to
+# the middle of each pair of lane columns, level 2 north and south to the
+# fan-out channels, level 3 east and west to the gates.
+set gate_points [dict create]
+dict for {lane gate} $lane_gates {
+  dict set gate_points $lane [pin_centre [$gate findITerm CLK]]
+}
+set xs [lsort -real [lmap lane [dict keys $gate_points] {lindex [dict get $gate_points $lane] 0}]]
+set ys [lsort -real [lmap lane [dict keys $gate_points] {lindex [dict get $gate_points $lane] 1}]]
+set column_x [list [lindex $xs 0] [lindex $xs 2] [lindex $xs 4] [lindex $xs 6]]
+set north_y [expr {([lindex $ys 4] + [lindex $ys 7]) / 2.0}]
+set south_y [expr {([lindex $ys 0] + [lindex $ys 3]) / 2.0}]
+set pair_x [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2.0}] \
+  [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2.0}]]
+set centre [list [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2.0}] [expr {($north_y + $south_y) / 2.0}]]
+set level1 [expr {([lindex $pair_x 1] - [lindex $pair_x 0]) / 2.0}]
+set level2 [expr {($north_y - $south_y) / 2.0}]
+set level3 [expr {(([lindex $column_x 1] - [lindex $column_x 0]) + ([lindex $column_x 3] - [lindex $column_x 2])) / 4.0}]
+puts [format "trunk: H-tree centre (%.2f, %.2f) um, levels %.2f, %.2f and %.2f um" \
+  [lindex $centre 0] [lindex $centre 1] $level1 $level2 $level3]
+
+# One stage of the trunk from a driver's net to a point: repeaters at equal
+# steps along an L-shaped path, horizontal first unless asked otherwise, the
+# last at the end unless the end is a load. Returns the net at the end.
+set trunk_index 0
+set trunk_nets {}
+proc trunk_path {net from to stages {end_buffer 1} {vertical_first 0}} {
+  global trunk_buffer trunk_index
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set length [distance $from $to]
+  set count [expr {$end_buffer ? $stages : $stages - 1}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set along [expr {$length * $step / double($stages)}]
+    set first [expr {$vertical_first ? abs($y2 - $y1) : abs($x2 - $x1)}]
+    if {$vertical_first} {
+      if {$along <= $first} {
+        set point [list $x1 [expr {$y1 + ($y2 > $y1 ? $along : -$along)}]]
+      } else {
+        set point [list [expr {$x1 + ($x2 > $x1 ? $along - $first : $first - $along)}] $y2]
+      }
+    } elseif {$along <= $first} {
+      set point [list [expr {$x1 + ($x2 > $x1 ? $along : -$along)}] $y1]
+    } else {
+      set point [list $x2 [expr {$y1 + ($y2 > $y1 ? $along - $first : $first - $along)}]]
+    }
+    set name clk_trunk_[incr trunk_index]
+    set buffer [clock_cell $trunk_buffer $name $point]
+    [$buffer findITerm A] connect $net
+    set net [clock_net $name]
+    [$buffer findITerm Y] connect $net
+    lappend ::trunk_nets $net
+  }
+  return $net
+}
+
+proc stages_for {length} {
+  return [expr {max(1, int(ceil($length / $::trunk_segment - 1e-6)))}]
+}
+
+# The entry's trunk sinks are taken off the root net before the trunk is
+# built; the first trunk buffer sits at the select's output.
+set root_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_loads $iterm
+  }
+}
+foreach iterm $root_loads {
+  $iterm disconnect
+}
+
+# SPINE
+# North along the west strip to the centre line, then east to the H-tree
+# centre, where the last repeater is the root of the H-tree.
+set core [$block getCoreArea]
+set west_lane_edge [to_um [expr {min([[[$block findInst u_lane0] getBBox] xMin], [[[$block findInst u_lane4] getBBox] xMin])}]]
+set strip_x [expr {([to_um [$core xMin]] + $west_lane_edge) / 2.0}]
+set spine_corner [list $strip_x [lindex $centre 1]]
+set net [trunk_path $root_net $entry_point $entry_point 1]
+set net [trunk_path $net $entry_point $spine_corner [stages_for [distance $entry_point $spine_corner]]]
+set net [trunk_path $net $spine_corner $centre [stages_for [distance $spine_corner $centre]]]
+set h_root_net $net
+
+# LEVELS
+set level1_stages [stages_for $level1]
+set level2_stages [stages_for $level2]
+set level3_stages [stages_for $level3]
+set gate_nets [dict create]
+foreach side {0 1} {
+  set pair_point [list [lindex $pair_x $side] [lindex $centre 1]]
+  set pair_net [trunk_path $h_root_net $centre $pair_point $level1_stages]
+  foreach row {north south} {
+    set row_y [expr {$row eq "north" ? $north_y : $south_y}]
+    set row_point [list [lindex $pair_x $side] $row_y]
+    set row_net [trunk_path $pair_net $pair_point $row_point $level2_stages 1 1]
+    foreach column [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
+      set gate_point [list [lindex $column_x $column] $row_y]
+      set lane [expr {$row eq "north" ? $column : $column + 4}]
+      set gate_net [trunk_path $row_net $row_point $gate_point $level3_stages 0]
+      [[dict get $lane_gates $lane] findITerm CLK] connect $gate_net
+      dict set gate_nets $lane $gate_net
+    }
+  }
+}
+
+# NINTH BRANCH
+# The top gate's branch repeats a lane gate's: a level-1 run beside the west
+# one, then a bend of the level-2 length whose end lies the level-3 length
+# from the top gate, so the same cells drive the same wire lengths.
+set top_point [pin_centre [$top_gate findITerm CLK]]
+set ninth_start [list [lindex $pair_x 0] [lindex $centre 1]]
+set ninth_net [trunk_path $h_root_net $centre $ninth_start $level1_stages]
+set best ""
+set best_error 1e9
+set steps [expr {int($level2)}]
+foreach {sign_x sign_y} {1 1 -1 1 -1 -1 1 -1} {
+  for {set step 0} {$step < $steps} {incr step} {
+    set part [expr {$level2 * $step / $steps}]
+    set point [list [expr {[lindex $ninth_start 0] + $sign_x * ($level2 - $part)}] \
+      [expr {[lindex $ninth_start 1] + $sign_y * $part}]]
+    set error [expr {abs([distance $point $top_point] - $level3) + 0.01 * abs([lindex $point 1] - [lindex $centre 1])}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $point
+    }
+  }
+}
+set ninth_net [trunk_path $ninth_net $ninth_start $best $level2_stages]
+set top_net [trunk_path $ninth_net $best $top_point $level3_stages 0]
+[$top_gate findITerm CLK] connect $top_net
+dict set gate_nets top $top_net
+puts [format "trunk: ninth branch bends at (%.2f, %.2f) um, %.2f um from the top gate" \
+  [lindex $best 0] [lindex $best 1] [distance $best $top_point]]
+
+# LEAF GROUPS
+# Below each gate, the top's sinks move to a net of their own behind a pad
+# buffer; a lane gate keeps only the lane's clock pin. Each gate's ungated
+# flops (enable, wake synchronizer, enable change) take a tap beside the gate,
+# and the entry's flops a tap beside the select. Each group's latency is set
+# later by a delay chain ahead of its pad buffer.
+set leaf_groups {}
+proc leaf_group {name driver_net point loads} {
+  global pad_buffer leaf_groups
+  set pad [clock_cell $pad_buffer clk_${name}_pad $point]
+  [$pad findITerm A] connect $driver_net
+  set net [clock_net clk_$name]
+  [$pad findITerm Y] connect $net
+  move_loads $loads $net
+  lappend leaf_groups [list $name $pad $net]
+  return $net
+}
+
+set gates [dict merge $lane_gates [dict create top $top_gate]]
+set gate_prefixes [dict create]
+dict for {key gate} $gates {
+  dict set gate_prefixes $key [regsub {\.u_icg\.u_cell$} [$gate getName] {}]
+}
+set top_enable [enable_flop [$top_gate findITerm ENA]]
+
+# The ctl_clk divider gets a tap of its own with no tree below it, so that
+# ctl_clk can be brought to the core leaves whatever the divider and the
+# ctl_clk tree take.
+set free_loads [dict create]
+foreach iterm $root_loads {
+  set inst [$iterm getInst]
+  set owner entry
+  dict for {key prefix} $gate_prefixes {
+    if {$key ne "top" && [string first "$prefix." [$inst getName]] == 0} {
+      set owner $key
+    }
+  }
+  if {$inst eq $top_enable} {
+    set owner top
+  }
+  if {[regexp {ctl_divide|ctl_rst_root_seen} [$inst getName]]} {
+    set owner divider
+  }
+  if {[lsearch -exact [dict values $gates] $inst] < 0} {
+    dict lappend free_loads $owner $iterm
+  }
+}
+
+dict for {key gate} $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "jam_lane"} {
+      lappend loads $iterm
+    }
+  }
+  set point [pin_centre [$gate findITerm GCLK]]
+  leaf_group gate_$key $gated_net $point $loads
+  if {[dict exists $free_loads $key]} {
+    leaf_group free_$key [dict get $gate_nets $key] $point [dict get $free_loads $key]
+  }
+}
+leaf_group entry $root_net $entry_point [dict get $free_loads entry]
+leaf_group divider $root_net $entry_point [dict get $free_loads divider]
+
+set ctl_select [$block findInst [get_full_name [get_cells -hierarchical *ctl_clk_mux*u_select]]]
+set ctl_net [[$ctl_select findITerm Y] getNet]
+set ctl_loads [lmap iterm [$ctl_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+leaf_group ctl $ctl_net [pin_centre [$ctl_select findITerm Y]] $ctl_loads
+
+# Nets for the tree builder: the groups but the divider, and every gated net
+# below them
+set tree_nets {}
+foreach group $leaf_groups {
+  if {[lindex $group 0] ne "divider"} {
+    lappend tree_nets [[lindex $group 2] getName]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact [dict values $gates] $inst] < 0} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "trunk: [llength $clock_cells] cells, [llength $leaf_groups] leaf groups, [llength $tree_nets] nets for the tree builder"
+
+# TRUNK WIRES
+create_ndr -name trunk_double -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr trunk_double -net [$net getName]
+}
+set_net_routing -layers $trunk_layers [lmap net $trunk_nets {$net getName}]
