@@ -175,3 +175,43 @@ endef
 KLAYOUT ?= klayout
 LATE_LEVELS := jam_lane
 $(foreach level,$(LATE_LEVELS),$(eval $(call late_stages,$(level))))
+
+# OWN CHECKS OF THE LANE
+# Simulation models of the kit's cells come from their Liberty functions, for
+# every flavour; the kit ships Verilog for RVT alone.
+LANE_SIM     := $(BUILD)/jam_lane/sim
+LANE_NETLIST ?= $(BUILD)/jam_lane/final.v
+LANE_CELL_LIBS = $(foreach vt,$(VT_PNR),$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+  $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))))
+YOSYS ?= yosys
+
+$(LANE_SIM)/cells.v: flow/flow.mk
+	@mkdir -p $(@D)
+	$(YOSYS) -q -p '$(foreach lib,$(LANE_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+# Scan shift: a random pattern through every chain of the netlist, each of the
+# length that the stitch gave it.
+lane_chain_lengths = $(shell sed -n 's/^scan: chain \([0-9]\) has \([0-9]*\) flops/+length\1=\2/p' $(BUILD)/jam_lane/logs/place_global.log)
+
+.PHONY: jam_lane-scan-flush jam_lane-reset-check
+jam_lane-scan-flush: $(LANE_NETLIST) $(LANE_SIM)/cells.v tests/lane/scan_flush_tb.sv
+	@mkdir -p $(LANE_SIM)
+	@printf '%s\n' $(LANE_SIM)/cells.v $(LANE_NETLIST) tests/lane/scan_flush_tb.sv > $(LANE_SIM)/scan_flush.f
+	@$(call sim_poppy_run,scan_flush_tb,$(LANE_SIM)/scan_flush.f,$(lane_chain_lengths),$(LANE_SIM)/cache) \
+	  > $(LANE_SIM)/scan_flush.log 2>&1; status=$$?; \
+	grep -E '^(chain|SCAN)' $(LANE_SIM)/scan_flush.log; \
+	grep -q '^SCAN PASS' $(LANE_SIM)/scan_flush.log && [ $$status -eq 0 ]
+
+# Reset from an unknown start: every control output known, in four states.
+jam_lane-reset-check: $(LANE_NETLIST) $(LANE_SIM)/cells.v tests/lane/reset_tb.sv
+	@mkdir -p $(LANE_SIM)
+	@printf '%s\n' $(LANE_SIM)/cells.v $(LANE_NETLIST) tests/lane/reset_tb.sv > $(LANE_SIM)/reset.f
+	@$(call sim_poppy_run,reset_tb,$(LANE_SIM)/reset.f,,$(LANE_SIM)/cache) \
+	  > $(LANE_SIM)/reset.log 2>&1; status=$$?; \
+	grep -E '^ *(RESET|dly_wr)' $(LANE_SIM)/reset.log; \
+	grep -q '^RESET PASS' $(LANE_SIM)/reset.log && [ $$status -eq 0 ]
+
+# SLVT share and utilization of the final layout
+.PHONY: jam_lane-cells-check
+jam_lane-cells-check: $(BUILD)/jam_lane/final.def scripts/lane_cells_check.py
+	$(PYTHON) scripts/lane_cells_check.py $< --platform $(PLATFORM_DIR)
