@@ -195,6 +195,13 @@ package jam_check_pkg;
   endfunction
 
   function automatic void finish_run();
+    int checked = 0;
+    int lost = 0;
+    for (int n = 0; n < LANES; n++) begin
+      checked += board[n].matched;
+      lost += board[n].lost;
+    end
+    $display("NOTE  %0d frames compared, %0d allowed losses", checked, lost);
     $display("FIGURE cycles %0d", core_cycle());
     $display("NOTE  %0d checks failed", errors);
     if (errors == 0) $display("BENCH PASS");
@@ -328,6 +335,7 @@ package jam_check_pkg;
   int            split_lane = -1;
   int            split_index = -1;
   int            split_group = 0;
+  jam_model      split_model = null;   // predicts the other side of the split; none means the entry was disabled
 
   function automatic void split_begin(int n, int index, int group, realtime since);
     split_lane = n;
@@ -358,7 +366,8 @@ package jam_check_pkg;
     if (item.no_check) return r;
     x = expect_frame(n, r, item);
     if (n == split_lane && x.index == split_index) begin
-      x.alt = item.f.copy();
+      if (split_model != null) x.alt = split_model.predict(n, item.f).out;
+      else x.alt = item.f.copy();
       x.group = split_group;
     end
     case (r.fate)
@@ -457,8 +466,10 @@ package jam_check_pkg;
       from_delay = (at >= 0);
     end
     if (at < 0) begin
-      string text = $sformatf("lane %0d: unexpected frame on tx (%0d bytes, tuser %0d) first beat at %0.3f ns",
-                              n, got.size(), got.tuser, t_first);
+      header_t h = parse(got, model.udp_port);
+      string text = $sformatf("lane %0d: unexpected frame on tx (%0d bytes, tuser %0d%s) first beat at %0.3f ns",
+                              n, got.size(), got.tuser,
+                              h.roce ? $sformatf(", op %02h qp %06h psn %06h", h.opcode, h.qp, h.psn) : "", t_first);
       if (b.direct.size() > 0) text = {text, $sformatf("\n    direct head %s: %s", b.direct[0].what, describe(b.direct[0].f, got))};
       if (b.delayq.size() > 0) text = {text, $sformatf("\n    delay head %s: %s", b.delayq[0].what, describe(b.delayq[0].f, got))};
       if (b.pending() == 0) text = {text, $sformatf("\n    nothing expected; observed %s", got.hex(0, 64))};

@@ -1,4 +1,1614 @@
 // Self-checking top-level testbench of jam_top against the reference model.
+
+// Clocks, resets and the AXI4-Lite port, shared by the module below and the bench class
+interface jam_tb_if;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic        core_clk;
+  logic        ctl_clk;
+  logic [7:0]  port_clk;
+  logic        core_rst_n;
+  logic        ctl_rst_n;
+  logic [7:0]  port_rst_n;
+
+  logic [15:0] s_axil_awaddr;
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [15:0] s_axil_araddr;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+
+endinterface
+
+package jam_bench_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import jam_frame_pkg::*;
+  import jam_model_pkg::*;
+  import jam_check_pkg::*;
+
+  localparam real         PORT_PERIOD = 1.24108;
+  localparam int          AXI_TIMEOUT = 4000;
+
+  localparam logic [15:0] A_ID          = 16'h0000;
+  localparam logic [15:0] A_LANE_ENABLE = 16'h0004;
+  localparam logic [15:0] A_RULES       = 16'h0008;
+  localparam logic [15:0] A_UDP_PORT    = 16'h000C;
+  localparam logic [15:0] A_GATE_STATUS = 16'h0010;
+  localparam logic [15:0] A_IDLE_STATUS = 16'h0014;
+  localparam logic [15:0] A_STAT_INFO   = 16'h0018;
+
+  function automatic logic [15:0] a_st_data(int n, int k);
+    return 16'h1000 + 16'(n * 256) + 16'(4 * k);
+  endfunction
+
+  function automatic logic [15:0] a_st_cmd(int n);
+    return 16'h1010 + 16'(n * 256);
+  endfunction
+
+  function automatic logic [15:0] a_st_status(int n);
+    return 16'h1014 + 16'(n * 256);
+  endfunction
+
+  function automatic logic [15:0] a_stat_lo(int n, int c);
+    return 16'h1080 + 16'(n * 256) + 16'(8 * c);
+  endfunction
+
+  // Register access, traffic helpers and the cases, kept in a class so that the
+  // simulator compiles each once rather than at every call
+  class jam_bench;
+    virtual jam_tb_if vif;
+    real              period_ns;
+
+    function new(virtual jam_tb_if bus, real period);
+      vif = bus;
+      period_ns = period;
+    endfunction
+
+    task port_negedge(int n);
+      case (n)
+        0: @(negedge vif.port_clk[0]);
+        1: @(negedge vif.port_clk[1]);
+        2: @(negedge vif.port_clk[2]);
+        3: @(negedge vif.port_clk[3]);
+        4: @(negedge vif.port_clk[4]);
+        5: @(negedge vif.port_clk[5]);
+        6: @(negedge vif.port_clk[6]);
+        default: @(negedge vif.port_clk[7]);
+      endcase
+    endtask
+
+    // AXI4-LITE MASTER
+    // Inputs change at the falling edge of vif.ctl_clk; outputs are sampled a quarter period later.
+    bit      write_busy = 1'b0;
+    bit      read_busy = 1'b0;
+    realtime last_ar_accept = 0.0;
+    realtime last_aw_accept = 0.0;
+    realtime last_b_time = 0.0;
+    int      stat_counters = 8;
+    int      next_id = 1;
+
+    task axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
+      bit aw_done = 1'b0;
+      bit w_done = 1'b0;
+      bit b_done = 1'b0;
+      bit aw_now;
+      bit w_now;
+      bit b_now;
+      logic [1:0] resp;
+      int guard = 0;
+      while (write_busy) @(negedge vif.ctl_clk);
+      write_busy = 1'b1;
+      @(negedge vif.ctl_clk);
+      vif.s_axil_awaddr = addr;
+      vif.s_axil_awvalid = 1'b1;
+      vif.s_axil_wdata = data;
+      vif.s_axil_wstrb = strb;
+      vif.s_axil_wvalid = 1'b1;
+      vif.s_axil_bready = 1'b1;
+      while (!b_done) begin
+        #(period_ns / 2.0);
+        aw_now = vif.s_axil_awvalid && (vif.s_axil_awready === 1'b1);
+        w_now = vif.s_axil_wvalid && (vif.s_axil_wready === 1'b1);
+        b_now = vif.s_axil_bready && (vif.s_axil_bvalid === 1'b1);
+        resp = vif.s_axil_bresp;
+        @(negedge vif.ctl_clk);
+        if (aw_now) begin
+          aw_done = 1'b1;
+          vif.s_axil_awvalid = 1'b0;
+          last_aw_accept = $realtime - period_ns;
+        end
+        if (w_now) begin
+          w_done = 1'b1;
+          vif.s_axil_wvalid = 1'b0;
+        end
+        if (b_now) begin
+          if (!aw_done || !w_done) fail($sformatf("write response to %04h before its address and data were taken", addr));
+          if (resp !== 2'b00) fail($sformatf("write to %04h answered %0b, not OKAY", addr, resp));
+          b_done = 1'b1;
+          vif.s_axil_bready = 1'b0;
+          last_b_time = $realtime - period_ns;
+        end
+        if (++guard > AXI_TIMEOUT) begin
+          fail($sformatf("write to %04h not answered in %0d cycles", addr, AXI_TIMEOUT));
+          vif.s_axil_awvalid = 1'b0;
+          vif.s_axil_wvalid = 1'b0;
+          vif.s_axil_bready = 1'b0;
+          break;
+        end
+      end
+      write_busy = 1'b0;
+    endtask
+
+    task axi_read(input logic [15:0] addr, output logic [31:0] data);
+      bit ar_done = 1'b0;
+      bit r_done = 1'b0;
+      bit ar_now;
+      bit r_now;
+      logic [31:0] value;
+      logic [1:0] resp;
+      int guard = 0;
+      data = '0;
+      while (read_busy) @(negedge vif.ctl_clk);
+      read_busy = 1'b1;
+      @(negedge vif.ctl_clk);
+      vif.s_axil_araddr = addr;
+      vif.s_axil_arvalid = 1'b1;
+      vif.s_axil_rready = 1'b1;
+      while (!r_done) begin
+        #(period_ns / 2.0);
+        ar_now = vif.s_axil_arvalid && (vif.s_axil_arready === 1'b1);
+        r_now = vif.s_axil_rready && (vif.s_axil_rvalid === 1'b1);
+        value = vif.s_axil_rdata;
+        resp = vif.s_axil_rresp;
+        @(negedge vif.ctl_clk);
+        if (ar_now) begin
+          ar_done = 1'b1;
+          vif.s_axil_arvalid = 1'b0;
+          last_ar_accept = $realtime - period_ns;
+        end
+        if (r_now) begin
+          if (!ar_done) fail($sformatf("read data from %04h before its address was taken", addr));
+          if (resp !== 2'b00) fail($sformatf("read of %04h answered %0b, not OKAY", addr, resp));
+          if ($isunknown(value)) fail($sformatf("read of %04h returned %h", addr, value));
+          data = value;
+          r_done = 1'b1;
+          vif.s_axil_rready = 1'b0;
+        end
+        if (++guard > AXI_TIMEOUT) begin
+          fail($sformatf("read of %04h not answered in %0d cycles", addr, AXI_TIMEOUT));
+          vif.s_axil_arvalid = 1'b0;
+          vif.s_axil_rready = 1'b0;
+          break;
+        end
+      end
+      read_busy = 1'b0;
+    endtask
+
+    task reg_expect(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                              input string what);
+      logic [31:0] value;
+      axi_read(addr, value);
+      if ((value & mask) !== (expected & mask)) begin
+        fail($sformatf("%s: register %04h reads %08h, expected %08h under mask %08h", what, addr, value, expected, mask));
+      end
+    endtask
+
+    // STATE BANK ACCESS
+    task st_write_raw(int n, int index, entry_t e);
+      logic [127:0] bits = e;
+      for (int k = 0; k < 4; k++) axi_write(a_st_data(n, k), bits[32*k +: 32]);
+      axi_write(a_st_cmd(n), 32'h100 | index);
+    endtask
+
+    task st_write(int n, int index, entry_t e);
+      st_write_raw(n, index, e);
+      model.lane[n].bank[index] = e;
+    endtask
+
+    task st_read(int n, int index, output entry_t e);
+      logic [127:0] bits;
+      logic [31:0] word;
+      axi_write(a_st_cmd(n), 32'(index));
+      for (int k = 0; k < 4; k++) begin
+        axi_read(a_st_data(n, k), word);
+        bits[32*k +: 32] = word;
+      end
+      e = bits;
+    endtask
+
+    function string entry_text(entry_t e);
+      return $sformatf("tag %06h epsn %06h req_off %06h rsp_off %06h en %0d act %0d req %0d rsp %0d pmtu %0d count %0d param %04h",
+                       e.qp_tag, e.req_epsn, e.req_offset, e.rsp_offset, e.enable, e.action, e.on_req, e.on_rsp,
+                       e.pmtu, e.count, e.param);
+    endfunction
+
+    task st_expect(int n, int index, string what);
+      entry_t e;
+      st_read(n, index, e);
+      if (e !== model.lane[n].bank[index]) begin
+        fail($sformatf("%s: lane %0d entry %02h\n      expected %s\n      observed %s", what, n, index,
+                       entry_text(model.lane[n].bank[index]), entry_text(e)));
+      end
+    endtask
+
+    // STATISTICS
+    task stat_read(int n, int c, output longint unsigned value);
+      logic [31:0] low;
+      logic [31:0] high;
+      axi_read(a_stat_lo(n, c), low);
+      axi_read(a_stat_lo(n, c) + 16'd4, high);
+      if (high[31:16] !== 16'h0) fail($sformatf("lane %0d counter %0d: STAT_HI bits 31:16 read %04h", n, c, high[31:16]));
+      value = {high[15:0], low};
+    endtask
+
+    function string counter_name(int c);
+      string names [16] = '{"rx_frames", "tx_frames", "rule_drop", "overflow_drop", "delayed", "crc_error",
+                            "tag_mismatch", "psn_error", "corrupted", "rx_bytes", "tx_bytes", "port_cut",
+                            "requests", "responses", "other", "delay_released"};
+      return names[c];
+    endfunction
+
+    task check_counters(int n, string what);
+      longint unsigned value;
+      longint expected;
+      longint low;
+      longint high;
+      for (int c = 0; c < 16; c++) begin
+        if (c > stat_counters && c != 15) continue;
+        stat_read(n, c, value);
+        if (c < stat_counters) begin
+          expected = longint'(model.lane[n].count[c]);
+          low = expected - count_low_slack[n][c];
+          high = expected + count_high_slack[n][c];
+          if (longint'(value) < low || longint'(value) > high) begin
+            if (low == high) fail($sformatf("%s: lane %0d %s is %0d, expected %0d", what, n, counter_name(c), value, expected));
+            else fail($sformatf("%s: lane %0d %s is %0d, expected %0d to %0d", what, n, counter_name(c), value, low, high));
+          end
+        end else if (value != 0) begin
+          fail($sformatf("%s: lane %0d counter %0d beyond STAT_COUNTERS reads %0d", what, n, c, value));
+        end
+      end
+    endtask
+
+    task check_all_counters(string what);
+      for (int n = 0; n < 8; n++) check_counters(n, what);
+    endtask
+
+    // TRAFFIC
+    function void send(int n, jam_frame f, int idle = 0, int gaps = 0);
+      jam_item item = new(f, idle, gaps);
+      rx_queue[n].push_back(item);
+      rx_busy[n] = 1'b1;
+    endfunction
+
+    function jam_frame roce(int n, byte unsigned opcode, int qp, int psn, int payload);
+      frame_opts_t o = roce_opts(n, opcode, qp, psn, payload);
+      jam_frame f;
+      o.id = next_id++;
+      f = build_roce(o);
+      f.what = $sformatf("op %02h qp %06h psn %06h", opcode, qp, psn);
+      return f;
+    endfunction
+
+    function jam_frame roce_with(frame_opts_t o, string what);
+      jam_frame f;
+      o.id = next_id++;
+      f = build_roce(o);
+      f.what = $sformatf("%s op %02h qp %06h psn %06h", what, o.opcode, o.qp, o.psn);
+      return f;
+    endfunction
+
+    function jam_frame plain(int n, int length, int ethertype, string what, bit bad_fcs = 1'b0);
+      jam_frame f = build_plain(n, length, ethertype, next_id++, bad_fcs);
+      f.what = what;
+      return f;
+    endfunction
+
+    function bit lanes_busy();
+      for (int n = 0; n < 8; n++) if (rx_busy[n] || tx_busy[n] || board[n].pending_required() > 0) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function realtime open_until();
+      realtime open_end = 0.0;
+      for (int n = 0; n < 8; n++) begin
+        foreach (board[n].delayq[i]) begin
+          if (board[n].delayq[i].release_ub + RELEASE_SLACK > open_end) open_end = board[n].delayq[i].release_ub + RELEASE_SLACK;
+        end
+      end
+      return open_end;
+    endfunction
+
+    // Waits until every queued frame has gone in and every expected frame has come
+    // out, or until egress has been silent well past every release time
+    task drain(string what, realtime limit = 30000.0);
+      realtime deadline = $realtime + limit;
+      realtime open_end;
+      while (lanes_busy() && $realtime < deadline) begin
+        #(20.0);
+        if (!rx_any_busy() && $realtime - last_activity() > 3000.0 && $realtime > open_until()) break;
+      end
+      if (lanes_busy()) fail($sformatf("%s: traffic did not drain", what));
+      open_end = open_until();
+      if (open_end > deadline) open_end = deadline;
+      while ($realtime < open_end) #(20.0);
+      #(100.0);
+      for (int n = 0; n < 8; n++) settle(n);
+    endtask
+
+    // Waits until lane n has taken its queued frames and sent every one expected
+    task wait_quiet(int n, realtime limit = 5000.0);
+      realtime deadline = $realtime + limit;
+      while ((rx_busy[n] || tx_busy[n] || board[n].pending_required() > 0) && $realtime < deadline) #(5.0);
+      if ($realtime >= deadline) fail($sformatf("lane %0d did not go quiet", n));
+    endtask
+
+    function bit rx_any_busy();
+      for (int n = 0; n < 8; n++) if (rx_busy[n] || tx_busy[n]) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function realtime last_activity();
+      realtime last = 0.0;
+      for (int n = 0; n < 8; n++) begin
+        if (board[n].last_tx > last) last = board[n].last_tx;
+        if (board[n].last_rx > last) last = board[n].last_rx;
+      end
+      return last;
+    endfunction
+
+    // BRING-UP
+    task wait_bank_clear(realtime since);
+      logic [31:0] status;
+      for (int n = 0; n < 8; n++) begin
+        int polls = 0;
+        do begin
+          axi_read(a_st_status(n), status);
+          polls++;
+        end while (status[0] !== 1'b1 && polls < 400);
+        if (status[0] !== 1'b1) fail($sformatf("lane %0d: bank clear not done %0.0f ns after the core reset", n, $realtime - since));
+        else if ($realtime - since < 256.0 * period_ns) fail($sformatf("lane %0d: bank clear done after %0.1f ns, under 256 cycles", n, $realtime - since));
+      end
+    endtask
+
+    task bring_up();
+      logic [31:0] value;
+      repeat (40) @(negedge vif.core_clk);
+      @(negedge vif.core_clk);
+      vif.core_rst_n = 1'b1;
+      vif.ctl_rst_n = 1'b1;
+      vif.port_rst_n = 8'hFF;
+      core_release = $realtime;
+      #(20.0);
+      armed = 1'b1;
+      wait_bank_clear(core_release);
+      reg_expect(A_ID, 32'h4A414D01, 32'hFFFFFFFF, "ID after reset");
+      axi_read(A_STAT_INFO, value);
+      stat_counters = int'(value[4:0]);
+      if (stat_counters != 8) fail($sformatf("STAT_INFO reads %0d counters, the default is 8", stat_counters));
+      if (stat_counters < 4 || stat_counters > 16) stat_counters = 8;
+    endtask
+
+    task set_enable(logic [7:0] mask);
+      axi_write(A_LANE_ENABLE, {24'h0, mask});
+    endtask
+
+    task set_rules(bit on);
+      axi_write(A_RULES, {31'h0, on});
+      model.rules = on;
+    endtask
+
+    task wait_lane_beats(int n, longint beats, realtime limit = 5000.0);
+      realtime deadline = $realtime + limit;
+      while (rx_beats[n] < beats && $realtime < deadline) port_negedge(n);
+      if (rx_beats[n] < beats) fail($sformatf("lane %0d: only %0d of %0d beats accepted", n, rx_beats[n], beats));
+    endtask
+
+
+    // CASES
+
+    function int qp_of(int n, int index, int high = 1);
+      return ((n + 1) << 16) | ((high & 8'hFF) << 8) | (index & 8'hFF);
+    endfunction
+
+    function entry_t plain_entry(int qp, int epsn, int req_offset, int rsp_offset);
+      return make_entry(qp, epsn, req_offset, rsp_offset, ACT_NONE, 1'b0, 1'b0, 1, 0, 0);
+    endfunction
+
+    // Minimum frames at full rate on every lane, runs of one queue pair among four
+    task test_workload();
+      int FRAMES = 620;
+      int WINDOW = 2000;
+      int req_psn [8][4];
+      int rsp_psn [8][4];
+      realtime start;
+      realtime stop;
+      longint beats = 0;
+      longint cycles = 0;
+      real rate;
+
+      bring_up();
+      for (int n = 0; n < 8; n++) begin
+        for (int k = 0; k < 4; k++) begin
+          req_psn[n][k] = (k == 1) ? (24'hFFFF80 + n) : (1000 * (k + 1) + 37 * n);
+          rsp_psn[n][k] = 24'h400000 + 4096 * k + n;
+          st_write(n, 8'h40 + k, plain_entry(qp_of(n, 8'h40 + k, k), req_psn[n][k],
+                                             24'h010000 * (k + 1) + n, 24'h000300 + 16 * k + n));
+        end
+      end
+      set_enable(8'hFF);
+
+      for (int n = 0; n < 8; n++) begin
+        for (int i = 0; i < FRAMES; i++) begin
+          int k = (i % 16 < 5) ? 0 : random_below(4);
+          if (random_below(4) == 0) begin
+            send(n, roce(n, OP_READ_RSP_MIDDLE, qp_of(n, 8'h40 + k, k), rsp_psn[n][k], 2));
+            rsp_psn[n][k] = (rsp_psn[n][k] + 1) & 24'hFFFFFF;
+          end else begin
+            send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h40 + k, k), req_psn[n][k], 2));
+            req_psn[n][k] = (req_psn[n][k] + 1) & 24'hFFFFFF;
+          end
+        end
+      end
+
+      for (int n = 0; n < 8; n++) wait_lane_beats(n, 160);
+      window_on = 1'b1;
+      start = $realtime;
+      $display("FIGURE workload_start_ns %0.1f", start);
+      #(WINDOW * PORT_PERIOD);
+      window_on = 1'b0;
+      stop = $realtime;
+      $display("FIGURE workload_end_ns %0.1f", stop);
+      for (int n = 0; n < 8; n++) begin
+        beats += win_beats[n];
+        cycles += win_cycles[n];
+        if (win_beats[n] != win_cycles[n]) begin
+          fail($sformatf("lane %0d took %0d beats in %0d port cycles of the window", n, win_beats[n], win_cycles[n]));
+        end
+      end
+      rate = 100.0 * beats / cycles;
+      $display("FIGURE line_rate_pct %0.3f", rate);
+
+      drain("workload");
+      check_all_counters("workload");
+      for (int n = 0; n < 8; n++) for (int k = 0; k < 4; k++) st_expect(n, 8'h40 + k, "workload");
+    endtask
+
+    // Rules, PSN checks and offsets, one group of cases per lane
+    task test_rules();
+      frame_opts_t o;
+      int q;
+      bring_up();
+
+      // Lane 0: corrupt
+      st_write(0, 8'h11, make_entry(qp_of(0, 8'h11), 10, 24'h10, 24'h0, ACT_CORRUPT, 1, 0, 1, 3, 16'h05A5));
+      st_write(0, 8'h12, make_entry(qp_of(0, 8'h12), 0, 24'h0, 24'h0, ACT_CORRUPT, 1, 0, 1, 255, 16'h0001));
+      st_write(0, 8'h13, make_entry(qp_of(0, 8'h13), 0, 24'h0, 24'h0, ACT_CORRUPT, 1, 0, 1, 2, 16'hC8FF));
+      st_write(0, 8'h14, make_entry(qp_of(0, 8'h14), 0, 24'h5, 24'h0, ACT_CORRUPT, 1, 0, 1, 1, 16'h0300));
+      st_write(0, 8'h15, make_entry(qp_of(0, 8'h15), 0, 24'h0, 24'h0, ACT_CORRUPT, 0, 1, 1, 4, 16'h0011));
+      st_write(0, 8'h16, make_entry(qp_of(0, 8'h16), 0, 24'h0, 24'h0, ACT_CORRUPT, 1, 1, 1, 255, 16'h2780));
+      st_write(0, 8'h17, make_entry(qp_of(0, 8'h17), 0, 24'h0, 24'h0, ACT_CORRUPT, 1, 1, 1, 255, 16'h2880));
+      // Lane 1: drop
+      st_write(1, 8'h21, make_entry(qp_of(1, 8'h21), 0, 24'h100, 24'h0, ACT_DROP, 1, 0, 1, 2, 0));
+      st_write(1, 8'h22, make_entry(qp_of(1, 8'h22), 0, 24'h0, 24'h77, ACT_DROP, 0, 1, 1, 255, 0));
+      st_write(1, 8'h23, make_entry(qp_of(1, 8'h23), 0, 24'h1, 24'h1, ACT_DROP, 1, 1, 1, 0, 0));
+      // Lane 2: delay
+      st_write(2, 8'h31, make_entry(qp_of(2, 8'h31), 0, 24'h31, 24'h0, ACT_DELAY, 1, 0, 1, 3, 50));
+      st_write(2, 8'h32, make_entry(qp_of(2, 8'h32), 0, 24'h0, 24'h0, ACT_DELAY, 1, 1, 1, 1, 0));
+      // Lane 3: PSN wrap and offsets
+      st_write(3, 8'h41, make_entry(qp_of(3, 8'h41), 24'hFFFFFD, 24'h000005, 24'hFFFFFF, ACT_NONE, 0, 0, 1, 0, 0));
+      st_write(3, 8'h42, make_entry(qp_of(3, 8'h42), 24'h10, 24'hFFFFF0, 24'h800000, ACT_NONE, 0, 0, 1, 0, 0));
+      st_write(3, 8'h43, make_entry(qp_of(3, 8'h43), 24'h20, 24'h0, 24'h0, ACT_NONE, 0, 0, 1, 0, 0));
+      // Lane 4: requests and responses on one queue pair
+      st_write(4, 8'h51, make_entry(qp_of(4, 8'h51), 1000, 24'h100000, 24'h200000, ACT_NONE, 0, 0, 1, 0, 0));
+      // Lane 5: two queue pairs on one index, and a disabled entry
+      st_write(5, 8'h05, make_entry(24'h000105, 10, 24'h7, 24'h9, ACT_NONE, 0, 0, 1, 0, 0));
+      begin
+        entry_t off = make_entry(qp_of(5, 8'h06), 50, 24'h3, 24'h3, ACT_DROP, 1, 1, 1, 255, 0);
+        off.enable = 1'b0;
+        st_write(5, 8'h06, off);
+      end
+      // Lane 6: READ REQUEST steps
+      st_write(6, 8'h61, make_entry(qp_of(6, 8'h61), 0, 24'h1000, 24'h0, ACT_NONE, 0, 0, 3, 0, 0));
+      st_write(6, 8'h62, make_entry(qp_of(6, 8'h62), 100, 24'h1000, 24'h0, ACT_NONE, 0, 0, 0, 0, 0));
+      st_write(6, 8'h63, make_entry(qp_of(6, 8'h63), 0, 24'h1000, 24'h0, ACT_NONE, 0, 0, 5, 0, 0));
+      st_write(6, 8'h64, make_entry(qp_of(6, 8'h64), 0, 24'h1000, 24'h0, ACT_NONE, 0, 0, 6, 0, 0));
+      st_write(6, 8'h65, make_entry(qp_of(6, 8'h65), 0, 24'h1000, 24'h0, ACT_NONE, 0, 0, 7, 0, 0));
+      st_write(6, 8'h66, make_entry(qp_of(6, 8'h66), 5, 24'h1000, 24'h0, ACT_NONE, 0, 0, 1, 0, 0));
+      // Lane 7: duplicate and ahead PSNs
+      st_write(7, 8'h71, make_entry(qp_of(7, 8'h71), 100, 24'h22, 24'h33, ACT_NONE, 0, 0, 1, 0, 0));
+      set_enable(8'hFF);
+
+      // Lane 0 frames
+      q = qp_of(0, 8'h11);
+      for (int i = 0; i < 5; i++) send(0, roce(0, OP_SEND_ONLY, q, 10 + i, 40));
+      q = qp_of(0, 8'h12);
+      send(0, roce(0, OP_SEND_ONLY_IMM, q, 0, 20));
+      send(0, roce(0, OP_SEND_ONLY_INV, q, 1, 20));
+      send(0, roce(0, OP_SEND_FIRST, q, 2, 100));
+      send(0, roce(0, OP_SEND_MIDDLE, q, 3, 100));
+      send(0, roce(0, OP_SEND_LAST, q, 4, 100));
+      send(0, roce(0, OP_WRITE_ONLY, q, 5, 32));
+      o = roce_opts(0, OP_READ_REQUEST, q, 6, 0);
+      o.dma_length = 32'd100;
+      send(0, roce_with(o, "read"));
+      send(0, roce(0, OP_SEND_ONLY, q, 7, 1));
+      q = qp_of(0, 8'h13);
+      for (int i = 0; i < 3; i++) send(0, roce(0, OP_SEND_ONLY, q, i, 16));
+      q = qp_of(0, 8'h14);
+      send(0, roce(0, OP_SEND_ONLY, q, 0, 16));
+      send(0, roce(0, OP_SEND_ONLY, q, 1, 16));
+      q = qp_of(0, 8'h15);
+      send(0, roce(0, OP_SEND_ONLY, q, 0, 16));
+      send(0, roce(0, OP_READ_RSP_ONLY, q, 70, 16));
+      send(0, roce(0, OP_ACK, q, 71, 0));
+      q = qp_of(0, 8'h16);
+      send(0, roce(0, OP_SEND_ONLY, q, 0, 40));
+      q = qp_of(0, 8'h17);
+      send(0, roce(0, OP_SEND_ONLY, q, 0, 40));
+
+      // Lane 1 frames
+      q = qp_of(1, 8'h21);
+      for (int i = 0; i < 4; i++) send(1, roce(1, OP_SEND_ONLY, q, i, 8));
+      q = qp_of(1, 8'h22);
+      for (int i = 0; i < 3; i++) begin
+        send(1, roce(1, OP_SEND_ONLY, q, i, 8));
+        send(1, roce(1, OP_READ_RSP_ONLY, q, 300 + i, 8));
+      end
+      send(1, roce(1, OP_ACK, q, 303, 0));
+      q = qp_of(1, 8'h23);
+      send(1, roce(1, OP_SEND_ONLY, q, 0, 8));
+      send(1, roce(1, OP_ACK, q, 9, 0));
+
+      // Lane 2 frames
+      q = qp_of(2, 8'h31);
+      for (int i = 0; i < 5; i++) send(2, roce(2, OP_SEND_ONLY, q, i, 24));
+      q = qp_of(2, 8'h32);
+      send(2, roce(2, OP_READ_RSP_ONLY, q, 5, 24));
+      send(2, roce(2, OP_READ_RSP_ONLY, q, 6, 24));
+
+      // Lane 3 frames
+      q = qp_of(3, 8'h41);
+      for (int i = 0; i < 5; i++) send(3, roce(3, OP_SEND_ONLY, q, (24'hFFFFFD + i) & 24'hFFFFFF, 4));
+      send(3, roce(3, OP_READ_RSP_ONLY, q, 0, 4));
+      send(3, roce(3, OP_ACK, q, 1, 0));
+      q = qp_of(3, 8'h42);
+      send(3, roce(3, OP_SEND_ONLY, q, 24'h10, 4));
+      send(3, roce(3, OP_SEND_ONLY, q, 24'h11, 4));
+      send(3, roce(3, OP_ACK, q, 24'h7FFFFF, 0));
+      q = qp_of(3, 8'h43);
+      send(3, roce(3, OP_SEND_ONLY, q, 24'h20, 4));
+      send(3, roce(3, OP_SEND_ONLY, q, 24'h21, 4));
+
+      // Lane 4 frames: requests from the host and the target's responses share the queue pair
+      q = qp_of(4, 8'h51);
+      send(4, roce(4, OP_SEND_ONLY, q, 1000, 64));
+      send(4, roce(4, OP_READ_RSP_FIRST, q, 50000, 256));
+      send(4, roce(4, OP_READ_RSP_MIDDLE, q, 50001, 256));
+      send(4, roce(4, OP_SEND_ONLY, q, 1001, 64));
+      send(4, roce(4, OP_READ_RSP_LAST, q, 50002, 100));
+      send(4, roce(4, OP_ACK, q, 50002, 0));
+      send(4, roce(4, OP_SEND_ONLY, q, 1002, 64));
+      o = roce_opts(4, OP_READ_REQUEST, q, 1003, 0);
+      o.dma_length = 32'd512;
+      send(4, roce_with(o, "read"));
+      send(4, roce(4, OP_ATOMIC_ACK, q, 50003, 0));
+      send(4, roce(4, OP_CNP, q, 12345, 0));
+      send(4, roce(4, OP_SEND_ONLY, q, 1005, 64));
+      send(4, roce(4, OP_CMP_SWAP, q, 1006, 0));
+      send(4, roce(4, OP_FETCH_ADD, q, 1007, 0));
+      send(4, roce(4, 8'h16, q, 1008, 32));
+      send(4, roce(4, OP_SEND_ONLY_INV, q, 1009, 32));
+      send(4, roce(4, OP_ACK, q, 50004, 0));
+      send(4, roce(4, 8'h15, q, 1010, 8));
+      send(4, roce(4, 8'h64, q, 1010, 8));
+
+      // Lane 5 frames
+      send(5, roce(5, OP_SEND_ONLY, 24'h000105, 10, 8));
+      send(5, roce(5, OP_SEND_ONLY, 24'h000205, 500, 8));
+      send(5, roce(5, OP_SEND_ONLY, 24'h000105, 11, 8));
+      send(5, roce(5, OP_SEND_ONLY, 24'h000205, 501, 8));
+      send(5, roce(5, OP_READ_RSP_ONLY, 24'h000205, 900, 8));
+      send(5, roce(5, OP_READ_RSP_ONLY, 24'h000105, 901, 8));
+      send(5, roce(5, OP_CNP, 24'h000205, 77, 0));
+      send(5, roce(5, OP_SEND_ONLY, 24'h000105, 12, 8));
+      send(5, roce(5, OP_SEND_ONLY, qp_of(5, 8'h06), 50, 8));
+      send(5, roce(5, OP_ACK, qp_of(5, 8'h06), 51, 0));
+
+      // Lane 6 frames: step ceil(length / path MTU), at least 1
+      q = qp_of(6, 8'h61);
+      begin
+        int lengths [3] = '{4096, 4097, 0};
+        int psn = 0;
+        foreach (lengths[i]) begin
+          o = roce_opts(6, OP_READ_REQUEST, q, psn, 0);
+          o.dma_length = lengths[i];
+          send(6, roce_with(o, "read"));
+          psn += (lengths[i] == 0) ? 1 : (lengths[i] + 1023) / 1024;
+        end
+        send(6, roce(6, OP_SEND_ONLY, q, psn, 8));
+      end
+      o = roce_opts(6, OP_READ_REQUEST, qp_of(6, 8'h62), 100, 0);
+      o.dma_length = 32'd300;
+      send(6, roce_with(o, "read"));
+      send(6, roce(6, OP_SEND_ONLY, qp_of(6, 8'h62), 102, 8));
+      o = roce_opts(6, OP_READ_REQUEST, qp_of(6, 8'h63), 0, 0);
+      o.dma_length = 32'd4096;
+      send(6, roce_with(o, "read"));
+      send(6, roce(6, OP_SEND_ONLY, qp_of(6, 8'h63), 1, 8));
+      o = roce_opts(6, OP_READ_REQUEST, qp_of(6, 8'h64), 0, 0);
+      o.dma_length = 32'd1000;
+      send(6, roce_with(o, "read"));
+      send(6, roce(6, OP_SEND_ONLY, qp_of(6, 8'h64), 4, 8));
+      o = roce_opts(6, OP_READ_REQUEST, qp_of(6, 8'h65), 0, 0);
+      o.dma_length = 32'd257;
+      send(6, roce_with(o, "read"));
+      o = roce_opts(6, OP_READ_REQUEST, qp_of(6, 8'h65), 7, 0);
+      o.dma_length = 32'd10;
+      send(6, roce_with(o, "read ahead"));
+      send(6, roce(6, OP_SEND_ONLY, qp_of(6, 8'h65), 8, 8));
+      // 2**24 packets: the step is 0 modulo 2**24, so the expected PSN stays
+      o = roce_opts(6, OP_READ_REQUEST, qp_of(6, 8'h66), 5, 0);
+      o.dma_length = 32'hFFFFFF01;
+      send(6, roce_with(o, "read 2**24 packets"));
+      send(6, roce(6, OP_SEND_ONLY, qp_of(6, 8'h66), 5, 8));
+
+      // Lane 7 frames
+      q = qp_of(7, 8'h71);
+      begin
+        int psns [12] = '{100, 101, 101, 99, 105, 106, 107 + 24'h800000, 107 + 24'h7FFFFF,
+                          (108 + 24'h7FFFFF) & 24'hFFFFFF, 0, 1, 2};
+        foreach (psns[i]) send(7, roce(7, OP_SEND_ONLY, q, psns[i] & 24'hFFFFFF, 8));
+        send(7, roce(7, OP_ACK, q, 5, 0));
+        send(7, roce(7, OP_READ_RSP_ONLY, q, 24'hFFFFFF, 8));
+      end
+
+      drain("rules, first pass");
+      check_all_counters("rules, first pass");
+      foreach (model.lane[n]) begin
+        for (int index = 0; index < 256; index++) begin
+          if (model.lane[n].bank[index].enable || model.lane[n].bank[index].qp_tag != 0) st_expect(n, index, "rules");
+        end
+      end
+
+      // Tag now owned by the other queue pair
+      st_write(5, 8'h05, make_entry(24'h000205, 502, 24'h11, 24'h12, ACT_NONE, 0, 0, 1, 0, 0));
+      send(5, roce(5, OP_SEND_ONLY, 24'h000205, 502, 8));
+      send(5, roce(5, OP_SEND_ONLY, 24'h000105, 13, 8));
+
+      // RULES cleared: offsets still apply, counts stay
+      st_write(0, 8'h18, make_entry(qp_of(0, 8'h18), 0, 24'h8, 24'h0, ACT_CORRUPT, 1, 0, 1, 5, 16'h0101));
+      st_write(1, 8'h24, make_entry(qp_of(1, 8'h24), 0, 24'h8, 24'h0, ACT_DROP, 1, 0, 1, 5, 0));
+      st_write(2, 8'h33, make_entry(qp_of(2, 8'h33), 0, 24'h8, 24'h0, ACT_DELAY, 1, 0, 1, 5, 30));
+      set_rules(1'b0);
+      for (int i = 0; i < 3; i++) begin
+        send(0, roce(0, OP_SEND_ONLY, qp_of(0, 8'h18), i, 8));
+        send(1, roce(1, OP_SEND_ONLY, qp_of(1, 8'h24), i, 8));
+        send(2, roce(2, OP_SEND_ONLY, qp_of(2, 8'h33), i, 8));
+      end
+      drain("rules cleared");
+      set_rules(1'b1);
+      send(0, roce(0, OP_SEND_ONLY, qp_of(0, 8'h18), 3, 8));
+      send(1, roce(1, OP_SEND_ONLY, qp_of(1, 8'h24), 3, 8));
+      send(2, roce(2, OP_SEND_ONLY, qp_of(2, 8'h33), 3, 8));
+      drain("rules set again");
+      st_expect(0, 8'h18, "rules set again");
+      st_expect(1, 8'h24, "rules set again");
+      st_expect(2, 8'h33, "rules set again");
+      st_expect(5, 8'h05, "tag changed");
+
+      // UDP_PORT changed
+      axi_write(A_UDP_PORT, 32'h0000_1234);
+      model.udp_port = 16'h1234;
+      send(3, roce(3, OP_SEND_ONLY, qp_of(3, 8'h43), 24'h22, 4));
+      o = roce_opts(3, OP_SEND_ONLY, qp_of(3, 8'h43), 24'h22, 4);
+      o.udp_port = 16'h1234;
+      send(3, roce_with(o, "other udp port"));
+      drain("udp port");
+      st_expect(3, 8'h43, "udp port");
+      axi_write(A_UDP_PORT, 32'd4791);
+      model.udp_port = 16'd4791;
+
+      // Headers of every shape
+      st_write(4, 8'h52, make_entry(qp_of(4, 8'h52), 0, 24'h0ABCDE, 24'h0, ACT_NONE, 0, 0, 1, 0, 0));
+      q = qp_of(4, 8'h52);
+      begin
+        int psn = 0;
+        for (int shape = 0; shape < 14; shape++) begin
+          o = roce_opts(4, OP_SEND_ONLY, q, psn, 20);
+          case (shape)
+            0: o.vlans = 1;
+            1: o.vlans = 2;
+            2: o.vlans = 3;
+            3: o.ipv6 = 1'b1;
+            4: begin o.ipv6 = 1'b1; o.vlans = 2; end
+            5: o.ihl = 6;
+            6: o.protocol = 6;
+            7: o.udp_port = 4792;
+            8: o.ip_length_delta = 100;
+            9: o.ip_length_delta = -21;
+            10: o.ip_length_delta = -20;
+            11: o.pad = 9;
+            12: begin o.payload = 4224 - 62; end
+            13: begin o.ipv6 = 1'b1; o.payload = 4224 - 82; o.pad = 0; end
+          endcase
+          send(4, roce_with(o, $sformatf("shape %0d", shape)));
+          if (model_roce(o)) psn++;
+        end
+      end
+      send(4, plain(4, 64, 16'h0806, "arp"));
+      send(4, plain(4, 60, 16'h0800, "short 60"));
+      send(4, plain(4, 33, 16'h88B5, "short 33"));
+      send(4, plain(4, 4224, 16'h88B5, "long plain"));
+      send(4, roce(4, OP_SEND_ONLY, q, 24'h7FFF00, 8));
+      drain("header shapes");
+      check_all_counters("rules, end");
+      st_expect(4, 8'h52, "header shapes");
+    endtask
+
+    // The case above counts PSNs only for frames that are RoCE of a class
+    function bit model_roce(frame_opts_t o);
+      jam_frame f = build_roce(o);
+      header_t h = parse(f, model.udp_port);
+      return h.roce && h.cls == CLASS_REQUEST;
+    endfunction
+
+    // Received CRCs on rewritten, corrupted and unchanged frames
+    task test_crc();
+      frame_opts_t o;
+      entry_t off;
+      int psn [8];
+      bring_up();
+      st_write(0, 8'h11, plain_entry(qp_of(0, 8'h11), 0, 24'h1000, 24'h2000));
+      off = plain_entry(qp_of(1, 8'h21), 0, 24'h1000, 24'h2000);
+      off.enable = 1'b0;
+      st_write(1, 8'h21, off);
+      st_write(2, 8'h31, make_entry(qp_of(2, 8'h31), 0, 24'h0, 24'h0, ACT_CORRUPT, 1, 0, 1, 255, 16'h0240));
+      st_write(3, 8'h41, make_entry(qp_of(3, 8'h41), 0, 24'h10, 24'h10, ACT_DROP, 1, 0, 1, 255, 0));
+      st_write(3, 8'h42, make_entry(qp_of(3, 8'h42), 0, 24'h10, 24'h10, ACT_DELAY, 1, 1, 1, 255, 20));
+      set_enable(8'h0F);
+
+      for (int n = 0; n < 3; n++) begin
+        int q = qp_of(n, 8'h11 + 16 * n);
+        psn[n] = 0;
+        for (int variant = 0; variant < 14; variant++) begin
+          bit response = (variant == 10 || variant == 11);
+          o = roce_opts(n, response ? OP_READ_RSP_ONLY : OP_SEND_ONLY, q, response ? 24'h5000 + variant : psn[n], 20);
+          case (variant)
+            1: o.bad_fcs = 1'b1;
+            2: o.bad_icrc = 1'b1;
+            3: begin o.bad_fcs = 1'b1; o.bad_icrc = 1'b1; end
+            4: o.tuser = 1'b1;
+            5: begin o.tuser = 1'b1; o.bad_icrc = 1'b1; end
+            6: begin o.vlans = 1; o.bad_fcs = 1'b1; end
+            7: begin o.ipv6 = 1'b1; o.bad_icrc = 1'b1; end
+            8: begin o.tos = 8'hB9; o.ttl = 8'h03; o.bth_byte4 = 8'hC0; o.udp_checksum = 16'hBEEF; end
+            9: begin o.ipv6 = 1'b1; o.tos = 8'hB9; o.ttl = 8'h03; o.bth_byte4 = 8'h40; end
+            10: o.bad_fcs = 1'b1;
+            11: begin o.tuser = 1'b1; o.bad_icrc = 1'b1; end
+            12: begin o.opcode = OP_SEND_ONLY_IMM; o.bad_fcs = 1'b1; end
+            13: begin o.payload = 1500; o.bad_icrc = 1'b1; end
+            default: ;
+          endcase
+          send(n, roce_with(o, $sformatf("crc variant %0d", variant)));
+          if (!response) psn[n]++;
+        end
+      end
+
+      o = roce_opts(3, OP_SEND_ONLY, qp_of(3, 8'h41), 0, 20);
+      o.bad_fcs = 1'b1;
+      send(3, roce_with(o, "drop, bad fcs"));
+      o = roce_opts(3, OP_SEND_ONLY, qp_of(3, 8'h42), 0, 20);
+      o.bad_icrc = 1'b1;
+      send(3, roce_with(o, "delay, bad icrc"));
+      o = roce_opts(3, OP_READ_RSP_ONLY, qp_of(3, 8'h42), 7, 20);
+      o.tuser = 1'b1;
+      send(3, roce_with(o, "delay, tuser"));
+      o = roce_opts(3, OP_SEND_ONLY, qp_of(3, 8'h42, 9), 0, 20);
+      o.bad_fcs = 1'b1;
+      send(3, roce_with(o, "tag mismatch, bad fcs"));
+      send(3, plain(3, 100, 16'h88B5, "plain, bad fcs", 1'b1));
+      send(3, plain(3, 40, 16'h88B5, "short, bad fcs", 1'b1));
+      begin
+        jam_frame f = plain(3, 200, 16'h88B5, "plain, tuser");
+        f.tuser = 1'b1;
+        send(3, f);
+      end
+
+      drain("crc");
+      check_all_counters("crc");
+      st_expect(0, 8'h11, "crc");
+      st_expect(1, 8'h21, "crc");
+      st_expect(2, 8'h31, "crc");
+      st_expect(3, 8'h41, "crc");
+      st_expect(3, 8'h42, "crc");
+    endtask
+
+    // Register map, bring-up order, accesses under traffic and the statistics snapshot
+    task test_registers();
+      logic [31:0] value;
+      entry_t e;
+      entry_t written;
+      realtime start;
+      longint unsigned count;
+      logic [15:0] unmapped [13] = '{16'h001C, 16'h0020, 16'h0100, 16'h0FFC, 16'h1018, 16'h101C, 16'h1040,
+                                     16'h107C, 16'h1800, 16'h1F80, 16'h2000, 16'h8000, 16'hFFFC};
+      bring_up();
+
+      // Reset values
+      reg_expect(A_LANE_ENABLE, 32'h0, 32'hFF, "LANE_ENABLE reset");
+      reg_expect(A_RULES, 32'h1, 32'h1, "RULES reset");
+      reg_expect(A_UDP_PORT, 32'd4791, 32'hFFFF, "UDP_PORT reset");
+      reg_expect(A_STAT_INFO, 32'd8, 32'h1F, "STAT_INFO");
+      for (int n = 0; n < 8; n++) begin
+        for (int k = 0; k < 4; k++) reg_expect(a_st_data(n, k), 32'h0, 32'hFFFFFFFF, "ST_DATA reset");
+        reg_expect(a_st_status(n), 32'h1, 32'h3, "ST_STATUS idle");
+        for (int c = 0; c < 16; c++) begin
+          reg_expect(a_stat_lo(n, c), 32'h0, 32'hFFFFFFFF, "STAT_LO reset");
+          reg_expect(a_stat_lo(n, c) + 16'd4, 32'h0, 32'hFFFFFFFF, "STAT_HI reset");
+        end
+      end
+      reg_expect(A_IDLE_STATUS, 32'hFF, 32'hFF, "IDLE_STATUS after reset");
+      reg_expect(A_GATE_STATUS, 32'h0, 32'hFF, "lane gates closed while idle and disabled");
+
+      // Read-write fields and byte strobes
+      axi_write(A_ID, 32'h0);
+      reg_expect(A_ID, 32'h4A414D01, 32'hFFFFFFFF, "ID is read-only");
+      axi_write(A_LANE_ENABLE, 32'h5A);
+      reg_expect(A_LANE_ENABLE, 32'h5A, 32'hFF, "LANE_ENABLE write");
+      axi_write(A_LANE_ENABLE, 32'h0, 4'h0);
+      reg_expect(A_LANE_ENABLE, 32'h5A, 32'hFF, "LANE_ENABLE with no strobe");
+      axi_write(A_LANE_ENABLE, 32'hFFFF_FFA5, 4'h1);
+      reg_expect(A_LANE_ENABLE, 32'hA5, 32'hFF, "LANE_ENABLE byte 0");
+      axi_write(A_LANE_ENABLE, 32'h0);
+      axi_write(A_RULES, 32'h0);
+      reg_expect(A_RULES, 32'h0, 32'h1, "RULES cleared");
+      axi_write(A_RULES, 32'hFFFF_FFFF, 4'hE);
+      reg_expect(A_RULES, 32'h0, 32'h1, "RULES with byte 0 masked");
+      axi_write(A_RULES, 32'h1);
+      reg_expect(A_RULES, 32'h1, 32'h1, "RULES set");
+      axi_write(A_UDP_PORT, 32'h0000_ABCD, 4'h1);
+      reg_expect(A_UDP_PORT, 32'h12CD, 32'hFFFF, "UDP_PORT byte 0");
+      axi_write(A_UDP_PORT, 32'h0000_AB00, 4'h2);
+      reg_expect(A_UDP_PORT, 32'hABCD, 32'hFFFF, "UDP_PORT byte 1");
+      axi_write(A_UDP_PORT, 32'd4791);
+      reg_expect(A_UDP_PORT, 32'd4791, 32'hFFFF, "UDP_PORT restored");
+      axi_write(A_IDLE_STATUS, 32'h0);
+      axi_write(A_GATE_STATUS, 32'hFFFF_FFFF);
+      axi_write(A_STAT_INFO, 32'h0);
+      reg_expect(A_STAT_INFO, 32'd8, 32'h1F, "STAT_INFO is read-only");
+      reg_expect(A_IDLE_STATUS, 32'hFF, 32'hFF, "IDLE_STATUS is read-only");
+      for (int n = 0; n < 8; n++) begin
+        for (int k = 0; k < 4; k++) axi_write(a_st_data(n, k), {8'(n), 8'(k), 16'hC3A5 ^ 16'(n * 4 + k)});
+      end
+      axi_write(a_st_data(3, 2), 32'h0, 4'h5);
+      for (int n = 0; n < 8; n++) begin
+        for (int k = 0; k < 4; k++) begin
+          logic [31:0] pattern = {8'(n), 8'(k), 16'hC3A5 ^ 16'(n * 4 + k)};
+          if (n == 3 && k == 2) pattern = pattern & 32'hFF00FF00;
+          reg_expect(a_st_data(n, k), pattern, 32'hFFFFFFFF, "ST_DATA write");
+        end
+      end
+
+      // Unmapped addresses
+      foreach (unmapped[i]) axi_write(unmapped[i], 32'hFFFF_FFFF);
+      foreach (unmapped[i]) reg_expect(unmapped[i], 32'h0, 32'hFFFFFFFF, "unmapped address");
+      reg_expect(A_LANE_ENABLE, 32'h0, 32'hFF, "LANE_ENABLE after unmapped writes");
+      reg_expect(A_RULES, 32'h1, 32'h1, "RULES after unmapped writes");
+      reg_expect(A_UDP_PORT, 32'd4791, 32'hFFFF, "UDP_PORT after unmapped writes");
+      reg_expect(a_st_data(0, 0), {8'h0, 8'h0, 16'hC3A5}, 32'hFFFFFFFF, "ST_DATA after unmapped writes");
+
+      // A read accepted with a write returns the value before it
+      for (int round = 0; round < 2; round++) begin
+        logic [15:0] addr = (round == 0) ? A_UDP_PORT : a_st_data(2, 1);
+        logic [31:0] old_value = (round == 0) ? 32'd4791 : {8'd2, 8'd1, 16'hC3A5 ^ 16'd9};
+        logic [31:0] new_value = (round == 0) ? 32'h0000_1111 : 32'h1234_5678;
+        fork
+          axi_write(addr, new_value);
+          axi_read(addr, value);
+        join
+        if (last_ar_accept <= last_aw_accept && value !== old_value) begin
+          fail($sformatf("read of %04h taken %0.1f ns before or with a write returned %08h, not %08h",
+                         addr, last_aw_accept - last_ar_accept, value, old_value));
+        end
+        if (last_ar_accept > last_aw_accept && value !== new_value) begin
+          fail($sformatf("read of %04h taken after a write returned %08h, not %08h", addr, value, new_value));
+        end
+        if (last_ar_accept != last_aw_accept) note($sformatf("read and write of %04h were taken in different cycles", addr));
+      end
+      axi_write(A_UDP_PORT, 32'd4791);
+
+      // Bring-up order: entries go in while every lane is disabled and gated
+      for (int n = 0; n < 8; n++) begin
+        int indexes [3] = '{8'h00, 8'h80, 8'hFF};
+        foreach (indexes[i]) begin
+          logic [127:0] bits = {random32(), random32(), random32(), random32()};
+          start = $realtime;
+          st_write(n, indexes[i], entry_t'(bits));
+          if (last_b_time - start > 300.0) fail($sformatf("lane %0d: state write to a disabled lane took %0.1f ns", n, last_b_time - start));
+        end
+      end
+      for (int n = 0; n < 8; n++) begin
+        st_expect(n, 8'h00, "entry written before enable");
+        st_expect(n, 8'h80, "entry written before enable");
+        st_expect(n, 8'hFF, "entry written before enable");
+      end
+
+      // Register accesses under back-to-back frames of one queue pair
+      st_write(0, 8'h10, plain_entry(qp_of(0, 8'h10), 0, 24'h123, 24'h456));
+      st_write(1, 8'h10, plain_entry(qp_of(1, 8'h10), 0, 24'h321, 24'h654));
+      set_enable(8'h03);
+      track_lane = 0;
+      track_index = 8'h10;
+      track_history.delete();
+      track_history.push_back(model.lane[0].bank[8'h10]);
+      for (int i = 0; i < 700; i++) send(0, roce(0, OP_SEND_ONLY, qp_of(0, 8'h10), i, 2));
+      for (int i = 0; i < 400; i++) send(1, roce(1, OP_SEND_ONLY, qp_of(1, 8'h10), i, 2 + 16 * (i % 4)));
+      wait_lane_beats(0, 60);
+      for (int i = 0; i < 10; i++) begin
+        bit found = 1'b0;
+        st_write(0, 8'h20 + i, make_entry(qp_of(0, 8'h20 + i), i, i, i, i % 4, 1, 1, i % 8, i, 16'h0101 * i));
+        st_read(0, 8'h10, e);
+        foreach (track_history[j]) if (track_history[j] === e) found = 1'b1;
+        if (!found) fail($sformatf("entry read under traffic is no state the frames left: %s", entry_text(e)));
+      end
+
+      // Snapshot: the count lies between what had surely happened and what may have
+      for (int i = 0; i < 4; i++) begin
+        longint unsigned rx_before = model.lane[1].count[C_RX_FRAMES];
+        longint unsigned tx_before = model.lane[1].count[C_TX_FRAMES];
+        longint unsigned rx_count;
+        longint unsigned tx_count;
+        stat_read(1, C_RX_FRAMES, rx_count);
+        if (rx_count + 12 < rx_before || rx_count > model.lane[1].count[C_RX_FRAMES]) begin
+          fail($sformatf("rx_frames snapshot %0d outside %0d to %0d", rx_count, rx_before - 12, model.lane[1].count[C_RX_FRAMES]));
+        end
+        stat_read(1, C_TX_FRAMES, tx_count);
+        if (tx_count < tx_before || tx_count > model.lane[1].count[C_TX_FRAMES] + 16) begin
+          fail($sformatf("tx_frames snapshot %0d outside %0d to %0d", tx_count, tx_before, model.lane[1].count[C_TX_FRAMES] + 16));
+        end
+      end
+
+      // A write that disables the entry lands between two frames of the stream
+      written = plain_entry(qp_of(0, 8'h10), 0, 24'h123, 24'h456);
+      written.enable = 1'b0;
+      split_begin(0, 8'h10, 7, $realtime - ADMIT_BOUND);
+      st_write_raw(0, 8'h10, written);
+      #(2.0 * ADMIT_BOUND);
+      split_end(written);
+      if (!rx_busy[0]) fail("the stream ended before the disabling write; the case proves nothing");
+      drain("registers under traffic");
+      if (!board[0].split_seen.exists(7)) fail("no frame left unchanged after the entry was disabled");
+      track_lane = -1;
+      check_counters(0, "registers under traffic");
+      check_counters(1, "registers under traffic");
+      st_expect(0, 8'h10, "disabled under traffic");
+      for (int i = 0; i < 10; i++) st_expect(0, 8'h20 + i, "written under traffic");
+
+      // Gate and idle status follow the traffic
+      st_write(2, 8'h10, plain_entry(qp_of(2, 8'h10), 0, 24'h1, 24'h1));
+      set_enable(8'h07);
+      for (int i = 0; i < 200; i++) send(2, roce(2, OP_SEND_ONLY, qp_of(2, 8'h10), i, 40));
+      wait_lane_beats(2, 100);
+      reg_expect(A_IDLE_STATUS, 32'h0, 32'h4, "lane 2 busy");
+      reg_expect(A_GATE_STATUS, 32'h4, 32'h4, "lane 2 gate open while busy");
+      drain("gate status");
+      #(300.0);
+      reg_expect(A_IDLE_STATUS, 32'hFF, 32'hFF, "every lane idle");
+      reg_expect(A_GATE_STATUS, 32'h0, 32'hFF, "every lane gate closed when idle");
+      check_counters(2, "gate status");
+    endtask
+
+    // Lane enable cleared mid-frame, and wake from idle at full rate
+    task test_enable();
+      longint beats;
+      longint stalls;
+      realtime start;
+      int psn [8];
+      frame_opts_t o;
+      bring_up();
+      for (int n = 0; n < 4; n++) begin
+        st_write(n, 8'h10, plain_entry(qp_of(n, 8'h10), 0, 24'h100 + n, 24'h200));
+        psn[n] = 0;
+      end
+
+      // A disabled lane takes no first beat
+      for (int i = 0; i < 3; i++) send(2, roce(2, OP_SEND_ONLY, qp_of(2, 8'h10), psn[2]++, 8));
+      #(800.0);
+      if (rx_beats[2] != 0) fail($sformatf("lane 2 took %0d beats while disabled since reset", rx_beats[2]));
+      set_enable(8'h07);
+
+      // Clearing the bit mid-frame lets that frame finish and holds the next
+      send(0, roce(0, OP_SEND_ONLY, qp_of(0, 8'h10), psn[0]++, 1500 - 62));
+      for (int i = 0; i < 3; i++) send(0, roce(0, OP_SEND_ONLY, qp_of(0, 8'h10), psn[0]++, 2));
+      wait_lane_beats(0, 12);
+      set_enable(8'h06);
+      start = $realtime;
+      while (rx_beats[0] < 94 && $realtime - start < 1000.0) port_negedge(0);
+      if (rx_beats[0] != 94) fail($sformatf("lane 0 stopped at beat %0d of the frame in progress when disabled", rx_beats[0]));
+      beats = rx_beats[0];
+      #(1000.0);
+      if (rx_beats[0] != beats) fail($sformatf("lane 0 took %0d beats of a new frame with its enable clear", rx_beats[0] - beats));
+      if (board[0].pending_required() != 0) fail("lane 0 did not finish the frame inside after its enable cleared");
+      reg_expect(A_IDLE_STATUS, 32'h1, 32'h1, "lane 0 idle after disable");
+      reg_expect(A_GATE_STATUS, 32'h0, 32'h1, "lane 0 gate closed after disable");
+      set_enable(8'h07);
+      drain("enable cleared mid-frame");
+
+      // Wake from idle: the first beats wait in the ingress FIFO, none is refused
+      for (int round = 0; round < 3; round++) begin
+        #(500.0 + 97.0 * round);
+        reg_expect(A_IDLE_STATUS, 32'h2, 32'h2, "lane 1 idle before the burst");
+        reg_expect(A_GATE_STATUS, 32'h0, 32'h2, "lane 1 gate closed before the burst");
+        stalls = rx_stalls[1];
+        beats = rx_beats[1];
+        for (int i = 0; i < 100; i++) send(1, roce(1, OP_SEND_ONLY, qp_of(1, 8'h10), psn[1]++, 2));
+        wait_lane_beats(1, beats + 400);
+        stalls = rx_stalls[1] - stalls;
+        $display("FIGURE wake_line_rate_pct %0.3f", 100.0 * 400 / (400 + stalls));
+        if (stalls != 0) fail($sformatf("lane 1 refused %0d beats while waking from idle", stalls));
+        drain("wake from idle");
+      end
+
+      // The MAC pauses between beats of a frame
+      set_enable(8'h0F);
+      for (int i = 0; i < 40; i++) begin
+        o = roce_opts(3, OP_SEND_ONLY, qp_of(3, 8'h10), psn[3]++, random_below(300));
+        send(3, roce_with(o, "paused"), random_below(3), 30);
+      end
+      drain("paused beats");
+      for (int n = 0; n < 4; n++) begin
+        check_counters(n, "enable");
+        st_expect(n, 8'h10, "enable");
+      end
+    endtask
+
+    // Delay ring depth, arrival-order release, overflow, and direct traffic around releases
+    task test_delay();
+      longint stalls;
+      int psn;
+      frame_opts_t o;
+      bring_up();
+      st_write(0, 8'h10, make_entry(qp_of(0, 8'h10), 0, 24'h10, 24'h0, ACT_DELAY, 1, 0, 1, 255, 500));
+      st_write(0, 8'h11, plain_entry(qp_of(0, 8'h11), 0, 24'h20, 24'h0));
+      st_write(1, 8'h20, make_entry(qp_of(1, 8'h20), 0, 24'h1, 24'h0, ACT_DELAY, 1, 0, 1, 255, 400));
+      st_write(1, 8'h21, make_entry(qp_of(1, 8'h21), 0, 24'h2, 24'h0, ACT_DELAY, 1, 0, 1, 255, 5));
+      st_write(2, 8'h30, make_entry(qp_of(2, 8'h30), 0, 24'h30, 24'h0, ACT_DELAY, 1, 0, 1, 255, 1000));
+      st_write(3, 8'h40, make_entry(qp_of(3, 8'h40), 0, 24'h40, 24'h0, ACT_DELAY, 1, 0, 1, 255, 1000));
+      st_write(4, 8'h50, plain_entry(qp_of(4, 8'h50), 0, 24'h50, 24'h0));
+      st_write(4, 8'h51, make_entry(qp_of(4, 8'h51), 0, 24'h51, 24'h0, ACT_DELAY, 1, 0, 1, 255, 50));
+      set_enable(8'h1F);
+
+      // Lane 0: thirty delayed frames in flight among direct ones
+      for (int i = 0; i < 40; i++) begin
+        if (i % 4 == 3) send(0, roce(0, OP_SEND_ONLY, qp_of(0, 8'h11), i / 4, 2));
+        else send(0, roce(0, OP_SEND_ONLY, qp_of(0, 8'h10), i - i / 4, 2));
+      end
+
+      // Lane 1: long and short delays alternate; the short ones wait their turn
+      for (int i = 0; i < 12; i++) begin
+        send(1, roce(1, OP_SEND_ONLY, qp_of(1, 8'h20 + i % 2), i / 2, 8 + 24 * i));
+      end
+
+      // Lane 2: forty frames for thirty-two slots
+      for (int i = 0; i < 40; i++) send(2, roce(2, OP_SEND_ONLY, qp_of(2, 8'h30), i, 2));
+
+      // Lane 3: longer than the ring, then three frames fill its 96 lines and a fourth finds none
+      send(3, roce(3, OP_SEND_ONLY, qp_of(3, 8'h40), 0, 3200 - 62));
+      for (int i = 1; i <= 4; i++) send(3, roce(3, OP_SEND_ONLY, qp_of(3, 8'h40), i, 1000 - 62));
+
+      // Lane 4: full-rate direct frames while delayed ones are released among them
+      psn = 0;
+      for (int i = 0; i < 700; i++) begin
+        if (i % 50 == 25) send(4, roce(4, OP_SEND_ONLY, qp_of(4, 8'h51), i / 50, 2));
+        else send(4, roce(4, OP_SEND_ONLY, qp_of(4, 8'h50), psn++, 2));
+      end
+      wait_lane_beats(4, 200);
+      stalls = rx_stalls[4];
+      wait_lane_beats(4, 2600);
+      stalls = rx_stalls[4] - stalls;
+      $display("FIGURE delay_line_rate_pct %0.3f", 100.0 * 2400 / (2400 + stalls));
+      if (stalls != 0) fail($sformatf("lane 4 refused %0d beats while delayed frames were released", stalls));
+
+      drain("delay", 40000.0);
+      for (int n = 0; n < 5; n++) check_counters(n, "delay");
+    endtask
+
+    // Egress back-pressure of several shapes
+    task test_backpressure();
+      int pct [6] = '{50, 25, 90, 100, 70, 30};
+      int counts [6] = '{120, 50, 150, 120, 100, 60};
+      longint stalls;
+      frame_opts_t o;
+      bring_up();
+      for (int n = 0; n < 6; n++) begin
+        st_write(n, 8'h10, plain_entry(qp_of(n, 8'h10), 24'hFFFFF0, 24'h10 * (n + 1), 24'h0));
+        tx_ready_pct[n] = pct[n];
+        board[n].tx_free = 1'b0;
+      end
+      st_write(5, 8'h11, make_entry(qp_of(5, 8'h11), 0, 24'h3, 24'h0, ACT_DELAY, 1, 0, 1, 255, 40));
+      set_enable(8'h3F);
+      tx_hold[3] = 1'b1;
+      for (int n = 0; n < 6; n++) begin
+        for (int i = 0; i < counts[n]; i++) begin
+          if (n == 5 && i % 3 == 0) o = roce_opts(n, OP_SEND_ONLY, qp_of(n, 8'h11), i / 3, random_below(200));
+          else o = roce_opts(n, OP_SEND_ONLY, qp_of(n, 8'h10), (24'hFFFFF0 + i - ((n == 5) ? (i + 2) / 3 : 0)) & 24'hFFFFFF,
+                             (n == 3) ? 2 : random_below(400));
+          send(n, roce_with(o, "back-pressure"));
+        end
+      end
+      stalls = rx_stalls[3];
+      #(3000.0);
+      if (rx_stalls[3] == stalls) fail("lane 3: rx_tready never fell while tx_tready was held low");
+      tx_hold[3] = 1'b0;
+      drain("back-pressure", 40000.0);
+      for (int n = 0; n < 6; n++) begin
+        check_counters(n, "back-pressure");
+        st_expect(n, 8'h10, "back-pressure");
+      end
+    endtask
+
+    // Traffic used by the reset cases: a queue pair with offsets and one with a delay rule
+    task program_reset_traffic(int frames, int delay_every);
+      for (int n = 0; n < 8; n++) begin
+        st_write(n, 8'h10, plain_entry(qp_of(n, 8'h10), 0, 24'h100 + n, 24'h200));
+        st_write(n, 8'h11, make_entry(qp_of(n, 8'h11), 0, 24'h300 + n, 24'h0, ACT_DELAY, 1, 0, 1, 255, 60));
+      end
+      set_enable(8'hFF);
+      for (int n = 0; n < 8; n++) begin
+        int plain_psn = 0;
+        int delay_psn = 0;
+        for (int i = 0; i < frames; i++) begin
+          if (delay_every > 0 && i % delay_every == delay_every - 1) send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h11), delay_psn++, 2));
+          else send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h10), plain_psn++, 2 + 16 * (i % 3)));
+        end
+      end
+    endtask
+
+    // Core reset alone in mid-traffic, then accesses in the first cycle after it
+    task test_reset_core();
+      logic [31:0] value;
+      logic [31:0] status;
+      entry_t e;
+      realtime released;
+      bit pending_done = 1'b0;
+      bring_up();
+      program_reset_traffic(500, 10);
+      wait_lane_beats(0, 500);
+
+      #(0.37);
+      vif.core_rst_n = 1'b0;
+      core_reset_hit();
+      fork
+        begin
+          st_read(3, 8'h10, e);
+          pending_done = 1'b1;
+          if (e !== '0) fail($sformatf("lane 3 entry after the bank clear is not zero: %s", entry_text(e)));
+          if ($realtime - released < 256.0 * period_ns) fail("state read granted inside the bank clear");
+        end
+      join_none
+      #(10.0);
+      reg_expect(A_LANE_ENABLE, 32'hFF, 32'hFF, "registers keep running in the core reset");
+      reg_expect(a_st_status(3), 32'h2, 32'h3, "ST_STATUS during the core reset: pending access, clear not done");
+      #(30.0);
+
+      fork
+        axi_read(a_st_status(0), status);
+        begin
+          @(negedge vif.ctl_clk);
+          #(0.1);
+          vif.core_rst_n = 1'b1;
+          released = $realtime;
+          core_release = released;
+        end
+      join
+      if (status[0] !== 1'b0) fail("ST_STATUS read in the first cycle after the core reset shows the clear done");
+      wait_bank_clear(released);
+      while (!pending_done) #(10.0);
+
+      drain("after the core reset");
+      check_all_counters("after the core reset");
+      st_expect(0, 8'h10, "bank cleared");
+      st_expect(5, 8'h11, "bank cleared");
+      st_expect(7, 8'hFF, "bank cleared");
+      #(300.0);
+      reg_expect(A_IDLE_STATUS, 32'hFF, 32'hFF, "idle after the core reset");
+      reg_expect(A_GATE_STATUS, 32'h0, 32'hFF, "gates closed after the core reset");
+
+      program_reset_traffic(30, 5);
+      drain("traffic after the core reset");
+      check_all_counters("traffic after the core reset");
+    endtask
+
+    // Register-block reset alone in mid-traffic
+    task test_reset_ctl();
+      logic [31:0] value;
+      longint beats [8];
+      bring_up();
+      axi_write(A_UDP_PORT, 32'd4791);
+      program_reset_traffic(300, 8);
+      for (int n = 0; n < 8; n++) begin
+        for (int k = 0; k < 4; k++) axi_write(a_st_data(n, k), 32'hA5A5_0000 + 32'(n * 4 + k));
+      end
+      wait_lane_beats(0, 400);
+
+      #(0.29);
+      vif.ctl_rst_n = 1'b0;
+      repeat (2) @(negedge vif.ctl_clk);
+      for (int i = 0; i < 10; i++) begin
+        @(negedge vif.ctl_clk);
+        if (vif.s_axil_awready !== 1'b0 || vif.s_axil_wready !== 1'b0 || vif.s_axil_arready !== 1'b0 ||
+            vif.s_axil_bvalid !== 1'b0 || vif.s_axil_rvalid !== 1'b0) begin
+          fail("AXI4-Lite handshake outputs not low during the register reset");
+        end
+      end
+
+      fork
+        axi_read(A_ID, value);
+        axi_write(A_LANE_ENABLE, 32'h0F);
+        begin
+          @(negedge vif.ctl_clk);
+          #(0.1);
+          vif.ctl_rst_n = 1'b1;
+        end
+      join
+      if (value !== 32'h4A414D01) fail($sformatf("ID read in the first cycle after the register reset gave %08h", value));
+      reg_expect(A_LANE_ENABLE, 32'h0F, 32'hFF, "LANE_ENABLE written in the first cycle after the register reset");
+      reg_expect(A_RULES, 32'h1, 32'h1, "RULES after the register reset");
+      reg_expect(A_UDP_PORT, 32'd4791, 32'hFFFF, "UDP_PORT after the register reset");
+      reg_expect(A_STAT_INFO, 32'd8, 32'h1F, "STAT_INFO after the register reset");
+      for (int n = 0; n < 8; n++) begin
+        for (int k = 0; k < 4; k++) reg_expect(a_st_data(n, k), 32'h0, 32'hFFFFFFFF, "ST_DATA after the register reset");
+      end
+
+      // Lanes 4 to 7 finish what is inside and take nothing new
+      #(400.0);
+      for (int n = 4; n < 8; n++) beats[n] = rx_beats[n];
+      #(800.0);
+      for (int n = 4; n < 8; n++) begin
+        if (rx_beats[n] != beats[n]) fail($sformatf("lane %0d took beats with its enable reset", n));
+        if (!rx_busy[n]) fail($sformatf("lane %0d ran out of frames before the check; the case proves nothing", n));
+      end
+      reg_expect(A_IDLE_STATUS, 32'hF0, 32'hF0, "lanes 4 to 7 idle after the register reset");
+      set_enable(8'hFF);
+      drain("after the register reset");
+      check_all_counters("after the register reset");
+      for (int n = 0; n < 8; n++) begin
+        st_expect(n, 8'h10, "after the register reset");
+        st_expect(n, 8'h11, "after the register reset");
+      end
+    endtask
+
+    // Each port reset alone, cutting a frame in mid-flight
+    task test_reset_port();
+      logic [31:0] value;
+      longint start;
+      bring_up();
+      for (int n = 0; n < 8; n++) begin
+        st_write(n, 8'h10, plain_entry(qp_of(n, 8'h10), 0, 24'h100 + n, 24'h200));
+        st_write(n, 8'h12, plain_entry(qp_of(n, 8'h12), 0, 24'h0, 24'h0));
+      end
+      set_enable(8'hFF);
+
+      for (int n = 0; n < 8; n++) begin
+        int base = 20 * n;
+        // Other lanes keep running
+        for (int m = 0; m < 8; m++) begin
+          if (m == n) continue;
+          for (int i = 0; i < 8; i++) send(m, roce(m, OP_SEND_ONLY, qp_of(m, 8'h10), psn_next(m), 2 + 16 * (i % 2)));
+        end
+        // Even lanes hold egress, so the cut frame waits whole in the bypass ring
+        tx_hold[n] = (n % 2 == 0);
+        cut_required[n] = (n % 2 == 0);
+        board[n].tx_free = 1'b0;
+        start = rx_beats[n];
+        for (int i = 0; i < 6; i++) send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h10), psn_next(n), 2));
+        send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h12), 0, 1024));
+        for (int i = 0; i < 5; i++) send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h10), psn_next(n), 2));
+        wait_lane_beats(n, start + 24 + 40);
+
+        #(0.41);
+        vif.port_rst_n = vif.port_rst_n & ~(8'h1 << n);
+        port_reset_hit(n);
+        #(15.0);
+        fork
+          axi_read(A_LANE_ENABLE, value);
+          begin
+            port_negedge(n);
+            #(0.05);
+            vif.port_rst_n = vif.port_rst_n | (8'h1 << n);
+          end
+        join
+        if (value !== 32'hFF) fail($sformatf("LANE_ENABLE read after port reset %0d gave %08h", n, value));
+        #(60.0);
+        tx_hold[n] = 1'b0;
+        drain($sformatf("port reset %0d", n));
+        board[n].tx_free = 1'b1;
+        if (cut_required[n] && cut_seen[n] == 0) fail($sformatf("lane %0d: the cut frame never left", n));
+        check_counters(n, $sformatf("port reset %0d", n));
+        st_expect(n, 8'h12, "update of the cut frame stands");
+      end
+      check_all_counters("port resets");
+      for (int n = 0; n < 8; n++) st_expect(n, 8'h10, "port resets");
+    endtask
+
+    int plain_psn_of [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+    function int psn_next(int n);
+      return plain_psn_of[n]++;
+    endfunction
+
+
+    // PROTOCOL-MODEL CASES
+    // Each case of the message and pipeline models, on lane 0 and entry 0x05 as written
+
+    function entry_t entry5(int epsn, int req_offset, int rsp_offset, int action, bit on_req, bit on_rsp,
+                            int pmtu, int count, int param);
+      return make_entry(24'h000105, epsn, req_offset, rsp_offset, action, on_req, on_rsp, pmtu, count, param);
+    endfunction
+
+    function jam_frame read_request(int qp, int psn, int length);
+      frame_opts_t o = roce_opts(0, OP_READ_REQUEST, qp, psn, 0);
+      o.dma_length = length;
+      return roce_with(o, "read");
+    endfunction
+
+    task model_case_end(string name);
+      drain(name);
+      check_counters(0, name);
+      st_expect(0, 8'h05, name);
+    endtask
+
+    task test_model();
+      jam_frame f;
+      entry_t e;
+      logic [31:0] value;
+      bring_up();
+      set_enable(8'h01);
+
+      // Two live queue pairs on one index
+      st_write(0, 8'h05, make_entry(24'h000105, 300, 5, 9, ACT_DROP, 1, 1, 1, 1, 0));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000205, 77, 2));
+      send(0, roce(0, OP_ACK, 24'h000205, 900, 0));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 300, 2));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000205, 78, 2));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 301, 2));
+      model_case_end("model_psn_alias_tag");
+
+      // A request lost before the lane
+      st_write(0, 8'h05, entry5(10, 3, 0, ACT_NONE, 0, 0, 1, 0, 0));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 11, 2));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 10, 2));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 11, 2));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 12, 2));
+      model_case_end("model_psn_upstream_loss");
+
+      // A dropped request still advances the expected PSN
+      st_write(0, 8'h05, entry5(1000, 16, 0, ACT_DROP, 1, 0, 1, 2, 0));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 1000, 2));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 1001, 2));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 1000, 2), 100);
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 1001, 2));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 1000, 2));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 1001, 2));
+      model_case_end("model_psn_drop_retransmit");
+
+      // Responses in their own PSN space share the rule's count
+      st_write(0, 8'h05, entry5(1000, 0, 24'hFFFFFD, ACT_DROP, 1, 1, 1, 2, 0));
+      send(0, roce(0, OP_READ_RSP_ONLY, 24'h000105, 50003, 2));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 1000, 2));
+      send(0, roce(0, OP_ACK, 24'h000105, 50004, 0));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 1001, 2));
+      model_case_end("model_psn_response_space");
+
+      // READ REQUEST step across the wrap
+      st_write(0, 8'h05, entry5(24'hFFFFFF, 2, 0, ACT_NONE, 0, 0, 2, 0, 0));
+      send(0, read_request(24'h000105, 24'hFFFFFF, 768));
+      send(0, read_request(24'h000105, 1, 0));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 2, 2));
+      model_case_end("model_psn_wrap_read");
+
+      // A delayed request passed by a later direct one
+      st_write(0, 8'h05, entry5(50, 24'h100, 0, ACT_DELAY, 1, 0, 1, 1, 64));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 50, 2));
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 51, 2));
+      drain("model_psn_delay_passed, first two");
+      send(0, roce(0, OP_SEND_ONLY, 24'h000105, 50, 2));
+      model_case_end("model_psn_delay_passed");
+
+      model_header_hold();
+      model_access_wait();
+      model_grant_order();
+      model_clear_first();
+    endtask
+
+    // A read of the entry swept across the header of a frame on another index
+    task model_header_hold();
+      int p = 100;
+      int q = 200;
+      st_write(0, 8'h05, entry5(p, 0, 0, ACT_NONE, 0, 0, 1, 0, 0));
+      st_write(0, 8'h06, make_entry(24'h000106, q, 0, 0, ACT_NONE, 0, 0, 1, 0, 0));
+      track_lane = 0;
+      track_index = 8'h05;
+      for (int sweep = 0; sweep < 16; sweep++) begin
+        entry_t e;
+        bit found = 1'b0;
+        track_history.delete();
+        track_history.push_back(model.lane[0].bank[8'h05]);
+        send(0, roce(0, OP_SEND_ONLY, 24'h000106, q, 2));
+        for (int i = 0; i < 3; i++) send(0, roce(0, OP_SEND_ONLY, 24'h000105, p + i, 2));
+        #(1.0 * sweep);
+        st_read(0, 8'h05, e);
+        foreach (track_history[j]) if (track_history[j] === e) found = 1'b1;
+        if (!found) fail($sformatf("model_pipeline_r8_header_hold offset %0d ns: read returned %s", sweep, entry_text(e)));
+        wait_quiet(0);
+        p += 3;
+        q += 1;
+      end
+      track_lane = -1;
+      drain("model_pipeline_r8_header_hold");
+      check_counters(0, "model_pipeline_r8_header_hold");
+      st_expect(0, 8'h05, "model_pipeline_r8_header_hold");
+      st_expect(0, 8'h06, "model_pipeline_r8_header_hold");
+    endtask
+
+    // Back-to-back reads of the entry under back-to-back frames on it
+    task model_access_wait();
+      int first = int'(model.lane[0].bank[8'h05].req_epsn);
+      int last_place = 0;
+      int reads = 0;
+      realtime longest = 0.0;
+      track_lane = 0;
+      track_index = 8'h05;
+      track_history.delete();
+      track_history.push_back(model.lane[0].bank[8'h05]);
+      for (int i = 0; i < 400; i++) send(0, roce(0, OP_SEND_ONLY, 24'h000105, (first + i) & 24'hFFFFFF, 2));
+      wait_lane_beats(0, rx_beats[0] + 40);
+      while (rx_busy[0]) begin
+        entry_t e;
+        int place = -1;
+        realtime start = $realtime;
+        st_read(0, 8'h05, e);
+        if (last_b_time - last_aw_accept > longest) longest = last_b_time - last_aw_accept;
+        foreach (track_history[j]) if (track_history[j] === e) place = j;
+        if (place < 0) fail($sformatf("model_pipeline_access_wait: read returned %s", entry_text(e)));
+        else if (place < last_place) fail($sformatf("model_pipeline_access_wait: req_epsn went back to %06h", e.req_epsn));
+        else last_place = place;
+        reads++;
+      end
+      track_lane = -1;
+      $display("FIGURE state_access_ns_max %0.1f", longest);
+      note($sformatf("model_pipeline_access_wait: %0d reads under traffic", reads));
+      if (longest > 100.0) fail($sformatf("model_pipeline_access_wait: a state access under traffic took %0.1f ns", longest));
+      model_case_end("model_pipeline_access_wait");
+    endtask
+
+    // A write swept across the bank read of one frame lands wholly before or after it
+    task model_grant_order();
+      int earlier = 0;
+      int later = 0;
+      for (int sweep = 0; sweep < 16; sweep++) begin
+        entry_t old_entry;
+        entry_t new_entry;
+        logic [127:0] bits;
+        jam_model other;
+        realtime offset = 2.0 * sweep - 8.0;
+        old_entry = entry5(100, 0, 0, ACT_NONE, 0, 0, 1, 0, 0);
+        new_entry = entry5(500, 24'h10, 0, ACT_NONE, 0, 0, 1, 0, 0);
+        other = new();
+        other.lane[0].bank[8'h05] = new_entry;
+        st_write(0, 8'h05, old_entry);
+        bits = new_entry;
+        for (int k = 0; k < 4; k++) axi_write(a_st_data(0, k), bits[32*k +: 32]);
+        split_model = other;
+        split_begin(0, 8'h05, 100 + sweep, $realtime);
+        if (offset < 0.0) begin
+          fork
+            axi_write(a_st_cmd(0), 32'h105);
+            begin
+              #(-offset);
+              send(0, roce(0, OP_SEND_ONLY, 24'h000105, 100, 2));
+            end
+          join
+        end else begin
+          send(0, roce(0, OP_SEND_ONLY, 24'h000105, 100, 2));
+          #(offset);
+          axi_write(a_st_cmd(0), 32'h105);
+        end
+        wait_quiet(0);
+        split_end(new_entry);
+        split_model = null;
+        if (board[0].split_seen.exists(100 + sweep)) begin
+          earlier++;
+          model.count_event(0, C_PSN_ERROR);
+        end else begin
+          later++;
+        end
+      end
+      note($sformatf("model_pipeline_grant_order: the write landed before the frame's update %0d times, after %0d times", earlier, later));
+      if (earlier == 0 || later == 0) fail("model_pipeline_grant_order: the sweep did not reach both sides of the frame's bank read");
+      model_case_end("model_pipeline_grant_order");
+    endtask
+
+    // An access pending across a core reset is granted after the bank clear
+    task model_clear_first();
+      for (int variant = 0; variant < 2; variant++) begin
+        entry_t e;
+        logic [31:0] status;
+        realtime released;
+        bit done;
+        released = 0.0;
+        done = 1'b0;
+        st_write(0, 8'h05, entry5(7, 0, 0, ACT_NONE, 0, 0, 1, 0, 0));
+        drain("model_pipeline_clear_first, before");
+        fork
+          begin
+            st_read(0, 8'h05, e);
+            if (e !== '0) fail($sformatf("model_pipeline_clear_first: read across the core reset gave %s", entry_text(e)));
+            if ($realtime - released < 256.0 * period_ns) fail("model_pipeline_clear_first: access granted inside the bank clear");
+            done = 1'b1;
+          end
+        join_none
+        #(variant == 0 ? 9.0 : 2.5);
+        vif.core_rst_n = 1'b0;
+        core_reset_hit();
+        send(0, roce(0, OP_SEND_ONLY, 24'h000105, 7, 2));
+        #(12.0);
+        reg_expect(a_st_status(0), 32'h2, 32'h3, "model_pipeline_clear_first: ST_STATUS in the core reset");
+        #(20.0);
+        fork
+          axi_read(a_st_status(0), status);
+          begin
+            @(negedge vif.ctl_clk);
+            #(0.1);
+            vif.core_rst_n = 1'b1;
+            released = $realtime;
+            core_release = released;
+          end
+        join
+        if (status[0] !== 1'b0) fail("model_pipeline_clear_first: ST_STATUS read after the release shows the clear done");
+        while (!done) #(10.0);
+        model_case_end("model_pipeline_clear_first");
+      end
+    endtask
+
+    task run(string test);
+      case (test)
+        "workload":     test_workload();
+        "rules":        test_rules();
+        "crc":          test_crc();
+        "regs":         test_registers();
+        "enable":       test_enable();
+        "delay":        test_delay();
+        "backpressure": test_backpressure();
+        "core_reset":   test_reset_core();
+        "ctl_reset":    test_reset_ctl();
+        "port_reset":   test_reset_port();
+        "model":        test_model();
+        default:        fail($sformatf("unknown test %s", test));
+      endcase
+      finish_run();
+    endtask
+  endclass
+
+endpackage
+
 module jam_tb;
 
   timeunit 1ns;

@@ -71,12 +71,12 @@ module jam_tb_port #(
 
     if (fired && in_reset) begin
       // The beat went into a FIFO that the reset clears
-      if (reset_history[1] && reset_history[2]) begin
+      if (armed && reset_history[1] && reset_history[2]) begin
         fail($sformatf("lane %0d: rx beat accepted while the lane was in reset", LANE));
       end
       if (current != null && beat == 0) current = null;
     end else if (fired) begin
-      if (reset_history[1] && reset_history[2]) begin
+      if (armed && reset_history[1] && reset_history[2]) begin
         fail($sformatf("lane %0d: rx beat accepted while the lane was in reset", LANE));
       end
       if ($realtime - core_release < 256.0 * core_period) begin
@@ -133,7 +133,7 @@ module jam_tb_port #(
     bit taken = (tx_valid_seen === 1'b1) && tx_tready;
     int bytes;
 
-    if (taken && reset_history[1] && reset_history[2]) begin
+    if (taken && armed && reset_history[1] && reset_history[2]) begin
       fail($sformatf("lane %0d: tx beat sent while the lane was in reset", LANE));
     end
     // A frame that ends as a reset hits is lost with the expectations the reset cleared

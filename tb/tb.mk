@@ -7,16 +7,19 @@ include tools/sim.mk
 TB_DIR      := $(BUILD)/tb
 TB_TOP      := jam_tb
 TB_PERIOD   := 1.0
-TB_SOURCES  := tb/jam_tb_if.sv tb/jam_frame_pkg.sv tb/jam_model_pkg.sv tb/jam_check_pkg.sv \
-               tb/jam_bench_pkg.sv tb/jam_tb_port.sv tb/jam_tb.sv
-TB_RUNS     := workload rules crc registers enable delay backpressure reset_core reset_ctl reset_port
+TB_SOURCES  := tb/jam_frame_pkg.sv tb/jam_model_pkg.sv tb/jam_check_pkg.sv tb/jam_tb_port.sv tb/jam_tb.sv
+TB_RUNS     := workload rules crc regs enable delay backpressure core_reset ctl_reset port_reset model
+TB_MODELS   := $(sort $(wildcard tb/models/*.v))
 
-# The RTL list comes from the design description once it exists
-TB_DESIGN   := $(firstword $(wildcard design.json designs/jam_top.json))
+# File lists and runs come from the design description once it exists, so that
+# these targets run what sign-off runs
+TB_DESIGN   := $(wildcard design.json)
 ifneq ($(TB_DESIGN),)
-TB_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('$(TB_DESIGN)'))['files']))")
+TB_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") $(TB_MODELS)
+TB_SOURCES  := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+TB_RUNS     := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 else
-TB_RTL      := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.v))
+TB_RTL      := $(sort $(wildcard rtl/*.sv)) $(TB_MODELS)
 endif
 
 .PHONY: bench-verilator bench-sim
