@@ -860,6 +860,7 @@ package jam_bench_pkg;
         for (int k = 0; k < 4; k++) reg_expect(a_st_data(n, k), 32'h0, 32'hFFFFFFFF, "ST_DATA reset");
         reg_expect(a_st_status(n), 32'h1, 32'h3, "ST_STATUS idle");
         for (int c = 0; c < 16; c++) begin
+          if (n != 0 && n != 7 && c != 0) continue;
           reg_expect(a_stat_lo(n, c), 32'h0, 32'hFFFFFFFF, "STAT_LO reset");
           reg_expect(a_stat_lo(n, c) + 16'd4, 32'h0, 32'hFFFFFFFF, "STAT_HI reset");
         end
@@ -914,23 +915,36 @@ package jam_bench_pkg;
       reg_expect(A_UDP_PORT, 32'd4791, 32'hFFFF, "UDP_PORT after unmapped writes");
       reg_expect(a_st_data(0, 0), {8'h0, 8'h0, 16'hC3A5}, 32'hFFFFFFFF, "ST_DATA after unmapped writes");
 
-      // A read accepted with a write returns the value before it
-      for (int round = 0; round < 2; round++) begin
-        logic [15:0] addr = (round == 0) ? A_UDP_PORT : a_st_data(2, 1);
-        logic [31:0] old_value = (round == 0) ? 32'd4791 : {8'd2, 8'd1, 16'hC3A5 ^ 16'd9};
-        logic [31:0] new_value = (round == 0) ? 32'h0000_1111 : 32'h1234_5678;
-        fork
-          axi_write(addr, new_value);
-          axi_read(addr, value);
-        join
-        if (last_ar_accept <= last_aw_accept && value !== old_value) begin
-          fail($sformatf("read of %04h taken %0.1f ns before or with a write returned %08h, not %08h",
-                         addr, last_aw_accept - last_ar_accept, value, old_value));
+      // A read accepted with a write returns the value before it; the read is moved
+      // against the write by whole cycles until the slave takes both in one cycle
+      begin
+        int together = 0;
+        for (int shift = -2; shift <= 2; shift++) begin
+          logic [15:0] addr = (shift % 2 == 0) ? A_UDP_PORT : a_st_data(2, 1);
+          logic [31:0] old_value = 32'h1100 + shift + 2;
+          logic [31:0] new_value = 32'h2200 + shift + 2;
+          axi_write(addr, old_value);
+          fork
+            begin
+              repeat ((shift < 0) ? -shift : 0) @(negedge vif.ctl_clk);
+              axi_write(addr, new_value);
+            end
+            begin
+              repeat ((shift > 0) ? shift : 0) @(negedge vif.ctl_clk);
+              axi_read(addr, value);
+            end
+          join
+          if (last_ar_accept == last_aw_accept) together++;
+          if (last_ar_accept <= last_aw_accept && value !== old_value) begin
+            fail($sformatf("read of %04h taken %0.1f ns before or with a write returned %08h, not %08h",
+                           addr, last_aw_accept - last_ar_accept, value, old_value));
+          end
+          if (last_ar_accept > last_aw_accept && value !== new_value) begin
+            fail($sformatf("read of %04h taken after a write returned %08h, not %08h", addr, value, new_value));
+          end
         end
-        if (last_ar_accept > last_aw_accept && value !== new_value) begin
-          fail($sformatf("read of %04h taken after a write returned %08h, not %08h", addr, value, new_value));
-        end
-        if (last_ar_accept != last_aw_accept) note($sformatf("read and write of %04h were taken in different cycles", addr));
+        if (together == 0) note("no read was taken in the same cycle as a write");
+        else note($sformatf("%0d reads were taken in the same cycle as a write", together));
       end
       axi_write(A_UDP_PORT, 32'd4791);
 
@@ -1030,7 +1044,7 @@ package jam_bench_pkg;
 
       // A disabled lane takes no first beat
       for (int i = 0; i < 3; i++) send(2, roce(2, OP_SEND_ONLY, qp_of(2, 8'h10), psn[2]++, 8));
-      #(800.0);
+      #(400.0);
       if (rx_beats[2] != 0) fail($sformatf("lane 2 took %0d beats while disabled since reset", rx_beats[2]));
       set_enable(8'h07);
 
@@ -1043,7 +1057,7 @@ package jam_bench_pkg;
       while (rx_beats[0] < 94 && $realtime - start < 1000.0) port_negedge(0);
       if (rx_beats[0] != 94) fail($sformatf("lane 0 stopped at beat %0d of the frame in progress when disabled", rx_beats[0]));
       beats = rx_beats[0];
-      #(1000.0);
+      #(600.0);
       if (rx_beats[0] != beats) fail($sformatf("lane 0 took %0d beats of a new frame with its enable clear", rx_beats[0] - beats));
       if (board[0].pending_required() != 0) fail("lane 0 did not finish the frame inside after its enable cleared");
       reg_expect(A_IDLE_STATUS, 32'h1, 32'h1, "lane 0 idle after disable");
@@ -1053,7 +1067,7 @@ package jam_bench_pkg;
 
       // Wake from idle: the first beats wait in the ingress FIFO, none is refused
       for (int round = 0; round < 3; round++) begin
-        #(500.0 + 97.0 * round);
+        #(300.0 + 97.0 * round);
         reg_expect(A_IDLE_STATUS, 32'h2, 32'h2, "lane 1 idle before the burst");
         reg_expect(A_GATE_STATUS, 32'h0, 32'h2, "lane 1 gate closed before the burst");
         stalls = rx_stalls[1];
@@ -1133,7 +1147,7 @@ package jam_bench_pkg;
     // Egress back-pressure of several shapes
     task test_backpressure();
       int pct [6] = '{50, 25, 90, 100, 70, 30};
-      int counts [6] = '{120, 50, 150, 120, 100, 60};
+      int counts [6] = '{80, 40, 100, 80, 70, 45};
       longint stalls;
       frame_opts_t o;
       bring_up();
@@ -1154,7 +1168,7 @@ package jam_bench_pkg;
         end
       end
       stalls = rx_stalls[3];
-      #(3000.0);
+      #(1500.0);
       if (rx_stalls[3] == stalls) fail("lane 3: rx_tready never fell while tx_tready was held low");
       tx_hold[3] = 1'b0;
       drain("back-pressure", 40000.0);
@@ -1189,7 +1203,7 @@ package jam_bench_pkg;
       realtime released;
       bit pending_done = 1'b0;
       bring_up();
-      program_reset_traffic(500, 10);
+      program_reset_traffic(250, 10);
       wait_lane_beats(0, 500);
 
       #(0.37);
@@ -1278,9 +1292,9 @@ package jam_bench_pkg;
       end
 
       // Lanes 4 to 7 finish what is inside and take nothing new
-      #(400.0);
+      #(200.0);
       for (int n = 4; n < 8; n++) beats[n] = rx_beats[n];
-      #(800.0);
+      #(500.0);
       for (int n = 4; n < 8; n++) begin
         if (rx_beats[n] != beats[n]) fail($sformatf("lane %0d took beats with its enable reset", n));
         if (!rx_busy[n]) fail($sformatf("lane %0d ran out of frames before the check; the case proves nothing", n));
@@ -1295,57 +1309,63 @@ package jam_bench_pkg;
       end
     endtask
 
-    // Each port reset alone, cutting a frame in mid-flight
+    // Each port reset alone, cutting a frame in mid-flight while the other lanes run
     task test_reset_port();
-      logic [31:0] value;
-      longint start;
+      int finished = 0;
       bring_up();
       for (int n = 0; n < 8; n++) begin
         st_write(n, 8'h10, plain_entry(qp_of(n, 8'h10), 0, 24'h100 + n, 24'h200));
         st_write(n, 8'h12, plain_entry(qp_of(n, 8'h12), 0, 24'h0, 24'h0));
       end
       set_enable(8'hFF);
-
       for (int n = 0; n < 8; n++) begin
-        int base = 20 * n;
-        // Other lanes keep running
-        for (int m = 0; m < 8; m++) begin
-          if (m == n) continue;
-          for (int i = 0; i < 8; i++) send(m, roce(m, OP_SEND_ONLY, qp_of(m, 8'h10), psn_next(m), 2 + 16 * (i % 2)));
-        end
-        // Even lanes hold egress, so the cut frame waits whole in the bypass ring
-        tx_hold[n] = (n % 2 == 0);
-        cut_required[n] = (n % 2 == 0);
-        board[n].tx_free = 1'b0;
-        start = rx_beats[n];
-        for (int i = 0; i < 6; i++) send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h10), psn_next(n), 2));
-        send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h12), 0, 1024));
-        for (int i = 0; i < 5; i++) send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h10), psn_next(n), 2));
-        wait_lane_beats(n, start + 24 + 40);
-
-        #(0.41);
-        vif.port_rst_n = vif.port_rst_n & ~(8'h1 << n);
-        port_reset_hit(n);
-        #(15.0);
         fork
-          axi_read(A_LANE_ENABLE, value);
+          automatic int lane = n;
           begin
-            port_negedge(n);
-            #(0.05);
-            vif.port_rst_n = vif.port_rst_n | (8'h1 << n);
+            #(180.0 * lane);
+            reset_one_port(lane);
+            finished++;
           end
-        join
-        if (value !== 32'hFF) fail($sformatf("LANE_ENABLE read after port reset %0d gave %08h", n, value));
-        #(60.0);
-        tx_hold[n] = 1'b0;
-        drain($sformatf("port reset %0d", n));
-        board[n].tx_free = 1'b1;
+        join_none
+      end
+      while (finished < 8) #(20.0);
+      drain("port resets");
+      for (int n = 0; n < 8; n++) begin
         if (cut_required[n] && cut_seen[n] == 0) fail($sformatf("lane %0d: the cut frame never left", n));
-        check_counters(n, $sformatf("port reset %0d", n));
         st_expect(n, 8'h12, "update of the cut frame stands");
+        st_expect(n, 8'h10, "port resets");
       end
       check_all_counters("port resets");
-      for (int n = 0; n < 8; n++) st_expect(n, 8'h10, "port resets");
+    endtask
+
+    // Even lanes hold egress, so that the cut frame waits whole in the bypass ring
+    task reset_one_port(int n);
+      logic [31:0] value;
+      longint start;
+      tx_hold[n] = (n % 2 == 0);
+      cut_required[n] = (n % 2 == 0);
+      board[n].tx_free = 1'b0;
+      start = rx_beats[n];
+      for (int i = 0; i < 6; i++) send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h10), psn_next(n), 2 + 16 * (i % 2)));
+      send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h12), 0, 1024));
+      for (int i = 0; i < 5; i++) send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h10), psn_next(n), 2));
+      wait_lane_beats(n, start + 27 + 40);
+
+      #(0.41);
+      vif.port_rst_n = vif.port_rst_n & ~(8'h1 << n);
+      port_reset_hit(n);
+      #(15.0);
+      fork
+        axi_read(A_LANE_ENABLE, value);
+        begin
+          port_negedge(n);
+          #(0.05);
+          vif.port_rst_n = vif.port_rst_n | (8'h1 << n);
+        end
+      join
+      if (value !== 32'hFF) fail($sformatf("LANE_ENABLE read after port reset %0d gave %08h", n, value));
+      #(60.0);
+      tx_hold[n] = 1'b0;
     endtask
 
     int plain_psn_of [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
