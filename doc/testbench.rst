@@ -1,0 +1,274 @@
+Helmsley-JAM testbench
+======================
+
+The top-level testbench drives ``jam_top`` as its eight MACs and its register
+fabric would, predicts every egress frame with a reference model written from
+the interface specification, and compares the frames byte for byte. It knows
+nothing of the design's internals: it sees the ports, the registers and the
+statistics, and nothing else. The same bench runs in Verilator on the RTL and
+in the four-state simulator on RTL and netlists.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/jam_frame_pkg.sv``
+     - frame class, CRC-32, ICRC with its masked fields, frame builder
+       (Ethernet, 0 to 3 VLAN tags, IPv4 or IPv6, UDP, BTH, RETH, capsule,
+       padding, good or bad ICRC and FCS)
+   * - ``tb/jam_model_pkg.sv``
+     - state entry, header parse, reference model of one frame: class, PSN
+       check, offset, rule, CRC regeneration and inversion, counters
+   * - ``tb/jam_check_pkg.sv``
+     - shared bench state, expected-frame queues per lane, delay-ring
+       admission bounds, comparison and error reports
+   * - ``tb/jam_tb_port.sv``
+     - the MAC side of one lane: rx driver and tx monitor
+   * - ``tb/jam_tb.sv``
+     - clocks and resets, the design instance ``dut``, the AXI4-Lite master and
+       the cases (in the class ``jam_bench``)
+
+The cases live in a class so that Verilator compiles each task once; tasks of a
+module are inlined at every call and the C++ grew past 17 MB that way.
+
+Every input changes at the falling edge of its clock and every output is
+sampled there, so a transfer is judged from what both sides held at the rising
+edge before. This keeps zero-delay RTL and netlist runs free of races. The
+AXI4-Lite outputs are sampled a quarter period after the falling edge, which
+also covers a combinational ready.
+
+The core clock takes its period from ``+period_ns``. The port clocks run at
+1.24108 ns, each 11 ppm slower than the one before and with its own phase.
+``scan_clk`` toggles at 10 ns with ``scan_mode`` low.
+
+Checking
+~~~~~~~~
+
+The rx driver calls the model when a frame's last beat is accepted, in arrival
+order per lane. The model returns the frame's fate (forward, drop or delay),
+its outgoing bytes and ``tuser``, and updates its copy of the state bank and
+counters. Forwarded frames go to the lane's direct queue, delayed frames to its
+delay queue. Each frame seen on tx must match the head of one of the two
+queues:
+
+* the direct stream keeps its order and delayed frames keep theirs, while the
+  interleaving of the two is free;
+* a delayed frame may not start before its first beat on rx plus ``param``
+  times 4 core cycles;
+* with tx free, it must start within 1.5 us of the later of that time (taken
+  from its last beat plus 300 ns) and the end of the previous delayed frame.
+
+Where the specification leaves an outcome to timing, the expectation says so
+and the observed side is taken:
+
+* A delayed frame whose admission depends on when earlier delayed frames
+  freed their lines is optional. It is certainly admitted when the ring has
+  room even if nothing left since the frame's first beat, and certainly
+  dropped when frames whose release lies beyond 300 ns after its last beat
+  already fill the ring. An optional frame that never comes counts as
+  ``overflow_drop``.
+* A register write under traffic may land between any two frames of its
+  window. Frames in the window carry both outcomes, and once one frame shows
+  the later outcome no earlier one may follow.
+* A register read under traffic must return one of the states that the frame
+  sequence passed through.
+* Frames inside a lane when its port reset hits may be lost, and may leave
+  cut. The frame open on rx is expected as some whole beats of itself, then
+  one byte of 0 with ``tx_tuser`` set.
+
+Counters 0 to 7 are read after every phase and compared exactly with the
+model, except ``rx_frames`` and ``tx_frames`` around a port reset, which are
+held to the range that the lost frames allow. Counters beyond ``STAT_COUNTERS``
+must read 0. The bench also checks that no transfer is taken on rx or tx from
+the second edge of any reset of that lane, that no rx beat is taken in the 256
+core cycles after the core reset, that a tx beat stays unchanged until taken,
+and that ``tkeep`` has the specified form.
+
+Nothing is judged before the first reset has been released, because netlist
+runs start from random states.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+   * - ``+test=workload``
+     - minimum frames at full rate on all eight lanes, four queue pairs a lane
+       with offsets, runs of five back-to-back frames of one queue pair, a PSN
+       wrap, requests and responses; the line-rate window
+   * - ``+test=rules``
+     - corrupt (capsule offsets for 0x00, 0x04, 0x05, 0x17, no capsule, byte
+       at or past the ICRC, mask 0, count), drop with count and per class,
+       delay with count and 0 delay, PSN wrap and offset wrap, requests and
+       responses interleaved on one queue pair (R1), two queue pairs on one
+       index and a tag change (R2), READ REQUEST steps for every ``pmtu`` code
+       and a step of 2**24, duplicate and ahead PSNs at the 2**23 boundary,
+       CNP and unclassified opcodes, a disabled entry, ``RULES`` cleared,
+       another ``UDP_PORT``, VLAN, IPv6, IHL, protocol, IP length out of range
+       and at its limit, padding, short and 4224-byte frames
+   * - ``+test=crc``
+     - bad FCS, bad ICRC, both, ``tuser`` and combinations on rewritten,
+       corrupted, unchanged, dropped, delayed and tag-mismatched frames (R4);
+       nonzero masked fields under a good ICRC, IPv4 and IPv6
+   * - ``+test=regs``
+     - reset values, every register's fields and byte strobes, read-only
+       registers, unmapped addresses, a read taken with a write, state entries
+       written to gated disabled lanes (R6), state writes and reads under
+       back-to-back frames of one queue pair with a disabling write landing
+       mid-stream (R8), the statistics snapshot under traffic,
+       ``GATE_STATUS`` and ``IDLE_STATUS`` busy and idle
+   * - ``+test=enable``
+     - frames refused by a lane disabled since reset, the enable cleared
+       mid-frame (the frame finishes, the next waits, idle and gate follow),
+       wake from idle at full rate three times (R13), a MAC pausing between
+       beats
+   * - ``+test=delay``
+     - 30 delayed frames in flight, long and short delays alternating, 40
+       frames for 32 slots, a frame longer than the ring and a fourth
+       1000-byte frame without room, delayed frames released among full-rate
+       direct frames with no beat refused
+   * - ``+test=backpressure``
+     - ``tx_tready`` random at 25 to 90%, held low for 1.5 us (``rx_tready``
+       must fall), delayed frames under back-pressure
+   * - ``+test=core_reset``
+     - ``core_rst_n`` in mid-traffic on all lanes with a state read pending;
+       a register read and an rx frame in the first cycle after; the bank
+       clear (R7), zeroed entries and counters
+   * - ``+test=ctl_reset``
+     - ``ctl_rst_n`` in mid-traffic; AXI4-Lite idle during it; a read and a
+       write in the first cycle after; register reset values; lanes finish
+       their frames and admit none until enabled; counters and entries kept
+   * - ``+test=port_reset``
+     - each ``port_rst_n_<N>`` alone, staggered over the eight lanes, cutting
+       a 1086-byte frame after 40 beats; even lanes hold egress so the cut
+       frame must leave; the next frame offered in the first cycle after; the
+       cut frame's state update stands; a register read right after
+   * - ``+test=model``
+     - the ten cases of the protocol models (below)
+
+The protocol-model cases run on lane 0, entry 0x05, as their texts give them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - how it is run
+   * - ``model_psn_alias_tag``, ``model_psn_upstream_loss``,
+       ``model_psn_drop_retransmit``, ``model_psn_response_space``,
+       ``model_psn_wrap_read``, ``model_psn_delay_passed``
+     - frames as listed, then counters and the entry
+   * - ``model_pipeline_r8_header_hold``
+     - the state read swept over 16 offsets of 1 ns around the first frame
+   * - ``model_pipeline_access_wait``
+     - 400 back-to-back frames on the entry with back-to-back state reads,
+       which must never go back; the longest access is printed
+   * - ``model_pipeline_grant_order``
+     - the state write swept over 16 offsets of 2 ns around the frame; both
+       outcomes must occur and each must be whole
+   * - ``model_pipeline_clear_first``
+     - a state read pending across a core reset, asserted 9 ns and 2.5 ns after
+       the read was issued, with a frame in the first cycle after the release
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - meaning
+   * - ``line_rate_pct``
+     - workload
+     - beats accepted on all eight rx ports over 2000 port cycles, as a
+       percentage of those port cycles; every lane offers a beat in every cycle
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - workload
+     - the window, for the activity of the power check
+   * - ``wake_line_rate_pct``
+     - enable
+     - the same over 100 minimum frames starting at an idle, gated lane
+   * - ``delay_line_rate_pct``
+     - delay
+     - the same over 2400 beats with delayed frames released among them
+   * - ``state_access_ns_max``
+     - model
+     - longest state access under back-to-back frames, from the write's
+       acceptance to its response
+   * - ``cycles``
+     - every run
+     - core cycles simulated
+
+The window opens once every lane has taken 160 beats and lasts 2000 port
+cycles. On the RTL the workload gives 100.000%.
+
+Running
+-------
+
+``make bench-verilator`` builds once with Verilator and runs every case;
+``make bench-sim`` runs them in the four-state simulator. Both take their file
+lists and runs from ``design.json`` and fail on a run without ``BENCH PASS``.
+Logs are in ``build/tb/``. The simulator command lines are in ``tools/sim.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core cycles
+     - Verilator, s
+   * - workload
+     - 9054
+     - 2.9
+   * - rules
+     - 9536
+     - 3.0
+   * - crc
+     - 2968
+     - 0.7
+   * - regs
+     - 12876
+     - 3.2
+   * - core_reset
+     - 8704
+     - 2.5
+   * - ctl_reset
+     - 7143
+     - 2.5
+   * - port_reset
+     - 5448
+     - 1.2
+   * - enable
+     - 7560
+     - 2.3
+   * - delay
+     - 9612
+     - 3.0
+   * - backpressure
+     - 5692
+     - 1.6
+   * - model
+     - 12506
+     - 4.9
+
+Open points
+-----------
+
+* ``+test=delay`` fails on the RTL: on lane 3 the third of four 1000-byte
+  delayed frames is dropped although the empty 96-line ring has room for its
+  32 lines, and the fourth is admitted in its place. It is listed in
+  ``tb/pending`` and stays in.
+* Where the specification does not say which side of a FIFO counts an event,
+  the bench holds ``rx_frames`` and ``tx_frames`` to a range around port
+  resets rather than a value.
+* The bench does not check ``GATE_STATUS`` bit 8 or register bits that the
+  specification leaves undefined.
+* The case text of ``model_pipeline_grant_order`` expects ``req_epsn`` 101
+  when the write lands first. By the PSN rule a frame with PSN 100 against an
+  expected 500 is a duplicate and leaves 500; the bench follows the rule.
