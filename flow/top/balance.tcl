@@ -88,10 +88,11 @@ proc remove_pad_stage {group pad} {
 # A lane gate's groups aim at its lane's register latency: the arrival at the
 # lane's clock pin plus the lane's own tree. The top gate, the entry and
 # ctl_clk aim at the mean of the lanes. The divider stays at the entry.
+# A view written with ideal clocks carries no latency, and then its arcs count
+# from the lane's pin too, so the top's sinks are balanced to the pin.
 set lane_tree [lane_latency [lindex $::env(MACRO_LIBS) end]]
 if {$lane_tree <= 0.0} {
-  puts "balance: the lane's view carries no clock latency; the budget of $lane_latency_budget ps stands in"
-  set lane_tree $lane_latency_budget
+  puts "balance: the lane's view carries no clock latency, so the top's sinks are balanced to the lane's pin"
 }
 
 set pad_chains [dict create]
@@ -110,6 +111,7 @@ proc group_targets {} {
     set target [expr {[clock_arrival [[$block findInst u_lane$lane] findITerm core_clk]] + $lane_tree}]
     dict set targets gate_$lane $target
     dict set targets free_$lane $target
+    dict set targets far_$lane $target
     set total [expr {$total + $target}]
   }
   foreach name {gate_top free_top entry ctl} {
@@ -139,10 +141,12 @@ for {set round 1} {$round <= 3} {incr round} {
     for {set step 0} {$step < $count} {incr step} {
       add_pad_stage $name $pad
     }
+    set removed 0
     for {set step 0} {$step > $count && [llength [pad_stages $name]] > 0} {incr step -1} {
       remove_pad_stage $name $pad
+      incr removed -1
     }
-    dict set before $name [list $mean $count]
+    dict set before $name [list $mean [expr {max($count, 0) + $removed}]]
   }
   estimate_parasitics -placement
   foreach name [dict keys $before] {

@@ -10,12 +10,10 @@ set trunk_buffer      BUFx16f_ASAP7_75t_SL
 set trunk_segment     150.0
 set trunk_layers      M6-M7
 
-# Delay chains that bring each group of sinks to the lane's register latency
+# Delay chains that bring each group of sinks to the lane's register latency.
+# Sinks further than this from their lane gate are balanced apart.
 set pad_buffer        BUFx4_ASAP7_75t_R
-
-# The lane's register latency from its clock pin at SS, used where its timing
-# view carries none (a view written from a placement with ideal clocks)
-set lane_latency_budget 170.0
+set far_sink          150.0
 
 # CLOCK TREE
 # Clock wires are estimated as M5, on which the trunk and trees mostly run, in
@@ -26,6 +24,10 @@ set clock_wire_layer  M5
 set clock_max_skew    25
 set hold_margin       10
 
+# REPAIR
+# From the tree on, the scan flops may change size and flavour, as in the lane.
+set repair_cells {SDFH*}
+
 # GLOBAL ROUTE
 set route_adjustment  0.25
 set route_start_slack -20
@@ -35,8 +37,10 @@ set top_routing_layer M7
 
 # FINISH
 # Decap fills the larger gaps and plain filler the rest, so every row is full.
-set fill_cells {
-  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Each flavour has its own, since a gap takes the implant of its neighbours.
+set fill_cells {}
+foreach tag {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
 }

@@ -241,6 +241,9 @@ puts [format "trunk: ninth branch bends at (%.2f, %.2f) um, %.2f um from the top
 set leaf_groups {}
 proc leaf_group {name driver_net point loads} {
   global pad_buffer leaf_groups
+  if {[llength $loads] == 0} {
+    return
+  }
   set pad [clock_cell $pad_buffer clk_${name}_pad $point]
   [$pad findITerm A] connect $driver_net
   set net [clock_net clk_$name]
@@ -248,6 +251,27 @@ proc leaf_group {name driver_net point loads} {
   move_loads $loads $net
   lappend leaf_groups [list $name $pad $net]
   return $net
+}
+
+# Where a sink's clock leads: its own place, or the mean place of the sinks
+# behind a register store's gate
+proc sink_point {iterm} {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return [pin_centre $iterm]
+  }
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [pin_centre $load] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      incr count
+    }
+  }
+  return [expr {$count ? [list [expr {$x / $count}] [expr {$y / $count}]] : [pin_centre $iterm]}]
 }
 
 set gates [dict merge $lane_gates [dict create top $top_gate]]
@@ -280,16 +304,32 @@ foreach iterm $root_loads {
   }
 }
 
+# A register that the placer put far from its lane gate (one whose output
+# synthesis shared between lanes, say) is moved beside the gate, or the tree
+# would wait for it everywhere; any other far sink goes on a group of its own.
 dict for {key gate} $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
+  set point [pin_centre [$gate findITerm GCLK]]
   set loads {}
+  set far_loads {}
   foreach iterm [$gated_net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "jam_lane"} {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "jam_lane"} {
+      continue
+    }
+    set reach [distance $point [sink_point $iterm]]
+    if {$key ne "top" && $reach > $far_sink && [[[$iterm getInst] getMaster] isSequential]} {
+      set inst [$iterm getInst]
+      $inst setLocation [to_dbu [lindex $point 0]] [to_dbu [lindex $point 1]]
+      puts [format "trunk: %s moved %.0f um to its gate" [$inst getName] $reach]
+      lappend loads $iterm
+    } elseif {$key ne "top" && $reach > $far_sink} {
+      lappend far_loads $iterm
+    } else {
       lappend loads $iterm
     }
   }
-  set point [pin_centre [$gate findITerm GCLK]]
   leaf_group gate_$key $gated_net $point $loads
+  leaf_group far_$key $gated_net $point $far_loads
   if {[dict exists $free_loads $key]} {
     leaf_group free_$key [dict get $gate_nets $key] $point [dict get $free_loads $key]
   }
