@@ -116,7 +116,8 @@ Runs
    * - ``+test=crc``
      - bad FCS, bad ICRC, both, ``tuser`` and combinations on rewritten,
        corrupted, unchanged, dropped, delayed and tag-mismatched frames (R4);
-       nonzero masked fields under a good ICRC, IPv4 and IPv6
+       nonzero masked fields under a good ICRC, IPv4 and IPv6; every last-beat
+       size and ICRC position with and without padding
    * - ``+test=regs``
      - reset values, every register's fields and byte strobes, read-only
        registers, unmapped addresses, a read taken with a write, state entries
@@ -133,7 +134,8 @@ Runs
      - 30 delayed frames in flight, long and short delays alternating, 40
        frames for 32 slots, a frame longer than the ring and a fourth
        1000-byte frame without room, delayed frames released among full-rate
-       direct frames with no beat refused
+       direct frames with no beat refused, delayed frames of every beat count,
+       a frame longer than its IP length cut where the ring fills
    * - ``+test=backpressure``
      - ``tx_tready`` random at 25 to 90%, held low for 1.5 us (``rx_tready``
        must fall), delayed frames under back-pressure
@@ -260,10 +262,12 @@ Logs are in ``build/tb/``. The simulator command lines are in ``tools/sim.mk``.
 Open points
 -----------
 
-* ``+test=delay`` fails on the RTL: on lane 3 the third of four 1000-byte
-  delayed frames is dropped although the empty 96-line ring has room for its
-  32 lines, and the fourth is admitted in its place. It is listed in
-  ``tb/pending`` and stays in.
+* ``+test=delay`` fails on the RTL, which uses one line of the 96-line delay
+  ring less than the specification. On lane 3 the third of four 1000-byte
+  delayed frames is dropped with exactly its 32 lines free, and the fourth is
+  admitted in its place. On lane 6 a frame longer than its IP length is cut
+  after 31 lines where 32 were free. The run is listed in ``tb/pending`` and
+  stays in.
 * Where the specification does not say which side of a FIFO counts an event,
   the bench holds ``rx_frames`` and ``tx_frames`` to a range around port
   resets rather than a value.

@@ -317,6 +317,18 @@ package jam_check_pkg;
         BYPASS_LINES - bypass_high >= lines_high + need) begin
       x.admit_certain = 1'b1;
       model.count_event(n, C_DELAYED);
+      // Longer than its IP length: it is cut where the ring fills
+      if (lines_high + x.lines > DELAY_LINES) begin
+        if (lines_high != lines_low) begin
+          fail($sformatf("lane %0d: %s: the bench cannot tell where the ring fills", n, x.what));
+        end
+        x.f = r.out.copy();
+        while (x.f.size() > 32 * (DELAY_LINES - lines_high)) void'(x.f.b.pop_back());
+        x.f.tuser = 1'b1;
+        x.lines = DELAY_LINES - lines_high;
+        x.what = {x.what, ", cut where the ring fills"};
+        model.count_event(n, C_OVERFLOW_DROP);
+      end
     end else begin
       x.optional = 1'b1;
       x.overflow_candidate = 1'b1;

@@ -831,8 +831,42 @@ package jam_bench_pkg;
         send(3, f);
       end
 
+      // Every last-beat size and ICRC position, on rewritten and corrupted frames
+      st_write(4, 8'h51, plain_entry(qp_of(4, 8'h51), 0, 24'h4321, 24'h0));
+      st_write(5, 8'h61, plain_entry(qp_of(5, 8'h61), 0, 24'h10, 24'h20));
+      st_write(6, 8'h71, plain_entry(qp_of(6, 8'h71), 0, 24'h777, 24'h0));
+      st_write(7, 8'h81, make_entry(qp_of(7, 8'h81), 0, 24'h0, 24'h0, ACT_CORRUPT, 1, 0, 1, 255, 16'h035A));
+      set_enable(8'hFF);
+      for (int size = 0; size < 32; size++) begin
+        o = roce_opts(4, OP_SEND_ONLY, qp_of(4, 8'h51), size, size);
+        o.bad_icrc = (size % 5 == 1);
+        o.bad_fcs = (size % 7 == 3);
+        send(4, roce_with(o, "size sweep"));
+        o = roce_opts(5, (size % 3 == 0) ? OP_SEND_ONLY : (size % 3 == 1) ? OP_SEND_ONLY_IMM : OP_READ_RSP_ONLY,
+                      qp_of(5, 8'h61), (size % 3 == 2) ? 24'h9000 + size : size - size / 3, size);
+        o.ipv6 = 1'b1;
+        o.vlans = 2;
+        o.bad_icrc = (size % 4 == 2);
+        send(5, roce_with(o, "size sweep, IPv6, two tags"));
+        if (size < 24) begin
+          o = roce_opts(6, OP_SEND_ONLY, qp_of(6, 8'h71), size, 6);
+          o.vlans = 1;
+          o.pad = size + 1;
+          o.bad_fcs = (size % 6 == 5);
+          send(6, roce_with(o, "padding sweep"));
+        end
+        o = roce_opts(7, (size % 2 == 0) ? OP_SEND_ONLY : OP_SEND_ONLY_INV, qp_of(7, 8'h81), size, size + 4);
+        o.ipv6 = 1'b1;
+        o.vlans = 1;
+        send(7, roce_with(o, "corrupt sweep"));
+      end
+
       drain("crc");
       check_all_counters("crc");
+      st_expect(4, 8'h51, "crc");
+      st_expect(5, 8'h61, "crc");
+      st_expect(6, 8'h71, "crc");
+      st_expect(7, 8'h81, "crc");
       st_expect(0, 8'h11, "crc");
       st_expect(1, 8'h21, "crc");
       st_expect(2, 8'h31, "crc");
@@ -1107,7 +1141,22 @@ package jam_bench_pkg;
       st_write(3, 8'h40, make_entry(qp_of(3, 8'h40), 0, 24'h40, 24'h0, ACT_DELAY, 1, 0, 1, 255, 1000));
       st_write(4, 8'h50, plain_entry(qp_of(4, 8'h50), 0, 24'h50, 24'h0));
       st_write(4, 8'h51, make_entry(qp_of(4, 8'h51), 0, 24'h51, 24'h0, ACT_DELAY, 1, 0, 1, 255, 50));
-      set_enable(8'h1F);
+      st_write(5, 8'h60, make_entry(qp_of(5, 8'h60), 0, 24'h60, 24'h0, ACT_DELAY, 1, 0, 1, 255, 10));
+      st_write(6, 8'h70, make_entry(qp_of(6, 8'h70), 0, 24'h70, 24'h0, ACT_DELAY, 1, 0, 1, 255, 600));
+      set_enable(8'h7F);
+
+      // Lane 5: delayed frames of every beat count and last-beat size, one padded past its IP length
+      for (int i = 0; i < 14; i++) send(5, roce(5, OP_SEND_ONLY, qp_of(5, 8'h60), i, 3 * i));
+      o = roce_opts(5, OP_SEND_ONLY, qp_of(5, 8'h60), 14, 8);
+      o.pad = 40;
+      send(5, roce_with(o, "padded, room enough"));
+
+      // Lane 6: a frame longer than its IP length meets a ring with 32 free lines
+      send(6, roce(6, OP_SEND_ONLY, qp_of(6, 8'h70), 0, 1000 - 62));
+      send(6, roce(6, OP_SEND_ONLY, qp_of(6, 8'h70), 1, 1000 - 62));
+      o = roce_opts(6, OP_SEND_ONLY, qp_of(6, 8'h70), 2, 10);
+      o.pad = 1500;
+      send(6, roce_with(o, "padded past the free lines"));
 
       // Lane 0: thirty delayed frames in flight among direct ones
       for (int i = 0; i < 40; i++) begin
@@ -1141,7 +1190,7 @@ package jam_bench_pkg;
       if (stalls != 0) fail($sformatf("lane 4 refused %0d beats while delayed frames were released", stalls));
 
       drain("delay", 40000.0);
-      for (int n = 0; n < 5; n++) check_counters(n, "delay");
+      for (int n = 0; n < 7; n++) check_counters(n, "delay");
     endtask
 
     // Egress back-pressure of several shapes
