@@ -25,6 +25,7 @@ package jam_check_pkg;
     realtime  t_first;
     realtime  t_last;
     bit       no_check;      // sent, but its fate is judged by the case itself
+    bit       tuser_noise;   // tuser toggles on beats before the last
 
     function new(jam_frame frame, int idle = 0, int gaps = 0);
       f = frame;
@@ -33,6 +34,7 @@ package jam_check_pkg;
       t_first = -1.0;
       t_last = -1.0;
       no_check = 1'b0;
+      tuser_noise = 1'b0;
     endfunction
   endclass
 

@@ -184,7 +184,7 @@ package jam_frame_pkg;
     int           psn;
     int           payload;      // bytes after the extension headers
     bit [31:0]    dma_length;   // RETH length of a READ REQUEST
-    int           pad;          // padding bytes beyond the 60-byte minimum
+    int           pad;          // padding bytes beyond the 60-byte minimum; -1 leaves a short frame short
     int           udp_port;
     int           ethertype;    // used when not IP
     int           ihl;
@@ -339,7 +339,7 @@ package jam_frame_pkg;
     end
 
     // PADDING AND FCS
-    while (f.size() < 60) f.b.push_back(8'h00);
+    while (f.size() < 60 && o.pad >= 0) f.b.push_back(8'h00);
     for (int k = 0; k < o.pad; k++) f.b.push_back(byte'(8'h5A + k));
     f.push_le32(32'h0);
     f.fcs_fix();

@@ -95,6 +95,7 @@ package jam_bench_pkg;
 
     // AXI4-LITE MASTER
     // Inputs change at the falling edge of vif.ctl_clk; outputs are sampled a quarter period later.
+    bit      axi_abort = 1'b0;     // a register reset ends the transfer in flight
     bit      write_busy = 1'b0;
     bit      read_busy = 1'b0;
     realtime last_ar_accept = 0.0;
@@ -144,6 +145,12 @@ package jam_bench_pkg;
           vif.s_axil_bready = 1'b0;
           last_b_time = $realtime - period_ns;
         end
+        if (axi_abort) begin
+          vif.s_axil_awvalid = 1'b0;
+          vif.s_axil_wvalid = 1'b0;
+          vif.s_axil_bready = 1'b0;
+          break;
+        end
         if (++guard > AXI_TIMEOUT) begin
           fail($sformatf("write to %04h not answered in %0d cycles", addr, AXI_TIMEOUT));
           vif.s_axil_awvalid = 1'b0;
@@ -189,6 +196,11 @@ package jam_bench_pkg;
           data = value;
           r_done = 1'b1;
           vif.s_axil_rready = 1'b0;
+        end
+        if (axi_abort) begin
+          vif.s_axil_arvalid = 1'b0;
+          vif.s_axil_rready = 1'b0;
+          break;
         end
         if (++guard > AXI_TIMEOUT) begin
           fail($sformatf("read of %04h not answered in %0d cycles", addr, AXI_TIMEOUT));
@@ -291,8 +303,9 @@ package jam_bench_pkg;
     endtask
 
     // TRAFFIC
-    function void send(int n, jam_frame f, int idle = 0, int gaps = 0);
+    function void send(int n, jam_frame f, int idle = 0, int gaps = 0, bit noise = 1'b0);
       jam_item item = new(f, idle, gaps);
+      item.tuser_noise = noise;
       rx_queue[n].push_back(item);
       rx_busy[n] = 1'b1;
     endfunction
@@ -458,10 +471,10 @@ package jam_bench_pkg;
         for (int i = 0; i < FRAMES; i++) begin
           int k = (i % 16 < 5) ? 0 : random_below(4);
           if (random_below(4) == 0) begin
-            send(n, roce(n, OP_READ_RSP_MIDDLE, qp_of(n, 8'h40 + k, k), rsp_psn[n][k], 2));
+            send(n, roce(n, OP_READ_RSP_MIDDLE, qp_of(n, 8'h40 + k, k), rsp_psn[n][k], 2), 0, 0, 1'b1);
             rsp_psn[n][k] = (rsp_psn[n][k] + 1) & 24'hFFFFFF;
           end else begin
-            send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h40 + k, k), req_psn[n][k], 2));
+            send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h40 + k, k), req_psn[n][k], 2), 0, 0, 1'b1);
             req_psn[n][k] = (req_psn[n][k] + 1) & 24'hFFFFFF;
           end
         end
@@ -504,6 +517,7 @@ package jam_bench_pkg;
       st_write(0, 8'h15, make_entry(qp_of(0, 8'h15), 0, 24'h0, 24'h0, ACT_CORRUPT, 0, 1, 1, 4, 16'h0011));
       st_write(0, 8'h16, make_entry(qp_of(0, 8'h16), 0, 24'h0, 24'h0, ACT_CORRUPT, 1, 1, 1, 255, 16'h2780));
       st_write(0, 8'h17, make_entry(qp_of(0, 8'h17), 0, 24'h0, 24'h0, ACT_CORRUPT, 1, 1, 1, 255, 16'h2880));
+      st_write(0, 8'h19, make_entry(qp_of(0, 8'h19), 0, 24'h9, 24'h0, ACT_CORRUPT, 1, 1, 1, 255, 16'hFF3C));
       // Lane 1: drop
       st_write(1, 8'h21, make_entry(qp_of(1, 8'h21), 0, 24'h100, 24'h0, ACT_DROP, 1, 0, 1, 2, 0));
       st_write(1, 8'h22, make_entry(qp_of(1, 8'h22), 0, 24'h0, 24'h77, ACT_DROP, 0, 1, 1, 255, 0));
@@ -562,6 +576,12 @@ package jam_bench_pkg;
       send(0, roce(0, OP_SEND_ONLY, q, 0, 40));
       q = qp_of(0, 8'h17);
       send(0, roce(0, OP_SEND_ONLY, q, 0, 40));
+      q = qp_of(0, 8'h19);
+      send(0, roce(0, OP_SEND_ONLY, q, 0, 300));
+      o = roce_opts(0, OP_SEND_ONLY, q, 1, 0);
+      o.pad = -1;
+      send(0, roce_with(o, "62 bytes"));
+      send(0, roce(0, OP_SEND_ONLY, q, 1, 256));
 
       // Lane 1 frames
       q = qp_of(1, 8'h21);
@@ -663,6 +683,18 @@ package jam_bench_pkg;
       o.dma_length = 32'd10;
       send(6, roce_with(o, "read ahead"));
       send(6, roce(6, OP_SEND_ONLY, qp_of(6, 8'h65), 8, 8));
+      // DMA length at other beat offsets
+      st_write(6, 8'h67, make_entry(qp_of(6, 8'h67), 0, 24'h1000, 24'h0, ACT_NONE, 0, 0, 4, 0, 0));
+      o = roce_opts(6, OP_READ_REQUEST, qp_of(6, 8'h67), 0, 0);
+      o.dma_length = 32'd5000;
+      o.vlans = 1;
+      send(6, roce_with(o, "read, one tag"));
+      o = roce_opts(6, OP_READ_REQUEST, qp_of(6, 8'h67), 3, 0);
+      o.dma_length = 32'd20000;
+      o.ipv6 = 1'b1;
+      o.vlans = 2;
+      send(6, roce_with(o, "read, IPv6, two tags"));
+      send(6, roce(6, OP_SEND_ONLY, qp_of(6, 8'h67), 13, 8));
       // 2**24 packets: the step is 0 modulo 2**24, so the expected PSN stays
       o = roce_opts(6, OP_READ_REQUEST, qp_of(6, 8'h66), 5, 0);
       o.dma_length = 32'hFFFFFF01;
@@ -998,6 +1030,16 @@ package jam_bench_pkg;
         st_expect(n, 8'hFF, "entry written before enable");
       end
 
+      // ST_CMD acts on a write whatever its strobes
+      begin
+        entry_t e = make_entry(qp_of(3, 8'h40), 40, 4, 4, ACT_NONE, 0, 0, 1, 0, 0);
+        logic [127:0] bits = e;
+        for (int k = 0; k < 4; k++) axi_write(a_st_data(3, k), bits[32*k +: 32]);
+        axi_write(a_st_cmd(3), 32'h140, 4'h0);
+        model.lane[3].bank[8'h40] = e;
+        st_expect(3, 8'h40, "ST_CMD with no strobe");
+      end
+
       // Register accesses under back-to-back frames of one queue pair
       st_write(0, 8'h10, plain_entry(qp_of(0, 8'h10), 0, 24'h123, 24'h456));
       st_write(1, 8'h10, plain_entry(qp_of(1, 8'h10), 0, 24'h321, 24'h654));
@@ -1118,7 +1160,7 @@ package jam_bench_pkg;
       set_enable(8'h0F);
       for (int i = 0; i < 40; i++) begin
         o = roce_opts(3, OP_SEND_ONLY, qp_of(3, 8'h10), psn[3]++, random_below(300));
-        send(3, roce_with(o, "paused"), random_below(3), 30);
+        send(3, roce_with(o, "paused"), random_below(3), 30, 1'b1);
       end
       drain("paused beats");
       for (int n = 0; n < 4; n++) begin
@@ -1311,8 +1353,22 @@ package jam_bench_pkg;
       end
       wait_lane_beats(0, 400);
 
+      // A state write in flight when the register block is reset lands whole or not at all
+      begin
+        entry_t fresh = make_entry(qp_of(2, 8'h33), 33, 3, 3, ACT_NONE, 0, 0, 1, 0, 0);
+        logic [127:0] bits = fresh;
+        withdrawn_old = model.lane[2].bank[8'h33];
+        withdrawn_new = fresh;
+        for (int k = 0; k < 4; k++) axi_write(a_st_data(2, k), bits[32*k +: 32]);
+      end
+      fork
+        axi_write(a_st_cmd(2), 32'h133);
+      join_none
+      @(negedge vif.ctl_clk);
+
       #(0.29);
       vif.ctl_rst_n = 1'b0;
+      axi_abort = 1'b1;
       repeat (2) @(negedge vif.ctl_clk);
       for (int i = 0; i < 10; i++) begin
         @(negedge vif.ctl_clk);
@@ -1322,6 +1378,8 @@ package jam_bench_pkg;
         end
       end
 
+      while (write_busy) #(1.0);
+      axi_abort = 1'b0;
       fork
         axi_read(A_ID, value);
         axi_write(A_LANE_ENABLE, 32'h0F);
@@ -1356,7 +1414,17 @@ package jam_bench_pkg;
         st_expect(n, 8'h10, "after the register reset");
         st_expect(n, 8'h11, "after the register reset");
       end
+      begin
+        entry_t e;
+        st_read(2, 8'h33, e);
+        if (e === withdrawn_new) note("the state write in flight at the register reset landed");
+        else if (e === withdrawn_old) note("the state write in flight at the register reset was withdrawn");
+        else fail($sformatf("state write in flight at the register reset left %s", entry_text(e)));
+      end
     endtask
+
+    entry_t withdrawn_old;
+    entry_t withdrawn_new;
 
     // Each port reset alone, cutting a frame in mid-flight while the other lanes run
     task test_reset_port();

@@ -57,10 +57,12 @@ module jam_tb_port #(
     logic [127:0] data;
     logic [15:0] keep;
     current.f.beat(beat, data, keep);
+    // Bytes outside tkeep, and tuser before the last beat, carry noise the lane must ignore
+    for (int k = 0; k < 16; k++) if (!keep[k]) data[8*k +: 8] = 8'(random32());
     rx_tdata = data;
     rx_tkeep = keep;
     rx_tlast = (beat == current.f.beats() - 1);
-    rx_tuser = rx_tlast ? current.f.tuser : 1'b0;
+    rx_tuser = rx_tlast ? current.f.tuser : current.tuser_noise && (random32() % 2 == 1);
     rx_tvalid = 1'b1;
   endfunction
 
