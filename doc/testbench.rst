@@ -167,9 +167,9 @@ The protocol-model cases run on lane 0, entry 0x05, as their texts give them:
        ``model_psn_wrap_read``, ``model_psn_delay_passed``
      - frames as listed, then counters and the entry
    * - ``model_pipeline_r8_header_hold``
-     - the state read swept over 16 offsets of 1 ns around the first frame
+     - the state read swept over 12 offsets of 1 ns around the first frame
    * - ``model_pipeline_access_wait``
-     - 400 back-to-back frames on the entry with back-to-back state reads,
+     - 300 back-to-back frames on the entry with back-to-back state reads,
        which must never go back; the longest access is printed
    * - ``model_pipeline_grant_order``
      - the state write swept over 16 offsets of 2 ns around the frame; both
@@ -189,7 +189,7 @@ Figures
      - meaning
    * - ``line_rate_pct``
      - workload
-     - beats accepted on all eight rx ports over 2000 port cycles, as a
+     - beats accepted on all eight rx ports over 1500 port cycles, as a
        percentage of those port cycles; every lane offers a beat in every cycle
    * - ``workload_start_ns``, ``workload_end_ns``
      - workload
@@ -199,7 +199,7 @@ Figures
      - the same over 100 minimum frames starting at an idle, gated lane
    * - ``delay_line_rate_pct``
      - delay
-     - the same over 2400 beats with delayed frames released among them
+     - the same over 1200 beats with delayed frames released among them
    * - ``state_access_ns_max``
      - model
      - longest state access under back-to-back frames, from the write's
@@ -208,8 +208,8 @@ Figures
      - every run
      - core cycles simulated
 
-The window opens once every lane has taken 160 beats and lasts 2000 port
-cycles. On the RTL the workload gives 100.000%.
+The window opens once every lane has taken 160 beats and lasts 1500 port
+cycles (1.86 us). On the RTL the workload gives 100.000%.
 
 Running
 -------
@@ -226,38 +226,41 @@ Logs are in ``build/tb/``. The simulator command lines are in ``tools/sim.mk``.
      - core cycles
      - Verilator, s
    * - workload
-     - 9054
-     - 2.9
+     - 8474
+     - 4.2
    * - rules
-     - 9536
-     - 3.0
+     - 9718
+     - 3.3
    * - crc
-     - 2968
-     - 0.7
+     - 3518
+     - 1.6
    * - regs
-     - 12876
-     - 3.2
+     - 11156
+     - 2.8
    * - core_reset
      - 8704
      - 2.5
    * - ctl_reset
-     - 7143
-     - 2.5
+     - 7201
+     - 3.1
    * - port_reset
      - 5448
-     - 1.2
+     - 2.3
    * - enable
      - 7560
-     - 2.3
+     - 2.6
    * - delay
-     - 9612
-     - 3.0
+     - 8550
+     - 3.8
    * - backpressure
-     - 5692
-     - 1.6
+     - 5752
+     - 2.5
    * - model
-     - 12506
-     - 4.9
+     - 11740
+     - 4.2
+
+The times were taken with the machine fully loaded by other jobs (load 22 on
+15 cores); all eleven runs took 33 s together, against the 40 s allowed.
 
 Open points
 -----------

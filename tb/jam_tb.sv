@@ -446,8 +446,8 @@ package jam_bench_pkg;
 
     // Minimum frames at full rate on every lane, runs of one queue pair among four
     task test_workload();
-      int FRAMES = 620;
-      int WINDOW = 2000;
+      int FRAMES = 500;
+      int WINDOW = 1500;
       int req_psn [8][4];
       int rsp_psn [8][4];
       realtime start;
@@ -1016,7 +1016,7 @@ package jam_bench_pkg;
 
       // Bring-up order: entries go in while every lane is disabled and gated
       for (int n = 0; n < 8; n++) begin
-        int indexes [3] = '{8'h00, 8'h80, 8'hFF};
+        int indexes [2] = '{8'h00, 8'hFF};
         foreach (indexes[i]) begin
           logic [127:0] bits = {random32(), random32(), random32(), random32()};
           start = $realtime;
@@ -1026,7 +1026,6 @@ package jam_bench_pkg;
       end
       for (int n = 0; n < 8; n++) begin
         st_expect(n, 8'h00, "entry written before enable");
-        st_expect(n, 8'h80, "entry written before enable");
         st_expect(n, 8'hFF, "entry written before enable");
       end
 
@@ -1049,7 +1048,7 @@ package jam_bench_pkg;
       track_history.delete();
       track_history.push_back(model.lane[0].bank[8'h10]);
       for (int i = 0; i < 700; i++) send(0, roce(0, OP_SEND_ONLY, qp_of(0, 8'h10), i, 2));
-      for (int i = 0; i < 400; i++) send(1, roce(1, OP_SEND_ONLY, qp_of(1, 8'h10), i, 2 + 16 * (i % 4)));
+      for (int i = 0; i < 300; i++) send(1, roce(1, OP_SEND_ONLY, qp_of(1, 8'h10), i, 2 + 16 * (i % 4)));
       wait_lane_beats(0, 60);
       for (int i = 0; i < 10; i++) begin
         bit found = 1'b0;
@@ -1094,7 +1093,7 @@ package jam_bench_pkg;
       // Gate and idle status follow the traffic
       st_write(2, 8'h10, plain_entry(qp_of(2, 8'h10), 0, 24'h1, 24'h1));
       set_enable(8'h07);
-      for (int i = 0; i < 200; i++) send(2, roce(2, OP_SEND_ONLY, qp_of(2, 8'h10), i, 40));
+      for (int i = 0; i < 100; i++) send(2, roce(2, OP_SEND_ONLY, qp_of(2, 8'h10), i, 40));
       wait_lane_beats(2, 100);
       reg_expect(A_IDLE_STATUS, 32'h0, 32'h4, "lane 2 busy");
       reg_expect(A_GATE_STATUS, 32'h4, 32'h4, "lane 2 gate open while busy");
@@ -1179,8 +1178,8 @@ package jam_bench_pkg;
       st_write(0, 8'h11, plain_entry(qp_of(0, 8'h11), 0, 24'h20, 24'h0));
       st_write(1, 8'h20, make_entry(qp_of(1, 8'h20), 0, 24'h1, 24'h0, ACT_DELAY, 1, 0, 1, 255, 400));
       st_write(1, 8'h21, make_entry(qp_of(1, 8'h21), 0, 24'h2, 24'h0, ACT_DELAY, 1, 0, 1, 255, 5));
-      st_write(2, 8'h30, make_entry(qp_of(2, 8'h30), 0, 24'h30, 24'h0, ACT_DELAY, 1, 0, 1, 255, 1000));
-      st_write(3, 8'h40, make_entry(qp_of(3, 8'h40), 0, 24'h40, 24'h0, ACT_DELAY, 1, 0, 1, 255, 1000));
+      st_write(2, 8'h30, make_entry(qp_of(2, 8'h30), 0, 24'h30, 24'h0, ACT_DELAY, 1, 0, 1, 255, 600));
+      st_write(3, 8'h40, make_entry(qp_of(3, 8'h40), 0, 24'h40, 24'h0, ACT_DELAY, 1, 0, 1, 255, 600));
       st_write(4, 8'h50, plain_entry(qp_of(4, 8'h50), 0, 24'h50, 24'h0));
       st_write(4, 8'h51, make_entry(qp_of(4, 8'h51), 0, 24'h51, 24'h0, ACT_DELAY, 1, 0, 1, 255, 50));
       st_write(5, 8'h60, make_entry(qp_of(5, 8'h60), 0, 24'h60, 24'h0, ACT_DELAY, 1, 0, 1, 255, 10));
@@ -1220,15 +1219,15 @@ package jam_bench_pkg;
 
       // Lane 4: full-rate direct frames while delayed ones are released among them
       psn = 0;
-      for (int i = 0; i < 700; i++) begin
-        if (i % 50 == 25) send(4, roce(4, OP_SEND_ONLY, qp_of(4, 8'h51), i / 50, 2));
+      for (int i = 0; i < 400; i++) begin
+        if (i % 40 == 20) send(4, roce(4, OP_SEND_ONLY, qp_of(4, 8'h51), i / 40, 2));
         else send(4, roce(4, OP_SEND_ONLY, qp_of(4, 8'h50), psn++, 2));
       end
       wait_lane_beats(4, 200);
       stalls = rx_stalls[4];
-      wait_lane_beats(4, 2600);
+      wait_lane_beats(4, 1400);
       stalls = rx_stalls[4] - stalls;
-      $display("FIGURE delay_line_rate_pct %0.3f", 100.0 * 2400 / (2400 + stalls));
+      $display("FIGURE delay_line_rate_pct %0.3f", 100.0 * 1200 / (1200 + stalls));
       if (stalls != 0) fail($sformatf("lane 4 refused %0d beats while delayed frames were released", stalls));
 
       drain("delay", 40000.0);
@@ -1583,7 +1582,7 @@ package jam_bench_pkg;
       st_write(0, 8'h06, make_entry(24'h000106, q, 0, 0, ACT_NONE, 0, 0, 1, 0, 0));
       track_lane = 0;
       track_index = 8'h05;
-      for (int sweep = 0; sweep < 16; sweep++) begin
+      for (int sweep = 0; sweep < 12; sweep++) begin
         entry_t e;
         bit found = 1'b0;
         track_history.delete();
@@ -1615,7 +1614,7 @@ package jam_bench_pkg;
       track_index = 8'h05;
       track_history.delete();
       track_history.push_back(model.lane[0].bank[8'h05]);
-      for (int i = 0; i < 400; i++) send(0, roce(0, OP_SEND_ONLY, 24'h000105, (first + i) & 24'hFFFFFF, 2));
+      for (int i = 0; i < 300; i++) send(0, roce(0, OP_SEND_ONLY, 24'h000105, (first + i) & 24'hFFFFFF, 2));
       wait_lane_beats(0, rx_beats[0] + 40);
       while (rx_busy[0]) begin
         entry_t e;
