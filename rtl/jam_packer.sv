@@ -341,10 +341,12 @@ module jam_packer (
   end
 
   // ROOM AFTER OWN WRITES
-  // The controller's counts lag a write by up to 3 cycles, and one more for the
-  // lane's input register. The lane subtracts its writes of the last six cycles,
-  // which may count a write twice but never misses one. A delay line is pending
-  // up to the cycle it is written in, and recent for the five cycles after.
+  // A line written in cycle k is in the controller's count from k+1, in its
+  // registered room from k+2 and in the lane's input register from k+3. The lane
+  // therefore subtracts exactly its writes of the two cycles before this one
+  // (and, for the bypass ring, of this one), so that a frame that fits is never
+  // refused. A delay line is pending up to the cycle it is written in; the
+  // longer history only keeps the lane busy until its writes are reflected.
   logic [2:0] count_delay;
   logic [2:0] count_bypass;
 
@@ -357,8 +359,8 @@ module jam_packer (
     return result;
   endfunction
 
-  assign count_delay  = ones({1'b0, recent_delay});
-  assign count_bypass = ones({recent_bypass, sent_bypass});
+  assign count_delay  = ones({4'd0, recent_delay[1:0]});
+  assign count_bypass = ones({3'd0, recent_bypass[1:0], sent_bypass});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
