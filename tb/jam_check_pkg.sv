@@ -24,7 +24,6 @@ package jam_check_pkg;
     int       gap_pct;
     realtime  t_first;
     realtime  t_last;
-    bit       no_check;      // sent, but its fate is judged by the case itself
     bit       tuser_noise;   // tuser toggles on beats before the last
 
     function new(jam_frame frame, int idle = 0, int gaps = 0);
@@ -33,7 +32,6 @@ package jam_check_pkg;
       gap_pct = gaps;
       t_first = -1.0;
       t_last = -1.0;
-      no_check = 1'b0;
       tuser_noise = 1'b0;
     endfunction
   endclass
@@ -87,7 +85,6 @@ package jam_check_pkg;
     int        seq;
     int        matched;
     int        lost;
-    int        missing_ok;
     realtime   last_rx;
     realtime   last_tx;
 
@@ -97,7 +94,6 @@ package jam_check_pkg;
       seq = 0;
       matched = 0;
       lost = 0;
-      missing_ok = 0;
       last_rx = 0.0;
       last_tx = 0.0;
     endfunction
@@ -134,7 +130,6 @@ package jam_check_pkg;
   longint        rx_stalls [LANES];
   int            tx_ready_pct [LANES];
   bit            tx_hold [LANES];
-  bit            rx_refuse_check [LANES];
   realtime       core_release = -1.0e9;
   int            count_low_slack [LANES][16];
   int            count_high_slack [LANES][16];
@@ -153,7 +148,6 @@ package jam_check_pkg;
       rx_stalls[n] = 0;
       tx_ready_pct[n] = 100;
       tx_hold[n] = 1'b0;
-      rx_refuse_check[n] = 1'b0;
       rx_busy[n] = 1'b0;
       cut_required[n] = 1'b0;
       cut_seen[n] = 0;
@@ -165,10 +159,6 @@ package jam_check_pkg;
     end
     errors = 0;
     started = 1'b1;
-  endfunction
-
-  function automatic void seed(int unsigned value);
-    prng_state = (value == 0) ? 32'h1F2E3D4C : value;
   endfunction
 
   function automatic int unsigned random32();
@@ -377,7 +367,6 @@ package jam_check_pkg;
     board[n].last_rx = item.t_last;
     r = model.predict(n, item.f);
     if (r.updated && n == track_lane && (r.h.qp & 8'hFF) == track_index) track_history.push_back(r.entry_out);
-    if (item.no_check) return r;
     x = expect_frame(n, r, item);
     if (n == split_lane && x.index == split_index) begin
       if (split_model != null) x.alt = split_model.predict(n, item.f).out;

@@ -497,6 +497,8 @@ package jam_bench_pkg;
       end
       rate = 100.0 * beats / cycles;
       $display("FIGURE line_rate_pct %0.3f", rate);
+      reg_expect(A_GATE_STATUS, 32'hFF, 32'hFF, "every lane gate open under traffic");
+      reg_expect(A_IDLE_STATUS, 32'h00, 32'hFF, "no lane idle under traffic");
 
       drain("workload");
       check_all_counters("workload");
@@ -1229,6 +1231,11 @@ package jam_bench_pkg;
       stalls = rx_stalls[4] - stalls;
       $display("FIGURE delay_line_rate_pct %0.3f", 100.0 * 1200 / (1200 + stalls));
       if (stalls != 0) fail($sformatf("lane 4 refused %0d beats while delayed frames were released", stalls));
+
+      // Lanes 2 and 3 hold only delayed frames now: they are not idle and their gates stay open
+      if (board[2].delayq.size() == 0 || board[3].delayq.size() == 0) fail("the delayed frames of lanes 2 and 3 left too early for the idle check");
+      reg_expect(A_IDLE_STATUS, 32'h00, 32'h0C, "lanes 2 and 3 not idle with frames in their delay rings");
+      reg_expect(A_GATE_STATUS, 32'h0C, 32'h0C, "lanes 2 and 3 gates open with frames in their delay rings");
 
       drain("delay", 40000.0);
       for (int n = 0; n < 7; n++) check_counters(n, "delay");
