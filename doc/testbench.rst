@@ -86,7 +86,10 @@ held to the range that the lost frames allow. Counters beyond ``STAT_COUNTERS``
 must read 0. The bench also checks that no transfer is taken on rx or tx from
 the second edge of any reset of that lane, that no rx beat is taken in the 256
 core cycles after the core reset, that a tx beat stays unchanged until taken,
-and that ``tkeep`` has the specified form.
+that ``tkeep`` has the specified form, and that ``rx_tready`` and the tx
+outputs never move while their port clock is low (they come from registers).
+The MAC fills bytes outside ``tkeep`` with noise and, in the workload and the
+paused-beat case, toggles ``tuser`` on beats before the last.
 
 Nothing is judged before the first reset has been released, because netlist
 runs start from random states.

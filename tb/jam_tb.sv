@@ -764,7 +764,7 @@ package jam_bench_pkg;
       q = qp_of(4, 8'h52);
       begin
         int psn = 0;
-        for (int shape = 0; shape < 14; shape++) begin
+        for (int shape = 0; shape < 15; shape++) begin
           o = roce_opts(4, OP_SEND_ONLY, q, psn, 20);
           case (shape)
             0: o.vlans = 1;
@@ -781,6 +781,7 @@ package jam_bench_pkg;
             11: o.pad = 9;
             12: begin o.payload = 4224 - 62; end
             13: begin o.ipv6 = 1'b1; o.payload = 4224 - 82; o.pad = 0; end
+            14: o.ip_length_delta = 1;
           endcase
           send(4, roce_with(o, $sformatf("shape %0d", shape)));
           if (model_roce(o)) psn++;

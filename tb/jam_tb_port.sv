@@ -182,6 +182,13 @@ module jam_tb_port #(
     else tx_tready = (random_below(100) < tx_ready_pct[LANE]);
   endfunction
 
+  // Outputs come from registers on the rising edge, so none may move while the clock is low
+  always @(rx_tready or tx_tvalid or tx_tdata or tx_tkeep or tx_tlast or tx_tuser) begin
+    if (started && armed && port_clk === 1'b0 && core_rst_n && port_rst_n && reset_history == 3'b000) begin
+      fail($sformatf("lane %0d: a port output changed while port_clk was low", LANE));
+    end
+  end
+
   always @(negedge port_clk) begin
     in_reset = !core_rst_n || !port_rst_n;
     port_reset = !port_rst_n;
