@@ -215,3 +215,14 @@ jam_lane-reset-check: $(LANE_NETLIST) $(LANE_SIM)/cells.v tests/lane/reset_tb.sv
 .PHONY: jam_lane-cells-check
 jam_lane-cells-check: $(BUILD)/jam_lane/final.def scripts/lane_cells_check.py
 	$(PYTHON) scripts/lane_cells_check.py $< --platform $(PLATFORM_DIR)
+
+# ROUTED PICTURE
+# Copied by hand into the documents when the layout changes.
+$(BUILD)/jam_lane/routed.sha: $(BUILD)/jam_lane/final.def flow/common/image_routed.tcl
+$(BUILD)/jam_lane/routed.sha: private STAMP_SETTINGS = $(IMAGE_WIDTH)
+$(BUILD)/jam_lane/routed.png: private IMAGE_DEF = $(BUILD)/jam_lane/final.def
+$(BUILD)/jam_lane/routed.png: private IMAGE_SCRIPT = flow/common/image_routed.tcl
+
+.PHONY: jam_lane-picture
+jam_lane-picture: $(BUILD)/jam_lane/routed.png scripts/png_shrink.py
+	$(PYTHON) scripts/png_shrink.py $< doc/img/jam_lane_routed.png 2

@@ -61,6 +61,9 @@ dict for {mode sdc} $mode_sdc {
 
 source $platform/setRC.tcl
 set_dont_use $dont_use
+if {[info exists repair_cells]} {
+  unset_dont_use $repair_cells
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # BEHIND THE TREE
