@@ -229,51 +229,51 @@ Logs are in ``build/tb/``. The simulator command lines are in ``tools/sim.mk``.
      - core cycles
      - Verilator, s
    * - workload
-     - 8474
-     - 4.2
+     - 7012
+     - 3.4
    * - rules
-     - 9718
-     - 3.3
+     - 9098
+     - 3.4
    * - crc
-     - 3518
-     - 1.6
+     - 3198
+     - 1.2
    * - regs
-     - 11156
-     - 2.8
+     - 9796
+     - 4.3
    * - core_reset
-     - 8704
-     - 2.5
+     - 7044
+     - 4.0
    * - ctl_reset
-     - 7201
-     - 3.1
+     - 6881
+     - 3.3
    * - port_reset
-     - 5448
-     - 2.3
+     - 5128
+     - 2.1
    * - enable
-     - 7560
-     - 2.6
+     - 7400
+     - 3.3
    * - delay
-     - 8550
-     - 3.8
+     - 5184
+     - 2.5
    * - backpressure
-     - 5752
+     - 5472
      - 2.5
    * - model
-     - 11740
-     - 4.2
+     - 11292
+     - 4.0
 
-The times were taken with the machine fully loaded by other jobs (load 22 on
-15 cores); all eleven runs took 33 s together, against the 40 s allowed.
+The times were taken with the machine loaded by other jobs; all eleven runs
+took 34 s together, against the 40 s allowed, at 1.8 to 2.9 us of simulated
+time per second. Runs with all eight lanes busy are the slowest.
 
 Open points
 -----------
 
-* ``+test=delay`` fails on the RTL, which uses one line of the 96-line delay
-  ring less than the specification. On lane 3 the third of four 1000-byte
-  delayed frames is dropped with exactly its 32 lines free, and the fourth is
-  admitted in its place. On lane 6 a frame longer than its IP length is cut
-  after 31 lines where 32 were free. The run is listed in ``tb/pending`` and
-  stays in.
+* ``+test=delay`` first failed on the RTL, which used one line of the 96-line
+  delay ring less than specified: the third of four 1000-byte delayed frames
+  was dropped with exactly its 32 lines free, and a frame longer than its IP
+  length was cut after 31 of 32 free lines. The RTL now counts only its own
+  writes that the ring's room has not yet seen, and the run passes.
 * Where the specification does not say which side of a FIFO counts an event,
   the bench holds ``rx_frames`` and ``tx_frames`` to a range around port
   resets rather than a value.
