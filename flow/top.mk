@@ -69,8 +69,9 @@ $(BUILD)/jam_top/final.v $(BUILD)/jam_top/final.spef: $(BUILD)/jam_top/final.odb
 # of its SS view with the corner in place of SS, spelt either way.
 $(foreach stage,cts route_global route_detail final,$(eval \
 $(BUILD)/jam_top/$(stage).odb $(BUILD)/jam_top/$(stage).def: private MACRO_LIBS_jam_top = $(FAKERAM_LIB) $(TOP_LANE_VIEWS)/jam_lane_SS.lib))
-$(BUILD)/jam_top/cts.sha: | $(TOP_LANE_VIEWS)/jam_lane_SS.lib
-$(TOP_LANE_VIEWS)/jam_lane_SS.lib:
+$(BUILD)/jam_top/cts.sha $(BUILD)/jam_top/route_global.sha $(BUILD)/jam_top/route_detail.sha \
+  $(BUILD)/jam_top/final.sha: | $(TOP_LANE_VIEWS)/jam_lane_SS.lib
+$(TOP_LANE_VIEWS)/jam_lane_SS.lib: FORCE
 	@mkdir -p $(@D)
 	@for corner in SS TT FF; do \
 	  ln -sf $(abspath $(LANE_VIEWS))/jam_lane_$$corner.lib $(@D)/jam_lane_$$corner.lib; \

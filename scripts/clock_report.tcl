@@ -105,6 +105,8 @@ source $platform/setRC.tcl
 if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
   read_spef $::env(TOP_SPEF)
   puts $out "# top parasitics from [file tail $::env(TOP_SPEF)]"
+} elseif {![catch {estimate_parasitics -global_routing}]} {
+  puts $out "# top parasitics estimated from the global routes"
 } else {
   estimate_parasitics -placement
   puts $out "# top parasitics estimated from the placement"
@@ -128,20 +130,39 @@ proc figure {item kind value args} {
   puts $::out [concat [list $item $kind $value] $args]
 }
 
-# The lane's clock tree from each clock pin, min and max, as its view gives it
-proc lane_tree {lib pin} {
+# The lane's clock tree from a clock pin, earliest and latest register, as
+# its view gives it at the edge rate that a gate beside the pin gives
+proc lane_latency {lib {pin core_clk} {kind max} {slew 20.0}} {
   set text [read [set channel [open $lib]]]
   close $channel
   set start [string first "pin(\"$pin\")" $text]
   set block [string range $text $start [string first {pin(} $text [expr {$start + 5}]]]
-  set values {}
-  foreach kind {min max} {
-    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $kind]
-    if {![regexp $pattern $block -> value]} {
-      return {}
-    }
-    lappend values $value
+  set pattern [format {%s_clock_tree_path;\s*cell_rise\(([^)]*)\)\s*\{\s*values\("([^"]*)"\)} $kind]
+  if {![regexp $pattern $block -> template values]} {
+    return 0.0
   }
+  set values [split $values ,]
+  set table [string first "lu_table_template($template)" $text]
+  if {$template eq "scalar" || $table < 0} {
+    return [lindex $values 0]
+  }
+  set first [expr {[string first {index_1("} $text $table] + 9}]
+  set index [string range $text $first [expr {[string first {"} $text $first] - 1}]]
+  set index [split $index ,]
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    if {$slew <= [lindex $index $i] || $i == [llength $index] - 1} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set x1 [lindex $index $i]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+  }
+  return [lindex $values 0]
+}
+
+proc lane_tree {lib pin} {
+  set values [list [lane_latency $lib $pin min] [lane_latency $lib $pin max]]
   if {[lindex $values 1] <= 0.0} {
     return {}
   }

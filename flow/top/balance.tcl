@@ -40,16 +40,35 @@ proc mean_arrival {iterms} {
   return [expr {$total / max(1, [llength $iterms])}]
 }
 
-# The lane's register latency from its clock pin, from its timing view
-proc lane_latency {lib} {
+# The lane's register latency from its clock pin, from its timing view: the
+# latest register's, at the edge rate that a gate beside the pin gives
+proc lane_latency {lib {pin core_clk} {kind max} {slew 20.0}} {
   set text [read [set channel [open $lib]]]
   close $channel
-  set start [string first {pin("core_clk")} $text]
+  set start [string first "pin(\"$pin\")" $text]
   set block [string range $text $start [string first {pin(} $text [expr {$start + 5}]]]
-  if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $block -> value]} {
-    return $value
+  set pattern [format {%s_clock_tree_path;\s*cell_rise\(([^)]*)\)\s*\{\s*values\("([^"]*)"\)} $kind]
+  if {![regexp $pattern $block -> template values]} {
+    return 0.0
   }
-  return 0.0
+  set values [split $values ,]
+  set table [string first "lu_table_template($template)" $text]
+  if {$template eq "scalar" || $table < 0} {
+    return [lindex $values 0]
+  }
+  set first [expr {[string first {index_1("} $text $table] + 9}]
+  set index [string range $text $first [expr {[string first {"} $text $first] - 1}]]
+  set index [split $index ,]
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    if {$slew <= [lindex $index $i] || $i == [llength $index] - 1} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set x1 [lindex $index $i]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+  }
+  return [lindex $values 0]
 }
 
 # Each delay stage goes in just ahead of the group's pad buffer.
@@ -103,20 +122,38 @@ foreach group $leaf_groups {
   dict set group_sinks $name [clock_sinks $net]
 }
 
+set port_lane_tree [lane_latency [lindex $::env(MACRO_LIBS) end] port_clk]
+set core_select [$block findInst [get_full_name [get_cells -hierarchical *core_clk_mux*u_select]]]
+dict set group_sinks scan_ports [lmap inst $port_selects {$inst findITerm B1}]
+
 proc group_targets {} {
   global block lane_tree
   set targets [dict create]
   set total 0.0
   for {set lane 0} {$lane < 8} {incr lane} {
     set target [expr {[clock_arrival [[$block findInst u_lane$lane] findITerm core_clk]] + $lane_tree}]
-    dict set targets gate_$lane $target
-    dict set targets free_$lane $target
-    dict set targets far_$lane $target
+    foreach group {gate store free far} {
+      dict set targets ${group}_$lane $target
+    }
     set total [expr {$total + $target}]
   }
-  foreach name {gate_top free_top entry ctl} {
+  foreach name {gate_top store_top free_top entry ctl store_ctl} {
     dict set targets $name [expr {$total / 8.0}]
   }
+
+  # Port registers in the shift mode: the select's scan input, plus the select
+  # and the lane's port tree, meet the core leaves, which lie behind the core
+  # select's scan input by what they lie behind its clock input.
+  global core_select port_selects port_lane_tree
+  set select_delay 0.0
+  foreach inst $port_selects {
+    regexp {\[(\d)} [$inst getName] -> lane
+    set select_delay [expr {$select_delay + [clock_arrival [[$block findInst u_lane$lane] findITerm port_clk]] \
+      - [clock_arrival [$inst findITerm A1]]}]
+  }
+  set select_delay [expr {$select_delay / [llength $port_selects]}]
+  dict set targets scan_ports [expr {[clock_arrival [$core_select findITerm B1]] + $total / 8.0 \
+    - [clock_arrival [$core_select findITerm A1]] - $select_delay - $port_lane_tree}]
   return $targets
 }
 
@@ -174,6 +211,7 @@ foreach group $leaf_groups {
   puts $table [format "%-10s %6d %8d %8.1f %8.1f %8.1f" $name [llength [dict get $group_sinks $name]] \
     [llength [pad_stages $name]] $target $mean [expr {$mean - $target}]]
 }
-puts $table [format "lane tree %.1f ps" $lane_tree]
+puts $table [format "lane tree %.1f ps, port tree %.1f ps" $lane_tree $port_lane_tree]
 close $table
+delete_clock [get_clocks scan_probe]
 puts [exec cat $reports/balance.txt]

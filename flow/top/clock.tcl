@@ -5,6 +5,9 @@ source $level_dir/routing.tcl
 source $level_dir/trunk.tcl
 
 # TREES BELOW THE GATES
+# The shift mode's scan_clk is timed here through a clock of the same source,
+# which stops at the selects, since this session holds the functional mode.
+create_clock -name scan_probe -period 10000 [get_ports scan_clk]
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew

@@ -38,3 +38,18 @@ set scan_band_height 5.0
 # PLACEMENT
 set place_density 0.55
 set setup_margin  0
+
+# REPORTS
+# The shared report by unit stops on an end that has no clock, which the
+# bounded reset paths into the lanes' routed views give. The top's stages
+# note the stop in that report and go on.
+if {[info procs unit_report] ne "" && [info procs shared_unit_report] eq ""} {
+  rename unit_report shared_unit_report
+  proc unit_report {file} {
+    if {[catch {shared_unit_report $file} message]} {
+      set out [open $file a]
+      puts $out "unit report stopped: $message"
+      close $out
+    }
+  }
+}

@@ -175,10 +175,9 @@ foreach iterm $root_loads {
 set core [$block getCoreArea]
 set west_lane_edge [to_um [expr {min([[[$block findInst u_lane0] getBBox] xMin], [[[$block findInst u_lane4] getBBox] xMin])}]]
 set strip_x [expr {([to_um [$core xMin]] + $west_lane_edge) / 2.0}]
-set spine_corner [list $strip_x [lindex $centre 1]]
 set net [trunk_path $root_net $entry_point $entry_point 1]
-set net [trunk_path $net $entry_point $spine_corner [stages_for [distance $entry_point $spine_corner]]]
-set net [trunk_path $net $spine_corner $centre [stages_for [distance $spine_corner $centre]]]
+set spine_start [list $strip_x [lindex $entry_point 1]]
+set net [trunk_path $net $spine_start $centre [stages_for [distance $spine_start $centre]] 1 1]
 set h_root_net $net
 
 # LEVELS
@@ -233,8 +232,10 @@ puts [format "trunk: ninth branch bends at (%.2f, %.2f) um, %.2f um from the top
   [lindex $best 0] [lindex $best 1] [distance $best $top_point]]
 
 # LEAF GROUPS
-# Below each gate, the top's sinks move to a net of their own behind a pad
-# buffer; a lane gate keeps only the lane's clock pin. Each gate's ungated
+# Below each gate, the top's sinks move to nets of their own behind pad
+# buffers, the register stores' gates apart from the registers and banks,
+# since the tree builder does not balance a gated branch against the rest; a
+# lane gate keeps only the lane's clock pin. Each gate's ungated
 # flops (enable, wake synchronizer, enable change) take a tap beside the gate,
 # and the entry's flops a tap beside the select. Each group's latency is set
 # later by a delay chain ahead of its pad buffer.
@@ -311,12 +312,17 @@ dict for {key gate} $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set point [pin_centre [$gate findITerm GCLK]]
   set loads {}
+  set store_loads {}
   set far_loads {}
   foreach iterm [$gated_net getITerms] {
     if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "jam_lane"} {
       continue
     }
     set reach [distance $point [sink_point $iterm]]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && ($key eq "top" || $reach <= $far_sink)} {
+      lappend store_loads $iterm
+      continue
+    }
     if {$key ne "top" && $reach > $far_sink && [[[$iterm getInst] getMaster] isSequential]} {
       set inst [$iterm getInst]
       $inst setLocation [to_dbu [lindex $point 0]] [to_dbu [lindex $point 1]]
@@ -329,6 +335,7 @@ dict for {key gate} $gates {
     }
   }
   leaf_group gate_$key $gated_net $point $loads
+  leaf_group store_$key $gated_net $point $store_loads
   leaf_group far_$key $gated_net $point $far_loads
   if {[dict exists $free_loads $key]} {
     leaf_group free_$key [dict get $gate_nets $key] $point [dict get $free_loads $key]
@@ -339,8 +346,50 @@ leaf_group divider $root_net $entry_point [dict get $free_loads divider]
 
 set ctl_select [$block findInst [get_full_name [get_cells -hierarchical *ctl_clk_mux*u_select]]]
 set ctl_net [[$ctl_select findITerm Y] getNet]
-set ctl_loads [lmap iterm [$ctl_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set ctl_loads {}
+set store_loads {}
+foreach iterm [$ctl_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend store_loads $iterm
+  } else {
+    lappend ctl_loads $iterm
+  }
+}
 leaf_group ctl $ctl_net [pin_centre [$ctl_select findITerm Y]] $ctl_loads
+leaf_group store_ctl $ctl_net [pin_centre [$ctl_select findITerm Y]] $store_loads
+
+# SCAN CLOCK TO THE PORT TREES
+# In the shift mode scan_clk reaches each lane's port tree through that lane's
+# port clock select, and the tester samples every port against the mean
+# arrival at the registers, which the core leaves set. The selects therefore
+# get a branch of their own from the scan_clk port, balanced in the same way,
+# and the buffers that served them before are removed.
+set port_selects [lmap cell [get_cells -hierarchical *port_clk_mux*u_select] {$block findInst [get_full_name $cell]}]
+set scan_root [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+set scan_root_net [[$scan_root findITerm Y] getNet]
+set old_nets {}
+foreach inst $port_selects {
+  lappend old_nets [[$inst findITerm B1] getNet]
+}
+leaf_group scan_ports $scan_root_net [pin_centre [$scan_root findITerm Y]] [lmap inst $port_selects {$inst findITerm B1}]
+foreach net [lsort -unique $old_nets] {
+  while {$net ne "NULL" && $net ne $scan_root_net} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set driver [$net getFirstOutput]
+    if {[llength $loads] > 0 || [llength [$net getBTerms]] > 0 || $driver eq "NULL" ||
+        ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set net [[$buffer findITerm A] getNet]
+    set dead [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $dead
+  }
+}
 
 # Nets for the tree builder: the groups but the divider, and every gated net
 # below them
