@@ -5,8 +5,8 @@ The top-level testbench drives ``jam_top`` as its eight MACs and its register
 fabric would, predicts every egress frame with a reference model written from
 the interface specification, and compares the frames byte for byte. It knows
 nothing of the design's internals: it sees the ports, the registers and the
-statistics, and nothing else. The same bench runs in Verilator on the RTL and
-in the four-state simulator on RTL and netlists.
+statistics, and nothing else. The same bench runs in Verilator and in the
+four-state simulator, on the RTL and on netlists.
 
 Structure
 ---------

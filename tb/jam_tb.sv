@@ -1,6 +1,4 @@
-// Self-checking top-level testbench of jam_top against the reference model.
-
-// Clocks, resets and the AXI4-Lite port, shared by the module below and the bench class
+// SIGNALS SHARED WITH THE BENCH CLASS
 interface jam_tb_if;
 
   timeunit 1ns;
@@ -33,6 +31,7 @@ interface jam_tb_if;
 
 endinterface
 
+// REGISTER ACCESS AND CASES
 package jam_bench_pkg;
 
   timeunit 1ns;
@@ -1749,6 +1748,7 @@ package jam_bench_pkg;
 
 endpackage
 
+// TOP
 module jam_tb;
 
   timeunit 1ns;

@@ -1,4 +1,3 @@
-// MAC side of one lane: drives rx, collects tx and hands both to the checker.
 module jam_tb_port #(
   parameter int LANE = 0
 ) (
