@@ -131,8 +131,8 @@ Runs
    * - ``+test=enable``
      - frames refused by a lane disabled since reset, the enable cleared
        mid-frame (the frame finishes, the next waits, idle and gate follow),
-       wake from idle at full rate three times (R13), a MAC pausing between
-       beats
+       wake from idle at full rate three times (R13), first beats swept across
+       the moment the lane reports idle, a MAC pausing between beats
    * - ``+test=delay``
      - 30 delayed frames in flight, long and short delays alternating, 40
        frames for 32 slots, a frame longer than the ring and a fourth
@@ -250,8 +250,8 @@ Logs are in ``build/tb/``. The simulator command lines are in ``tools/sim.mk``.
      - 5128
      - 2.1
    * - enable
-     - 7400
-     - 3.3
+     - 8840
+     - 3.9
    * - delay
      - 5184
      - 2.5

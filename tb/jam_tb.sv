@@ -1152,6 +1152,12 @@ package jam_bench_pkg;
         drain("wake from idle");
       end
 
+      // First beats swept across the moment the lane reports idle; none may be refused
+      stalls = rx_stalls[1];
+      for (int i = 0; i < 20; i++) send(1, roce(1, OP_SEND_ONLY, qp_of(1, 8'h10), psn[1]++, 2), 10 + 4 * i);
+      drain("first beats around idle");
+      if (rx_stalls[1] != stalls) fail($sformatf("lane 1 refused %0d beats arriving around its idle report", rx_stalls[1] - stalls));
+
       // The MAC pauses between beats of a frame
       set_enable(8'h0F);
       for (int i = 0; i < 40; i++) begin
