@@ -123,6 +123,73 @@ foreach group $leaf_groups {
 }
 
 set port_lane_tree [lane_latency [lindex $::env(MACRO_LIBS) end] port_clk]
+
+# REGISTER STORE GATES
+# The tree builder gives each store's gate a tree of its own and does not
+# balance these against one another, so a store group's chain aims its
+# slower stores (the 90th percentile) at the target, and each faster store
+# gets a chain of its own ahead of its gate's clock pin.
+proc first_gates {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    } elseif {![[$inst getMaster] isSequential]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend gates {*}[first_gates [$output getNet]]
+        }
+      }
+    }
+  }
+  return $gates
+}
+
+set store_gates [dict create]
+foreach group $leaf_groups {
+  lassign $group name pad net
+  if {[string match store_* $name]} {
+    foreach gate [first_gates $net] {
+      dict lappend store_gates $name [list $gate [clock_sinks [[$gate findITerm GCLK] getNet]]]
+    }
+  }
+}
+
+proc store_means {name} {
+  set means {}
+  foreach entry [dict get $::store_gates $name] {
+    lappend means [mean_arrival [lindex $entry 1]]
+  }
+  return [lsort -real $means]
+}
+
+# The arrival that a group's own chain aims at the target
+proc group_level {name} {
+  if {[dict exists $::store_gates $name]} {
+    set means [store_means $name]
+    return [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]
+  }
+  return [mean_arrival [dict get $::group_sinks $name]]
+}
+
+set gate_chains [dict create]
+proc add_gate_stage {gate} {
+  global pad_buffer
+  set input_net [[$gate findITerm CLK] getNet]
+  set index [expr {[llength [dict get $::gate_chains [$gate getName]]] + 1}]
+  set name clk_store_[dict size $::gate_chains]_delay_$index
+  set stage [clock_cell $pad_buffer $name [pin_centre [$gate findITerm CLK]]]
+  [$stage findITerm A] connect $input_net
+  set net [clock_net $name]
+  [$stage findITerm Y] connect $net
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $net
+  dict lappend ::gate_chains [$gate getName] $stage
+}
 set core_select [$block findInst [get_full_name [get_cells -hierarchical *core_clk_mux*u_select]]]
 dict set group_sinks scan_ports [lmap inst $port_selects {$inst findITerm B1}]
 
@@ -172,7 +239,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {![dict exists $targets $name]} {
       continue
     }
-    set mean [mean_arrival [dict get $group_sinks $name]]
+    set mean [group_level $name]
     dict set before $name [list $mean 0]
     set count [expr {int(round(([dict get $targets $name] - $mean) / $stage_delay))}]
     for {set step 0} {$step < $count} {incr step} {
@@ -189,7 +256,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach name [dict keys $before] {
     lassign [dict get $before $name] mean count
     if {$count != 0} {
-      set gained [expr {$gained + [mean_arrival [dict get $group_sinks $name]] - $mean}]
+      set gained [expr {$gained + [group_level $name] - $mean}]
       incr added $count
     }
   }
@@ -198,6 +265,27 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   puts [format "balance: round %d moved %d stages, %.1f ps a stage" $round $added $stage_delay]
 }
+
+# Each store that comes early by more than half a stage takes a chain.
+set gate_stages 0
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set targets [group_targets]
+  dict for {name entries} $store_gates {
+    foreach entry $entries {
+      lassign $entry gate sinks
+      if {![dict exists $gate_chains [$gate getName]]} {
+        dict set gate_chains [$gate getName] {}
+      }
+      set count [expr {int(round(([dict get $targets $name] - [mean_arrival $sinks]) / $stage_delay))}]
+      for {set step 0} {$step < $count} {incr step} {
+        add_gate_stage $gate
+        incr gate_stages
+      }
+    }
+  }
+}
+puts "balance: $gate_stages stages ahead of the stores' gates"
 
 # RESULT
 estimate_parasitics -placement
@@ -210,6 +298,11 @@ foreach group $leaf_groups {
   set target [expr {[dict exists $targets $name] ? [dict get $targets $name] : $mean}]
   puts $table [format "%-10s %6d %8d %8.1f %8.1f %8.1f" $name [llength [dict get $group_sinks $name]] \
     [llength [pad_stages $name]] $target $mean [expr {$mean - $target}]]
+}
+dict for {name entries} $store_gates {
+  set means [store_means $name]
+  puts $table [format "%-10s stores %d from %.1f to %.1f, 90%% below %.1f" $name [llength $means] \
+    [lindex $means 0] [lindex $means end] [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]]
 }
 puts $table [format "lane tree %.1f ps, port tree %.1f ps" $lane_tree $port_lane_tree]
 close $table
