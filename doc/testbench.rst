@@ -266,8 +266,16 @@ The times were taken with the machine loaded by other jobs; all eleven runs
 took 34 s together, against the 40 s allowed, at 1.8 to 2.9 us of simulated
 time per second. Runs with all eight lanes busy are the slowest.
 
+On the RTL the eleven runs reach 99.7% of its lines (1294 of 1298) and 99.1%
+of its branches (629 of 635), as the sign-off coverage check counts them.
+
 Open points
 -----------
+
+* The mutant check has not run. Its reference, the RTL as the sign-off's Yosys
+  reads it, answers no AXI4-Lite write (reads work), so every run times out
+  from the first state write. Verilator and the four-state simulator on the
+  RTL itself answer them.
 
 * ``+test=delay`` first failed on the RTL, which used one line of the 96-line
   delay ring less than specified: the third of four 1000-byte delayed frames
