@@ -169,12 +169,17 @@ proc lane_tree {lib pin} {
   return $values
 }
 
-# Register clock pins of a clock, lanes apart
+# Register clock pins of a clock, lanes apart. The ctl_clk divider is
+# clocked early on purpose, so that ctl_clk meets the core leaves, and is
+# shown apart.
 proc clock_pins {clock} {
   set top {}
   set lanes [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
     set name [get_full_name $pin]
+    if {[regexp {ctl_divide|ctl_rst_root_seen} $name]} {
+      continue
+    }
     if {[regexp {^u_lane(\d)/} $name -> lane]} {
       dict lappend lanes $lane $pin
     } else {
@@ -279,6 +284,9 @@ if {$mode eq "func"} {
   }
   lassign [clock_range ctl_clk {}] late early source
   figure "ctl_clk insertion" ctl_insertion $late $source
+  foreach pin [get_pins -quiet -hierarchical {*ctl_divide*/CLK}] {
+    puts $out [format "# ctl_clk divider clocked at %.1f ps" [arrival $pin]]
+  }
 } else {
   lassign [clock_range scan_clk {}] late early source
   puts $out [format "# scan_clk insertion %s, spread %s" $late [expr {$late eq "none" ? "none" : $late - $early}]]

@@ -276,15 +276,67 @@ proc sink_point {iterm} {
 }
 
 set gates [dict merge $lane_gates [dict create top $top_gate]]
+
+# SPREAD STORES
+# A register store whose registers the placer spread wide gets a copy of its
+# gate for each cluster of them, placed at the cluster, or its own tree would
+# make it the latest sink of the core clock.
+proc span {iterms} {
+  set xs [lsort -real [lmap iterm $iterms {lindex [pin_centre $iterm] 0}]]
+  set ys [lsort -real [lmap iterm $iterms {lindex [pin_centre $iterm] 1}]]
+  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc clusters {iterms} {
+  lassign [span $iterms] width height
+  if {$width + $height <= $::far_sink || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -command [list apply {{axis a b} {
+    expr {[lindex [pin_centre $a] $axis] < [lindex [pin_centre $b] $axis] ? -1 : 1}
+  }} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]]] [clusters [lrange $sorted $half end]]]
+}
+
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact [dict values $gates] $inst] >= 0} {
+    continue
+  }
+  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set groups [clusters $loads]
+  set copy 0
+  foreach cluster [lrange $groups 1 end] {
+    set name "[$inst getName]_copy[incr copy]"
+    set x 0.0
+    set y 0.0
+    foreach iterm $cluster {
+      lassign [pin_centre $iterm] load_x load_y
+      set x [expr {$x + $load_x / [llength $cluster]}]
+      set y [expr {$y + $load_y / [llength $cluster]}]
+    }
+    set gate_copy [clock_cell [[$inst getMaster] getName] $name [list $x $y]]
+    set ::clock_cells [lrange $::clock_cells 0 end-1]
+    foreach pin {CLK ENA SE} {
+      [$gate_copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [clock_net $name]
+    [$gate_copy findITerm GCLK] connect $net
+    move_loads $cluster $net
+  }
+  if {$copy > 0} {
+    puts "trunk: [$inst getName] copied $copy times for [llength $loads] registers"
+  }
+}
 set gate_prefixes [dict create]
 dict for {key gate} $gates {
   dict set gate_prefixes $key [regsub {\.u_icg\.u_cell$} [$gate getName] {}]
 }
 set top_enable [enable_flop [$top_gate findITerm ENA]]
 
-# The ctl_clk divider gets a tap of its own with no tree below it, so that
-# ctl_clk can be brought to the core leaves whatever the divider and the
-# ctl_clk tree take.
+# The ctl_clk divider stays on the root net, with no buffer or tree ahead of
+# it, so that ctl_clk can come as near the core leaves as its tree allows.
 set free_loads [dict create]
 foreach iterm $root_loads {
   set inst [$iterm getInst]
@@ -323,7 +375,8 @@ dict for {key gate} $gates {
       lappend store_loads $iterm
       continue
     }
-    if {$key ne "top" && $reach > $far_sink && [[[$iterm getInst] getMaster] isSequential]} {
+    set master [[$iterm getInst] getMaster]
+    if {$key ne "top" && $reach > $far_sink && [$master isSequential] && ![string match ICG* [$master getName]]} {
       set inst [$iterm getInst]
       $inst setLocation [to_dbu [lindex $point 0]] [to_dbu [lindex $point 1]]
       puts [format "trunk: %s moved %.0f um to its gate" [$inst getName] $reach]
@@ -342,7 +395,9 @@ dict for {key gate} $gates {
   }
 }
 leaf_group entry $root_net $entry_point [dict get $free_loads entry]
-leaf_group divider $root_net $entry_point [dict get $free_loads divider]
+foreach iterm [dict get $free_loads divider] {
+  $iterm connect $root_net
+}
 
 set ctl_select [$block findInst [get_full_name [get_cells -hierarchical *ctl_clk_mux*u_select]]]
 set ctl_net [[$ctl_select findITerm Y] getNet]
@@ -391,14 +446,8 @@ foreach net [lsort -unique $old_nets] {
   }
 }
 
-# Nets for the tree builder: the groups but the divider, and every gated net
-# below them
-set tree_nets {}
-foreach group $leaf_groups {
-  if {[lindex $group 0] ne "divider"} {
-    lappend tree_nets [[lindex $group 2] getName]
-  }
-}
+# Nets for the tree builder: the groups and every gated net below them
+set tree_nets [lmap group $leaf_groups {[lindex $group 2] getName}]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact [dict values $gates] $inst] < 0} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
