@@ -406,6 +406,8 @@ package jam_bench_pkg;
       armed = 1'b1;
       wait_bank_clear(core_release);
       reg_expect(A_ID, 32'h4A414D01, 32'hFFFFFFFF, "ID after reset");
+      st_expect(0, 8'h7F, "entry after the bank clear");
+      st_expect(7, 8'hA5, "entry after the bank clear");
       axi_read(A_STAT_INFO, value);
       stat_counters = int'(value[4:0]);
       if (stat_counters != 8) fail($sformatf("STAT_INFO reads %0d counters, the default is 8", stat_counters));
