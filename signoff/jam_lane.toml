@@ -62,3 +62,49 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_back.u_egress.u_fifo.rd_gray", "u_back.u_egress.u_fifo.wr_gray", "u_front.u_ingress.u_fifo.rd_gray", "u_front.u_ingress.u_fifo.wr_gray"]
+reason = "Gray pointers of the two asynchronous FIFOs, each through a two-flop synchronizer into the other side's clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_front.u_ingress.frames_gray"]
+reason = "Gray count of frames written on the port side, through a two-flop synchronizer into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_front.enable_q", "u_front.u_ingress.open_core"]
+reason = "level flags (the lane enable and the end of the bank clear) that change at most once in many cycles of either clock, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_core.reset_stage1", "u_core_rst_core.reset_stage2", "u_core_rst_port.reset_stage1", "u_core_rst_port.reset_stage2"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a synchronizer in each clock of the lane"
+
+[[crossing]]
+scheme = "reset"
+from = ["port_rst_n"]
+to = ["u_port_rst_core.reset_stage1", "u_port_rst_core.reset_stage2", "u_port_rst_port.reset_stage1", "u_port_rst_port.reset_stage2"]
+modes = ["func"]
+reason = "the port reset is asserted asynchronously and released through a synchronizer in each clock of the lane"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_front.u_ingress.u_fifo.storage"]
+reason = "ingress FIFO words, read on the core clock only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_back.u_egress.u_fifo.storage"]
+reason = "egress FIFO words, read on the port clock only after the synchronized write pointer has passed them"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["dly_rd_desc[0]", "dly_rd_desc[1]", "dly_rd_desc[2]", "dly_rd_desc[3]", "dly_rd_desc[4]", "dly_rd_desc[5]", "dly_rd_desc[6]", "dly_rd_desc[7]", "dly_rd_desc[8]", "dly_rd_desc[9]", "dly_rd_desc[10]", "dly_rd_desc[11]", "dly_rd_desc[12]", "dly_rd_desc[13]", "dly_rd_desc[14]", "dly_rd_desc[15]", "dly_rd_desc[22]", "dly_rd_desc[23]"]
+reason = "a descriptor comes back with bits 21 to 16 alone; its delay field and top two bits are not needed on return, and the delay controller drives them low"

@@ -27,23 +27,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew
 repair_clock_nets
-
-# PORT BUFFERS
-# Every input that switches meets a buffer first. An input whose buffer the
-# repairs took away gets one again, kept from later repairs.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-  if {[llength $loads] > 0 && [llength [lsearch -all -inline -not -regexp $loads {^BUF}]] > 0} {
-    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
-      -buffer_name port_buffer -net_name port_net]
-    set_dont_touch $buffer
-    puts "port buffer: [get_full_name $buffer] at [$bterm getName]"
-  }
-}
 detailed_placement
 
 # CONSTRAINTS BEHIND THE TREE
@@ -57,6 +40,7 @@ report_clock_skew > $reports/cts_skew_before_repair.txt
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 

@@ -80,6 +80,27 @@ proc read_modes_after_tree {} {
   set_mode func
 }
 
+# PORT BUFFERS
+# Every input that switches meets a buffer first. Repairs may take a port's
+# buffer away, so one is put back after each repair and kept from later ones.
+proc buffer_bare_inputs {} {
+  global port_buffer
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $loads] > 0 && [llength [lsearch -all -inline -not -regexp $loads {^BUF}]] > 0} {
+      set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+        -buffer_name port_buffer -net_name port_net]
+      set_dont_touch $buffer
+      puts "port buffer: [get_full_name $buffer] at [$bterm getName]"
+    }
+  }
+}
+
 if {[file exists $::env(STAGE_HOOKS)]} {
   source $::env(STAGE_HOOKS)
 }

@@ -16,6 +16,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_inputs
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
