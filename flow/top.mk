@@ -79,9 +79,10 @@ $(TOP_LANE_VIEWS)/jam_lane_SS.lib: FORCE
 	done
 
 # GDS: the final DEF with the kit's cells and the lanes' own GDS
-$(BUILD)/jam_top/final.gds: $(BUILD)/jam_top/final.def flow/top/gds.py $(BUILD)/jam_lane/final.gds
+LANE_GDS ?= $(BUILD)/jam_lane/final.gds
+$(BUILD)/jam_top/final.gds: $(BUILD)/jam_top/final.def flow/top/gds.py $(LANE_GDS)
 	$(KLAYOUT) -zz -r flow/top/gds.py -rd design=$(BUILD)/jam_top/final.def -rd out=$@ \
-	  -rd platform=$(PLATFORM_DIR) -rd lefs='$(MACRO_LEFS_jam_top)' -rd blocks='$(BUILD)/jam_lane/final.gds' \
+	  -rd platform=$(PLATFORM_DIR) -rd lefs='$(MACRO_LEFS_jam_top)' -rd blocks='$(LANE_GDS)' \
 	  > $(BUILD)/jam_top/logs/gds.log 2>&1 || { tail -20 $(BUILD)/jam_top/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/jam_top/logs/gds.log
 

@@ -6,9 +6,16 @@ import pya
 
 # Run as: klayout -zz -r flow/top/gds.py -rd design=FILE.def -rd out=FILE.gds
 #         -rd platform=DIR -rd lefs='MACRO.lef ...' -rd blocks='BLOCK.gds ...'
+
+def fail(message):
+    """The batch mode exits 0 on sys.exit, so a failure leaves by os._exit."""
+    print(f"gds: {message}", file=sys.stderr, flush=True)
+    os._exit(1)
+
+
 for name in ("design", "out", "platform", "blocks"):
     if name not in globals():
-        sys.exit(f"gds: -rd {name}= is needed")
+        fail(f"-rd {name}= is needed")
 macro_lefs = globals().get("lefs", "").split()
 block_gds = blocks.split()
 
@@ -43,9 +50,9 @@ for gds in block_gds:
     block.read(gds)
     name = block.top_cell().name
     if name not in placed:
-        sys.exit(f"gds: {gds}: top cell {name} is not placed in {top.name}")
+        fail(f"{gds}: top cell {name} is not placed in {top.name}")
     if layout.cell(name).bbox().empty() is False:
-        sys.exit(f"gds: {name} is not empty before its GDS is read")
+        fail(f"{name} is not empty before its GDS is read")
     layout.read(gds, block_options)
     filled.update(cell.name for cell in block.each_cell())
 
@@ -61,9 +68,11 @@ for gds in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_2201
         target.copy_tree(source)
         filled.add(source.name)
 
-missing = sorted(placed - filled - set(BLACK_BOXES))
+# The DEF's own vias come with their shapes.
+empty = {name for name in placed if layout.cell(name).bbox().empty()}
+missing = sorted(empty - filled - set(BLACK_BOXES))
 if missing:
-    sys.exit(f"gds: {len(missing)} cells without layout, first {missing[:5]}")
+    fail(f"{len(missing)} cells without layout, first {missing[:5]}")
 
 layout.write(out)
 print(f"gds: {out}: {len(filled)} cells with layout, {top.child_instances()} instances in {top.name}, "
