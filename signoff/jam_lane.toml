@@ -108,3 +108,9 @@ reason = "egress FIFO words, read on the port clock only after the synchronized 
 what = "unread_input"
 names = ["dly_rd_desc[0]", "dly_rd_desc[1]", "dly_rd_desc[2]", "dly_rd_desc[3]", "dly_rd_desc[4]", "dly_rd_desc[5]", "dly_rd_desc[6]", "dly_rd_desc[7]", "dly_rd_desc[8]", "dly_rd_desc[9]", "dly_rd_desc[10]", "dly_rd_desc[11]", "dly_rd_desc[12]", "dly_rd_desc[13]", "dly_rd_desc[14]", "dly_rd_desc[15]", "dly_rd_desc[22]", "dly_rd_desc[23]"]
 reason = "a descriptor comes back with bits 21 to 16 alone; its delay field and top two bits are not needed on return, and the delay controller drives them low"
+
+# The lane is tested where it stands, in the top's bench, whose banks need
+# the memory macro's model.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
