@@ -130,3 +130,8 @@ space := $(subst ,, )
 comma := ,
 PYTHON ?= python3
 EQUIV_WALL_S ?= 1800
+
+# FOUR-STATE SIMULATION
+# $(call sim_four_state,TOP,FILE_LIST,PLUSARGS,CACHE_DIR), for the layout's own
+# checks; tools/sim.mk holds the command line.
+sim_four_state = $(call sim_poppy_run,$(1),$(2),$(3),$(4))
