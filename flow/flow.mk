@@ -12,6 +12,10 @@ LEVELS := jam_lane jam_top
 LEVEL_DIR_jam_lane := flow/lane
 LEVEL_DIR_jam_top  := flow/top
 
+# The lane's views come from its routed database.
+VIEWS_FROM_jam_lane   := final
+VIEWS_SCRIPT_jam_lane := flow/common/views_final.tcl
+
 STAGES := floorplan place_global place_detail
 CORNERS := SS TT FF
 CORNER ?= SS
@@ -197,7 +201,7 @@ lane_chain_lengths = $(shell sed -n 's/^scan: chain \([0-9]\) has \([0-9]*\) flo
 jam_lane-scan-flush: $(LANE_NETLIST) $(LANE_SIM)/cells.v tests/lane/scan_flush_tb.sv
 	@mkdir -p $(LANE_SIM)
 	@printf '%s\n' $(LANE_SIM)/cells.v $(LANE_NETLIST) tests/lane/scan_flush_tb.sv > $(LANE_SIM)/scan_flush.f
-	@$(call sim_poppy_run,scan_flush_tb,$(LANE_SIM)/scan_flush.f,$(lane_chain_lengths),$(LANE_SIM)/cache) \
+	@$(call sim_four_state,scan_flush_tb,$(LANE_SIM)/scan_flush.f,$(lane_chain_lengths),$(LANE_SIM)/cache) \
 	  > $(LANE_SIM)/scan_flush.log 2>&1; status=$$?; \
 	grep -E '^(chain|SCAN)' $(LANE_SIM)/scan_flush.log; \
 	grep -q '^SCAN PASS' $(LANE_SIM)/scan_flush.log && [ $$status -eq 0 ]
@@ -206,7 +210,7 @@ jam_lane-scan-flush: $(LANE_NETLIST) $(LANE_SIM)/cells.v tests/lane/scan_flush_t
 jam_lane-reset-check: $(LANE_NETLIST) $(LANE_SIM)/cells.v tests/lane/reset_tb.sv
 	@mkdir -p $(LANE_SIM)
 	@printf '%s\n' $(LANE_SIM)/cells.v $(LANE_NETLIST) tests/lane/reset_tb.sv > $(LANE_SIM)/reset.f
-	@$(call sim_poppy_run,reset_tb,$(LANE_SIM)/reset.f,,$(LANE_SIM)/cache) \
+	@$(call sim_four_state,reset_tb,$(LANE_SIM)/reset.f,,$(LANE_SIM)/cache) \
 	  > $(LANE_SIM)/reset.log 2>&1; status=$$?; \
 	grep -E '^ *(RESET|dly_wr)' $(LANE_SIM)/reset.log; \
 	grep -q '^RESET PASS' $(LANE_SIM)/reset.log && [ $$status -eq 0 ]
