@@ -1,0 +1,142 @@
+Lane from placement to GDS, and its first whole sign-off
+========================================================
+
+The lane (commit 9d2cfc6 for the first pass, 6ece977 for the second) was
+taken from its detailed placement through the clock tree, global and detailed
+routing, fill and decap to a final DEF, netlist, SPEF and GDS. From the tree
+on, every stage times both modes at SS and FF with propagated clocks and reads
+the constraints again once the tree stands, so that port delays count from the
+register nearest the mean clock arrival. The lane is now 183.6 x 78.8 um (the
+floorplan was widened for the 2:1 die).
+
+Clock entry
+-----------
+
+The first tree had 250 ps of insertion on ``core_clk``. The placer had put the
+core clock select (``u_core_clkmux.u_select``) beside the scan clock and scan
+controls on the north edge, 94 um from the ``core_clk`` pin on the south
+edge, so the tree started with a wire across the lane. The clock tree stage
+now moves each clock port's single load beside its pin before the tree is
+built. Latency of the ``core_clk`` tree at SS, as the tree builder estimates
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - latency (ps)
+     - skew (ps)
+   * - select on the north edge, LVT buffers
+     - 248.5 to 252.2
+     - 3.7
+   * - select beside its pin, LVT buffers
+     - 197.5 to 202.2
+     - 4.8
+   * - the same, SLVT buffers, wider lane
+     - 211.7 to 217.1
+     - 5.4
+
+After extraction the longest late arrival at SS was 156 ps from the pin.
+
+Scan flops in repair
+--------------------
+
+The first pass kept the scan flops out of every repair (the placement's bar on
+``SDF*``), so no port register could change size or flavour. The output paths
+(a flop, an inverter and the port buffer against the 150 ps the lane keeps)
+then missed setup by 5 to 16 ps after the tree. From the tree on the scan
+flops are free to resize (``repair_cells``), and setup closed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - SLVT
+     - cell area (um2)
+   * - scan flops barred
+     - detailed route, estimate
+     - -15.9
+     - -5,033
+     - -30.5
+     - 5.4%
+     - 8,009.9
+   * - scan flops free
+     - final, extracted
+     - +7.0
+     - 0
+     - -20.8
+     - 6.8%
+     - 8,026.4
+
+The first pass also stopped at fill: the filler list held RVT cells alone, and
+filler placement needs a filler of each implant in the rows. Fill and decap
+now come in all three flavours.
+
+Routing
+-------
+
+Global routing used 26% of the M2 to M6 tracks and ended with 10 gcell edges
+over the capacity adjusted by 25%, all with free tracks (none over the real
+capacity). Detailed routing took 14 s on 8 threads and ended with no
+violations, and no antenna rule applies on ASAP7.
+
+Whole sign-off
+--------------
+
+The first whole run on the second pass gave these failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - bench, coverage, mutants, gatesim, power, ir
+     - does not build
+     - the bench is the top's and instantiates ``fakeram_256x128``, which the
+       lane's configuration names no model for
+   * - structure
+     - 18 unread inputs
+     - ``dly_rd_desc`` bits 15 to 0, 22 and 23, which the delay controller
+       drives low and the lane does not need
+   * - crossings
+     - 5,274 unlisted
+     - no entries yet
+   * - electrical
+     - ``core_rst_n``
+     - the reset port met the four reset synchronizers with no buffer
+   * - slack, hold
+     - func -17.7 (SS), -21.5 (FF); shift -29.1 (SS), -29.2 (FF) ps
+     - 722 input ports to their first register
+
+Placement, grid, routing, DRC (36 of 152 windows), LVS, equivalence, corners
+and parasitics passed.
+
+Hold at the input ports
+-----------------------
+
+Each failing path is one input port, its buffer and the first register. The
+input's minimum delay is 0 from the register nearest the mean clock
+arrival, and the timer gives that reference no reconvergence credit, so the
+5% derates act on the whole tree on both sides. From the func FF report::
+
+  clkbuf_leaf_48 ... u_front.u_state.low_sum[37]/CLK   117.7   reference, early
+  dly_rd_data[33] -> input3683/Y (BUFx4) -> line_data[33]/D   134.9 arrival
+  clkbuf_leaf_37 ... u_back.line_data[33]/CLK           140.7   capture, late
+  clock uncertainty 8.0, library hold time 7.7         -21.5 slack
+
+Of the 23 ps between the two arrivals, 13 ps are derate on the common part of
+the tree and 7 ps are the two branches. The same paths have about 20 ps of
+setup slack at SS, and the delay that hold needs at FF costs about twice as
+much at SS. A trial repair that was allowed to take setup slack met hold in both modes (+2.0 ps at FF) and left setup at -46.9 ps on the same
+paths. No layout of this tree meets both with the input budget of 0 to
+850 ps, so the miss stands in the pending list with a proposal on the
+budget. In the shift mode the functional data pins still carry the
+unconditional hold arc of the scan flop's Liberty, and the scan clock reaches
+the core tree across the lane, so that mode misses by more.
+
+Not checked here: power and IR drop, which need the bench.
