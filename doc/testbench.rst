@@ -273,9 +273,10 @@ Open points
 -----------
 
 * The mutant check has not run. Its reference, the RTL as the sign-off's Yosys
-  reads it, answers no AXI4-Lite write (reads work), so every run times out
-  from the first state write. Verilator and the four-state simulator on the
-  RTL itself answer them.
+  reads it, answers no AXI4-Lite write: ``awready`` and ``wready`` never rise
+  while ``awvalid`` and ``wvalid`` are held, though reads work. Every run
+  therefore times out at its first write. Verilator and the four-state
+  simulator on the RTL itself answer them.
 
 * ``+test=delay`` first failed on the RTL, which used one line of the 96-line
   delay ring less than specified: the third of four 1000-byte delayed frames
