@@ -25,7 +25,6 @@ package jam_frame_pkg;
 
   // CRC-32
   bit [31:0] crc_table [256];
-  bit        crc_table_ready = 1'b0;
 
   function automatic void crc_init();
     bit [31:0] value;
@@ -36,7 +35,6 @@ package jam_frame_pkg;
       end
       crc_table[n] = value;
     end
-    crc_table_ready = 1'b1;
   endfunction
 
   function automatic bit [31:0] crc_step(bit [31:0] crc, byte unsigned value);

@@ -322,7 +322,9 @@ package jam_bench_pkg;
     endfunction
 
     function jam_frame plain(int n, int length, int ethertype, string what, bit bad_fcs = 1'b0);
-      jam_frame f = build_plain(n, length, ethertype, next_id++, bad_fcs);
+      jam_frame f;
+      f = build_plain(n, length, ethertype, next_id, bad_fcs);
+      next_id++;
       f.what = what;
       return f;
     endfunction
@@ -1030,11 +1032,11 @@ package jam_bench_pkg;
 
       // ST_CMD acts on a write whatever its strobes
       begin
-        entry_t e = make_entry(qp_of(3, 8'h40), 40, 4, 4, ACT_NONE, 0, 0, 1, 0, 0);
-        logic [127:0] bits = e;
+        entry_t strobeless = make_entry(qp_of(3, 8'h40), 40, 4, 4, ACT_NONE, 0, 0, 1, 0, 0);
+        logic [127:0] bits = strobeless;
         for (int k = 0; k < 4; k++) axi_write(a_st_data(3, k), bits[32*k +: 32]);
         axi_write(a_st_cmd(3), 32'h140, 4'h0);
-        model.lane[3].bank[8'h40] = e;
+        model.lane[3].bank[8'h40] = strobeless;
         st_expect(3, 8'h40, "ST_CMD with no strobe");
       end
 
@@ -1630,7 +1632,6 @@ package jam_bench_pkg;
       while (rx_busy[0]) begin
         entry_t e;
         int place = -1;
-        realtime start = $realtime;
         st_read(0, 8'h05, e);
         if (last_b_time - last_aw_accept > longest) longest = last_b_time - last_aw_accept;
         foreach (track_history[j]) if (track_history[j] === e) place = j;
