@@ -91,8 +91,10 @@ outputs never move while their port clock is low (they come from registers).
 The MAC fills bytes outside ``tkeep`` with noise and, in the workload and the
 paused-beat case, toggles ``tuser`` on beats before the last.
 
-Nothing is judged before the first reset has been released, because netlist
-runs start from random states.
+After the first reset the bench checks that ``ctl_clk_out`` runs at half the
+core clock and that two never-written entries read zero. Nothing is judged
+before that reset has been released, because netlist runs start from random
+states.
 
 Runs
 ----
@@ -229,42 +231,43 @@ Logs are in ``build/tb/``. The simulator command lines are in ``tools/sim.mk``.
      - core cycles
      - Verilator, s
    * - workload
-     - 7012
+     - 7124
      - 3.4
    * - rules
-     - 9098
-     - 3.4
+     - 9210
+     - 3.5
    * - crc
-     - 3198
+     - 3310
      - 1.2
    * - regs
-     - 9796
-     - 4.3
+     - 9892
+     - 4.1
    * - core_reset
-     - 7044
-     - 4.0
+     - 7156
+     - 2.5
    * - ctl_reset
-     - 6881
-     - 3.3
+     - 6993
+     - 2.2
    * - port_reset
-     - 5128
-     - 2.1
+     - 5240
+     - 1.7
    * - enable
-     - 8840
-     - 3.9
+     - 8954
+     - 2.8
    * - delay
-     - 5184
-     - 2.5
+     - 5296
+     - 2.0
    * - backpressure
-     - 5472
-     - 2.5
+     - 5644
+     - 1.6
    * - model
-     - 11292
-     - 4.0
+     - 11356
+     - 2.7
 
 The times were taken with the machine loaded by other jobs; all eleven runs
-took 34 s together, against the 40 s allowed, at 1.8 to 2.9 us of simulated
-time per second. Runs with all eight lanes busy are the slowest.
+took 28 s together, against the 40 s allowed, at 1.8 to 2.9 us of simulated
+time per second. Runs with all eight lanes busy are the slowest, and a busy
+machine has pushed the total to 37 s.
 
 On the RTL the eleven runs reach 99.7% of its lines (1294 of 1298) and 99.1%
 of its branches (629 of 635), as the sign-off coverage check counts them.

@@ -407,6 +407,7 @@ package jam_bench_pkg;
       #(20.0);
       armed = 1'b1;
       wait_bank_clear(core_release);
+      check_ctl_clock();
       reg_expect(A_ID, 32'h4A414D01, 32'hFFFFFFFF, "ID after reset");
       st_expect(0, 8'h7F, "entry after the bank clear");
       st_expect(7, 8'hA5, "entry after the bank clear");
@@ -414,6 +415,17 @@ package jam_bench_pkg;
       stat_counters = int'(value[4:0]);
       if (stat_counters != 8) fail($sformatf("STAT_INFO reads %0d counters, the default is 8", stat_counters));
       if (stat_counters < 4 || stat_counters > 16) stat_counters = 8;
+    endtask
+
+    // ctl_clk_out is the core clock divided by 2
+    task check_ctl_clock();
+      realtime first;
+      @(posedge vif.ctl_clk);
+      first = $realtime;
+      repeat (8) @(posedge vif.ctl_clk);
+      if ($realtime - first < 16.0 * period_ns - 0.002 || $realtime - first > 16.0 * period_ns + 0.002) begin
+        fail($sformatf("8 periods of ctl_clk_out took %0.3f ns, not 16 core periods", $realtime - first));
+      end
     endtask
 
     task set_enable(logic [7:0] mask);
