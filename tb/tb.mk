@@ -36,12 +36,12 @@ $(TB_DIR)/verilator/V$(TB_TOP): $(TB_DIR)/files.f
 bench-verilator: $(TB_DIR)/verilator/V$(TB_TOP)
 	@status=0; for run in $(TB_RUNS); do \
 	  log=$(TB_DIR)/verilator/$$run.log; \
-	  start=$$(date +%s.%N); \
+	  start=$$(date +%s%N); \
 	  $(call sim_verilator_run,$(TB_TOP),$(TB_DIR)/verilator,+test=$$run +period_ns=$(TB_PERIOD)) > $$log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  if grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then \
-	    status=1; printf '%-14s FAIL %6.1f s  %s\n' $$run $$seconds $$log; \
-	  else printf '%-14s pass %6.1f s\n' $$run $$seconds; fi; \
+	    status=1; printf '%-14s FAIL %6d ms  %s\n' $$run $$ms $$log; \
+	  else printf '%-14s pass %6d ms\n' $$run $$ms; fi; \
 	done; exit $$status
 
 bench-sim: $(TB_DIR)/files.f
