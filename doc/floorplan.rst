@@ -88,23 +88,20 @@ Present die
    * - item
      - size
    * - lane abstract
-     - 145.000 x 102.600 um
+     - 183.600 x 78.840 um
    * - die
-     - 867.780 x 433.890 um
+     - 784.620 x 392.310 um
    * - lane channels
-     - 11.67 to 11.82 um
-   * - fan-out channels
-     - 15.07 um (north), 15.13 um (south)
+     - 10.00 um
    * - centre channel
-     - 20.23 um
+     - 26.16 um
    * - east margin
-     - 238 um
+     - 5.24 um
 
-The lane has grown to 40,700 cells, twice the plan's estimate, and its
-floorplan keeps the plan's width of 145 um, so the stack is 434 um tall and
-the 2:1 die leaves a margin of 238 um of empty rows east of the lanes. At the
-same area a lane of about 183 x 81 um would fill the die (the floorplan prints
-this figure on every run), with a die of about 783 x 391 um.
+The lane was widened to 183.6 um, the width at which a lane of its area fills
+the 2:1 die, so the east margin is gone and the spare height goes to the
+centre channel. The floorplan still prints the matched width on every run
+(181.5 um at the lane's present area).
 
 Banks
 -----
@@ -292,13 +289,99 @@ The nine regional gates are the kit's clock-gate cells of the ``jam_icg``
 instances. A gate whose output reaches a lane's ``core_clk`` pin is that lane's
 gate and is fixed in the middle of the fan-out channel under (or over) that
 pin, so every lane gate sees the same trunk geometry. The remaining gate is the
-top gate and is fixed on the centre line, midway across the lane array (the die
-centre less half the difference between the west strip and the east margin). Each gate's enable flop, found by
-following its enable pin back through an inverter, and a lane gate's wake
-synchronizer are held in a 12 x 4.3 um region around the gate.
+top gate and is fixed on the centre line, midway across the lane array. Each
+gate's enable flop, found by following its enable pin back through an
+inverter, and a lane gate's other flops on the ungated clock (wake
+synchronizer, enable change) are held in a 12 x 4.3 um region around the gate.
 
-The core clock select, the ctl_clk select and the divide-by-2 flop are held in
-a region of the west strip beside the ``core_clk`` pin.
+The core clock select, the ctl_clk select, the divide-by-2 flop, the reset
+synchronizers and the reset hold count are held in a region of the west strip
+beside the ``core_clk`` pin.
+
+Clock trunk
+-----------
+
+The trunk is built by script after detailed placement, from coordinates taken
+from the placed gates. Every stage is the same SLVT buffer (``BUFx12f``), on
+double-width wires kept to M6 and M7, and no stage drives more than 200 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - from, to
+     - length
+     - stages
+   * - spine
+     - core clock select (southwest), north along the west strip, east along
+       the centre line to the H-tree centre
+     - 581 um
+     - one at the select, three repeaters, the root
+   * - level 1
+     - H-tree centre (408.4, 196.2 um) east and west to the middle of each
+       pair of lane columns
+     - 193.6 um
+     - one
+   * - level 2
+     - north and south to the fan-out channels
+     - 104.8 um
+     - one
+   * - level 3
+     - east and west to the lane gates
+     - 96.8 um
+     - none, the wire ends at the gate
+
+The H-tree is centred on the lane gates' clock pins, not on the die, since the
+lane's clock pin lies off its centre. The top gate's branch repeats a lane
+gate's: a level-1 run beside the west one, then a bent run of the level-2
+length whose end lies the level-3 length from the top gate. Every gate thus
+sees the same cells driving the same wire lengths.
+
+Trees below the gates
+---------------------
+
+Below each gate the top's sinks are split into groups, each on a net of its
+own behind a pad buffer, and the tree builder is run only on those nets and on
+the register stores' gated nets below them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+   * - ``gate_N``, ``gate_top``
+     - registers and banks behind a gate (a lane gate keeps only the lane's
+       clock pin on its own net)
+   * - ``store_N``, ``store_top``, ``store_ctl``
+     - the register stores' clock gates behind a gate or on ctl_clk
+   * - ``free_N``, ``free_top``
+     - a gate's ungated flops (enable, wake synchronizer, enable change), on a
+       tap of the trunk beside the gate
+   * - ``entry``
+     - the reset synchronizers and hold count, on a tap of the trunk root
+   * - ``ctl``
+     - the ctl_clk registers
+   * - ``scan_ports``
+     - the scan_clk inputs of the eight port clock selects
+
+Each group then gets a chain of delay buffers ahead of its pad, so that the
+mean arrival at its sinks meets the lane's register latency: the arrival at the
+lane's clock pin plus the lane's own tree, which its timing view gives
+(190.9 ps at SS). The top gate, the entry and ctl_clk aim at the mean over the
+lanes. The tree builder gives each store's gate a tree of its own and does not
+balance them against one another, so a store group's chain aims its slower
+stores at the target and every faster store gets a chain of its own ahead of
+its gate. A store whose registers the placer spread over more than 150 um gets
+a copy of its gate for each cluster, and a register placed more than 150 um
+from its lane gate is moved beside the gate. The ctl_clk divider stays on the
+trunk root with nothing ahead of it, so that ctl_clk can come as near the core
+leaves as its own tree allows.
+
+In the shift mode scan_clk reaches the lanes' port trees through the port
+clock selects, while the core leaves lie behind the trunk. The selects'
+scan_clk inputs therefore get a branch of their own, delayed so that the port
+registers shift with the core leaves. Without it every MAC port failed hold in
+the shift mode by up to 450 ps.
 
 Scan
 ----

@@ -120,3 +120,17 @@ jam_top-clock-report: $(BUILD)/jam_top/$(CLOCK_REPORT_STAGE).odb scripts/clock_r
 	    > $(CLOCK_REPORT_DIR)/$$session.log 2>&1 || { tail -5 $(CLOCK_REPORT_DIR)/$$session.log; }; \
 	done
 	@set -o pipefail; tclsh scripts/clock_report.tcl summary $(CLOCK_REPORT_DIR) | tee $(CLOCK_REPORT_DIR)/summary.txt
+
+# ROUTED PICTURE
+# The routed top for the documents, with its clock nets, copied by hand.
+$(BUILD)/jam_top/routed.sha: $(BUILD)/jam_top/final.def flow/top/image_routed.tcl
+$(BUILD)/jam_top/routed.sha: private STAMP_SETTINGS = $(IMAGE_WIDTH)
+$(BUILD)/jam_top/routed.png: private IMAGE_DEF = $(BUILD)/jam_top/final.def
+$(BUILD)/jam_top/routed.png: private IMAGE_LEFS = $(MACRO_LEFS_jam_top)
+$(BUILD)/jam_top/routed.png: private IMAGE_SCRIPT = flow/top/image_routed.tcl
+$(BUILD)/jam_top/routed_small.png: $(BUILD)/jam_top/routed.png scripts/png_shrink.py
+	$(PYTHON) scripts/png_shrink.py $< $@ 4
+
+.PHONY: jam_top-routed-picture
+jam_top-routed-picture: $(BUILD)/jam_top/routed_small.png
+	cp $< doc/img/jam_top_routed.png
