@@ -107,7 +107,9 @@ Runs
    * - ``+test=workload``
      - minimum frames at full rate on all eight lanes, four queue pairs a lane
        with offsets, runs of five back-to-back frames of one queue pair, a PSN
-       wrap, requests and responses; the line-rate window
+       wrap, requests and responses; on the back-to-back queue pair, corrupt,
+       drop and delay rules with counts, repeated PSNs and foreign tags on
+       lanes 0 to 5; the line-rate window
    * - ``+test=rules``
      - corrupt (capsule offsets for 0x00, 0x04, 0x05, 0x17, no capsule, byte
        at or past the ICRC, mask 0, count), drop with count and per class,
@@ -231,8 +233,8 @@ Logs are in ``build/tb/``. The simulator command lines are in ``tools/sim.mk``.
      - core cycles
      - Verilator, s
    * - workload
-     - 7124
-     - 3.4
+     - 7416
+     - 3.5
    * - rules
      - 9210
      - 3.5

@@ -475,17 +475,28 @@ package jam_bench_pkg;
                                              24'h010000 * (k + 1) + n, 24'h000300 + 16 * k + n));
         end
       end
+      // Rules on the queue pair that gets the back-to-back runs
+      st_write(0, 8'h40, make_entry(qp_of(0, 8'h40, 0), req_psn[0][0], 24'h010000, 24'h000300, ACT_CORRUPT, 1, 0, 1, 255, 16'h0080));
+      st_write(1, 8'h40, make_entry(qp_of(1, 8'h40, 0), req_psn[1][0], 24'h010001, 24'h000301, ACT_DROP, 1, 0, 1, 40, 0));
+      st_write(2, 8'h40, make_entry(qp_of(2, 8'h40, 0), req_psn[2][0], 24'h010002, 24'h000302, ACT_DELAY, 1, 0, 1, 30, 8));
+      st_write(3, 8'h40, make_entry(qp_of(3, 8'h40, 0), req_psn[3][0], 24'h010003, 24'h000303, ACT_CORRUPT, 1, 1, 1, 60, 16'h0101));
       set_enable(8'hFF);
 
       for (int n = 0; n < 8; n++) begin
         for (int i = 0; i < FRAMES; i++) begin
           int k = (i % 16 < 5) ? 0 : random_below(4);
+          int tag = k;
+          // Lane 5 sends a third of its first queue pair's frames under another tag
+          if (n == 5 && k == 0 && i % 3 == 1) tag = 9;
           if (random_below(4) == 0) begin
-            send(n, roce(n, OP_READ_RSP_MIDDLE, qp_of(n, 8'h40 + k, k), rsp_psn[n][k], 2), 0, 0, 1'b1);
+            send(n, roce(n, OP_READ_RSP_MIDDLE, qp_of(n, 8'h40 + k, tag), rsp_psn[n][k], 2), 0, 0, 1'b1);
             rsp_psn[n][k] = (rsp_psn[n][k] + 1) & 24'hFFFFFF;
+          end else if (n == 4 && k == 0 && i % 7 == 6) begin
+            // Lane 4 repeats a PSN now and then: a duplicate amid back-to-back frames
+            send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h40 + k, tag), (req_psn[n][k] - 1) & 24'hFFFFFF, 2), 0, 0, 1'b1);
           end else begin
-            send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h40 + k, k), req_psn[n][k], 2), 0, 0, 1'b1);
-            req_psn[n][k] = (req_psn[n][k] + 1) & 24'hFFFFFF;
+            send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h40 + k, tag), req_psn[n][k], 2), 0, 0, 1'b1);
+            if (tag == k) req_psn[n][k] = (req_psn[n][k] + 1) & 24'hFFFFFF;
           end
         end
       end
