@@ -157,7 +157,8 @@ Runs
    * - ``+test=port_reset``
      - each ``port_rst_n_<N>`` alone, staggered over the eight lanes, cutting
        a 1086-byte frame after 40 beats; even lanes hold egress so the cut
-       frame must leave; the next frame offered in the first cycle after; the
+       frame must leave; two delayed frames in the ring through the reset
+       must leave whole; the next frame offered in the first cycle after; the
        cut frame's state update stands; a register read right after
    * - ``+test=model``
      - the ten cases of the protocol models (below)
@@ -251,8 +252,8 @@ Logs are in ``build/tb/``. The simulator command lines are in ``tools/sim.mk``.
      - 6993
      - 2.2
    * - port_reset
-     - 5240
-     - 1.7
+     - 6696
+     - 2.0
    * - enable
      - 8954
      - 2.8

@@ -406,7 +406,9 @@ package jam_check_pkg;
   endfunction
 
   // Frames inside lane n may be lost or cut by its port reset
-  function automatic void port_reset_hit(int n);
+  // A delayed frame whose release lies beyond the end of the reset is still in the ring,
+  // which the port reset leaves alone, so it must leave whole.
+  function automatic void port_reset_hit(int n, realtime reset_end);
     foreach (board[n].direct[i]) begin
       board[n].direct[i].optional = 1'b1;
       board[n].direct[i].cut_ok = 1'b1;
@@ -414,6 +416,7 @@ package jam_check_pkg;
       count_high_slack[n][C_TX_BYTES] += board[n].direct[i].f.size();
     end
     foreach (board[n].delayq[i]) begin
+      if (board[n].delayq[i].admit_certain && board[n].delayq[i].release_lb > reset_end) continue;
       board[n].delayq[i].optional = 1'b1;
       board[n].delayq[i].cut_ok = 1'b1;
       count_high_slack[n][C_TX_FRAMES]++;

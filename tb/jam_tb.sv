@@ -1468,6 +1468,7 @@ package jam_bench_pkg;
       for (int n = 0; n < 8; n++) begin
         st_write(n, 8'h10, plain_entry(qp_of(n, 8'h10), 0, 24'h100 + n, 24'h200));
         st_write(n, 8'h12, plain_entry(qp_of(n, 8'h12), 0, 24'h0, 24'h0));
+        st_write(n, 8'h13, make_entry(qp_of(n, 8'h13), 0, 24'h13, 24'h0, ACT_DELAY, 1, 0, 1, 255, 150));
       end
       set_enable(8'hFF);
       for (int n = 0; n < 8; n++) begin
@@ -1485,6 +1486,7 @@ package jam_bench_pkg;
       for (int n = 0; n < 8; n++) begin
         if (cut_required[n] && cut_seen[n] == 0) fail($sformatf("lane %0d: the cut frame never left", n));
         st_expect(n, 8'h12, "update of the cut frame stands");
+        st_expect(n, 8'h13, "port resets");
         st_expect(n, 8'h10, "port resets");
       end
       check_all_counters("port resets");
@@ -1498,6 +1500,10 @@ package jam_bench_pkg;
       cut_required[n] = (n % 2 == 0);
       board[n].tx_free = 1'b0;
       start = rx_beats[n];
+      // Two delayed frames sit in the ring through the reset
+      send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h13), 0, 2));
+      send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h13), 1, 2));
+      start += 8;
       for (int i = 0; i < 6; i++) send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h10), psn_next(n), 2 + 16 * (i % 2)));
       send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h12), 0, 1024));
       for (int i = 0; i < 5; i++) send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h10), psn_next(n), 2));
@@ -1505,7 +1511,7 @@ package jam_bench_pkg;
 
       #(0.41);
       vif.port_rst_n = vif.port_rst_n & ~(8'h1 << n);
-      port_reset_hit(n);
+      port_reset_hit(n, $realtime + 200.0);
       #(15.0);
       fork
         axi_read(A_LANE_ENABLE, value);
