@@ -127,7 +127,8 @@ Runs
        size and ICRC position with and without padding
    * - ``+test=regs``
      - reset values, every register's fields and byte strobes, read-only
-       registers, unmapped addresses, a read taken with a write, state entries
+       registers, unmapped addresses, responses held off by the fabric, a
+       read taken with a write, state entries
        written to gated disabled lanes (R6), state writes and reads under
        back-to-back frames of one queue pair with a disabling write landing
        mid-stream (R8), the statistics snapshot under traffic,

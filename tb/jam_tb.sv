@@ -101,6 +101,7 @@ package jam_bench_pkg;
     realtime last_aw_accept = 0.0;
     realtime last_b_time = 0.0;
     int      stat_counters = 8;
+    int      response_wait = 0;     // cycles bready and rready stay low once a response is offered
     int      next_id = 1;
 
     task axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
@@ -110,6 +111,9 @@ package jam_bench_pkg;
       bit aw_now;
       bit w_now;
       bit b_now;
+      bit b_offered;
+      bit b_was_offered = 1'b0;
+      int waited = 0;
       logic [1:0] resp;
       int guard = 0;
       while (write_busy) @(negedge vif.ctl_clk);
@@ -120,14 +124,21 @@ package jam_bench_pkg;
       vif.s_axil_wdata = data;
       vif.s_axil_wstrb = strb;
       vif.s_axil_wvalid = 1'b1;
-      vif.s_axil_bready = 1'b1;
+      vif.s_axil_bready = (response_wait == 0);
       while (!b_done) begin
         #(period_ns / 2.0);
         aw_now = vif.s_axil_awvalid && (vif.s_axil_awready === 1'b1);
         w_now = vif.s_axil_wvalid && (vif.s_axil_wready === 1'b1);
-        b_now = vif.s_axil_bready && (vif.s_axil_bvalid === 1'b1);
+        b_offered = (vif.s_axil_bvalid === 1'b1);
+        b_now = vif.s_axil_bready && b_offered;
         resp = vif.s_axil_bresp;
+        if (b_was_offered && !b_offered) fail($sformatf("write response to %04h withdrawn before it was taken", addr));
+        b_was_offered = b_offered && !b_now;
         @(negedge vif.ctl_clk);
+        if (b_offered && !vif.s_axil_bready) begin
+          waited++;
+          if (waited >= response_wait) vif.s_axil_bready = 1'b1;
+        end
         if (aw_now) begin
           aw_done = 1'b1;
           vif.s_axil_awvalid = 1'b0;
@@ -166,7 +177,11 @@ package jam_bench_pkg;
       bit r_done = 1'b0;
       bit ar_now;
       bit r_now;
+      bit r_offered;
+      bit r_was_offered = 1'b0;
+      int waited = 0;
       logic [31:0] value;
+      logic [31:0] offered_value;
       logic [1:0] resp;
       int guard = 0;
       data = '0;
@@ -175,14 +190,24 @@ package jam_bench_pkg;
       @(negedge vif.ctl_clk);
       vif.s_axil_araddr = addr;
       vif.s_axil_arvalid = 1'b1;
-      vif.s_axil_rready = 1'b1;
+      vif.s_axil_rready = (response_wait == 0);
       while (!r_done) begin
         #(period_ns / 2.0);
         ar_now = vif.s_axil_arvalid && (vif.s_axil_arready === 1'b1);
-        r_now = vif.s_axil_rready && (vif.s_axil_rvalid === 1'b1);
+        r_offered = (vif.s_axil_rvalid === 1'b1);
+        r_now = vif.s_axil_rready && r_offered;
         value = vif.s_axil_rdata;
         resp = vif.s_axil_rresp;
+        if (r_was_offered && (!r_offered || value !== offered_value)) begin
+          fail($sformatf("read data of %04h withdrawn or changed before it was taken", addr));
+        end
+        r_was_offered = r_offered && !r_now;
+        offered_value = value;
         @(negedge vif.ctl_clk);
+        if (r_offered && !vif.s_axil_rready) begin
+          waited++;
+          if (waited >= response_wait) vif.s_axil_rready = 1'b1;
+        end
         if (ar_now) begin
           ar_done = 1'b1;
           vif.s_axil_arvalid = 1'b0;
@@ -996,6 +1021,14 @@ package jam_bench_pkg;
           reg_expect(a_st_data(n, k), pattern, 32'hFFFFFFFF, "ST_DATA write");
         end
       end
+
+      // The fabric holds off the responses; the slave must keep them
+      response_wait = 3;
+      axi_write(A_UDP_PORT, 32'h0000_3456);
+      reg_expect(A_UDP_PORT, 32'h3456, 32'hFFFF, "UDP_PORT with responses held off");
+      reg_expect(A_ID, 32'h4A414D01, 32'hFFFFFFFF, "ID with responses held off");
+      axi_write(A_UDP_PORT, 32'd4791);
+      response_wait = 0;
 
       // Unmapped addresses
       foreach (unmapped[i]) axi_write(unmapped[i], 32'hFFFF_FFFF);
