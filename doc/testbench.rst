@@ -128,7 +128,7 @@ Runs
    * - ``+test=regs``
      - reset values, every register's fields and byte strobes, read-only
        registers, unmapped addresses, responses held off by the fabric, a
-       read taken with a write, state entries
+       read taken with a write, ``ST_CMD`` without strobes, state entries
        written to gated disabled lanes (R6), state writes and reads under
        back-to-back frames of one queue pair with a disabling write landing
        mid-stream (R8), the statistics snapshot under traffic,
@@ -152,9 +152,10 @@ Runs
        a register read and an rx frame in the first cycle after; the bank
        clear (R7), zeroed entries and counters
    * - ``+test=ctl_reset``
-     - ``ctl_rst_n`` in mid-traffic; AXI4-Lite idle during it; a read and a
-       write in the first cycle after; register reset values; lanes finish
-       their frames and admit none until enabled; counters and entries kept
+     - ``ctl_rst_n`` in mid-traffic with a state write in flight (it lands
+       whole or not at all); AXI4-Lite idle during it; a read and a write in
+       the first cycle after; register reset values; lanes finish their frames
+       and admit none until enabled; counters and entries kept
    * - ``+test=port_reset``
      - each ``port_rst_n_<N>`` alone, staggered over the eight lanes, cutting
        a 1086-byte frame after 40 beats; even lanes hold egress so the cut
