@@ -333,9 +333,13 @@ double-width wires kept to M6 and M7, and no stage drives more than 200 um.
 
 The H-tree is centred on the lane gates' clock pins, not on the die, since the
 lane's clock pin lies off its centre. The top gate's branch repeats a lane
-gate's: a level-1 run beside the west one, then a bent run of the level-2
+gate's: a level-1 run north from the centre up the channel between the middle
+lanes and west along the fan-out channel, then a bent run of the level-2
 length whose end lies the level-3 length from the top gate. Every gate thus
-sees the same cells driving the same wire lengths.
+sees the same cells driving the same wire lengths, and the root drives three
+arms of equal length. A first layout ran the top gate's level-1 run beside the
+west one, which loaded that side of the root, and the west gates came 36 ps
+after the east ones once routed.
 
 Trees below the gates
 ---------------------

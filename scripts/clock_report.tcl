@@ -28,8 +28,27 @@ if {[lindex $argv 0] eq "summary"} {
       incr failures
       continue
     }
+    # Items each session must give; a session that ended early lacks them.
+    set required [list "trunk spread (9 gates)"]
+    foreach key {lane0 lane1 lane2 lane3 lane4 lane5 lane6 lane7 top} {
+      lappend required "enable slack $key"
+    }
+    if {[string match func_* $session]} {
+      lappend required "core_clk insertion" "core_clk skew" "ctl_clk insertion"
+      for {set lane 0} {$lane < 8} {incr lane} {
+        lappend required "port_clk_$lane skew" "balance below gate $lane"
+      }
+    }
+    set complete 0
     set channel [open $file]
     while {[gets $channel line] >= 0} {
+      if {$line eq "# complete"} {
+        set complete 1
+        continue
+      }
+      if {[llength $line] >= 3 && ![string match "#*" $line]} {
+        set required [lsearch -all -inline -not -exact $required [lindex $line 0]]
+      }
       if {[string match "#*" $line] || [llength $line] < 3} {
         if {[string match "# *" $line]} {
           puts "$session: [string range $line 2 end]"
@@ -59,6 +78,14 @@ if {[lindex $argv 0] eq "summary"} {
         [expr {$kind eq "enable_slack" ? ">= $limit" : ($kind eq "gate_balance" ? "+-$limit" : "<= $limit")}] $verdict]
     }
     close $channel
+    if {!$complete} {
+      puts [format "%-8s %-34s %10s %10s  %s" $session "(session)" - - "FAIL: the session ended early"]
+      incr failures
+    }
+    foreach item $required {
+      puts [format "%-8s %-34s %10s %10s  %s" $session $item - - "FAIL: missing"]
+      incr failures
+    }
   }
   puts [expr {$failures ? "clock report: $failures items failed" : "clock report: every item passed"}]
   exit [expr {$failures ? 1 : 0}]
@@ -91,7 +118,7 @@ set lane_lib $::env(LANE_VIEWS)/jam_lane_$corner.lib
 if {$flat} {
   read_verilog $::env(TOP_NETLIST)
   read_verilog $::env(LANE_NETLIST)
-  link_design jam_top
+  link_design -hier jam_top
 } else {
   read_liberty $lane_lib
   read_db $::env(TOP_DB)
@@ -352,4 +379,5 @@ if {$mode eq "func"} {
   }
 }
 
+puts $out "# complete"
 close $out

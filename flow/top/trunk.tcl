@@ -203,12 +203,15 @@ foreach side {0 1} {
 }
 
 # NINTH BRANCH
-# The top gate's branch repeats a lane gate's: a level-1 run beside the west
-# one, then a bend of the level-2 length whose end lies the level-3 length
-# from the top gate, so the same cells drive the same wire lengths.
+# The top gate's branch repeats a lane gate's: a level-1 run, then a bend of
+# the level-2 length whose end lies the level-3 length from the top gate, so
+# the same cells drive the same wire lengths. Its level-1 run leaves the
+# centre northward, up the channel between the middle lanes and west along the
+# fan-out channel, since a run beside the west one loaded that side of the
+# root: the west gates came 36 ps after the east ones once routed.
 set top_point [pin_centre [$top_gate findITerm CLK]]
-set ninth_start [list [lindex $pair_x 0] [lindex $centre 1]]
-set ninth_net [trunk_path $h_root_net $centre $ninth_start $level1_stages]
+set ninth_start [list [expr {[lindex $centre 0] - ($level1 - $level2)}] $north_y]
+set ninth_net [trunk_path $h_root_net $centre $ninth_start $level1_stages 1 1]
 set best ""
 set best_error 1e9
 set steps [expr {int($level2)}]
