@@ -277,6 +277,15 @@ machine has pushed the total to 37 s.
 On the RTL the eleven runs reach 99.7% of its lines (1294 of 1298) and 99.1%
 of its branches (629 of 635), as the sign-off coverage check counts them.
 
+We also ran the bench by hand on the synthesized top netlist, with the lanes as
+RTL and the kit's RVT cell models (copied under LVT names for the few LVT
+cells). From a random two-state start all eleven runs pass the bench's checks,
+with ``line_rate_pct`` at 100.000. Three immediate assertions in the lane RTL
+fire at 0.5 to 1.5 ns of every such run, before reset has acted. In four
+states from X the ``crc`` run takes frames but sends none, and an assertion in
+the lane's unpacker fires; this was not diagnosed further, and the sign-off
+netlist runs, which use their own cell models, have not been run.
+
 Open points
 -----------
 
