@@ -7,3 +7,7 @@ jam_lane-place-3,2026-12-21,2f61450,jam_lane,place_detail,-27.8,-3520.7,29.7,10,
 jam_lane-place-4,2026-12-21,046f732,jam_lane,place_detail,-38.2,-5043.0,29.7,-,-,8044.3,-
 jam_top-place-1,2026-12-21,08159f0,jam_top,place_detail,-22.9,-182.9,30.1,-,-,10632.6,jam_top-place-1.rst
 jam_top-place-2,2026-12-21,3bc983f,jam_top,place_detail,25.6,0.0,25.1,-,-,10894.2,jam_top-place-1.rst
+jam_top-cts-1,2026-12-21,ba2f180,jam_top,cts,-133.1,-1830.0,-510.5,-,-,14196.6,jam_top-clock-1.rst
+jam_top-route-1,2026-12-21,8041157,jam_top,route_global,-112.7,-1453.9,-289.9,314,-,17265.4,jam_top-clock-1.rst
+jam_top-route-2,2026-12-21,8041157,jam_top,final,-206.1,-4112.1,-134.4,294,96,17524.0,jam_top-clock-1.rst
+jam_top-route-3,2026-12-21,45e5d4c,jam_top,final,-142.2,-1453.2,-469.7,859,104,17224.7,jam_top-route-3.rst
