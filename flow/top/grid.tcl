@@ -27,11 +27,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # LANES
 # The lane brings its supply out on M6; M7 straps over it join the mesh. The
-# core straps stop a micron short of the lane's MAC and core edges, where the
-# router reaches the lane's M5 pins; straps that ran up to the edge left end
-# of line and short markers there.
+# core straps stop 0.54 um, a row's halo, short of the lane's MAC and core
+# edges, where the router reaches the lane's M5 pins; straps that ran up to
+# the edge left end-of-line and short markers there.
 define_pdn_grid -name lane -macro -cells jam_lane -grid_over_boundary -voltage_domains CORE -starts_with POWER \
-  -halo {0 1.0 0 1.0}
+  -halo {0 0.54 0 0.54}
 add_pdn_stripe -grid lane -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lane -layers {M7 M8} -cut_pitch 0.078

@@ -32,8 +32,10 @@ proc clock_cell {master_name name point} {
   return $inst
 }
 
+# A net takes its driver's name with a suffix, since a netlist cannot give a
+# net and an instance the same name.
 proc clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
