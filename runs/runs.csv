@@ -11,3 +11,6 @@ jam_top-cts-1,2026-12-21,ba2f180,jam_top,cts,-133.1,-1830.0,-510.5,-,-,14196.6,j
 jam_top-route-1,2026-12-21,8041157,jam_top,route_global,-112.7,-1453.9,-289.9,314,-,17265.4,jam_top-clock-1.rst
 jam_top-route-2,2026-12-21,8041157,jam_top,final,-206.1,-4112.1,-134.4,294,96,17524.0,jam_top-clock-1.rst
 jam_top-route-3,2026-12-21,45e5d4c,jam_top,final,-142.2,-1453.2,-469.7,859,104,17224.7,jam_top-route-3.rst
+jam_lane-route-1,2026-12-21,9d2cfc6,jam_lane,route_detail,-15.9,-5032.8,-30.5,-,0,8009.9,jam_lane-route-1.rst
+jam_lane-route-2,2026-12-21,6ece977,jam_lane,final,7.0,0.0,-20.8,10,0,8026.4,jam_lane-route-1.rst
+jam_lane-route-3,2026-12-21,084cf74,jam_lane,final,4.5,0.0,-17.6,3,0,8038.0,jam_lane-route-1.rst
