@@ -1,9 +1,10 @@
-Lane from placement to GDS, and its first whole sign-off
-========================================================
+Lane from placement to GDS, and its first whole sign-offs
+=========================================================
 
-The lane (commit 9d2cfc6 for the first pass, 6ece977 for the second) was
-taken from its detailed placement through the clock tree, global and detailed
-routing, fill and decap to a final DEF, netlist, SPEF and GDS. From the tree
+The lane (commit 9d2cfc6 for the first pass, 6ece977 for the second and
+084cf74 for the third) was taken from its detailed placement through the
+clock tree, global and detailed routing, fill and decap to a final DEF,
+netlist, SPEF and GDS. From the tree
 on, every stage times both modes at SS and FF with propagated clocks and reads
 the constraints again once the tree stands, so that port delays count from the
 register nearest the mean clock arrival. The lane is now 183.6 x 78.8 um (the
@@ -37,6 +38,42 @@ it:
      - 5.4
 
 After extraction the longest late arrival at SS was 156 ps from the pin.
+
+The tree's buffers were then chosen on the ports' hold, which both corners
+decide (see below). Trial trees on the same placement, timed on estimated
+wires before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffers (SLVT)
+     - core_clk latency (ps)
+     - setup func SS (ps)
+     - hold func FF (ps)
+     - hold shift FF (ps)
+   * - BUFx8 to BUFx24, root BUFx24
+     - 211.7 to 217.1
+     - -9.8
+     - -21.0
+     - -28.4
+   * - BUFx12f alone
+     - 188.2 to 192.3
+     - -11.2
+     - -18.2
+     - -23.2
+   * - BUFx16f alone
+     - 207.1 to 213.6
+     - -10.6
+     - -21.5
+     - -28.0
+   * - BUFx12f, slew aim 50 ps
+     - 190.0 to 197.7
+     - -13.3
+     - -19.7
+     - -26.7
+
+A tree of one buffer size keeps its branches alike at both corners, and the
+flow now builds it of BUFx12f alone.
 
 Scan flops in repair
 --------------------
@@ -84,10 +121,10 @@ over the capacity adjusted by 25%, all with free tracks (none over the real
 capacity). Detailed routing took 14 s on 8 threads and ended with no
 violations, and no antenna rule applies on ASAP7.
 
-Whole sign-off
---------------
+First whole sign-off
+--------------------
 
-The first whole run on the second pass gave these failures:
+The first whole run, on the second pass, gave these failures:
 
 .. list-table::
    :header-rows: 1
@@ -139,4 +176,72 @@ budget. In the shift mode the functional data pins still carry the
 unconditional hold arc of the scan flop's Liberty, and the scan clock reaches
 the core tree across the lane, so that mode misses by more.
 
-Not checked here: power and IR drop, which need the bench.
+Second whole sign-off
+---------------------
+
+The third pass (one buffer size in the tree, the crossings and the unread
+descriptor bits listed, a buffer put back at every bare input) ran whole with
+``--record``. The bench now builds at the lane's level, and only three checks
+fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack, hold
+     - func -18.5 (SS), -19.7 (TT), -21.9 (FF); shift -27.4 (SS), -25.6 (TT),
+       -25.9 (FF) ps, 703 to 722 input ports
+   * - coverage
+     - 80.8% of the lane's branches through the top's bench (90 needed)
+   * - mutants
+     - 9 of 30 and 12 of 20 caught
+
+The figures that the layout owns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - target
+   * - setup slack, func SS
+     - +1.1 ps
+     - 0 or more
+   * - mean clock arrival, core_clk SS
+     - 184 ps
+     - about 170 ps
+   * - skew, register clock pins
+     - 11 ps
+     - 80 ps within port_clk
+   * - registers at ports from the mean
+     - 6 ps
+     - 30 ps
+   * - clock-pin slew at TT
+     - 31.5 ps
+     - 60 ps
+   * - static IR drop
+     - 0.25% (1.76 mV)
+     - 0.5%
+   * - power (workload)
+     - 13.5 mW
+     -
+   * - SLVT share
+     - 8.1%
+     - 28%
+   * - utilization
+     - 57.8%
+     - 72% at most
+   * - router violations, DRC, LVS
+     - 0, pass, pass
+     -
+
+The worst setup path is now an input that hold repair gave one buffer,
+``dly_rd_data[72]`` to ``u_back.line_data[72]``, at +1.1 ps: the repair spent
+what setup allowed and stopped there. The lane's own checks pass on the final
+netlist: the scan flush (chains of 2,896, 2,897, 2,897 and 2,804 flops), the
+four-state reset check, and the SLVT and utilization check. ``scan_en``
+reaches its 11,494 scan flops through 742 buffers and inverters.
+
+Not checked here: flat timing with the top, and the lane's views against its
+layout.
