@@ -4,11 +4,11 @@ Lane from placement to GDS, and its first whole sign-offs
 The lane (commit 9d2cfc6 for the first pass, 6ece977 for the second and
 084cf74 for the third) was taken from its detailed placement through the
 clock tree, global and detailed routing, fill and decap to a final DEF,
-netlist, SPEF and GDS. From the tree
-on, every stage times both modes at SS and FF with propagated clocks and reads
-the constraints again once the tree stands, so that port delays count from the
-register nearest the mean clock arrival. The lane is now 183.6 x 78.8 um (the
-floorplan was widened for the 2:1 die).
+netlist, SPEF and GDS. From the tree on, every stage times both modes at SS
+and FF with propagated clocks and reads the constraints again once the tree
+stands, so that port delays count from the register nearest the mean clock
+arrival. The lane is now 183.6 x 78.8 um (the floorplan was widened for the
+2:1 die).
 
 Clock entry
 -----------

@@ -16,4 +16,5 @@ read_modes_after_tree
 write_spef $results/$stage.spef
 report_clock_skew > $reports/${stage}_skew.txt
 report_clock_latency > $reports/${stage}_latency.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 stage_report
