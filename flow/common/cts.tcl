@@ -1,10 +1,12 @@
 source flow/common/load_scenes.tcl
 
 # CLOCK ENTRY
-# Each clock port's single load (the lane's clock select) is moved beside its
-# pin, so that the tree starts there and not where the scan controls pulled it.
+# Each clock port's single load (the lane's clock select) is moved to the
+# middle of the registers it clocks. The pin's buffer, the stronger cell, then
+# drives the way in, and the weak select drives only the tree's root beside
+# it; left alone, the placer put the core select by the scan controls on the
+# far edge.
 set block [ord::get_db_block]
-set core [$block getCoreArea]
 foreach clock [get_clocks *] {
   foreach port [get_property $clock sources] {
     set bterm [$block findBTerm [get_full_name $port]]
@@ -13,11 +15,17 @@ foreach clock [get_clocks *] {
       continue
     }
     set inst [[lindex $loads 0] getInst]
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
-    $inst setLocation $x $y
-    puts "clock entry: [$inst getName] moved beside [$bterm getName]"
+    set x 0
+    set y 0
+    set count 0
+    foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+      set box [[$block findInst [get_full_name $cell]] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    puts "clock entry: [$inst getName] moved to the middle of $count registers of [get_full_name $clock]"
   }
 }
 detailed_placement
