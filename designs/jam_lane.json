@@ -71,7 +71,17 @@
     "inc": [],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rules",
+      "+test=crc",
+      "+test=regs",
+      "+test=core_reset",
+      "+test=ctl_reset",
+      "+test=port_reset",
+      "+test=enable",
+      "+test=delay",
+      "+test=backpressure",
+      "+test=model"
     ],
     "timescale": "1ns/1ps"
   },

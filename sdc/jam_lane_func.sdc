@@ -32,12 +32,14 @@ set_load 5.0 [all_outputs]
 
 # CORE INTERFACE
 # The lane keeps 150 ps of the cycle on each side of its boundary and the top
-# has the rest.
+# has the rest. Every input also arrives at least 40 ps after the clock, which
+# the top's own flops and wiring guarantee and its hold repair keeps, so that
+# the lane need not delay its first registers.
 set core_inputs [get_ports {st_rdata* dly_phase dly_rd_data* dly_rd_valid dly_rd_last dly_rd_desc* dly_rd_ring dly_room_* dly_used_* dly_empty mgmt_req mgmt_we mgmt_index* mgmt_wdata* cfg_*}]
 set core_outputs [get_ports {st_addr* st_ce st_we st_wdata* dly_wr_* dly_rd_ready mgmt_ack mgmt_rdata* mgmt_ready stat_*}]
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 850.0 $core_inputs
-set_input_delay {*}$core_outside -min 0.0 $core_inputs
+set_input_delay {*}$core_outside -min 40.0 $core_inputs
 set_output_delay {*}$core_outside -max 850.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
@@ -46,7 +48,7 @@ set mac_inputs [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tuser rx_tvalid}]
 set mac_outputs [get_ports {rx_tready tx_tdata* tx_tkeep* tx_tlast tx_tuser tx_tvalid rx_waiting}]
 set port_outside [at_mean_arrival port_clk]
 set_input_delay {*}$port_outside -max 1091.08 $mac_inputs
-set_input_delay {*}$port_outside -min 0.0 $mac_inputs
+set_input_delay {*}$port_outside -min 40.0 $mac_inputs
 set_output_delay {*}$port_outside -max 1091.08 $mac_outputs
 set_output_delay {*}$port_outside -min 0.0 $mac_outputs
 
@@ -54,7 +56,7 @@ set_output_delay {*}$port_outside -min 0.0 $mac_outputs
 # egress output register through a mux at each of about 150 bits. The MAC's
 # 560 ps and 140 ps of top wiring leave the lane 541 ps of the port period.
 set_input_delay {*}$port_outside -max 700.0 [get_ports tx_tready]
-set_input_delay {*}$port_outside -min 0.0 [get_ports tx_tready]
+set_input_delay {*}$port_outside -min 40.0 [get_ports tx_tready]
 
 # RESETS
 # The raw resets are asynchronous and reach only the reset synchronizers,
@@ -90,10 +92,10 @@ set_false_path -hold -from $egress_storage -to [get_clocks port_clk]
 set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$core_outside -max 500.0 $core_chain_inputs
-set_input_delay {*}$core_outside -min 0.0 $core_chain_inputs
+set_input_delay {*}$core_outside -min 40.0 $core_chain_inputs
 set_output_delay {*}$core_outside -max 500.0 $core_chain_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_chain_outputs
 set_input_delay {*}$port_outside -max 500.0 [get_ports {scan_in[3]}]
-set_input_delay {*}$port_outside -min 0.0 [get_ports {scan_in[3]}]
+set_input_delay {*}$port_outside -min 40.0 [get_ports {scan_in[3]}]
 set_output_delay {*}$port_outside -max 500.0 [get_ports {scan_out[3]}]
 set_output_delay {*}$port_outside -min 0.0 [get_ports {scan_out[3]}]

@@ -21,7 +21,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
 # TESTER INTERFACE
-# The tester drives and samples every port on scan_clk while it shifts.
+# The tester drives and samples every port on scan_clk while it shifts. As in
+# the functional mode, inputs arrive at least 40 ps after the clock.
 set tester_inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni {scan_clk core_clk port_clk scan_mode scan_en core_rst_n port_rst_n}} {
@@ -30,7 +31,7 @@ foreach port [all_inputs] {
 }
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 2000.0 $tester_inputs
-set_input_delay {*}$scan_outside -min 0.0 $tester_inputs
+set_input_delay {*}$scan_outside -min 40.0 $tester_inputs
 set_output_delay {*}$scan_outside -max 2000.0 [all_outputs]
 set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
 

@@ -25,7 +25,7 @@ reason = "the chains are stitched by location after global placement"
 [[timing.port]]
 name = ["st_rdata*", "dly_phase", "dly_rd_data*", "dly_rd_valid", "dly_rd_last", "dly_rd_desc*", "dly_rd_ring", "dly_room_*", "dly_used_*", "dly_empty", "mgmt_req", "mgmt_we", "mgmt_index*", "mgmt_wdata*", "cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.85]
+input_ns = [0.04, 0.85]
 
 [[timing.port]]
 name = ["st_addr*", "st_ce", "st_we", "st_wdata*", "dly_wr_*", "dly_rd_ready", "mgmt_ack", "mgmt_rdata*", "mgmt_ready", "stat_*"]
@@ -35,12 +35,12 @@ output_ns = [0.0, 0.85]
 [[timing.port]]
 name = ["rx_tdata*", "rx_tkeep*", "rx_tlast", "rx_tuser", "rx_tvalid"]
 modes = ["func"]
-input_ns = [0.0, 1.09108]
+input_ns = [0.04, 1.09108]
 
 [[timing.port]]
 name = ["tx_tready"]
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.04, 0.7]
 
 [[timing.port]]
 name = ["rx_tready", "rx_waiting", "tx_tdata*", "tx_tkeep*", "tx_tlast", "tx_tuser", "tx_tvalid"]
@@ -50,7 +50,7 @@ output_ns = [0.0, 1.09108]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.04, 0.5]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -60,7 +60,7 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.04, 2.0]
 output_ns = [0.0, 2.0]
 
 # CROSSINGS
