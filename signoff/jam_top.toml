@@ -59,3 +59,21 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# ctl_clk is made by the divider flop, so in zero-delay simulation the
+# register block's flops see core-domain values of the same edge, and the order
+# in which the simulator takes the selects that the mutant check inserts
+# changes what they see (with them on the clock entry and the register block,
+# no AXI4-Lite access completes even with no mutant on). These modules are
+# simulated as written.
+[[mutants.keep]]
+module = "jam_clkctl"
+reason = "its divider makes ctl_clk from a flop, and inserted selects reorder zero-delay events on that clock"
+
+[[mutants.keep]]
+module = "jam_regs"
+reason = "it runs on the flop-made ctl_clk and samples core-domain values, which inserted selects reorder in zero-delay simulation"
+
+[[mutants.keep]]
+module = "jam_stats"
+reason = "its counters are read on the flop-made ctl_clk, which inserted selects reorder in zero-delay simulation"
