@@ -82,6 +82,7 @@ package jam_model_pkg;
     int           cls;
     int           capsule_pos;   // -1 without a capsule
     bit [31:0]    dma_length;
+    bit           icrc;          // the datagram ends before the FCS, so it has an ICRC
   } header_t;
 
   function automatic header_t parse(jam_frame f, bit [15:0] udp_port);
@@ -102,6 +103,7 @@ package jam_model_pkg;
     h.cls = CLASS_OTHER;
     h.capsule_pos = -1;
     h.dma_length = 32'd0;
+    h.icrc = 1'b0;
     if (f.size() < 64) return h;
 
     ethertype = f.get16(pos);
@@ -128,9 +130,12 @@ package jam_model_pkg;
     h.ip_end = h.ip_pos + ip_length;
     if (h.bth_pos + 12 > f.size() - 4) return h;
     if (f.get16(h.udp_pos + 2) != int'(udp_port)) return h;
-    if (h.ip_end > f.size() - 4) return h;
+    // Beyond the first 7 beats only the longest frame bounds the datagram
+    if (f.size() <= 112 && h.ip_end > f.size() - 4) return h;
+    if (h.ip_end > 4220) return h;
     if (h.ip_end < h.bth_pos + 12 + 4) return h;
     h.roce = 1'b1;
+    h.icrc = h.ip_end <= f.size() - 4;
 
     h.opcode = f.b[h.bth_pos];
     h.qp = f.get24(h.bth_pos + 5);
@@ -237,7 +242,7 @@ package jam_model_pkg;
       r.updated = 1'b0;
       r.note = "";
       r.fcs_bad = !f.fcs_good();
-      r.icrc_bad = h.roce && (icrc_calc(f, h.ip_pos, h.ipv6, h.ip_end) != f.get_le32(h.ip_end - 4));
+      r.icrc_bad = h.icrc && (icrc_calc(f, h.ip_pos, h.ipv6, h.ip_end) != f.get_le32(h.ip_end - 4));
       r.crc_error = r.fcs_bad || r.icrc_bad || f.tuser;
       ip_frame = h.ip_end + 4;
       if (ip_frame < 64) ip_frame = 64;
@@ -326,7 +331,9 @@ package jam_model_pkg;
       end
       r.changed = rewrite || (corrupt_pos >= 0);
       if (r.changed) begin
-        r.out.put_le32(h.ip_end - 4, icrc_calc(r.out, h.ip_pos, h.ipv6, h.ip_end) ^ (r.icrc_bad ? 32'hFFFFFFFF : 32'h0));
+        if (h.icrc) begin
+          r.out.put_le32(h.ip_end - 4, icrc_calc(r.out, h.ip_pos, h.ipv6, h.ip_end) ^ (r.icrc_bad ? 32'hFFFFFFFF : 32'h0));
+        end
         r.out.put_le32(r.out.size() - 4, r.out.fcs_calc() ^ ((r.fcs_bad || f.tuser) ? 32'hFFFFFFFF : 32'h0));
       end
       return r;

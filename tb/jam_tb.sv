@@ -630,6 +630,10 @@ package jam_bench_pkg;
       o.pad = -1;
       send(0, roce_with(o, "62 bytes"));
       send(0, roce(0, OP_SEND_ONLY, q, 1, 256));
+      q = qp_of(0, 8'h16);
+      o = roce_opts(0, OP_SEND_ONLY, q, 1, 200);
+      o.ip_length_delta = 40;
+      send(0, roce_with(o, "no ICRC"));
 
       // Lane 1 frames
       q = qp_of(1, 8'h21);
@@ -810,7 +814,7 @@ package jam_bench_pkg;
       q = qp_of(4, 8'h52);
       begin
         int psn = 0;
-        for (int shape = 0; shape < 15; shape++) begin
+        for (int shape = 0; shape < 20; shape++) begin
           o = roce_opts(4, OP_SEND_ONLY, q, psn, 20);
           case (shape)
             0: o.vlans = 1;
@@ -828,6 +832,12 @@ package jam_bench_pkg;
             12: begin o.payload = 4224 - 62; end
             13: begin o.ipv6 = 1'b1; o.payload = 4224 - 82; o.pad = 0; end
             14: o.ip_length_delta = 1;
+            // Past 112 bytes the datagram may run beyond the frame, which then has no ICRC
+            15: begin o.payload = 200; o.ip_length_delta = 64; end
+            16: begin o.ipv6 = 1'b1; o.vlans = 1; o.payload = 300; o.ip_length_delta = 1000; end
+            17: begin o.payload = 150; o.ip_length_delta = 5; o.bad_fcs = 1'b1; end
+            18: begin o.vlans = 2; o.payload = 129; o.ip_length_delta = 30; o.tuser = 1'b1; end
+            19: begin o.payload = 90; o.ip_length_delta = 7; o.bad_icrc = 1'b1; end
           endcase
           send(4, roce_with(o, $sformatf("shape %0d", shape)));
           if (model_roce(o)) psn++;
@@ -953,6 +963,46 @@ package jam_bench_pkg;
       st_expect(2, 8'h31, "crc");
       st_expect(3, 8'h41, "crc");
       st_expect(3, 8'h42, "crc");
+
+      // Every lane: corrupt offsets that set each bit of the position, every
+      // last-beat size under each error mark, and datagrams that run past the frame
+      begin
+        byte unsigned offsets [10] = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 255};
+        byte unsigned opcodes [4] = '{OP_SEND_ONLY, OP_SEND_ONLY_IMM, OP_SEND_ONLY_INV, OP_SEND_FIRST};
+        int sweep_psn [8][2];
+        for (int n = 0; n < 8; n++) begin
+          for (int k = 0; k < 2; k++) begin
+            st_write(n, 8'hC0 + k, make_entry(qp_of(n, 8'hC0 + k), 0, 24'h000020 * (n + 1) + k, 24'h0, ACT_CORRUPT,
+                                              1, 0, 1, 255, {offsets[(k == 0) ? n : 8 + n % 2], 8'h5A ^ 8'(n)}));
+            sweep_psn[n][k] = 0;
+          end
+        end
+        for (int j = 0; j < 32; j++) begin
+          for (int n = 0; n < 8; n++) begin
+            int k = j % 2;
+            int error = (j < 16) ? j % 4 : (j + 1) % 4;
+            int size;
+            o = roce_opts(n, opcodes[(j / 2 + n) % 4], qp_of(n, 8'hC0 + k), sweep_psn[n][k],
+                          int'(offsets[(k == 0) ? n : 8 + n % 2]) + 1 + (7 * j) % 40);
+            o.vlans = (j / 4 + n) % 3;
+            o.ipv6 = ((j / 3 + n) % 2) == 1;
+            if (j % 8 == 7) begin
+              o.payload += 80;
+              o.ip_length_delta = 8 + j;
+            end
+            o.bad_fcs = (error == 1);
+            o.bad_icrc = (error == 2);
+            o.tuser = (error == 3);
+            size = build_roce(o).size();
+            o.payload += ((j + n) % 16 - size % 16 + 16) % 16;
+            send(n, roce_with(o, "lane sweep"));
+            sweep_psn[n][k]++;
+          end
+        end
+        drain("crc, lane sweep");
+        check_all_counters("crc, lane sweep");
+        for (int n = 0; n < 8; n++) for (int k = 0; k < 2; k++) st_expect(n, 8'hC0 + k, "crc, lane sweep");
+      end
     endtask
 
     // Register map, bring-up order, accesses under traffic and the statistics snapshot
@@ -1159,6 +1209,13 @@ package jam_bench_pkg;
       reg_expect(A_IDLE_STATUS, 32'hFF, 32'hFF, "every lane idle");
       reg_expect(A_GATE_STATUS, 32'h0, 32'hFF, "every lane gate closed when idle");
       check_counters(2, "gate status");
+
+      // A change of the lane-enable bits runs the gated clocks briefly; empty lanes stay idle
+      for (int i = 0; i < 12; i++) begin
+        set_enable((i % 2 == 0) ? 8'hFF : 8'h07);
+        reg_expect(A_IDLE_STATUS, 32'hFF, 32'hFF, "empty lanes idle after a lane-enable change");
+        reg_expect(A_IDLE_STATUS, 32'hFF, 32'hFF, "empty lanes idle after a lane-enable change");
+      end
     endtask
 
     // Lane enable cleared mid-frame, and wake from idle at full rate
@@ -1316,18 +1373,26 @@ package jam_bench_pkg;
       end
       st_write(5, 8'h11, make_entry(qp_of(5, 8'h11), 0, 24'h3, 24'h0, ACT_DELAY, 1, 0, 1, 255, 40));
       set_enable(8'h3F);
+      tx_hold[2] = 1'b1;
       tx_hold[3] = 1'b1;
       for (int n = 0; n < 6; n++) begin
         for (int i = 0; i < counts[n]; i++) begin
           if (n == 5 && i % 3 == 0) o = roce_opts(n, OP_SEND_ONLY, qp_of(n, 8'h11), i / 3, random_below(200));
           else o = roce_opts(n, OP_SEND_ONLY, qp_of(n, 8'h10), (24'hFFFFF0 + i - ((n == 5) ? (i + 2) / 3 : 0)) & 24'hFFFFFF,
                              (n == 3) ? 2 : random_below(400));
+          // Header shapes and error marks vary, so that stalls meet every CRC patch
+          o.ipv6 = (i % 3 == 1);
+          o.vlans = (i % 5 == 1 || i % 5 == 3) ? 1 + i % 2 : 0;
+          o.bad_icrc = (i % 4 == 2);
+          o.bad_fcs = (i % 7 == 3);
+          o.tuser = (i % 9 == 4);
           send(n, roce_with(o, "back-pressure"));
         end
       end
       stalls = rx_stalls[3];
       #(1500.0);
       if (rx_stalls[3] == stalls) fail("lane 3: rx_tready never fell while tx_tready was held low");
+      tx_hold[2] = 1'b0;
       tx_hold[3] = 1'b0;
       drain("back-pressure", 40000.0);
       for (int n = 0; n < 6; n++) begin
