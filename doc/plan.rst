@@ -288,21 +288,45 @@ fabric is across the die. At the lane's boundary each side keeps 150 ps.
 Size
 ----
 
-The first synthesis of each level gives the cell counts below, which replace
-the estimates (lane 24,000, top 16,000 of its own, 208,000 in all).
+The first synthesis of each level (at SS, LVT and RVT, registers kept by name)
+gave the counts below, which replace the estimates of 24,000 cells a lane,
+16,000 for the top and 208,000 in all.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells
-     - source
+     - cells at first synthesis
+     - commit
+     - of which registers
    * - ``jam_lane``
-     - pending first synthesis
+     - 40,744
+     - ``083cbef``
+     - 11,706
+   * - ``jam_top`` (own, 8 counters a lane)
+     - 42,245
+     - ``3bc983f``
+     - 19,054
+   * - whole design
+     - 368,197
      -
-   * - ``jam_top`` (own)
-     - pending first synthesis
      -
+
+The lane's flops are a quarter of its cells, and the 16-entry ingress FIFO
+alone holds 2,336 bits; ASAP7 has no enable flop, so every register that
+holds costs a mux. The top keeps its rarely loaded register files behind
+local clock gates, which took it from about 75,500 cells to 42,000.
+
+``STAT_COUNTERS`` is 8. Each counter a lane costs about 1,150 cells in the top,
+so 4 counters would bring the whole design to about 363,000 cells, still 75%
+over 208,000, and would drop the ``crc_error``, ``tag_mismatch`` and
+``psn_error`` counts that review findings R2 and R4 and the state update
+require. No value in the accepted range brings the design near 208,000 without
+cutting that function, so 8 is the nearest that keeps it. The design is about
+1.8 times the estimate in the requirements. The planned sizes in the
+specification's limits (48,000 a lane, 32,000 for the top) are near the counts
+above: the lane is under its figure and the top 32% over it, within the 1.5
+times that synthesis may hold.
 
 Verification
 ------------
