@@ -304,11 +304,11 @@ gave the counts below, which replace the estimates of 24,000 cells a lane,
      - ``083cbef``
      - 11,706
    * - ``jam_top`` (own, 8 counters a lane)
-     - 42,245
-     - ``3bc983f``
-     - 19,054
+     - 41,560
+     - ``ef73352``
+     - 18,418
    * - whole design
-     - 368,197
+     - 367,512
      -
      -
 
