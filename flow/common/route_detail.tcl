@@ -11,8 +11,11 @@ if {$start_slack < $route_start_slack} {
 }
 
 # ROUTE
+# Signal wires start on the level's lowest signal layer, never on M1, where
+# they widen the cells' own M1 at their V0 cuts (V0.M1.AUX.3); M1 serves only
+# to reach pins.
 detailed_route -output_drc $reports/route_detail_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer $top_routing_layer -verbose 1
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer -verbose 1
 
 # ANTENNAS
 check_antennas -report_file $reports/route_detail_antennas.txt
