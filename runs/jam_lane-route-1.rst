@@ -243,5 +243,66 @@ netlist: the scan flush (chains of 2,896, 2,897, 2,897 and 2,804 flops), the
 four-state reset check, and the SLVT and utilization check. ``scan_en``
 reaches its 11,494 scan flops through 742 buffers and inverters.
 
+Clock select in the middle, and the third whole sign-off
+---------------------------------------------------------
+
+With the core select beside its pin, the weak AO22 drove 47 um of wire to the
+tree's root (36 ps at SS). The clock entry now moves each select to the middle
+of the registers it clocks, so the pin's BUFx12f drives that wire instead.
+The tree builder's estimate fell from 200.7 to 191.6 ps on ``core_clk`` and
+from 176.7 to 167.1 ps on ``port_clk``. The third whole run (with
+``--record``) on that layout passed every layout, deck, logic and timing
+check but these: hold at the input ports as before (func -18.1, -19.5 and
+-20.9 ps at SS, TT and FF; shift -28.2, -25.6 and -24.8 ps), coverage
+(85.4% of the branches) and mutants (13 of 30 and 13 of 20 caught), and one
+DRC marker:
+
+.. code-block:: text
+
+   fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along
+   the direction perpendicular to the M1 length' at (147.64, 38.74) in
+   jam_lane; stock blocks have none
+
+The marker lies inside an OR2x2 where a signal wire on M1 met the cell's own
+M1 at its V0 cut. The detailed route had been allowed M1 (262 um of signal
+wire there); it now starts on M2, the lane's lowest signal layer, and M1 only
+reaches pins. The earlier whole runs drew other windows and did not see it.
+
+Minimum input budget
+--------------------
+
+After the second run the lane's constraints were given a minimum input delay
+of 40 ps on every input, which the top's own flops and wiring keep (the
+lane's FF view asks each input to hold 104 to 117 ps after the clock at the
+lane's pin). With it and the M2 start, the flow's final timing reads setup
++11.4 ps and hold +5.4 ps over both modes at SS and FF.
+
+Own checks
+----------
+
+Three make targets hold the final netlist and DEF to what sign-off does not
+look at. The simulations take the kit's cells as models written from their
+Liberty functions, in four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+     - seen to fail on
+   * - ``jam_lane-scan-flush``
+     - 256 random bits through each chain in the shift mode, each chain of
+       the length that the stitch reported, with the inversion of an odd chain
+     - a netlist with one scan input moved to the next flop's net (chain 1
+       out of step from bit 15)
+   * - ``jam_lane-reset-check``
+     - every control output known from 8 cycles before the resets are
+       released to 400 cycles after, past the bank clear
+     - a netlist whose ``rx_tready`` buffer input was left floating
+   * - ``jam_lane-cells-check``
+     - SLVT share at most 28% and utilization at most 72%, fill, decap and
+       taps aside
+     - a DEF with the RVT cells renamed to SLVT (92.4%)
+
 Not checked here: flat timing with the top, and the lane's views against its
 layout.

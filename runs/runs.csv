@@ -14,3 +14,5 @@ jam_top-route-3,2026-12-21,45e5d4c,jam_top,final,-142.2,-1453.2,-469.7,859,104,1
 jam_lane-route-1,2026-12-21,9d2cfc6,jam_lane,route_detail,-15.9,-5032.8,-30.5,-,0,8009.9,jam_lane-route-1.rst
 jam_lane-route-2,2026-12-21,6ece977,jam_lane,final,7.0,0.0,-20.8,10,0,8026.4,jam_lane-route-1.rst
 jam_lane-route-3,2026-12-21,084cf74,jam_lane,final,4.5,0.0,-17.6,3,0,8038.0,jam_lane-route-1.rst
+jam_lane-route-4,2026-12-21,b9fbf81,jam_lane,final,4.4,0.0,-19.0,2,0,8055.3,jam_lane-route-1.rst
+jam_lane-route-5,2026-12-21,13ffddf,jam_lane,final,11.4,0.0,5.4,6,0,8063.2,jam_lane-route-1.rst
