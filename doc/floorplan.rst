@@ -302,10 +302,8 @@ Clock trunk
 -----------
 
 The trunk is built by script after detailed placement, from coordinates taken
-from the placed gates. Every stage is the same SLVT buffer (``BUFx12f``) on
-wires kept to M6 and M7, and no stage drives more than 200 um. The spine's run
-along the centre line keeps 6 um south of it, clear of level 1, and turns
-north into the root.
+from the placed gates. Every stage is the same SLVT buffer (``BUFx12f``), on
+double-width wires kept to M6 and M7, and no stage drives more than 200 um.
 
 .. list-table::
    :header-rows: 1

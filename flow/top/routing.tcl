@@ -4,14 +4,12 @@ set scene_corners {SS FF}
 # TRUNK
 # Every stage of the trunk is the same buffer, so that each gate sees the same
 # cells. The trunk runs about 980 um to a gate, so it takes SLVT buffers (some
-# forty cells) on M6 and M7. A stage drives at most this much wire: at
-# placement, BUFx12f stages of up to 200 um reached the gates about 15 ps
-# sooner than BUFx16f or BUFx24 stages of 150 um. The spine runs this far
-# south of the centre line, clear of level 1.
+# forty cells) and double-width wires on M6 and M7. A stage drives at most
+# this much wire: at placement, BUFx12f stages of up to 200 um reached the
+# gates about 15 ps sooner than BUFx16f or BUFx24 stages of 150 um.
 set trunk_buffer      BUFx12f_ASAP7_75t_SL
 set trunk_segment     200.0
 set trunk_layers      M6-M7
-set spine_offset      6.0
 
 # Delay chains that bring each group of sinks to the lane's register latency.
 # Sinks further than this from their lane gate are balanced apart.

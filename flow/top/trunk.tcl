@@ -177,16 +177,9 @@ foreach iterm $root_loads {
 set core [$block getCoreArea]
 set west_lane_edge [to_um [expr {min([[[$block findInst u_lane0] getBBox] xMin], [[[$block findInst u_lane4] getBBox] xMin])}]]
 set strip_x [expr {([to_um [$core xMin]] + $west_lane_edge) / 2.0}]
-# The spine keeps to its own track, a few microns south of the centre line,
-# and turns north into the root: where it ran on the centre line, the west arm
-# of level 1 shared its tracks for 190 um and was routed in short jogs, so the
-# west gates came 52 ps after the east ones.
 set net [trunk_path $root_net $entry_point $entry_point 1]
 set spine_start [list $strip_x [lindex $entry_point 1]]
-set spine_end [list [lindex $centre 0] [expr {[lindex $centre 1] - $spine_offset}]]
-set spine_stages [stages_for [expr {[distance $spine_start $spine_end] + $spine_offset}]]
-set net [trunk_path $net $spine_start $spine_end $spine_stages 0 1]
-set net [trunk_path $net $spine_end $centre 1]
+set net [trunk_path $net $spine_start $centre [stages_for [distance $spine_start $centre]] 1 1]
 set h_root_net $net
 
 # LEVELS
@@ -468,6 +461,8 @@ foreach inst [$block getInsts] {
 puts "trunk: [llength $clock_cells] cells, [llength $leaf_groups] leaf groups, [llength $tree_nets] nets for the tree builder"
 
 # TRUNK WIRES
-# A double-width rule came out as tapered wire of the least width on every
-# trunk net, so the trunk keeps the default rule and is held to its layers.
+create_ndr -name trunk_double -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr trunk_double -net [$net getName]
+}
 set_net_routing -layers $trunk_layers [lmap net $trunk_nets {$net getName}]
