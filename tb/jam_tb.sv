@@ -43,6 +43,8 @@ package jam_bench_pkg;
 
   localparam real         PORT_PERIOD = 1.24108;
   localparam int          AXI_TIMEOUT = 4000;
+  localparam real         IDLE_EARLY_NS = 8.0;   // 16 cycles less the egress crossing, the read's sampling and 2 ns
+  localparam real         IDLE_LATE_NS  = 40.0;
 
   localparam logic [15:0] A_ID          = 16'h0000;
   localparam logic [15:0] A_LANE_ENABLE = 16'h0004;
@@ -1216,6 +1218,51 @@ package jam_bench_pkg;
         reg_expect(A_IDLE_STATUS, 32'hFF, 32'hFF, "empty lanes idle after a lane-enable change");
         reg_expect(A_IDLE_STATUS, 32'hFF, 32'hFF, "empty lanes idle after a lane-enable change");
       end
+
+      // Idle follows 16 empty cycles after a lone frame, and not before
+      set_enable(8'hFF);
+      for (int n = 0; n < 8; n++) st_write(n, 8'hD0, plain_entry(qp_of(n, 8'hD0), 0, 24'h1, 24'h1));
+      for (int round = 0; round < 3; round++) begin
+        for (int n = 0; n < 8; n++) send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'hD0), round, 8 + 40 * round + 5 * n));
+        idle_timing(round);
+      end
+      check_all_counters("idle timing");
+      for (int n = 0; n < 8; n++) st_expect(n, 8'hD0, "idle timing");
+    endtask
+
+    // Polls IDLE_STATUS while lone frames leave. A lane may read idle only in a
+    // read accepted IDLE_EARLY_NS or more after its last tx beat, and must read
+    // idle from IDLE_LATE_NS on; both bounds carry the read's own latency and the
+    // crossings around the 16 cycles.
+    task idle_timing(int round);
+      logic [31:0] value;
+      bit seen [8];
+      realtime started = $realtime;
+      for (int n = 0; n < 8; n++) seen[n] = 1'b0;
+      while ($realtime - started < 2000.0) begin
+        bit all_seen = 1'b1;
+        axi_read(A_IDLE_STATUS, value);
+        for (int n = 0; n < 8; n++) begin
+          bit sent = !rx_busy[n] && !tx_busy[n] && board[n].pending_required() == 0;
+          realtime after = last_ar_accept - board[n].last_tx;
+          if (!sent) begin
+            all_seen = 1'b0;
+            if (value[n] === 1'b1 && board[n].last_rx > started && last_ar_accept > board[n].last_rx + 10.0) fail($sformatf("round %0d: lane %0d read idle with a frame inside", round, n));
+            continue;
+          end
+          if (value[n] === 1'b1 && after < IDLE_EARLY_NS) begin
+            fail($sformatf("round %0d: lane %0d read idle %0.1f ns after its last tx beat", round, n, after));
+          end
+          if (value[n] !== 1'b1 && after >= IDLE_LATE_NS) begin
+            fail($sformatf("round %0d: lane %0d not idle %0.1f ns after its last tx beat", round, n, after));
+          end
+          if (value[n] === 1'b1) seen[n] = 1'b1;
+          if (!seen[n]) all_seen = 1'b0;
+        end
+        if (all_seen) break;
+      end
+      for (int n = 0; n < 8; n++) if (!seen[n]) fail($sformatf("round %0d: lane %0d never read idle", round, n));
+      for (int n = 0; n < 8; n++) settle(n);
     endtask
 
     // Lane enable cleared mid-frame, and wake from idle at full rate
@@ -1304,7 +1351,13 @@ package jam_bench_pkg;
       st_write(4, 8'h51, make_entry(qp_of(4, 8'h51), 0, 24'h51, 24'h0, ACT_DELAY, 1, 0, 1, 255, 50));
       st_write(5, 8'h60, make_entry(qp_of(5, 8'h60), 0, 24'h60, 24'h0, ACT_DELAY, 1, 0, 1, 255, 10));
       st_write(6, 8'h70, make_entry(qp_of(6, 8'h70), 0, 24'h70, 24'h0, ACT_DELAY, 1, 0, 1, 255, 600));
-      set_enable(8'h7F);
+      st_write(7, 8'h80, make_entry(qp_of(7, 8'h80), 0, 24'h80, 24'h0, ACT_DELAY, 1, 0, 1, 255, 600));
+      set_enable(8'hFF);
+
+      // Lane 7: odd room left. A 63-line frame leaves 33 lines, which a 33-line frame takes whole
+      send(7, roce(7, OP_SEND_ONLY, qp_of(7, 8'h80), 0, 63 * 32 - 62));
+      send(7, roce(7, OP_SEND_ONLY, qp_of(7, 8'h80), 1, 33 * 32 - 62));
+      send(7, roce(7, OP_SEND_ONLY, qp_of(7, 8'h80), 2, 2));
 
       // Lane 5: delayed frames of every beat count and last-beat size, one padded past its IP length
       for (int i = 0; i < 14; i++) send(5, roce(5, OP_SEND_ONLY, qp_of(5, 8'h60), i, 3 * i));
@@ -1356,7 +1409,7 @@ package jam_bench_pkg;
       reg_expect(A_GATE_STATUS, 32'h0C, 32'h0C, "lanes 2 and 3 gates open with frames in their delay rings");
 
       drain("delay", 40000.0);
-      for (int n = 0; n < 7; n++) check_counters(n, "delay");
+      for (int n = 0; n < 8; n++) check_counters(n, "delay");
     endtask
 
     // Egress back-pressure of several shapes
