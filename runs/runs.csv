@@ -16,3 +16,4 @@ jam_lane-route-2,2026-12-21,6ece977,jam_lane,final,7.0,0.0,-20.8,10,0,8026.4,jam
 jam_lane-route-3,2026-12-21,084cf74,jam_lane,final,4.5,0.0,-17.6,3,0,8038.0,jam_lane-route-1.rst
 jam_lane-route-4,2026-12-21,b9fbf81,jam_lane,final,4.4,0.0,-19.0,2,0,8055.3,jam_lane-route-1.rst
 jam_lane-route-5,2026-12-21,13ffddf,jam_lane,final,11.4,0.0,5.4,6,0,8063.2,jam_lane-route-1.rst
+jam_top-route-4,2026-12-21,2b10113,jam_top,final,-144.4,-379.2,-469.6,487,10,17180.3,jam_top-signoff-1.rst

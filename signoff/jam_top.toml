@@ -77,3 +77,47 @@ reason = "it runs on the flop-made ctl_clk and samples core-domain values, which
 [[mutants.keep]]
 module = "jam_stats"
 reason = "its counters are read on the flop-made ctl_clk, which inserted selects reorder in zero-delay simulation"
+
+# The specification answers every register access with OKAY, and its
+# registers are 32-bit words, so the byte bits of each address go unread
+# (Helmsley-JAM interface, Registers).
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY (Helmsley-JAM interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words; bits 1:0 of a byte address select bytes, which wstrb covers on writes and reads return whole words"
+
+# Crossings at the top. The lanes synchronize their own resets and port-side
+# signals; their configuration lists those synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.rx_waiting"]
+reason = "each lane's data-waiting flag leaves a port_clk register and enters the core domain only at its gate's two-stage wake synchronizer (u_wake_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_clkctl.u_ctl_rst_root_sync.reset_stage1", "u_clkctl.u_ctl_rst_root_sync.reset_stage2"]
+reason = "the register reset is asserted asynchronously and released through its synchronizer on the core clock, whose output feeds the ctl_clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clkctl.u_core_rst_sync.reset_stage1", "u_clkctl.u_core_rst_sync.reset_stage2"]
+reason = "the core reset is asserted asynchronously and released through the top's core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["port_rst_n_*"]
+to = ["u_lane*.port_rst_n"]
+reason = "each port reset goes straight to its lane, which synchronizes it into its port clock and its core clock (the lane's own configuration lists those synchronizers)"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_lane*.core_rst_n"]
+reason = "the core reset goes straight to each lane, which synchronizes it into its core clock and its port clock (the lane's own configuration lists those synchronizers)"
