@@ -381,6 +381,62 @@ from its lane gate is moved beside the gate. The ctl_clk divider stays on the
 trunk root with nothing ahead of it, so that ctl_clk can come as near the core
 leaves as its own tree allows.
 
+Measured clock figures
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make jam_top-clock-report`` times the routed top at SS and FF in both
+modes, with the lanes read flat from their routed netlist and parasitics, and
+holds each figure to its limit. On the present layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - FF
+     - limit
+   * - trunk arrival at the gates
+     - 416 to 472 ps
+     - 296 to 331 ps
+     -
+   * - trunk spread
+     - 56.3 ps
+     - 51.8 ps
+     - 25 ps
+   * - core_clk insertion
+     - 889.4 ps
+     - 569.8 ps
+     - 600 ps
+   * - core_clk skew
+     - 334.1 ps
+     - 281.6 ps
+     - 100 ps
+   * - port_clk skew
+     - 39.5 ps
+     - 24.2 ps
+     - 80 ps
+   * - ctl_clk insertion
+     - 850.0 ps
+     - 493.8 ps
+     - 715 ps
+   * - enable slack, worst gate
+     - 511.1 ps
+     - 720 ps
+     - 0
+   * - top sinks behind a lane gate against its lane's registers
+     - -19.4 to -4.6 ps
+     - -28.0 to -20.5 ps
+     - 30 ps
+
+The trunk alone takes about 420 to 470 ps to the gates, against the plan's
+280 ps, because it is about 980 um long now that the lane is 183.6 um wide,
+and the lane's own tree takes 191 ps against its 170 ps share, so the lane's
+registers already lie past the 600 ps limit. The register stores' gated
+trees, which the tree builder does not balance against one another, set the
+worst insertion and most of the skew. The west half of the trunk comes about
+52 ps after the east half, since the spine and the top gate's arm share the
+centre line with the west arm of level 1.
+
 In the shift mode scan_clk reaches the lanes' port trees through the port
 clock selects, while the core leaves lie behind the trunk. The selects'
 scan_clk inputs therefore get a branch of their own, delayed so that the port
@@ -439,3 +495,8 @@ Engineering notes
 * The worst core_clk ends after placement are the lanes' scan outputs, timed in
   the functional mode at 500 ps, which the lane's view reaches only after 471 ps
   (first placement run). The top's own ends meet by 57 ps or more.
+* About 40,000 hold buffers join the top between the tree and the routes,
+  most of them on the MAC inputs. The top's port budgets count from the port
+  clock's source, since the top has no port register, while the lane's
+  registers lie 164 ps behind its pin (SS), so each input needs about 190 ps
+  of delay at the top.
