@@ -301,7 +301,11 @@ beside the ``core_clk`` pin.
 Clock trunk
 -----------
 
-The trunk is built by script after detailed placement, from coordinates taken
+.. image:: img/jam_top_routed.png
+   :width: 100%
+
+The picture shows the routed top's clock nets over its lanes and banks. The
+trunk is built by script after detailed placement, from coordinates taken
 from the placed gates. Every stage is the same SLVT buffer (``BUFx12f``), on
 double-width wires kept to M6 and M7, and no stage drives more than 200 um.
 

@@ -52,9 +52,12 @@ Results
    * - equiv, rtl, size, lock
      - pass
    * - structure
-     - 4 of 6 items, then pass with two written allowances
+     - 4 of 6 items (AXI4-Lite responses held at OKAY, address bits 1:0
+       unread), then pass with two written allowances
    * - crossings
-     - 28 crossings unlisted, then entered with their schemes
+     - 28 crossings unlisted, then pass (7 of 7) with the wake
+       synchronizers, the two reset synchronizers and the resets into the
+       lanes entered
    * - levels
      - fail: the lane's own whole run has not passed on its GDS
    * - record
