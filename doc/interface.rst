@@ -363,9 +363,13 @@ frame in progress when the bit is cleared is accepted at half rate, as listed
 under *Back-pressure*. Setting
 the bit again admits frames from the next first beat. The lane takes the bit
 on its own gated clock, so its gate opens for 4 cycles after every change of
-the bit. Lane N is idle
-(``IDLE_STATUS`` bit N) when its FIFOs, pipeline and delay rings have been empty
-for 16 cycles.
+the bit. The gate also opens whenever the ingress FIFO holds data, whatever
+the bit, so a frame whose first beat was admitted before the bit was cleared is
+finished even when the clear comes before the wake has reached the gate. Lane
+N is idle (``IDLE_STATUS`` bit N) when its FIFOs, pipeline and delay rings
+have been empty for 16 cycles and its state bank clear after the core reset
+is complete; from the core reset until then it reads not idle, and its gate
+stays open.
 
 Registers
 ---------
@@ -594,7 +598,11 @@ Resets
        one-byte beat of value 0, ``tuser`` is taken as set, and ``port_cut`` is
        counted. If the cut comes before the frame's header record, no rule and
        no state update apply to it; after, they stand. The egress side discards
-       beats until the next first beat.
+       beats until the next first beat. Lane N's gate opens while the reset
+       is asserted and for 4 core cycles after its release, so that the core
+       side of both FIFOs is reset also when the lane was idle with its gate
+       closed; the port side leaves the reset only after the core side has
+       left it, so both sides restart empty and no stale beat is sent.
      - every other lane; lane N's state bank and delay rings
 
 Each reset is asserted asynchronously and released through a synchronizer in

@@ -53,7 +53,7 @@ Clocks and resets inside the lane
      - ``core_rst_n`` through ``jam_rst_sync`` on ``clk_port``
    * - ``port_rst_port_n``
      - port
-     - ``port_rst_n`` through ``jam_rst_sync`` on ``clk_port``
+     - ``port_rst_n & port_rst_core_n`` through ``jam_rst_sync`` on ``clk_port``: the port side leaves a port reset only after the core side has (S4)
 
 Flops take these as synchronous resets, except the stages of ``jam_sync`` and
 ``jam_rst_sync``. A FIFO's core side is reset by ``core_rst_core_n & port_rst_core_n``

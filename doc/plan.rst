@@ -160,13 +160,20 @@ clocked from an ungated leaf beside the gate and resets to open.
 
 Lane k's gate is open while the core reset is asserted and for 16 cycles after
 its release (R5), while a register access to lane k is pending or its
-acknowledge is still high (R6), while lane k is not idle, while its lane-enable
-bit is set and its port side has data waiting, and for 4 cycles after every
-change of the lane-enable bit. The last two causes were added when the
-register block was tested against the lane. The lane lowers its acknowledge
-and takes a new enable bit only on its own gated clock, so without them a
-closed lane would hang the handshake or never see the bit that admits the
-data it would wake on. The top gate is open during and after reset, while any
+acknowledge is still high (R6), while lane k is not idle, while its ingress
+FIFO holds data, for 4 cycles after every change of the lane-enable bit, and
+while ``port_rst_n_k`` is asserted and for 4 cycles after its release. The
+enable-change cause was added when the register block was tested against the
+lane. The lane lowers its acknowledge and takes a new enable bit only on its
+own gated clock, so without it a closed lane would hang the handshake or never
+see the bit that admits the data it would wake on. The wake on data does not
+depend on the enable bit: a frame admitted just before the bit is cleared
+must still be finished (S6). The port-reset cause runs through an ungated
+synchronizer, so that the core side of the lane's FIFOs, which resets on the
+gated clock, is reset with the port side even when the lane was idle; the
+lane keeps its port side in reset until its core side has left it (S4). A
+lane is not idle while its state bank is being cleared after the core reset,
+so the gate stays open until the clear is done (S5). The top gate is open during and after reset, while any
 lane gate is open, and while a register access is in progress.
 
 Below the nine regional gates, register files that load rarely (the delay

@@ -12,6 +12,7 @@ module jam_clkctl (
   input  logic [7:0] stat_idle,
   input  logic [7:0] cfg_enable,
   input  logic [7:0] rx_waiting,
+  input  logic [7:0] port_rst_n,         // raw port resets, one per lane
   input  logic       regs_busy,
 
   output logic       ctl_clk,
@@ -116,6 +117,7 @@ module jam_clkctl (
       .stat_idle  (stat_idle[lane]),
       .cfg_enable (cfg_enable[lane]),
       .rx_waiting (rx_waiting[lane]),
+      .port_rst_n (port_rst_n[lane]),
       .open_next  (lane_open_next[lane]),
       .enable     (lane_enable[lane]),
       .gclk       (lane_clk[lane])

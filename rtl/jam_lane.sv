@@ -114,9 +114,16 @@ module jam_lane (
     .rst_sync_n (core_rst_port_n)
   );
 
+  // The port side leaves a port reset only after the core side has: the
+  // core side resets on its gated clock, which the top opens for a port
+  // reset, and until then the FIFO pointers on the two sides may differ.
+  logic port_rst_both_n;
+
+  assign port_rst_both_n = port_rst_n && port_rst_core_n;
+
   jam_rst_sync u_port_rst_port (
     .clk        (clk_port),
-    .rst_n      (port_rst_n),
+    .rst_n      (port_rst_both_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (port_rst_port_n)
   );

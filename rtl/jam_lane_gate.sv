@@ -9,6 +9,7 @@ module jam_lane_gate (
   input  logic stat_idle,
   input  logic cfg_enable,
   input  logic rx_waiting,                    // port_clk domain
+  input  logic port_rst_n,                    // the lane's port reset, raw
   output logic open_next,
   output logic enable,
   output logic gclk
@@ -23,6 +24,30 @@ module jam_lane_gate (
     .d     (rx_waiting),
     .q     (waiting)
   );
+
+  // PORT RESET
+  // A port reset resets both sides of the lane's FIFOs, and the core side
+  // resets only on its own gated clock. The gate therefore opens while the
+  // port reset is held and for 4 cycles after its release reaches this
+  // clock, through this ungated synchronizer. The lane holds its port side
+  // in reset until its core side has been clocked out of reset.
+  logic       port_rst_gate_n;
+  logic [2:0] port_hold;
+
+  jam_rst_sync u_port_rst_sync (
+    .clk        (clk),
+    .rst_n      (port_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (port_rst_gate_n)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_gate_n) begin
+      port_hold <= 3'd4;
+    end else if (port_hold != '0) begin
+      port_hold <= port_hold - 1'b1;
+    end
+  end
 
   // LANE-ENABLE CHANGE
   // The lane takes its enable bit on the gated clock and passes it to its
@@ -51,9 +76,12 @@ module jam_lane_gate (
 
   // ENABLE
   // A state access holds the gate until the lane has lowered its
-  // acknowledge, which it does only on its own clock.
+  // acknowledge, which it does only on its own clock. Data in the ingress
+  // FIFO opens the gate whatever the enable bit, since the port side admits
+  // a frame only while the bit is set and that frame must be finished.
   assign open_next = hold || mgmt_req || mgmt_ack || !stat_idle || enable_change
-                     || (change_hold != '0) || (cfg_enable && waiting);
+                     || (change_hold != '0) || waiting
+                     || !port_rst_gate_n || (port_hold != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -224,6 +224,8 @@ module jam_top #(
     .stat_idle       (stat_idle),
     .cfg_enable      (cfg_enable),
     .rx_waiting      (rx_waiting),
+    .port_rst_n      ({port_rst_n_7, port_rst_n_6, port_rst_n_5, port_rst_n_4,
+                       port_rst_n_3, port_rst_n_2, port_rst_n_1, port_rst_n_0}),
     .regs_busy       (regs_busy),
     .ctl_clk         (ctl_clk),
     .core_rst_sync_n (core_rst_sync_n),

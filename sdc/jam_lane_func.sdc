@@ -65,6 +65,15 @@ set reset_stages [get_cells -hierarchical *reset_stage*]
 set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {core_rst_n port_rst_n}] -to $reset_stages
 set_false_path -hold -from [get_ports {core_rst_n port_rst_n}] -to $reset_stages
 
+# The port side's reset synchronizer is also held by the core side's copy of
+# the port reset, so that the port side leaves a port reset only after the
+# core side has. That copy is asynchronous at the port side's stages, like the
+# raw reset, and is bounded the same way.
+set core_port_reset [get_cells -hierarchical *u_port_rst_core*reset_stage2*]
+set port_reset_stages [get_cells -hierarchical *u_port_rst_port*reset_stage*]
+set_max_delay 1000.0 -ignore_clock_latency -from $core_port_reset -to $port_reset_stages
+set_false_path -hold -from $core_port_reset -to $port_reset_stages
+
 # CLOCK CROSSINGS
 # Gray pointers and level flags enter the other domain only at the data input
 # of a synchronizer's first stage. One core period bounds each so that a Gray
