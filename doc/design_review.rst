@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it, working concrete cases through it. A second
-set of cases (S1 to S3) came later from a reading of the plan. Each finding
-below was fixed in the plan or the specification, and each names the test or
-run that covers it. Result gives the latest outcome and the run it comes from.
+Findings R1 to R14 come from the review of the plan against the requirements,
+which worked concrete cases through it before design work. A second set of
+cases (S1 to S6) came later from a reading of the plan. Each finding below was
+fixed in the plan, the specification or the RTL, and each names the test or run
+that covers it. The results, with the runs they come from, follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +141,34 @@ run that covers it. Result gives the latest outcome and the run it comes from.
      - The entry holds the path MTU, the record carries the RETH length, and the
        expected PSN advances by ``max(1, ceil(length / MTU))``.
      - message model; bench ``+test=rules`` (multi-packet READ)
+   * - S4
+     - A port reset pulsed at an idle lane with its gate closed clears the MAC
+       side of the FIFOs but not the core side, whose resets are synchronous on
+       the gated clock. The MAC side then sends stale beats, and the core side
+       later reads beats that never arrived.
+     - high
+     - The port reset opens the lane's gate through an ungated synchronizer,
+       while asserted and for 4 cycles after release; the lane holds its port
+       side in reset until its core side has left it.
+     - bench ``+test=port_reset`` (port reset at a closed gate)
+   * - S5
+     - The bank clear after the core reset takes 256 cycles, but the gate opens
+       for only 16; an idle lane would stop its clock mid-clear and never wake
+       for a frame held off by the clear.
+     - high
+     - The state unit counts as busy while it clears, so the lane is not idle
+       and its gate stays open until the clear is done. This was already so in
+       the RTL.
+     - bench ``+test=core_reset`` (no access after the reset, idle and gate
+       during the clear, a frame during and after it)
+   * - S6
+     - The lane-enable bit cleared just after the first beat of a frame reaches
+       an idle lane, before the wake has passed its synchronizer: the wake
+       needed the bit, so the gate stayed closed and the frame stalled.
+     - high
+     - The wake takes ingress data alone, whatever the enable bit; the bit
+       only admits new frames on the port side.
+     - bench ``+test=enable`` (enable cleared during the wake)
 
 Results
 -------

@@ -94,6 +94,13 @@ modes = ["func"]
 reason = "the port reset is asserted asynchronously and released through a synchronizer in each clock of the lane"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_port_rst_core.reset_stage2"]
+to = ["u_port_rst_port.reset_stage1", "u_port_rst_port.reset_stage2"]
+modes = ["func"]
+reason = "the core side's copy of the port reset also holds the port side's synchronizer, asynchronously, so that the port side leaves a port reset only after the core side has"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_front.u_ingress.u_fifo.storage"]
 reason = "ingress FIFO words, read on the core clock only after the synchronized write pointer has passed them"
