@@ -12,11 +12,12 @@ BUILD := build
 -include signoff/signoff.mk
 
 # CI
-# Function at the top (the bench covers every lane), the lane's flow through
-# global placement with its checks and equivalence, the constraints of both
-# levels, and the floorplan targets.
+# Function at the top (the bench covers every lane, and its coverage and
+# mutants are judged there), the lane's flow through global placement with its
+# checks and equivalence, the constraints of both levels, and the floorplan
+# targets.
 SIGNOFF ?= signoff
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-lane ci-early-lane ci-early-top ci-floorplan
 ci: ci-function ci-lane ci-early-lane ci-early-top ci-floorplan

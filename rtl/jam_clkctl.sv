@@ -16,7 +16,8 @@ module jam_clkctl (
   input  logic       regs_busy,
 
   output logic       ctl_clk,
-  output logic       core_rst_sync_n,
+  output logic [7:0] lane_rst_n,          // core reset of each lane's region
+  output logic       centre_rst_n,        // core reset of the statistics
   output logic       ctl_rst_sync_n,
   output logic [7:0] lane_clk,
   output logic       top_clk,
@@ -39,12 +40,34 @@ module jam_clkctl (
   // reaches the register block over ctl_clk edges that follow a known
   // divider state.
   logic ctl_rst_root_n;
+  logic core_rst_sync_n;
 
   jam_rst_sync u_core_rst_sync (
     .clk        (clk_root),
     .rst_n      (core_rst_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (core_rst_sync_n)
+  );
+
+  // REGIONAL CORE RESETS
+  // One synchronized core reset spans the die and missed its cycle into the
+  // far lanes' regions. Each region takes it through a synchronizer of its
+  // own, placed among its loads, and leaves reset two cycles later; the
+  // gates stay open for 16 cycles after the first release, which covers it.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_region
+    jam_rst_sync u_region_rst_sync (
+      .clk        (clk_root),
+      .rst_n      (core_rst_sync_n),
+      .scan_mode  (scan_mode),
+      .rst_sync_n (lane_rst_n[lane])
+    );
+  end
+
+  jam_rst_sync u_centre_rst_sync (
+    .clk        (clk_root),
+    .rst_n      (core_rst_sync_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (centre_rst_n)
   );
 
   jam_rst_sync u_ctl_rst_root_sync (
@@ -109,7 +132,7 @@ module jam_clkctl (
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     jam_lane_gate u_gate (
       .clk        (clk_root),
-      .rst_n      (core_rst_sync_n),
+      .rst_n      (lane_rst_n[lane]),
       .scan_mode  (scan_mode),
       .hold       (hold),
       .mgmt_req   (mgmt_req[lane]),
@@ -128,7 +151,7 @@ module jam_clkctl (
   logic top_enable;
 
   always_ff @(posedge clk_root) begin
-    if (!core_rst_sync_n) begin
+    if (!centre_rst_n) begin
       top_enable <= 1'b1;
     end else begin
       top_enable <= hold || (lane_open_next != '0) || regs_busy;

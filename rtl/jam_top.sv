@@ -208,7 +208,8 @@ module jam_top #(
   // CLOCKS AND RESETS
   logic       ctl_clk;
   logic       top_clk;
-  logic       core_rst_sync_n;
+  logic [7:0] lane_rst_n;
+  logic       centre_rst_n;
   logic       ctl_rst_sync_n;
   logic [8:0] gate_status;
   logic       regs_busy;
@@ -228,7 +229,8 @@ module jam_top #(
                        port_rst_n_3, port_rst_n_2, port_rst_n_1, port_rst_n_0}),
     .regs_busy       (regs_busy),
     .ctl_clk         (ctl_clk),
-    .core_rst_sync_n (core_rst_sync_n),
+    .lane_rst_n      (lane_rst_n),
+    .centre_rst_n    (centre_rst_n),
     .ctl_rst_sync_n  (ctl_rst_sync_n),
     .lane_clk        (lane_clk),
     .top_clk         (top_clk),
@@ -284,7 +286,7 @@ module jam_top #(
   // STATISTICS
   jam_stats #(.STAT_COUNTERS(STAT_COUNTERS)) u_stats (
     .clk           (top_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (centre_rst_n),
     .scan_mode     (scan_mode),
     .stat_event    (stat_event),
     .stat_rx_bytes (stat_rx_bytes),
@@ -311,7 +313,7 @@ module jam_top #(
 
     jam_dlyctl u_dlyctl (
       .clk             (lane_clk[lane]),
-      .rst_n           (core_rst_sync_n),
+      .rst_n           (lane_rst_n[lane]),
       .scan_mode       (scan_mode),
       .dly_phase       (dly_phase[lane]),
       .dly_wr_valid    (dly_wr_valid[lane]),
