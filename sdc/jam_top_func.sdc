@@ -90,10 +90,11 @@ set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks $port_clocks] -to $
 set_false_path -hold -from [get_clocks $port_clocks] -to $first_stage_inputs
 
 # SCAN PORTS
-# The tester uses the chains in the shift mode alone, but their first scan
-# inputs and last outputs are timed here too, on each chain's own clock, so
-# that no scan input is left unchecked. Bits 7:0 are the top's chains, on the
-# core tree; lane N's chains are bits 8+4N to 11+4N, the last on its port tree.
+# The tester uses the chains in the shift mode alone, where they are timed on
+# scan_clk. Here scan_en is low and no chain data is used, so the scan ports
+# are held to 100 ps outside the top, on each chain's own clock, only so that
+# none is left unconstrained. Bits 7:0 are the top's chains; lane N's chains
+# are bits 8+4N to 11+4N, the last on its port tree.
 set core_outside [at_mean_arrival core_clk]
 set core_chains {0 1 2 3 4 5 6 7}
 foreach lane {0 1 2 3 4 5 6 7} {
@@ -101,14 +102,14 @@ foreach lane {0 1 2 3 4 5 6 7} {
   lappend core_chains $base [expr {$base + 1}] [expr {$base + 2}]
   set port_chain [expr {$base + 3}]
   set port_outside [at_mean_arrival port_clk_$lane]
-  set_input_delay {*}$port_outside -max 500.0 [get_ports "scan_in\[$port_chain\]"]
+  set_input_delay {*}$port_outside -max 100.0 [get_ports "scan_in\[$port_chain\]"]
   set_input_delay {*}$port_outside -min 0.0 [get_ports "scan_in\[$port_chain\]"]
-  set_output_delay {*}$port_outside -max 500.0 [get_ports "scan_out\[$port_chain\]"]
+  set_output_delay {*}$port_outside -max 100.0 [get_ports "scan_out\[$port_chain\]"]
   set_output_delay {*}$port_outside -min 0.0 [get_ports "scan_out\[$port_chain\]"]
 }
 foreach chain $core_chains {
-  set_input_delay {*}$core_outside -max 500.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$core_outside -max 100.0 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$core_outside -min 0.0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$core_outside -max 500.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$core_outside -max 100.0 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$core_outside -min 0.0 [get_ports "scan_out\[$chain\]"]
 }

@@ -42,17 +42,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement"
 
-# Scan ports are timed in the functional mode on their chains' clocks, and
-# every port on scan_clk in the shift mode.
+# Scan ports are timed in the functional mode on their chains' clocks with
+# 100 ps outside the top, since no chain data is used there, and every port
+# on scan_clk in the shift mode.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["*"]

@@ -12,7 +12,7 @@ report_clock_skew > $reports/cts_skew_before_repair.txt
 # Hold is repaired over both corners and both modes at once, so the buffers
 # on scan paths also keep FF hold of the functional mode.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 

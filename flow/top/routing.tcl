@@ -24,6 +24,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer  M5
 set clock_max_skew    25
 set hold_margin       10
+# Hold repair pads the MAC inputs, whose lane registers lie some 160 ps behind
+# the lanes' clock pins, with about 20,000 buffers, beyond the default limit
+# of a fifth of the cells; the limit left the divider's scan hop unrepaired.
+set hold_buffer_percent 40
 
 # REPAIR
 # From the tree on, the scan flops may change size and flavour, as in the lane.
