@@ -121,6 +121,39 @@ jam_top-clock-report: $(BUILD)/jam_top/$(CLOCK_REPORT_STAGE).odb scripts/clock_r
 	done
 	@set -o pipefail; tclsh scripts/clock_report.tcl summary $(CLOCK_REPORT_DIR) | tee $(CLOCK_REPORT_DIR)/summary.txt
 
+# FLAT TIMING
+# Setup and hold of the routed top with the eight lanes read flat from the
+# lane's routed netlist and parasitics, at SS and FF in both modes, held to
+# zero slack. Each session loads one corner, because with both loaded the fast
+# views take the slow delays. The functional mode adds the crossings inside the
+# lanes, which the top's own constraints leave to the lane. The routed files are
+# no prerequisites, so the check never starts the flow, and a session that
+# misses one fails. The two modes of a corner run side by side. Exits 1 on any
+# miss.
+FLAT_TIMING_DIR = $(BUILD)/jam_top/flat_timing
+FLAT_TIMING_THREADS = 4
+FLAT_TIMING_SDC_func = $(SDC_FUNC_jam_top) sdc/jam_top_flat_func.sdc
+FLAT_TIMING_SDC_shift = $(SDC_SHIFT_jam_top)
+
+.PHONY: jam_top-flat-timing
+jam_top-flat-timing: scripts/flat_timing.tcl
+	@rm -rf $(FLAT_TIMING_DIR); mkdir -p $(FLAT_TIMING_DIR)
+	@for corner in SS FF; do \
+	  for mode in func shift; do \
+	    session=$${mode}_$$corner; \
+	    if [ $$mode = func ]; then sdc='$(FLAT_TIMING_SDC_func)'; else sdc='$(FLAT_TIMING_SDC_shift)'; fi; \
+	    FLAT_TIMING_MODE=$$mode FLAT_TIMING_CORNER=$$corner FLAT_TIMING_OUT=$(FLAT_TIMING_DIR)/$$session.txt \
+	    FLAT_TIMING_SDC="$$sdc" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FAKERAM_LEF=$(FAKERAM_LEF) FAKERAM_LIB=$(FAKERAM_LIB) \
+	    TOP_NETLIST=$(BUILD)/jam_top/final.v TOP_SPEF=$(BUILD)/jam_top/final.spef \
+	    LANE_NETLIST=$(BUILD)/jam_lane/final.v LANE_SPEF=$(BUILD)/jam_lane/final.spef \
+	    $(PNR) -no_init -no_splash -exit -threads $(FLAT_TIMING_THREADS) scripts/flat_timing.tcl \
+	      > $(FLAT_TIMING_DIR)/$$session.log 2>&1 || { tail -5 $(FLAT_TIMING_DIR)/$$session.log; } & \
+	  done; \
+	  wait; \
+	done
+	@set -o pipefail; tclsh scripts/flat_timing.tcl summary $(FLAT_TIMING_DIR) | tee $(FLAT_TIMING_DIR)/summary.txt
+
 # ROUTED PICTURE
 # The routed top for the documents, with its clock nets, copied by hand.
 $(BUILD)/jam_top/routed.sha: $(BUILD)/jam_top/final.def flow/top/image_routed.tcl
