@@ -128,6 +128,9 @@ package jam_check_pkg;
   longint        win_cycles [LANES];
   longint        rx_beats [LANES];
   longint        rx_stalls [LANES];
+  int            stall_run [LANES];        // refused cycles in a row inside a frame
+  int            stall_run_max [LANES];
+  longint        tx_offers [LANES];        // port cycles with tx_tvalid not low
   int            tx_ready_pct [LANES];
   bit            tx_hold [LANES];
   realtime       core_release = -1.0e9;
@@ -146,6 +149,9 @@ package jam_check_pkg;
       win_cycles[n] = 0;
       rx_beats[n] = 0;
       rx_stalls[n] = 0;
+      stall_run[n] = 0;
+      stall_run_max[n] = 0;
+      tx_offers[n] = 0;
       tx_ready_pct[n] = 100;
       tx_hold[n] = 1'b0;
       rx_busy[n] = 1'b0;

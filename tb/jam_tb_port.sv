@@ -33,6 +33,7 @@ module jam_tb_port #(
   logic [2:0]  reset_history = 3'b111;
   logic        in_reset = 1'b1;       // core or port reset of this lane
   logic        port_reset = 1'b1;     // this lane's port reset
+  logic        port_reset_before = 1'b1;
 
   // TX STATE
   jam_frame    collecting = null;
@@ -85,6 +86,7 @@ module jam_tb_port #(
                        LANE, $realtime - core_release));
       end
       rx_beats[LANE]++;
+      stall_run[LANE] = 0;
       if (window_on) win_beats[LANE]++;
       if (beat == 0) current.t_first = $realtime;
       beat++;
@@ -96,6 +98,10 @@ module jam_tb_port #(
       end
     end else if (rx_tvalid) begin
       rx_stalls[LANE]++;
+      if (beat > 0) begin
+        stall_run[LANE]++;
+        if (stall_run[LANE] > stall_run_max[LANE]) stall_run_max[LANE] = stall_run[LANE];
+      end
     end
     if (window_on) win_cycles[LANE]++;
 
@@ -171,6 +177,7 @@ module jam_tb_port #(
     if (in_reset) collecting = null;
     tx_busy[LANE] = (collecting != null);
 
+    if (tx_tvalid !== 1'b0) tx_offers[LANE]++;
     tx_valid_seen = tx_tvalid;
     tx_data_seen = tx_tdata;
     tx_keep_seen = tx_tkeep;
@@ -192,6 +199,11 @@ module jam_tb_port #(
     in_reset = !core_rst_n || !port_rst_n;
     port_reset = !port_rst_n;
     reset_history = {reset_history[1:0], in_reset};
+    // Both outputs are low from the first edge of a port reset until its release
+    if (started && armed && port_reset && port_reset_before && (rx_tready !== 1'b0 || tx_tvalid !== 1'b0)) begin
+      fail($sformatf("lane %0d: rx_tready %b, tx_tvalid %b in the port reset", LANE, rx_tready, tx_tvalid));
+    end
+    port_reset_before = port_reset;
     if (started) begin
       if (armed && !in_reset && !reset_history[1] && ($isunknown(rx_tready) || $isunknown(tx_tvalid))) begin
         fail($sformatf("lane %0d: rx_tready or tx_tvalid unknown after reset", LANE));
