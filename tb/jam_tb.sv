@@ -323,6 +323,33 @@ package jam_bench_pkg;
       for (int n = 0; n < 8; n++) check_counters(n, what);
     endtask
 
+    // Frame, CRC and PSN counts since a mark, exactly, where the totals still carry the
+    // range of earlier cuts
+    int              marked [4] = '{C_RX_FRAMES, C_TX_FRAMES, C_CRC_ERROR, C_PSN_ERROR};
+    longint unsigned count_mark [8][16];
+    longint unsigned model_mark [8][16];
+
+    task mark_counters(int n);
+      foreach (marked[i]) begin
+        int c = marked[i];
+        stat_read(n, c, count_mark[n][c]);
+        model_mark[n][c] = model.lane[n].count[c];
+      end
+    endtask
+
+    task check_counters_since(int n, string what);
+      longint unsigned value;
+      longint unsigned counted;
+      longint unsigned expected;
+      foreach (marked[i]) begin
+        int c = marked[i];
+        stat_read(n, c, value);
+        counted = (value - count_mark[n][c]) & 64'hFFFF_FFFF_FFFF;
+        expected = (model.lane[n].count[c] - model_mark[n][c]) & 64'hFFFF_FFFF_FFFF;
+        if (counted != expected) fail($sformatf("%s: lane %0d %s rose by %0d, expected %0d", what, n, counter_name(c), counted, expected));
+      end
+    endtask
+
     // TRAFFIC
     function void send(int n, jam_frame f, int idle = 0, int gaps = 0, bit noise = 1'b0);
       jam_item item = new(f, idle, gaps);
@@ -1641,6 +1668,92 @@ package jam_bench_pkg;
         st_expect(n, 8'h10, "port resets");
       end
       check_all_counters("port resets");
+      reset_port_closed_gate();
+    endtask
+
+    // Port resets on lanes that carried frames and went idle with their gates closed.
+    // Lanes 0 to 3 get a pulse of 3 to 4 port cycles and lanes 4 to 7 one of 40. Odd lanes
+    // offer a frame in the first cycle after the release; even lanes stay quiet, so
+    // that only the reset opens their gates.
+    task reset_port_closed_gate();
+      longint offers [8];
+      longint beats [8];
+      int finished = 0;
+      realtime quiet_end;
+
+      for (int n = 0; n < 8; n++) begin
+        beats[n] = 0;
+        for (int i = 0; i < 3; i++) send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h10), psn_next(n), 10 + 30 * i));
+      end
+      drain("frames before the port resets at closed gates");
+      #(100.0);
+      reg_expect(A_IDLE_STATUS, 32'hFF, 32'hFF, "lanes idle before the port resets at closed gates");
+      reg_expect(A_GATE_STATUS, 32'h00, 32'hFF, "gates closed before the port resets");
+      for (int n = 0; n < 8; n++) begin
+        mark_counters(n);
+        offers[n] = tx_offers[n];
+      end
+
+      for (int n = 0; n < 8; n++) begin
+        fork
+          automatic int lane = n;
+          begin
+            logic [31:0] value;
+            realtime held_until;
+            #(60.0 * lane + 0.23);
+            vif.port_rst_n = vif.port_rst_n & ~(8'h1 << lane);
+            held_until = $realtime + ((lane < 4) ? 3.0 : 40.0) * PORT_PERIOD;
+            if (lane >= 4) begin
+              #(10.0);
+              axi_read(A_GATE_STATUS, value);
+              if (value[lane] !== 1'b1) fail($sformatf("lane %0d: gate closed in its port reset", lane));
+            end
+            #(held_until - $realtime);
+            port_negedge(lane);
+            #(0.05);
+            vif.port_rst_n = vif.port_rst_n | (8'h1 << lane);
+            if (lane % 2 == 1) begin
+              jam_frame f = roce(lane, OP_SEND_ONLY, qp_of(lane, 8'h10), psn_next(lane), 40);
+              send(lane, f);
+              beats[lane] += f.beats();
+            end
+            finished++;
+          end
+        join_none
+      end
+      while (finished < 8) #(10.0);
+      quiet_end = $realtime + 300.0;
+      while ($realtime < quiet_end) #(10.0);
+
+      // Nothing left on tx but the new frames
+      for (int n = 1; n < 8; n += 2) wait_quiet(n);
+      for (int n = 0; n < 8; n++) begin
+        if (tx_offers[n] - offers[n] != beats[n]) begin
+          fail($sformatf("lane %0d: tx_tvalid high in %0d port cycles after a port reset at a closed gate, for %0d beats sent",
+                         n, tx_offers[n] - offers[n], beats[n]));
+        end
+      end
+      #(100.0);
+      reg_expect(A_IDLE_STATUS, 32'hFF, 32'hFF, "lanes idle after the port resets at closed gates");
+      reg_expect(A_GATE_STATUS, 32'h00, 32'hFF, "gates closed again after the port resets");
+
+      // Later frames pass exactly as the model gives them
+      for (int n = 0; n < 8; n++) begin
+        for (int i = 0; i < 3; i++) begin
+          jam_frame f = roce(n, OP_SEND_ONLY, qp_of(n, 8'h10), psn_next(n), 10 + 30 * i);
+          send(n, f);
+          beats[n] += f.beats();
+        end
+      end
+      drain("frames after the port resets at closed gates");
+      for (int n = 0; n < 8; n++) begin
+        if (tx_offers[n] - offers[n] != beats[n]) begin
+          fail($sformatf("lane %0d: tx_tvalid high in %0d port cycles after the port reset, for %0d beats sent",
+                         n, tx_offers[n] - offers[n], beats[n]));
+        end
+        check_counters_since(n, "port resets at closed gates");
+        st_expect(n, 8'h10, "port resets at closed gates");
+      end
     endtask
 
     // Even lanes hold egress, so that the cut frame waits whole in the bypass ring
