@@ -45,6 +45,9 @@ package jam_bench_pkg;
   localparam int          AXI_TIMEOUT = 4000;
   localparam real         IDLE_EARLY_NS = 8.0;   // 16 cycles less the egress crossing, the read's sampling and 2 ns
   localparam real         IDLE_LATE_NS  = 40.0;
+  localparam real         CLEAR_EXIT_NS = 16.0;
+  localparam real         ENABLE_WAIT_NS = 16.0;
+  localparam real         WAKE_SLACK_NS = 4.0;
 
   localparam logic [15:0] A_ID          = 16'h0000;
   localparam logic [15:0] A_LANE_ENABLE = 16'h0004;
@@ -351,11 +354,16 @@ package jam_bench_pkg;
     endtask
 
     // TRAFFIC
-    function void send(int n, jam_frame f, int idle = 0, int gaps = 0, bit noise = 1'b0);
+    function jam_item send_item(int n, jam_frame f, int idle = 0, int gaps = 0, bit noise = 1'b0);
       jam_item item = new(f, idle, gaps);
       item.tuser_noise = noise;
       rx_queue[n].push_back(item);
       rx_busy[n] = 1'b1;
+      return item;
+    endfunction
+
+    function void send(int n, jam_frame f, int idle = 0, int gaps = 0, bit noise = 1'b0);
+      void'(send_item(n, f, idle, gaps, noise));
     endfunction
 
     function jam_frame roce(int n, byte unsigned opcode, int qp, int psn, int payload);
@@ -1552,6 +1560,103 @@ package jam_bench_pkg;
       drain("traffic after the core reset");
       check_counters(0, "traffic after the core reset");
       check_counters(7, "traffic after the core reset");
+      core_reset_quiet();
+    endtask
+
+    // A core reset with every lane idle and no state access. The bank clear keeps each
+    // lane busy with its gate open; lane 5 is offered a frame during the clear, and
+    // lane 6 is enabled once the clear is done.
+    task core_reset_quiet();
+      logic [31:0] value;
+      realtime released;
+      realtime clear_end;
+      realtime before_reset;
+      realtime latency;
+      longint stalls;
+      int early_idle = 0;
+      int early_closed = 0;
+      int late_busy = 0;
+      jam_item during;
+      jam_item after;
+
+      // Latency of a frame that wakes an idle lane, for comparison
+      #(300.0);
+      stalls = rx_stalls[6];
+      after = send_item(6, roce(6, OP_SEND_ONLY, qp_of(6, 8'h10), 30, 100));
+      wait_quiet(6);
+      before_reset = board[6].last_tx - after.t_last;
+      if (rx_stalls[6] != stalls) fail($sformatf("lane 6 refused %0d beats of a frame that woke it", rx_stalls[6] - stalls));
+
+      set_enable(8'hBF);
+      #(300.0);
+      reg_expect(A_IDLE_STATUS, 32'hFF, 32'hFF, "lanes idle before the quiet core reset");
+      reg_expect(A_GATE_STATUS, 32'h00, 32'hFF, "gates closed before the quiet core reset");
+
+      @(negedge vif.ctl_clk);
+      #(0.3);
+      vif.core_rst_n = 1'b0;
+      core_reset_hit();
+      #(20.0);
+      @(negedge vif.ctl_clk);
+      #(0.1);
+      vif.core_rst_n = 1'b1;
+      released = $realtime;
+      core_release = released;
+      clear_end = released + 256.0 * period_ns;
+
+      stall_run_max[5] = 0;
+      stall_run_max[6] = 0;
+      fork
+        begin
+          #(100.0);
+          stalls = rx_stalls[5];
+          during = send_item(5, roce(5, OP_SEND_ONLY, qp_of(5, 8'h10), 0, 100));
+        end
+      join_none
+
+      // Status reads only: they open no lane gate
+      while (last_ar_accept < clear_end + IDLE_LATE_NS + 16.0) begin
+        axi_read(A_IDLE_STATUS, value);
+        if (last_ar_accept <= clear_end && value[7:0] !== 8'h00) begin
+          if (early_idle++ == 0) fail($sformatf("IDLE_STATUS read %02h %0.1f ns after the core reset, inside the bank clear",
+                                                value[7:0], last_ar_accept - released));
+        end
+        if (last_ar_accept >= clear_end + IDLE_LATE_NS && (value[7:0] | 8'h20) !== 8'hFF) begin
+          if (late_busy++ == 0) fail($sformatf("IDLE_STATUS read %02h %0.1f ns after the core reset, past the bank clear",
+                                               value[7:0], last_ar_accept - released));
+        end
+        axi_read(A_GATE_STATUS, value);
+        if (last_ar_accept <= clear_end && value[7:0] !== 8'hFF) begin
+          if (early_closed++ == 0) fail($sformatf("GATE_STATUS read %02h %0.1f ns after the core reset, inside the bank clear",
+                                                  value[7:0], last_ar_accept - released));
+        end
+      end
+      reg_expect(A_GATE_STATUS, 32'h00, 32'hDF, "gates closed after the quiet bank clear");
+
+      // The frame offered during the clear waited for it, and not much longer
+      wait_quiet(5);
+      if (rx_stalls[5] == stalls) fail("lane 5: a frame offered during the bank clear was not held");
+      if (during.t_first - clear_end > CLEAR_EXIT_NS) begin
+        fail($sformatf("lane 5: first beat taken %0.1f ns after the end of the bank clear", during.t_first - clear_end));
+      end
+      note($sformatf("lane 5: first beat taken %0.1f ns after the end of the bank clear", during.t_first - clear_end));
+
+      // Enabling the lane is enough; its frame is taken at once and leaves as fast as before the reset
+      set_enable(8'hFF);
+      stalls = rx_stalls[6];
+      after = send_item(6, roce(6, OP_SEND_ONLY, qp_of(6, 8'h10), 31, 100));
+      wait_quiet(6);
+      latency = board[6].last_tx - after.t_last;
+      note($sformatf("lane 6: first beat %0.1f ns after the enabling write's response, frame out %0.1f ns after its last beat (%0.1f ns before the reset)",
+                     after.t_first - last_b_time, latency, before_reset));
+      if (after.t_first - last_b_time > ENABLE_WAIT_NS) begin
+        fail($sformatf("lane 6: first beat taken %0.1f ns after the enabling write's response", after.t_first - last_b_time));
+      end
+      if (latency > before_reset + WAKE_SLACK_NS) fail($sformatf("lane 6: frame out %0.1f ns after its last beat, against %0.1f ns before the reset", latency, before_reset));
+      for (int n = 5; n < 7; n++) begin
+        if (stall_run_max[n] != 0) fail($sformatf("lane %0d: rx_tready fell inside a frame after the bank clear", n));
+        check_counters(n, "quiet core reset");
+      end
     endtask
 
     // Register-block reset alone in mid-traffic
