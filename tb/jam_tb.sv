@@ -48,6 +48,7 @@ package jam_bench_pkg;
   localparam real         CLEAR_EXIT_NS = 16.0;
   localparam real         ENABLE_WAIT_NS = 16.0;
   localparam real         WAKE_SLACK_NS = 4.0;
+  localparam real         WAKE_OFFSETS [8] = '{1.5, 1.0, 0.5, 0.0, -0.5, -1.0, -1.5, -2.0};
 
   localparam logic [15:0] A_ID          = 16'h0000;
   localparam logic [15:0] A_LANE_ENABLE = 16'h0004;
@@ -94,6 +95,19 @@ package jam_bench_pkg;
         5: @(negedge vif.port_clk[5]);
         6: @(negedge vif.port_clk[6]);
         default: @(negedge vif.port_clk[7]);
+      endcase
+    endtask
+
+    task port_posedge(int n);
+      case (n)
+        0: @(posedge vif.port_clk[0]);
+        1: @(posedge vif.port_clk[1]);
+        2: @(posedge vif.port_clk[2]);
+        3: @(posedge vif.port_clk[3]);
+        4: @(posedge vif.port_clk[4]);
+        5: @(posedge vif.port_clk[5]);
+        6: @(posedge vif.port_clk[6]);
+        default: @(posedge vif.port_clk[7]);
       endcase
     endtask
 
@@ -1368,6 +1382,121 @@ package jam_bench_pkg;
         check_counters(n, "enable");
         st_expect(n, 8'h10, "enable");
       end
+      enable_cleared_at_wake(psn);
+    endtask
+
+    // Every lane idle with its gate closed takes the first beat of a 64-beat frame
+    // around the acceptance of a write that clears all lane-enable bits. The write is
+    // accepted about WAKE_OFFSETS[i] after one lane's first beat and lands a ctl_clk
+    // cycle later, so the clear reaches the lanes while their wakes are still in the
+    // synchronizer.
+    task enable_cleared_at_wake(int psn [8]);
+      realtime call;
+      realtime accept_delay;
+      realtime accept;
+      longint start [8];
+      longint refused [8];
+      jam_item first [8];
+      realtime edge_seen [8];
+      realtime first_edge [8];
+      bit taken [8];
+      bit held [8];
+      int planned = 0;
+
+      for (int n = 4; n < 8; n++) begin
+        st_write(n, 8'h10, plain_entry(qp_of(n, 8'h10), 0, 24'h100 + n, 24'h200));
+        psn[n] = 0;
+      end
+      set_enable(8'hFF);
+      #(300.0);
+      reg_expect(A_IDLE_STATUS, 32'hFF, 32'hFF, "lanes idle before the enable is cleared at wake");
+      reg_expect(A_GATE_STATUS, 32'h00, 32'hFF, "gates closed before the enable is cleared at wake");
+
+      // A write that changes nothing gives the acceptance edge relative to the call
+      @(negedge vif.ctl_clk);
+      #(0.1);
+      call = $realtime;
+      axi_write(A_LANE_ENABLE, 32'hFF);
+      accept_delay = last_aw_accept - call;
+
+      @(negedge vif.ctl_clk);
+      #(0.1);
+      call = $realtime + 40.0 * 2.0 * period_ns;
+      accept = call + accept_delay;
+
+      // Each offset goes to the lane whose port clock edge comes nearest to it
+      for (int n = 0; n < 8; n++) begin
+        port_posedge(n);
+        edge_seen[n] = $realtime;
+        taken[n] = 1'b0;
+      end
+      foreach (WAKE_OFFSETS[i]) begin
+        int best = -1;
+        realtime best_edge = 0.0;
+        for (int n = 0; n < 8; n++) begin
+          realtime target = accept - WAKE_OFFSETS[i];
+          realtime edge_near = edge_seen[n] + PORT_PERIOD * $floor((target - edge_seen[n]) / PORT_PERIOD + 0.5);
+          realtime miss = (edge_near > target) ? edge_near - target : target - edge_near;
+          realtime best_miss = (best_edge > target) ? best_edge - target : target - best_edge;
+          if (!taken[n] && (best < 0 || miss < best_miss)) begin
+            best = n;
+            best_edge = edge_near;
+          end
+        end
+        taken[best] = 1'b1;
+        first_edge[best] = best_edge;
+      end
+
+      for (int n = 0; n < 8; n++) begin
+        start[n] = rx_beats[n];
+        stall_run_max[n] = 0;
+        fork
+          automatic int lane = n;
+          begin
+            // Queued at the edge before, the beat is driven at the falling edge and taken at first_edge
+            #(first_edge[lane] - 1.5 * PORT_PERIOD - $realtime);
+            port_posedge(lane);
+            first[lane] = send_item(lane, roce(lane, OP_SEND_ONLY, qp_of(lane, 8'h10), psn[lane]++, 1024 - 62));
+            send(lane, roce(lane, OP_SEND_ONLY, qp_of(lane, 8'h10), psn[lane]++, 2));
+            planned++;
+          end
+        join_none
+      end
+      #(call - $realtime);
+      axi_write(A_LANE_ENABLE, 32'h00);
+      if (last_aw_accept > accept + 0.01 || last_aw_accept < accept - 0.01) fail($sformatf("clearing write accepted at %0.3f ns, planned for %0.3f ns", last_aw_accept, accept));
+      while (planned < 8) #(1.0);
+
+      #(10.0);
+
+      // The frame in progress is taken whole, at half rate at worst, and leaves. A lane
+      // whose port side saw the clear before the first beat holds the whole frame instead.
+      for (int n = 0; n < 8; n++) begin
+        held[n] = (first[n].t_first < 0.0);
+        if (held[n]) begin
+          note($sformatf("lane %0d: first beat refused, write accepted %0.3f ns after its edge", n, accept - first_edge[n]));
+          continue;
+        end
+        note($sformatf("lane %0d: write accepted %0.3f ns after the first beat", n, accept - (first[n].t_first - PORT_PERIOD / 2.0)));
+        wait_lane_beats(n, start[n] + 64, 1000.0);
+        refused[n] = rx_stalls[n];
+        if (stall_run_max[n] > 1) fail($sformatf("lane %0d: rx_tready low for %0d port cycles in a row inside the frame", n, stall_run_max[n]));
+      end
+      #(400.0);
+      for (int n = 0; n < 8; n++) begin
+        if (held[n]) begin
+          if (rx_beats[n] != start[n]) fail($sformatf("lane %0d took %0d beats of a frame it had refused", n, rx_beats[n] - start[n]));
+          continue;
+        end
+        if (rx_beats[n] > start[n] + 64) fail($sformatf("lane %0d took %0d beats of the next frame with its enable clear", n, rx_beats[n] - start[n] - 64));
+        else if (rx_stalls[n] == refused[n]) fail($sformatf("lane %0d: the next frame was not offered; the case proves nothing", n));
+        if (board[n].pending_required() != 0) fail($sformatf("lane %0d did not forward the frame taken as its enable cleared", n));
+      end
+      reg_expect(A_IDLE_STATUS, 32'hFF, 32'hFF, "lanes idle with the next frames held");
+      reg_expect(A_GATE_STATUS, 32'h00, 32'hFF, "gates closed with the next frames held");
+      set_enable(8'hFF);
+      drain("enable cleared at wake");
+      for (int n = 0; n < 8; n++) check_counters(n, "enable cleared at wake");
     endtask
 
     // Delay ring depth, arrival-order release, overflow, and direct traffic around releases
