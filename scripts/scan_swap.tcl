@@ -13,9 +13,20 @@ if {$scan_enable eq "NULL"} {
   $scan_enable_port connect $scan_enable
 }
 
+proc scan_excluded_name {name} {
+  global scan_excluded
+  foreach pattern $scan_excluded {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^DFFHQNx[123]_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} {
+  if {[regexp {^DFFHQNx[123]_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]
+      && ![scan_excluded_name [$inst getName]]} {
     lappend flops $inst
   }
 }
@@ -43,18 +54,19 @@ foreach inst $flops {
 # The new flops join the supply nets by the grid's rules.
 global_connect
 
-# Only the synchronizers' stages may stay out of the chains.
+# Only the synchronizers' stages and the flops that the level excludes by
+# name may stay out of the chains.
 set kept 0
 set strays {}
 foreach inst [$block getInsts] {
   if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
     incr kept
-    if {![regexp {(sync|reset)_stage[12]} [$inst getName]]} {
+    if {![regexp {(sync|reset)_stage[12]} [$inst getName]] && ![scan_excluded_name [$inst getName]]} {
       lappend strays [$inst getName]
     }
   }
 }
-puts "scan: $swapped flops swapped to their scan twins, $kept synchronizer stages kept"
+puts "scan: $swapped flops swapped to their scan twins, $kept flops kept out of the chains"
 if {[llength $strays] > 0} {
   error "scan: [llength $strays] flops have no scan twin: [lrange $strays 0 9]"
 }

@@ -11,6 +11,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_wire_layer  M5
 set clock_max_skew    15
 set hold_margin       2
+set hold_buffer_percent 20
 
 # REPAIR
 # From the tree on, the scan flops may change size and flavour, since their

@@ -30,6 +30,7 @@ set scan_chains {
   {3 port_clk}
 }
 set scan_band_height 4.0
+set scan_excluded {}
 
 # PLACEMENT
 set place_density 0.62

@@ -35,6 +35,11 @@ set scan_chains {
 }
 set scan_band_height 5.0
 
+# The ctl_clk divider stays out of the chains. It is clocked at the trunk root,
+# some 540 ps before the leaves, so any chain hop from it needs that much hold
+# delay, and the shift mode does not use it, since scan_clk replaces ctl_clk.
+set scan_excluded {u_clkctl.ctl_divide*}
+
 # PLACEMENT
 set place_density 0.55
 set setup_margin  0
