@@ -167,3 +167,53 @@ $(BUILD)/jam_top/routed_small.png: $(BUILD)/jam_top/routed.png scripts/png_shrin
 .PHONY: jam_top-routed-picture
 jam_top-routed-picture: $(BUILD)/jam_top/routed_small.png
 	cp $< doc/img/jam_top_routed.png
+
+# OWN CHECKS OF THE TOP
+# The routed top with its eight lanes as the lane's routed netlist, the SRAMs
+# by their model and the kit's cells from Liberty, as for the lane. The
+# conversion skips cells that Liberty describes by a state table, which are the
+# clock gates, so these get models of their own from the same files. The routed
+# netlists and logs are no prerequisites, so the checks never start the flow.
+TOP_SIM      := $(BUILD)/jam_top/sim
+TOP_NETLIST  ?= $(BUILD)/jam_top/final.v
+TOP_SIM_LIMIT ?= 15m
+top_sim_files = $(TOP_SIM)/cells.v tb/models/fakeram_256x128.v $(LANE_NETLIST) $(TOP_NETLIST)
+
+$(TOP_SIM)/cells.v: scripts/clock_gate_models.py flow/top.mk
+	@mkdir -p $(@D)
+	$(YOSYS) -q -p '$(foreach lib,$(LANE_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new'
+	$(PYTHON) scripts/clock_gate_models.py $@.gates $(LANE_CELL_LIBS)
+	@cat $@.gates >> $@.new; rm -f $@.gates; mv $@.new $@
+
+# $(call top_sim,NAME,PLUSARGS): one bench of tests/top, logged to TOP_SIM/NAME.log
+define top_sim
+	@for file in $(LANE_NETLIST) $(TOP_NETLIST); do \
+	  [ -f $$file ] || { echo "$(1): no $$file"; exit 1; }; \
+	done
+	@printf '%s\n' $(top_sim_files) tests/top/$(1)_tb.sv > $(TOP_SIM)/$(1).f
+	@start=$$(date +%s); \
+	timeout $(TOP_SIM_LIMIT) $(call sim_four_state,$(1)_tb,$(TOP_SIM)/$(1).f,$(2),$(TOP_SIM)/cache) \
+	  > $(TOP_SIM)/$(1).log 2>&1; echo $$? > $(TOP_SIM)/$(1).status; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$(cat $(TOP_SIM)/$(1).status)"
+endef
+
+# Scan shift: the top's eight chains (scan_out 0 to 7) and the four of each
+# lane N (scan_out 8+4N to 11+4N), each of the length that its stitch reported.
+TOP_STITCH_LOG  = $(BUILD)/jam_top/logs/place_global.log
+LANE_STITCH_LOG = $(BUILD)/jam_lane/logs/place_global.log
+top_chain_lengths = $(shell awk '/^scan: chain [0-9]+ has [0-9]+ flops/ { \
+  if (FILENAME == ARGV[1]) print "+length" $$3 "=" $$5; \
+  else for (lane = 0; lane < 8; lane++) print "+length" 8 + 4 * lane + $$3 "=" $$5 }' \
+  $(TOP_STITCH_LOG) $(LANE_STITCH_LOG))
+
+.PHONY: jam_top-scan-flush jam_top-reset-check
+jam_top-scan-flush: $(TOP_SIM)/cells.v tests/top/scan_flush_tb.sv
+	$(call top_sim,scan_flush,$(top_chain_lengths))
+	@grep -E '^(chain|SCAN)' $(TOP_SIM)/scan_flush.log || tail -20 $(TOP_SIM)/scan_flush.log
+	@grep -q '^SCAN PASS' $(TOP_SIM)/scan_flush.log && [ $$(cat $(TOP_SIM)/scan_flush.status) -eq 0 ]
+
+# Reset from an unknown start: every control output known, in four states.
+jam_top-reset-check: $(TOP_SIM)/cells.v tests/top/reset_tb.sv
+	$(call top_sim,reset,)
+	@grep -E '^ *(RESET|known|ctl_clk_out)' $(TOP_SIM)/reset.log || tail -20 $(TOP_SIM)/reset.log
+	@grep -q '^RESET PASS' $(TOP_SIM)/reset.log && [ $$(cat $(TOP_SIM)/reset.status) -eq 0 ]
