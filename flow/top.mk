@@ -20,7 +20,7 @@ floorplan-check:
 	if [ -z "$$lane" ]; then echo "floorplan check: no placed DEF of jam_lane"; exit 1; fi; \
 	$(PYTHON) scripts/floorplan_check.py $$lane | grep -v '^PASS'; status=$${PIPESTATUS[0]}; \
 	if [ -f $(BUILD)/jam_top/place_detail.def ]; then \
-	  $(PYTHON) scripts/floorplan_check.py $(BUILD)/jam_top/place_detail.def | grep -v '^PASS'; \
+	  $(PYTHON) scripts/floorplan_check.py --lef $(BUILD)/jam_lane/views/jam_lane.lef $(BUILD)/jam_top/place_detail.def | grep -v '^PASS'; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	fi; \
 	exit $$status
