@@ -17,3 +17,9 @@ jam_lane-route-3,2026-12-21,084cf74,jam_lane,final,4.5,0.0,-17.6,3,0,8038.0,jam_
 jam_lane-route-4,2026-12-21,b9fbf81,jam_lane,final,4.4,0.0,-19.0,2,0,8055.3,jam_lane-route-1.rst
 jam_lane-route-5,2026-12-21,13ffddf,jam_lane,final,11.4,0.0,5.4,6,0,8063.2,jam_lane-route-1.rst
 jam_top-route-4,2026-12-21,2b10113,jam_top,final,-144.4,-379.2,-469.6,487,10,17180.3,jam_top-signoff-1.rst
+jam_lane-route-6,2026-12-21,69a7236,jam_lane,final,9.4,0.0,5.6,-,0,8042.1,jam_top-route-5.rst
+jam_top-route-5,2026-12-21,69a7236,jam_top,final,-146.2,-298.2,-469.8,186,10,166933.4,jam_top-route-5.rst
+jam_top-route-6,2026-12-21,cc9a487,jam_top,final,-115.2,-115.2,-37.1,-,30,167269.2,jam_top-route-5.rst
+jam_lane-place-5,2026-12-21,decf3fb,jam_lane,place_detail,15.2,0.0,40.3,-,-,-,jam_top-route-5.rst
+jam_top-place-3,2026-12-21,decf3fb,jam_top,place_detail,66.6,0.0,18.6,-,-,-,jam_top-route-5.rst
+jam_top-route-7,2026-12-21,decf3fb,jam_top,final,-27.8,-27.8,-23.4,186,10,166690.1,jam_top-route-5.rst
