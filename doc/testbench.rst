@@ -84,8 +84,9 @@ Counters 0 to 7 are read after every phase and compared exactly with the
 model, except ``rx_frames`` and ``tx_frames`` around a port reset, which are
 held to the range that the lost frames allow. Counters beyond ``STAT_COUNTERS``
 must read 0. The bench also checks that no transfer is taken on rx or tx from
-the second edge of any reset of that lane, that no rx beat is taken in the 256
-core cycles after the core reset, that a tx beat stays unchanged until taken,
+the second edge of any reset of that lane, that ``rx_tready`` and ``tx_tvalid``
+are low from the second edge of a port reset until its release, that no rx
+beat is taken in the 256 core cycles after the core reset, that a tx beat stays unchanged until taken,
 that ``tkeep`` has the specified form, and that ``rx_tready`` and the tx
 outputs never move while their port clock is low (they come from registers).
 The MAC fills bytes outside ``tkeep`` with noise and, in the workload and the
@@ -95,6 +96,94 @@ After the first reset the bench checks that ``ctl_clk_out`` runs at half the
 core clock and that two never-written entries read zero. Nothing is judged
 before that reset has been released, because netlist runs start from random
 states.
+
+Closed gates
+~~~~~~~~~~~~
+
+Three cases start from lanes that are idle with their gates closed, so that
+a lane's clock runs only for the gate causes that the specification lists.
+They cover the review cases S4 to S6 of ``doc/design_review.rst``.
+
+* Port reset at a closed gate (``+test=port_reset``). Every lane carries
+  frames of 5, 7 and 9 beats, which leave both FIFO pointers at odd
+  positions, and goes idle. Each ``port_rst_n_<N>`` is then pulsed alone, for 3
+  to 4 port cycles on lanes 0 to 3 and for 40 on lanes 4 to 7, where a
+  ``GATE_STATUS`` read during the reset must show the lane's gate open. Odd
+  lanes are offered a frame in the first cycle after the release. Even lanes
+  get nothing for 200 ns, so that only the reset opens their gates, and must
+  then read idle with their gates closed. The bench counts the port cycles
+  with ``tx_tvalid`` high, which must equal the beats of the frames sent
+  after the reset. Three more frames per lane must then pass as the model
+  gives them, and ``rx_frames`` and ``psn_error`` must rise by exactly the
+  model's counts.
+* Bank clear with no traffic (``+test=core_reset``). With every lane idle and
+  lane 6 disabled, ``core_rst_n`` is pulsed for 20 ns and no state access is
+  made. ``IDLE_STATUS`` and ``GATE_STATUS`` are read in turn until 56 ns past
+  the 256 cycles of the clear. Every read accepted within the 256 cycles must
+  show no lane idle and every lane gate open, and every read from 40 ns past
+  them must show the lanes idle, lane 5 aside. Lane 5 is offered a frame
+  100 ns into the clear. It must be refused, and its first beat must be taken
+  within 16 ns of the end of the 256 cycles. The crossings take about 9 ns:
+  2 core cycles for the reset's synchronizer, 1 to register the end of the
+  clear, 2 port cycles of synchronizer, 1 for the ready register and 1.5 for
+  the transfer and the bench's sampling. Lane 6 is then enabled by a
+  ``LANE_ENABLE`` write alone and offered a frame at once. Its first beat must
+  be taken within 16 ns of the write's response, no later beat may be
+  refused, and the frame must leave within 4 ns of the time the same frame
+  took on that lane before the reset, from its last rx beat to its last tx
+  beat. The specification gives no figure for either, so the bench compares
+  the lane with itself.
+* Enable cleared while a lane wakes (``+test=enable``). Every lane is idle
+  with its gate closed and its enable set when it takes the first beat of a
+  64-beat frame, and a write that clears all eight bits is accepted close to
+  that beat. The bench finds the acceptance edge from a first write that
+  changes nothing, then places each lane's first beat on the port clock edge
+  nearest to one of eight offsets, from 2 ns before to 1.5 ns after the
+  acceptance. The register takes the write one ``ctl_clk`` cycle (2 ns) after
+  acceptance, while the wake needs a port cycle to show data waiting and two
+  core cycles of synchronizer, about 3.2 to 4.2 ns after the first beat. Each
+  frame so taken must be taken whole, with ``rx_tready`` low in no two port
+  cycles in a row, and must leave. The next frame must be refused for 200 ns
+  and pass once the bits are set again. A lane that refused the first beat,
+  because the clear reached its port side first, would have to hold that
+  whole frame instead; none did.
+
+In Verilator the write was accepted 2.04, 1.28, 1.04, 0.52 and 0.01 ns
+before and 0.48, 0.96 and 1.48 ns after the first beat of one lane each, so
+the clear landed from 0 to 3.5 ns after the first beat, and 0.96 ns after it
+on lane 1. The four-state simulator placed the write from 2.07 ns before to
+1.44 ns after the first beat.
+
+Each case was run on the RTL as it stood before the gate and reset change
+(commit 69a7236) and on the RTL after it, in both simulators:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - before
+     - after
+   * - S4
+     - fails on every lane: stale beats of 4 to 68 bytes and copies of the
+       frames sent before the reset leave on tx, ``rx_frames`` and
+       ``psn_error`` rise, and the gates of lanes 4 to 7 read closed during
+       their resets
+     - passes
+   * - S5
+     - passes
+     - passes
+   * - S6
+     - fails on 7 of 8 lanes: the frame stops after 16 of its 64 beats with
+       ``rx_tready`` low until the bits are set again; the lane whose write
+       was accepted 1.5 ns after its first beat finishes
+     - passes
+
+The S5 checks pass on both, as expected, since the clear already held the
+lanes busy before the change. They were seen to fail with the register block
+edited, for one run each, to report every lane idle or every lane gate
+closed until its bank clear was done. An edit of the lane that no longer
+counts the clear as busy stops the clear itself, which the bring-up of every
+run already catches.
 
 Runs
 ----
@@ -137,7 +226,9 @@ Runs
      - frames refused by a lane disabled since reset, the enable cleared
        mid-frame (the frame finishes, the next waits, idle and gate follow),
        wake from idle at full rate three times (R13), first beats swept across
-       the moment the lane reports idle, a MAC pausing between beats
+       the moment the lane reports idle, a MAC pausing between beats; on every
+       lane the enable cleared as the first beat of a 64-beat frame wakes it
+       (S6)
    * - ``+test=delay``
      - 30 delayed frames in flight, long and short delays alternating, 40
        frames for 32 slots, a frame longer than the ring and a fourth
@@ -150,7 +241,9 @@ Runs
    * - ``+test=core_reset``
      - ``core_rst_n`` in mid-traffic on all lanes with a state read pending;
        a register read and an rx frame in the first cycle after; the bank
-       clear (R7), zeroed entries and counters
+       clear (R7), zeroed entries and counters; a second core reset with the
+       lanes idle and no state access, a frame offered during its bank clear
+       and a lane enabled after it (S5)
    * - ``+test=ctl_reset``
      - ``ctl_rst_n`` in mid-traffic with a state write in flight (it lands
        whole or not at all); AXI4-Lite idle during it; a read and a write in
@@ -161,7 +254,9 @@ Runs
        a 1086-byte frame after 40 beats; even lanes hold egress so the cut
        frame must leave; two delayed frames in the ring through the reset
        must leave whole; the next frame offered in the first cycle after; the
-       cut frame's state update stands; a register read right after
+       cut frame's state update stands; a register read right after; then
+       each port reset alone on a lane idle with its gate closed, for 3 and
+       for 40 port cycles, with and without a frame right after (S4)
    * - ``+test=model``
      - the ten cases of the protocol models (below)
 
@@ -237,42 +332,47 @@ Logs are in ``build/tb/``. The simulator command lines are in ``tools/sim.mk``.
      - Verilator, s
    * - workload
      - 7416
-     - 3.5
+     - 3.6
    * - rules
-     - 9210
-     - 3.5
+     - 9346
+     - 3.3
    * - crc
-     - 3310
-     - 1.2
+     - 7384
+     - 3.2
    * - regs
-     - 9892
-     - 4.1
+     - 12772
+     - 5.5
    * - core_reset
-     - 7156
-     - 2.5
+     - 8294
+     - 4.2
    * - ctl_reset
-     - 6993
-     - 2.2
+     - 7009
+     - 4.3
    * - port_reset
-     - 6696
-     - 2.0
+     - 8602
+     - 4.2
    * - enable
-     - 8954
-     - 2.8
+     - 11318
+     - 4.3
    * - delay
-     - 5296
-     - 2.0
+     - 5536
+     - 2.5
    * - backpressure
-     - 5644
-     - 1.6
+     - 6040
+     - 3.3
    * - model
-     - 11356
-     - 2.7
+     - 11392
+     - 4.4
 
-The times were taken with the machine loaded by other jobs; all eleven runs
-took 28 s together, against the 40 s allowed, at 1.8 to 2.9 us of simulated
-time per second. Runs with all eight lanes busy are the slowest, and a busy
-machine has pushed the total to 37 s.
+The times are the CPU seconds of each run in the sign-off bench check, taken
+with the machine loaded by other jobs (load average 4 to 8 on 15 cores), at
+1.6 to 2.8 us of simulated time per second. All eleven runs took 43 s
+together, over the 40 s allowed, and the check passed with a note. The same
+check on the bench before the closed-gate cases took 36 s under a similar
+load, and 27.5 s on a quieter machine. The closed-gate cases add 5,400 core
+cycles, 6% of the total, and 2 to 3.5 s in these checks, so a quiet machine
+should give about 30 s. Runs from one check to the next vary by up to 20%
+under load.
 
 On the RTL the eleven runs reach 99.7% of its lines (1294 of 1298) and 99.1%
 of its branches (629 of 635), as the sign-off coverage check counts them.
@@ -300,6 +400,20 @@ Open points
   was dropped with exactly its 32 lines free, and a frame longer than its IP
   length was cut after 31 of 32 free lines. The RTL now counts only its own
   writes that the ring's room has not yet seen, and the run passes.
+* In Verilator, a reset that the bench writes reaches a flop's asynchronous
+  reset only at the flop's next clock edge where the reset pin is wired
+  straight to the top-level port, and at once where a gate lies on the way.
+  A port reset shorter than about 3 core cycles then misses the core side of
+  an idle lane, whose gated clock has not started yet, and old frames come
+  back on tx. The four-state simulator takes the assertion at once and passes
+  a 2.6 ns pulse. The short pulses of ``+test=port_reset`` therefore last at
+  least 3 port cycles. For the same reason, the check that ``rx_tready`` is
+  low during a port reset fails in Verilator on the RTL before the change,
+  whose port side took the reset straight from the port, but not in the
+  four-state simulator.
+* The specification gives no minimum width for a port reset, no time from a
+  ``LANE_ENABLE`` write to the lane taking a first beat, and no forwarding
+  latency. The bounds of the closed-gate cases above are the bench's own.
 * Where the specification does not say which side of a FIFO counts an event,
   the bench holds ``rx_frames`` and ``tx_frames`` to a range around port
   resets rather than a value.
