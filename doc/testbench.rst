@@ -49,7 +49,10 @@ Checking
 ~~~~~~~~
 
 The rx driver calls the model when a frame's last beat is accepted, in arrival
-order per lane. The model returns the frame's fate (forward, drop or delay),
+order per lane. The model classifies a frame of more than 112 bytes (7 beats)
+as RoCE when its datagram ends at byte 4220 or before, even if the datagram
+runs past the frame. Such a frame has no ICRC, so only its FCS is checked and
+rewritten. The model returns the frame's fate (forward, drop or delay),
 its outgoing bytes and ``tuser``, and updates its copy of the state bank and
 counters. Forwarded frames go to the lane's direct queue, delayed frames to its
 delay queue. Each frame seen on tx must match the head of one of the two
@@ -91,6 +94,14 @@ that ``tkeep`` has the specified form, and that ``rx_tready`` and the tx
 outputs never move while their port clock is low (they come from registers).
 The MAC fills bytes outside ``tkeep`` with noise and, in the workload and the
 paused-beat case, toggles ``tuser`` on beats before the last.
+
+Idle is judged from lone frames. A lane may read idle only in an
+``IDLE_STATUS`` read accepted at least 8 ns after its last tx beat, and must read
+idle from 40 ns on. The 8 ns are the 16 empty cycles less 2 ns for the egress
+FIFO's crossing, 4 ns for the read's sampling and 2 ns to spare. Every read is
+8 ns long, so a lane that reports idle after a single empty cycle is always
+seen. Changes of ``LANE_ENABLE`` run the gated clocks for a few cycles, and
+empty lanes must read idle throughout.
 
 After the first reset the bench checks that ``ctl_clk_out`` runs at half the
 core clock and that two never-written entries read zero. Nothing is judged
@@ -208,12 +219,17 @@ Runs
        and a step of 2**24, duplicate and ahead PSNs at the 2**23 boundary,
        CNP and unclassified opcodes, a disabled entry, ``RULES`` cleared,
        another ``UDP_PORT``, VLAN, IPv6, IHL, protocol, IP length out of range
-       and at its limit, padding, short and 4224-byte frames
+       and at its limit, padding, short and 4224-byte frames, frames over
+       112 bytes whose datagram runs past their end (rewritten, corrupted,
+       with a bad FCS, ``tuser`` or a stale ICRC)
    * - ``+test=crc``
      - bad FCS, bad ICRC, both, ``tuser`` and combinations on rewritten,
        corrupted, unchanged, dropped, delayed and tag-mismatched frames (R4);
        nonzero masked fields under a good ICRC, IPv4 and IPv6; every last-beat
-       size and ICRC position with and without padding
+       size and ICRC position with and without padding; on every lane,
+       corrupt offsets 0 to 255 that set each bit of the position over every
+       header shape and capsule opcode, every last-beat size under each error
+       mark, and datagrams that run past the frame
    * - ``+test=regs``
      - reset values, every register's fields and byte strobes, read-only
        registers, unmapped addresses, responses held off by the fabric, a
@@ -221,7 +237,9 @@ Runs
        written to gated disabled lanes (R6), state writes and reads under
        back-to-back frames of one queue pair with a disabling write landing
        mid-stream (R8), the statistics snapshot under traffic,
-       ``GATE_STATUS`` and ``IDLE_STATUS`` busy and idle
+       ``GATE_STATUS`` and ``IDLE_STATUS`` busy and idle, twelve
+       ``LANE_ENABLE`` changes on empty lanes, idle timing after lone frames on
+       every lane
    * - ``+test=enable``
      - frames refused by a lane disabled since reset, the enable cleared
        mid-frame (the frame finishes, the next waits, idle and gate follow),
@@ -234,10 +252,13 @@ Runs
        frames for 32 slots, a frame longer than the ring and a fourth
        1000-byte frame without room, delayed frames released among full-rate
        direct frames with no beat refused, delayed frames of every beat count,
-       a frame longer than its IP length cut where the ring fills
+       a frame longer than its IP length cut where the ring fills, a 33-line
+       frame taking the 33 lines that a 63-line frame leaves
    * - ``+test=backpressure``
-     - ``tx_tready`` random at 25 to 90%, held low for 1.5 us (``rx_tready``
-       must fall), delayed frames under back-pressure
+     - ``tx_tready`` random at 25 to 90%, held low for 1.5 us on lanes 2
+       and 3 (``rx_tready`` must fall), delayed frames under back-pressure;
+       IPv6, VLAN tags, bad ICRC, bad FCS and ``tuser`` mixed in, so that
+       stalls meet every CRC patch
    * - ``+test=core_reset``
      - ``core_rst_n`` in mid-traffic on all lanes with a state read pending;
        a register read and an rx frame in the first cycle after; the bank
@@ -377,6 +398,73 @@ under load.
 On the RTL the eleven runs reach 99.7% of its lines (1294 of 1298) and 99.1%
 of its branches (629 of 635), as the sign-off coverage check counts them.
 
+Mutants
+-------
+
+The sign-off mutant check runs every case against each drawn mutant. The top
+draws its mutants over all lanes, each in one lane, so a case that runs on a
+single lane only reaches that lane's mutants. The cases that were added for
+survivors therefore run on every lane. The lane is tested where it stands, in
+the top's bench, and its own draw puts each mutant in all eight copies.
+The top's figures come from a mutant run at commit 69a7236, the lane's from
+its whole sign-off run at the same commit, with the bench as it stood before
+the review cases S4 to S6 were added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+   * - ``jam_top``
+     - 29 of 30 (at least 26)
+     - 18 of 20 (at least 14)
+   * - ``jam_lane``
+     - 26 of 30 (at least 26)
+     - 20 of 20 (at least 14)
+
+The survivors change nothing that the ports and registers show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - change
+     - why no test sees it
+   * - top 4
+     - ``jam_egress.sv:92``, a bit of the byte count of a tx beat
+     - the count feeds only ``tx_bytes`` (counter 10), which does not exist
+       with ``STAT_COUNTERS`` at 8, and the bench may not override the
+       parameter
+   * - top 94
+     - ``jam_packer.sv:182``, lane 4 never takes the extra line of a delayed
+       frame longer than its IP length
+     - only lane 6 meets that case, in ``+test=delay``; on lane 6 the same
+       change trips an assertion in the delay controller, which the mutant
+       check does not simulate, and the bench's own checks were not shown to
+       catch it
+   * - top 99
+     - ``jam_state.sv:292``, ``mgmt_rdata`` also loaded after a state write
+     - the register block takes ``mgmt_rdata`` only with the response of a
+       read, and every read loads it again in the cycle of its response
+   * - lane 8
+     - ``jam_parser.sv:49``, one ``tkeep`` bit of the beat delay line inverted
+       in the parser's window length
+     - not analysed yet
+   * - lane 9
+     - ``jam_front.sv:277``, the ``other`` event inverted
+     - counter 14 does not exist with ``STAT_COUNTERS`` at 8
+   * - lane 15
+     - ``jam_beat_delay.sv:32``, the reset value of one stage's error flag
+     - the flag travels with an empty stage and is read only with a valid
+       beat, which loads it first
+   * - lane 28
+     - ``jam_packer.sv:377``, the bypass guard 4 lines too large in some states
+     - the guard counts the bypass ring's free lines, which depend on how many
+       lines egress has already moved into its FIFO; the specification leaves
+       that open, so no delayed frame can be placed within 4 lines of the guard
+       with a certain outcome
+
 We also ran the bench by hand on the synthesized top netlist, with the lanes as
 RTL and the kit's RVT cell models (copied under LVT names for the few LVT
 cells). From a random two-state start all eleven runs pass the bench's checks,
@@ -389,11 +477,11 @@ netlist runs, which use their own cell models, have not been run.
 Open points
 -----------
 
-* The mutant check has not run. Its reference, the RTL as the sign-off's Yosys
-  reads it, answers no AXI4-Lite write: ``awready`` and ``wready`` never rise
-  while ``awvalid`` and ``wvalid`` are held, though reads work. Every run
-  therefore times out at its first write. Verilator and the four-state
-  simulator on the RTL itself answer them.
+* The specification takes a frame of more than 112 bytes as RoCE when its IP
+  length is at most 4220 bytes past the Ethernet header. The model reads this
+  as a datagram that ends at byte 4220 of the frame or before. The cases stay
+  far from that bound, and also send no frame whose datagram ends inside its
+  FCS, which the specification does not settle.
 
 * ``+test=delay`` first failed on the RTL, which used one line of the 96-line
   delay ring less than specified: the third of four 1000-byte delayed frames
