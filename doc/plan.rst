@@ -335,6 +335,51 @@ specification's limits (48,000 a lane, 32,000 for the top) are near the counts
 above: the lane is under its figure and the top 32% over it, within the 1.5
 times that synthesis may hold.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a6332d9``. Its last changes came from review
+cases S4 and S6 (a port reset at a closed gate, the wake on ingress data) and
+from the routed top, where one synchronized core reset across the die missed
+its cycle and each region now takes it through a synchronizer of its own.
+From here on, an RTL change needs a reason from a report, a review finding or
+a failing test. The frozen RTL gives these sizes, from route 7 of the top and
+run 6 of the lane (runs/jam_top-route-5.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells at synthesis
+     - cells routed
+     - die (um)
+     - die area
+     - utilization
+   * - ``jam_lane``
+     - 39,447 (11,554 registers)
+     - 44,405
+     - 183.60 x 78.84
+     - 14,475 um2
+     - 57.8% (54% at the floorplan)
+   * - ``jam_top`` (own)
+     - 42,828 (19,112 registers)
+     - 126,455
+     - 784.62 x 392.31
+     - 0.308 mm2
+     - 54.6%
+   * - whole design
+     - 358,404
+     - 481,695
+     -
+     -
+     -
+
+Routed counts are the flow's, before fill and decap. The top's routed count holds
+about 38,000 hold buffers, nearly all on the MAC inputs, whose budgets count
+from the port clock's source while the lanes' registers lie some 160 ps behind
+the lanes' clock pins, and some 20,000 buffers on long wires across the bank
+rows.
+
 Verification
 ------------
 
