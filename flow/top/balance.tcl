@@ -181,7 +181,8 @@ proc add_gate_stage {gate} {
   global pad_buffer
   set input_net [[$gate findITerm CLK] getNet]
   set index [expr {[llength [dict get $::gate_chains [$gate getName]]] + 1}]
-  set name clk_store_[dict size $::gate_chains]_delay_$index
+  set number [lsearch -exact [dict keys $::gate_chains] [$gate getName]]
+  set name clk_gate_chain_${number}_delay_$index
   set stage [clock_cell $pad_buffer $name [pin_centre [$gate findITerm CLK]]]
   [$stage findITerm A] connect $input_net
   set net [clock_net $name]

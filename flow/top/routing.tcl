@@ -10,10 +10,15 @@ set scene_corners {SS FF}
 set trunk_buffer      BUFx12f_ASAP7_75t_SL
 set trunk_segment     200.0
 set trunk_layers      M6-M7
+set spine_offset      6.0
+set regional_gate_cell ICGx8DC_ASAP7_75t_SL
+set store_gate_cell   ICGx5_ASAP7_75t_SL
+set select_cell       AO22x2_ASAP7_75t_SL
 
 # Delay chains that bring each group of sinks to the lane's register latency.
 # Sinks further than this from their lane gate are balanced apart.
 set pad_buffer        BUFx4_ASAP7_75t_R
+set store_pad_buffer  BUFx12f_ASAP7_75t_SL
 set far_sink          150.0
 
 # CLOCK TREE

@@ -97,6 +97,28 @@ if {[dict size $lane_gates] != 8 || $top_gate eq ""} {
   error "trunk: found [dict size $lane_gates] lane gates and top gate '$top_gate' on the trunk net"
 }
 
+# FASTER CLOCK CELLS
+# The gates, the stores' gates and the clock selects come from synthesis as
+# RVT cells of low drive. Each is given an SLVT cell of the same pins and a
+# stronger drive: a regional gate took 50 ps and the entry select 49 ps at SS,
+# and a store's gate 40 to 55 ps ahead of its own tree, all of it insertion
+# that no chain can take back.
+proc swap_master {inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL" || ![$inst swapMaster $master]} {
+    error "trunk: [$inst getName] cannot become $master_name"
+  }
+}
+foreach gate [concat [dict values $lane_gates] [list $top_gate]] {
+  swap_master $gate $regional_gate_cell
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact [dict values $lane_gates] $inst] < 0 && $inst ne $top_gate} {
+    swap_master $inst $store_gate_cell
+  }
+}
+swap_master $entry_select $select_cell
+
 # H-TREE GEOMETRY
 # The tree is centred on the lane gates' clock pins, which sit in the middle of
 # the fan-out channels: level 1 runs east and west along the centre line to
@@ -172,14 +194,17 @@ foreach iterm $root_loads {
 }
 
 # SPINE
-# North along the west strip to the centre line, then east to the H-tree
-# centre, where the last repeater is the root of the H-tree.
+# North along the west strip, then east a little south of the centre line to
+# the H-tree centre, where the last repeater is the root of the H-tree. The
+# west arm of level 1 runs back along the centre line itself, and with the
+# spine on the same line the router took that arm in short jogs round it.
 set core [$block getCoreArea]
 set west_lane_edge [to_um [expr {min([[[$block findInst u_lane0] getBBox] xMin], [[[$block findInst u_lane4] getBBox] xMin])}]]
 set strip_x [expr {([to_um [$core xMin]] + $west_lane_edge) / 2.0}]
 set net [trunk_path $root_net $entry_point $entry_point 1]
 set spine_start [list $strip_x [lindex $entry_point 1]]
-set net [trunk_path $net $spine_start $centre [stages_for [distance $spine_start $centre]] 1 1]
+set spine_end [list [lindex $centre 0] [expr {[lindex $centre 1] - $spine_offset}]]
+set net [trunk_path $net $spine_start $spine_end [stages_for [distance $spine_start $spine_end]] 1 1]
 set h_root_net $net
 
 # LEVELS
@@ -205,22 +230,24 @@ foreach side {0 1} {
 }
 
 # NINTH BRANCH
-# The top gate's branch repeats a lane gate's: a level-1 run, then a bend of
-# the level-2 length whose end lies the level-3 length from the top gate, so
-# the same cells drive the same wire lengths. Its level-1 run leaves the
-# centre northward, up the channel between the middle lanes and west along the
-# fan-out channel, since a run beside the west one loaded that side of the
-# root: the west gates came 36 ps after the east ones once routed.
+# The top gate's branch has the same cells and wire length as a lane gate's.
+# Its first run goes straight north from the root to the fan-out channel, so
+# that on the root net it branches at the driver. A sink off to one side lets
+# the router share that arm's first stretch with the west arm, which loaded
+# the west side of the root: the west gates came 40 to 50 ps after the east
+# ones once routed. The second run takes the rest of the level-1 length and
+# the level-2 length, and ends the level-3 length from the top gate.
 set top_point [pin_centre [$top_gate findITerm CLK]]
-set ninth_start [list [expr {[lindex $centre 0] - ($level1 - $level2)}] $north_y]
-set ninth_net [trunk_path $h_root_net $centre $ninth_start $level1_stages 1 1]
+set ninth_start [list [lindex $centre 0] $north_y]
+set ninth_net [trunk_path $h_root_net $centre $ninth_start [stages_for $level2] 1 1]
+set ninth_run [expr {$level1}]
 set best ""
 set best_error 1e9
-set steps [expr {int($level2)}]
+set steps [expr {int($ninth_run)}]
 foreach {sign_x sign_y} {1 1 -1 1 -1 -1 1 -1} {
   for {set step 0} {$step < $steps} {incr step} {
-    set part [expr {$level2 * $step / $steps}]
-    set point [list [expr {[lindex $ninth_start 0] + $sign_x * ($level2 - $part)}] \
+    set part [expr {$ninth_run * $step / $steps}]
+    set point [list [expr {[lindex $ninth_start 0] + $sign_x * ($ninth_run - $part)}] \
       [expr {[lindex $ninth_start 1] + $sign_y * $part}]]
     set error [expr {abs([distance $point $top_point] - $level3) + 0.01 * abs([lindex $point 1] - [lindex $centre 1])}]
     if {$error < $best_error} {
@@ -229,7 +256,7 @@ foreach {sign_x sign_y} {1 1 -1 1 -1 -1 1 -1} {
     }
   }
 }
-set ninth_net [trunk_path $ninth_net $ninth_start $best $level2_stages]
+set ninth_net [trunk_path $ninth_net $ninth_start $best [stages_for $ninth_run]]
 set top_net [trunk_path $ninth_net $best $top_point $level3_stages 0]
 [$top_gate findITerm CLK] connect $top_net
 dict set gate_nets top $top_net
@@ -243,14 +270,15 @@ puts [format "trunk: ninth branch bends at (%.2f, %.2f) um, %.2f um from the top
 # lane gate keeps only the lane's clock pin. Each gate's ungated
 # flops (enable, wake synchronizer, enable change) take a tap beside the gate,
 # and the entry's flops a tap beside the select. Each group's latency is set
-# later by a delay chain ahead of its pad buffer.
+# later by a delay chain ahead of its pad buffer. A store group's own gates
+# and trees put it last behind its gate, so its pad is a fast one.
 set leaf_groups {}
 proc leaf_group {name driver_net point loads} {
-  global pad_buffer leaf_groups
+  global pad_buffer store_pad_buffer leaf_groups
   if {[llength $loads] == 0} {
     return
   }
-  set pad [clock_cell $pad_buffer clk_${name}_pad $point]
+  set pad [clock_cell [expr {[string match store_* $name] ? $store_pad_buffer : $pad_buffer}] clk_${name}_pad $point]
   [$pad findITerm A] connect $driver_net
   set net [clock_net clk_$name]
   [$pad findITerm Y] connect $net
@@ -405,6 +433,7 @@ foreach iterm [dict get $free_loads divider] {
 }
 
 set ctl_select [$block findInst [get_full_name [get_cells -hierarchical *ctl_clk_mux*u_select]]]
+swap_master $ctl_select $select_cell
 set ctl_net [[$ctl_select findITerm Y] getNet]
 set ctl_loads {}
 set store_loads {}
