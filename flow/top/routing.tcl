@@ -10,6 +10,8 @@ set scene_corners {SS FF}
 set trunk_buffer      BUFx12f_ASAP7_75t_SL
 set trunk_segment     200.0
 set trunk_layers      M6-M7
+set trunk_width       0.16
+set trunk_spacing     0.072
 set spine_offset      6.0
 set regional_gate_cell ICGx8DC_ASAP7_75t_SL
 set store_gate_cell   ICGx5_ASAP7_75t_SL

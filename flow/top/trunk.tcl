@@ -490,8 +490,27 @@ foreach inst [$block getInsts] {
 puts "trunk: [llength $clock_cells] cells, [llength $leaf_groups] leaf groups, [llength $tree_nets] nets for the tree builder"
 
 # TRUNK WIRES
-create_ndr -name trunk_double -width *2 -spacing *2
+# M6 and M7 take only the widths of their width table (0.032, then 0.16 um
+# and up), so a double-width rule is routed at the least width. The trunk
+# takes the next width, with the spacing that the table asks of a wide wire.
+create_ndr -name trunk_wide -width [list M6 $trunk_width M7 $trunk_width] \
+  -spacing [list M6 $trunk_spacing M7 $trunk_spacing]
 foreach net $trunk_nets {
-  assign_ndr -ndr trunk_double -net [$net getName]
+  assign_ndr -ndr trunk_wide -net [$net getName]
 }
 set_net_routing -layers $trunk_layers [lmap net $trunk_nets {$net getName}]
+
+# Each trunk net is routed ahead of the signals and gives way last, within a
+# tenth over the sum of its loads' distances, since the west arm of level 1
+# was routed in short jogs through the signals of the centre channel and came
+# 18 ps after the straight east arm.
+foreach net $trunk_nets {
+  set driver [pin_centre [$net getFirstOutput]]
+  set length 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set length [expr {$length + [distance $driver [pin_centre $iterm]]}]
+    }
+  }
+  set_net_routing -max_length [expr {1.1 * $length}] [$net getName]
+}
