@@ -12,11 +12,6 @@ create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
 
-# ctl_clk_out forwards scan_clk in this mode, as it forwards ctl_clk in the
-# functional one, so it is a generated clock on its port and no data output.
-set ctl_select [get_pins -of_objects [get_cells -hierarchical *ctl_clk_mux*u_select] -filter "direction == output"]
-create_generated_clock -name ctl_clk_out -source $ctl_select -divide_by 1 [get_ports ctl_clk_out]
-
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -39,14 +34,8 @@ foreach port [all_inputs] {
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 2000.0 $tester_inputs
 set_input_delay {*}$scan_outside -min 0.0 $tester_inputs
-set tester_outputs {}
-foreach port [all_outputs] {
-  if {[get_full_name $port] ne "ctl_clk_out"} {
-    lappend tester_outputs $port
-  }
-}
-set_output_delay {*}$scan_outside -max 2000.0 $tester_outputs
-set_output_delay {*}$scan_outside -min 0.0 $tester_outputs
+set_output_delay {*}$scan_outside -max 2000.0 [all_outputs]
+set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
 
 # RESETS
 # The raw resets still reach the reset synchronizers, whose outputs scan_mode
