@@ -10,12 +10,14 @@ set scene_corners {SS FF}
 set trunk_buffer      BUFx12f_ASAP7_75t_SL
 set trunk_segment     200.0
 set trunk_layers      M6-M7
+set trunk_root_buffer BUFx24_ASAP7_75t_SL
 set trunk_width       0.16
 set trunk_spacing     0.072
 set spine_offset      6.0
 set regional_gate_cell ICGx8DC_ASAP7_75t_SL
 set store_gate_cell   ICGx5_ASAP7_75t_SL
 set select_cell       AO22x2_ASAP7_75t_SL
+set entry_buffer      BUFx4_ASAP7_75t_SL
 
 # Delay chains that bring each group of sinks to the lane's register latency.
 # Sinks further than this from their lane gate are balanced apart.
@@ -25,9 +27,11 @@ set far_sink          150.0
 
 # CLOCK TREE
 # Clock wires are estimated as M5, on which the trunk and trees mostly run, in
-# place of the platform's thin-layer value.
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+# place of the platform's thin-layer value. The trees take SLVT cells: with
+# LVT the statistics' tree took 190 ps below its pad, and that group came
+# last of all sinks, since a chain can only delay.
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer  M5
 set clock_max_skew    25
 set hold_margin       10

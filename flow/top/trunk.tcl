@@ -74,6 +74,17 @@ set entry_select [$block findInst [get_full_name [get_cells -hierarchical *core_
 set root_net [[$entry_select findITerm Y] getNet]
 set entry_point [pin_centre [$entry_select findITerm Y]]
 
+# PORT BUFFER
+# The clock port gets its buffer here, so that the balance counts it. The
+# routing stage otherwise puts a slow one on the bare port (33 ps at SS).
+set port_net [[$block findBTerm core_clk] getNet]
+set port_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set port_buffer_cell [clock_cell $entry_buffer clk_trunk_0 [pin_centre [$entry_select findITerm A1]]]
+[$port_buffer_cell findITerm A] connect $port_net
+set net [clock_net clk_trunk_0]
+[$port_buffer_cell findITerm Y] connect $net
+move_loads $port_loads $net
+
 set lane_gates [dict create]
 set top_gate ""
 foreach iterm [$root_net getITerms] {
@@ -206,6 +217,10 @@ set spine_start [list $strip_x [lindex $entry_point 1]]
 set spine_end [list [lindex $centre 0] [expr {[lindex $centre 1] - $spine_offset}]]
 set net [trunk_path $net $spine_start $spine_end [stages_for [distance $spine_start $spine_end]] 1 1]
 set h_root_net $net
+
+# The root drives three arms, over 500 um of wide wire, and took 56 ps as a
+# trunk stage against 30 to 35 ps for the others.
+swap_master [[$h_root_net getFirstOutput] getInst] $trunk_root_buffer
 
 # LEVELS
 set level1_stages [stages_for $level1]
@@ -369,7 +384,10 @@ dict for {key gate} $gates {
 set top_enable [enable_flop [$top_gate findITerm ENA]]
 
 # The ctl_clk divider stays on the root net, with no buffer or tree ahead of
-# it, so that ctl_clk can come as near the core leaves as its tree allows.
+# it, so that ctl_clk can come as near the core leaves as its tree allows. The
+# reset synchronizers of each lane region and of the statistics sit beside
+# their gates and take the free tap there: on the entry's tree, which spans the
+# die, they came 50 to 60 ps before the lane registers once routed.
 set free_loads [dict create]
 foreach iterm $root_loads {
   set inst [$iterm getInst]
@@ -380,6 +398,12 @@ foreach iterm $root_loads {
     }
   }
   if {$inst eq $top_enable} {
+    set owner top
+  }
+  if {[regexp {g_region\\?\[(\d)} [$inst getName] -> lane]} {
+    set owner $lane
+  }
+  if {[string match *u_centre_rst_sync.* [$inst getName]]} {
     set owner top
   }
   if {[regexp {ctl_divide|ctl_rst_root_seen} [$inst getName]]} {
