@@ -77,10 +77,10 @@ proc pad_stages {group} {
 }
 
 proc add_pad_stage {group pad} {
-  global pad_buffer
+  global delay_buffer
   set input_net [[$pad findITerm A] getNet]
   set index [expr {[llength [pad_stages $group]] + 1}]
-  set stage [clock_cell $pad_buffer clk_${group}_delay_$index [pin_centre [$pad findITerm A]]]
+  set stage [clock_cell $delay_buffer clk_${group}_delay_$index [pin_centre [$pad findITerm A]]]
   [$stage findITerm A] connect $input_net
   set net [clock_net clk_${group}_delay_$index]
   [$stage findITerm Y] connect $net
@@ -105,8 +105,9 @@ proc remove_pad_stage {group pad} {
 
 # TARGETS
 # A lane gate's groups aim at its lane's register latency: the arrival at the
-# lane's clock pin plus the lane's own tree. The top gate, the entry and
-# ctl_clk aim at the mean of the lanes. The divider stays at the entry.
+# lane's clock pin plus the lane's own tree. The top gate aims at the mean of
+# the lanes, and the entry and ctl_clk, which skip the trunk, at that mean
+# plus the trunk's estimate margin. The divider stays at the entry.
 # A view written with ideal clocks carries no latency, and then its arcs count
 # from the lane's pin too, so the top's sinks are balanced to the pin.
 set lane_tree [lane_latency [lindex $::env(MACRO_LIBS) end]]
@@ -178,12 +179,12 @@ proc group_level {name} {
 
 set gate_chains [dict create]
 proc add_gate_stage {gate} {
-  global pad_buffer
+  global delay_buffer
   set input_net [[$gate findITerm CLK] getNet]
   set index [expr {[llength [dict get $::gate_chains [$gate getName]]] + 1}]
   set number [lsearch -exact [dict keys $::gate_chains] [$gate getName]]
   set name clk_gate_chain_${number}_delay_$index
-  set stage [clock_cell $pad_buffer $name [pin_centre [$gate findITerm CLK]]]
+  set stage [clock_cell $delay_buffer $name [pin_centre [$gate findITerm CLK]]]
   [$stage findITerm A] connect $input_net
   set net [clock_net $name]
   [$stage findITerm Y] connect $net
@@ -205,8 +206,11 @@ proc group_targets {} {
     }
     set total [expr {$total + $target}]
   }
-  foreach name {gate_top store_top free_top entry ctl store_ctl} {
+  foreach name {gate_top store_top free_top} {
     dict set targets $name [expr {$total / 8.0}]
+  }
+  foreach name {entry ctl store_ctl} {
+    dict set targets $name [expr {$total / 8.0 + $::trunk_estimate_margin}]
   }
 
   # Port registers in the shift mode: the select's scan input, plus the select
@@ -221,7 +225,7 @@ proc group_targets {} {
   }
   set select_delay [expr {$select_delay / [llength $port_selects]}]
   dict set targets scan_ports [expr {[clock_arrival [$core_select findITerm B1]] + $total / 8.0 \
-    - [clock_arrival [$core_select findITerm A1]] - $select_delay - $port_lane_tree}]
+    + $::trunk_estimate_margin - [clock_arrival [$core_select findITerm A1]] - $select_delay - $port_lane_tree}]
   return $targets
 }
 

@@ -13,6 +13,11 @@ set trunk_layers      M6-M7
 set trunk_root_buffer BUFx24_ASAP7_75t_SL
 set trunk_width       0.16
 set trunk_spacing     0.072
+# The placement estimate of the wide trunk came 45 ps early at the lanes'
+# clock pins against the routed and extracted top (about 348 against 393 ps),
+# so the groups that skip the trunk (the entry's flops, ctl_clk and the scan
+# clock's port branch) aim that much later than the lanes' estimate.
+set trunk_estimate_margin 45.0
 set spine_offset      6.0
 set regional_gate_cell ICGx8DC_ASAP7_75t_SL
 set store_gate_cell   ICGx5_ASAP7_75t_SL
@@ -24,6 +29,9 @@ set entry_buffer      BUFx4_ASAP7_75t_SL
 set pad_buffer        BUFx4_ASAP7_75t_R
 set store_pad_buffer  BUFx12f_ASAP7_75t_SL
 set far_sink          150.0
+# A chain stage of about 20 ps at SS: with 34 ps stages a group or store came
+# up to half a stage late, and a late group cannot be mended.
+set delay_buffer      BUFx3_ASAP7_75t_SL
 
 # CLOCK TREE
 # Clock wires are estimated as M5, on which the trunk and trees mostly run, in
