@@ -112,6 +112,12 @@ to = ["u_clkctl.u_core_rst_sync.reset_stage1", "u_clkctl.u_core_rst_sync.reset_s
 reason = "the core reset is asserted asynchronously and released through the top's core reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["port_rst_n_*"]
+to = ["u_clkctl.g_lane[*].u_gate.u_port_rst_sync.reset_stage1", "u_clkctl.g_lane[*].u_gate.u_port_rst_sync.reset_stage2"]
+reason = "each port reset also opens its lane's gate, asserted asynchronously and released through a synchronizer on the ungated core clock beside the gate"
+
+[[crossing]]
 scheme = "other"
 from = ["port_rst_n_*"]
 to = ["u_lane*.port_rst_n"]
