@@ -209,12 +209,16 @@ foreach iterm $root_loads {
 # the H-tree centre, where the last repeater is the root of the H-tree. The
 # west arm of level 1 runs back along the centre line itself, and with the
 # spine on the same line the router took that arm in short jogs round it.
+# Even so the router takes the west arm round the statistics' wiring in the
+# west half of the centre channel, about 45 um longer than the east arm and
+# 10 ps later, so the root sits west of the centre by the length that evens
+# the two arms.
 set core [$block getCoreArea]
 set west_lane_edge [to_um [expr {min([[[$block findInst u_lane0] getBBox] xMin], [[[$block findInst u_lane4] getBBox] xMin])}]]
 set strip_x [expr {([to_um [$core xMin]] + $west_lane_edge) / 2.0}]
 set net [trunk_path $root_net $entry_point $entry_point 1]
 set spine_start [list $strip_x [lindex $entry_point 1]]
-set spine_end [list [lindex $centre 0] [expr {[lindex $centre 1] - $spine_offset}]]
+set spine_end [list [expr {[lindex $centre 0] - $root_offset}] [expr {[lindex $centre 1] - $spine_offset}]]
 set net [trunk_path $net $spine_start $spine_end [stages_for [distance $spine_start $spine_end]] 1 1]
 set h_root_net $net
 
@@ -253,8 +257,8 @@ foreach side {0 1} {
 # ones once routed. The second run takes the rest of the level-1 length and
 # the level-2 length, and ends the level-3 length from the top gate.
 set top_point [pin_centre [$top_gate findITerm CLK]]
-set ninth_start [list [lindex $centre 0] $north_y]
-set ninth_net [trunk_path $h_root_net $centre $ninth_start [stages_for $level2] 1 1]
+set ninth_start [list [lindex $spine_end 0] $north_y]
+set ninth_net [trunk_path $h_root_net $spine_end $ninth_start [stages_for $level2] 1 1]
 set ninth_run [expr {$level1}]
 set best ""
 set best_error 1e9
