@@ -82,6 +82,10 @@ Fixes
        entry's flops, ctl_clk and the scan port branch aimed 45 ps later than
        the lanes' estimate
      - f213faf
+   * - the trunk root 28 um west of the H-tree centre, since the router takes
+       the west arm of level 1 round the statistics' wiring, about 45 um
+       longer than the east arm and 10 ps later
+     - d099f96
 
 Clock report
 ------------
@@ -95,6 +99,7 @@ Clock report
      - 0719c87
      - 62925d6
      - f213faf
+     - d099f96
      - limit
    * - trunk spread, SS
      - 58.7
@@ -102,6 +107,7 @@ Clock report
      - 22.8
      - 18.0
      - 19.5
+     - 19.0
      - 25
    * - trunk spread, FF
      - 54.7
@@ -109,6 +115,7 @@ Clock report
      - 16.7
      - 12.1
      - 13.9
+     - 12.9
      - 25
    * - core_clk insertion, SS
      - 767.5
@@ -116,6 +123,7 @@ Clock report
      - 620.4
      - 596.8
      - 585.9
+     - 578.3
      - 600
    * - core_clk insertion, FF
      - 504.2
@@ -123,6 +131,7 @@ Clock report
      - 393.5
      - 387.9
      - 384.5
+     - 378.1
      - 600
    * - core_clk skew, SS
      - 279.2
@@ -130,6 +139,7 @@ Clock report
      - 142.2
      - 123.2
      - 108.8
+     - 100.2
      - 100
    * - core_clk skew, FF
      - 199.3
@@ -137,6 +147,7 @@ Clock report
      - 92.6
      - 87.9
      - 80.7
+     - 79.2
      - 100
    * - ctl_clk insertion, SS
      - 671.6
@@ -144,6 +155,7 @@ Clock report
      - 556.6
      - 539.5
      - 541.5
+     - 539.4
      - 715
    * - setup WNS, core_clk, final
      - -115.2
@@ -151,21 +163,25 @@ Clock report
      - +89.0
      - -32.7
      - +59.2
+     - +99.1
      -
 
 All figures are in ps and come from the same build folder. The first column
-is the scripts of cc9a487 on that commit's netlist, the others the commits
-named on the netlist of decf3fb, whose changes to the lane and to the top's
-scan do not touch the clock network. The enable slack of every gate stays
-above 500 ps at SS, the port clock skew at 44 to 45 ps, and the balance
-below each lane gate within -28 to -5 ps. Every routed run left the same 10
-M7 spacing markers between supply straps.
+is the scripts of cc9a487 on that commit's netlist, the next four the commits
+named on the netlist of decf3fb, and the last on the netlist and floorplan of
+6540902. Neither change between them touches the clock network. The run
+behind 62925d6 also clocked the entry's flops from a lane tap, which is not
+kept, and its setup WNS comes from that. The enable slack of every gate
+stays above 500 ps at SS, the port clock skew at 44 to 45 ps, and the
+balance below each lane gate within -28 to -5 ps. Every routed run left the
+same 10 M7 spacing markers between supply straps.
 
-Last run (f213faf), latest and earliest core_clk registers::
+Last run (d099f96), latest and earliest core_clk registers, and the range of
+late arrivals of some groups::
 
-  LATE  585.9  g_lane[4].u_dlyctl.u_delay_slots.g_slot[15].entry[30]
-  EARLY 477.1 (late 549.6)  g_lane[3].u_dlyctl.u_delay_slots.g_slot[1].entry[24]
-  lane0 567.8 .. 578.7   lane2 555.9 .. 566.9   u_stats 564.6 .. 581.9
+  LATE  578.3  g_lane[5].u_dlyctl.u_delay_slots.g_slot[14].entry[32]
+  EARLY 478.0 (late 547.7)  g_lane[1].u_dlyctl.u_delay_slots.g_slot[16].entry[17]
+  lane0 562.5 .. 573.5   lane6 559.3 .. 570.2   u_stats 558.0 .. 574.9
 
 Tried and taken back
 --------------------
@@ -184,23 +200,22 @@ Tried and taken back
 What remains
 ------------
 
-The core_clk skew at SS is the one miss. It is the latest register's late
-arrival less the earliest register's early arrival, and the 5% derates alone
-part a register at 550 ps from itself by 72 ps, so the late arrivals of all
-registers must lie within about 28 ps. They lie within 36 ps: the west lanes
-come 12 ps after the east ones, all of it on the root net, where the router
-takes the west arm of level 1 round the statistics' wiring in the centre
-channel (about 45 um longer than the east arm), and the stores scatter about
-7 ps either side of their lane, a chain stage's worth.
+The core_clk skew at SS is the one miss, by 0.2 ps. It is the latest
+register's late arrival less the earliest register's early arrival, and the 5%
+derates alone part a register at 548 ps from itself by 70 ps, so the late
+arrivals of all registers must lie within about 30 ps. They lie within 31 ps:
+the lane registers within 15 ps, and the stores up to 12 ps before and 4 ps
+after them, about a chain stage.
 
-* The trunk spread (19.5 ps) and insertion (585.9 ps) pass with little
-  margin, and both rest on the estimate margin of 45 ps, which was measured
-  on this floorplan and must be measured again when the trunk changes.
+* The trunk spread (19.0 ps) and insertion (578.3 ps) pass with little
+  margin. The insertion rests on the estimate margin of 45 ps and the root
+  offset of 28 um, both measured on this floorplan, which must be measured
+  again when the trunk or the centre channel changes.
 * The lane's own tree takes 173 to 180 ps from its pin, against the plan's
   170 ps share.
-* The top gate reaches its gate 8 to 20 ps before the lane gates, since its
-  arm drives single loads. Its groups are balanced by their chains, so only
-  the spread sees it.
+* The top gate's clock comes 15 to 19 ps before the lane gates', since its
+  arm drives single loads, and sets the whole spread. Its groups are balanced
+  by their chains, so only the spread sees it.
 * The functional scan hop from ``ctl_rst_root_seen`` (on the trunk root with
   the divider) into the hold count needs some 500 ps of hold delay; it is not
   a clock report item but bounds where the entry's flops may be clocked.
