@@ -301,6 +301,15 @@ beside the ``core_clk`` pin.
 Clock trunk
 -----------
 
+The trunk, the gates' cells and the balance below the gates changed in the
+second clock round (runs/jam_top-clock-2.rst): the trunk is routed 0.16 um wide
+on M6 and M7 ahead of the signals, its root sits 28 um west of the H-tree
+centre, the top gate's arm leaves the root straight north, the gates and the
+trees below them are SLVT, the clock port's buffer is placed with the trunk,
+and the regional reset synchronizers hang on their gates' taps. The sections
+below describe the trunk before that round; the run record gives the present
+figures.
+
 .. image:: img/jam_top_routed.png
    :width: 100%
 
