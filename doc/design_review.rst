@@ -173,5 +173,87 @@ that covers it. The results, with the runs they come from, follow the table.
 Results
 -------
 
-No test or run above has been run to completion yet on the integrated design.
-This section lists each result with its run once it exists.
+Bench results are from the eleven runs at commit ``c2e8760`` in Verilator and
+the four-state simulator, and from the sign-off bench check of the CI run at
+``912f4b6``. The models ran at ``69a7236`` (``make model``). S4 and S6 were
+also run on the RTL before commit ``69a7236``, where they fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - id
+     - result
+     - run
+   * - R1, R2
+     - pass: no error in the message model; requests and responses on one
+       queue pair and aliased queue pairs pass in the bench
+     - ``make model``; bench ``+test=rules``
+   * - R3
+     - pass: 32 slots filled, overflow drop counted, mixed delays released in
+       arrival order
+     - bench ``+test=delay``
+   * - R4
+     - pass
+     - bench ``+test=crc``
+   * - R5, R7
+     - pass: every control output known from reset on at both levels, except
+       the register side of the top while ``ctl_rst_n`` is held (the
+       ``ctl_clk`` divider is cleared at its release); entries read zero after
+       the clear
+     - ``jam_lane-reset-check``, ``jam_top-reset-check``; bench
+       ``+test=core_reset``
+   * - R6
+     - pass
+     - bench ``+test=regs``, ``+test=enable``, ``+test=ctl_reset``
+   * - R8
+     - pass: no error in the pipeline model, and the header-only stall variant
+       fails with a lost update
+     - ``make model``; bench ``+test=regs``
+   * - R9
+     - pass in the bench; the crossings checks of both levels pass with every
+       reset synchronizer listed
+     - bench ``+test=port_reset``; sign-off crossings of the lane and of top
+       route 8
+   * - R10
+     - met: ``core_clk`` insertion 578.3 ps at SS against 600 ps
+     - clock report on top route 8
+   * - R11
+     - lane: pass, 0.36% on VDD and 0.25% on VSS against 0.5%; top: not
+       measured, since its drop check takes the activity of the routed
+       netlist's workload run, which fails
+     - lane sign-off ir; top: runs/signoff-2.rst
+   * - R12
+     - the top's sinks lie -28 to -5 ps from the lanes' registers, within
+       30 ps; the flat ``core_clk`` skew is 100.2 ps at SS against 100 ps,
+       0.2 ps over, and 79.2 ps at FF
+     - clock report on top route 8
+   * - R13
+     - pass: wake from idle at full rate with no beat refused
+       (``bench_wake_line_rate_pct`` 100)
+     - bench ``+test=enable``
+   * - R14
+     - pass: bank orientation and pin channels hold; global routing of the
+       top ends with an overflow of 143 tracks
+     - floorplan check; top route 8
+   * - S1
+     - pass: delayed frames released among full-rate direct frames with no
+       beat refused (``bench_delay_line_rate_pct`` 100)
+     - bench ``+test=delay``
+   * - S2
+     - pass
+     - bench ``+test=delay``, ``+test=workload``
+   * - S3
+     - pass
+     - ``make model``; bench ``+test=rules``
+   * - S4
+     - fixed: before the fix stale fragments and replayed frames left on tx
+       on every lane; passes after
+     - bench ``+test=port_reset``
+   * - S5
+     - already handled: passes before and after
+     - bench ``+test=core_reset``
+   * - S6
+     - fixed: before the fix 7 of 8 lanes took only 16 of 64 beats; passes
+       after
+     - bench ``+test=enable``
