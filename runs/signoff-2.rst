@@ -100,8 +100,9 @@ The top was then routed again with the second clock round (route 8, commit
           fail output_hold/shift/TT: -0.12596 ns, scan_clk to ctl_clk_out
           fail output_hold/shift/FF: -0.12592 ns, scan_clk to ctl_clk_out
 
-Every functional item (setup, hold, recovery, removal at SS, TT and FF) is met
-on route 8. On route 7 the same group had found setup -8.1 ps and hold down to
+The group's clock, constraint and exception checks had not finished when
+this record was written, so they are unchecked on route 8. Every functional
+item (setup, hold, recovery, removal at SS, TT and FF) is met on route 8. On route 7 the same group had found setup -8.1 ps and hold down to
 -93.2 ps at FF in the functional mode, from the regional reset synchronizers
 on the entry's tree; route 8 clocks them from their gates' taps. The other
 failing items of this group were pending rows from route 7 that nothing
