@@ -333,15 +333,24 @@ module jam_dlyctl (
                            : (dly_wr_ring ? bypass_wr_ptr : {1'b0, delay_wr_ptr});
 
   // CHECKS
-  a_write_slot : assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start once reset has been seen at a clock edge: a simulation
+  // applies an asynchronous clear only on an edge, so from a random start
+  // a synchronized reset can read released for the first cycles, before
+  // reset has reached this unit. Simulation only.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  a_write_slot : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     dly_wr_valid |-> !phase);
-  a_delay_room : assert property (@(posedge clk) disable iff (!rst_n)
+  a_delay_room : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     write_delay |-> delay_used < DELAY_LINES);
-  a_bypass_room : assert property (@(posedge clk) disable iff (!rst_n)
+  a_bypass_room : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     write_bypass |-> bypass_used < BYPASS_LINES);
-  a_delay_slot : assert property (@(posedge clk) disable iff (!rst_n)
+  a_delay_slot : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     delay_push |-> !delay_full || delay_pop);
-  a_bypass_slot : assert property (@(posedge clk) disable iff (!rst_n)
+  a_bypass_slot : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (write_bypass && dly_wr_last) |-> !bypass_full);
+`endif
 
 endmodule

@@ -78,9 +78,18 @@ module jam_egress #(
     end
   end
 
+  // Checks start once reset has been seen at a clock edge: a simulation
+  // applies an asynchronous clear only on an edge, so from a random start
+  // a synchronized reset can read released for the first cycles, before
+  // reset has reached this unit. Simulation only.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+  always @(posedge clk_core) if (!core_rst_n) checks_on <= 1'b1;
+
   // The read requests leave room for every beat, so the queue never overflows
-  assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  assert property (@(posedge clk_core) disable iff (!core_rst_n || !checks_on)
                    !(enqueue && !dequeue && queue_count == (QUEUE_BITS+1)'(QUEUE)));
+`endif
 
   assign used = 5'(fifo_count) + 5'(queue_count);
 

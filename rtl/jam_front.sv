@@ -410,10 +410,19 @@ module jam_front (
   end
 
   // JOIN CHECKS
+  // Checks start once reset has been seen at a clock edge: a simulation
+  // applies an asynchronous clear only on an edge, so from a random start
+  // a synchronized reset can read released for the first cycles, before
+  // reset has reached this unit. Simulation only.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+  always @(posedge clk_core) if (!core_rst_n) checks_on <= 1'b1;
+
   always_ff @(posedge clk_core) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_on) begin
       assert (!(pop && !head_valid));
     end
   end
+`endif
 
 endmodule

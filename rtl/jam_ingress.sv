@@ -246,11 +246,20 @@ module jam_ingress (
   assign beat_data  = cut_pending ? '0 : rd_data[127:0];
 
   // FIFO CHECKS
+  // Checks start once reset has been seen at a clock edge: a simulation
+  // applies an asynchronous clear only on an edge, so from a random start
+  // a synchronized reset can read released for the first cycles, before
+  // reset has reached this unit. Simulation only.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+  always @(posedge clk_port) if (!fifo_port_rst_n) checks_on <= 1'b1;
+
   always_ff @(posedge clk_port) begin
-    if (fifo_port_rst_n) begin
+    if (fifo_port_rst_n && checks_on) begin
       assert (!(wr_en && wr_full));
     end
   end
+`endif
 
   // EVENTS
   // The byte count of a beat is taken from a copy of its keep one cycle after

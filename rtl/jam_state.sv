@@ -450,13 +450,22 @@ module jam_state (
   end
 
   // SCHEDULE CHECKS
+  // Checks start once reset has been seen at a clock edge: a simulation
+  // applies an asynchronous clear only on an edge, so from a random start
+  // a synchronized reset can read released for the first cycles, before
+  // reset has reached this unit. Simulation only.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(pop && queue_count == '0));
       assert (!(cycle[3] && !pop && queue_count == ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH)));
       assert (!(issue && (cycle[2:0] != '0)));
       assert (!(grant && clearing));
     end
   end
+`endif
 
 endmodule

@@ -111,8 +111,17 @@ module jam_unpacker #(
   assign beat_last  = hold_valid ? hold_last : (line_last && !two_beats);
   assign beat_tuser = hold_valid ? hold_tuser : (line_last && !two_beats && last_tuser);
 
+  // Checks start once reset has been seen at a clock edge: a simulation
+  // applies an asynchronous clear only on an edge, so from a random start
+  // a synchronized reset can read released for the first cycles, before
+  // reset has reached this unit. Simulation only.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+  always @(posedge clk) if (!egress_rst_n) checks_on <= 1'b1;
+
   // Lines come one read slot apart, so a held beat never meets a new line
-  assert property (@(posedge clk) disable iff (!egress_rst_n) !(hold_valid && line_valid));
+  assert property (@(posedge clk) disable iff (!egress_rst_n || !checks_on) !(hold_valid && line_valid));
+`endif
 
   // EVENTS
   assign freed_delay       = line_valid && line_last && line_ring == RING_DELAY;
