@@ -30,15 +30,6 @@ module jam_stats #(
   logic [47:0]              value [8][STAT_COUNTERS];  // high and low parts side by side
   logic [STAT_COUNTERS-1:0] pending [8];
 
-  // Checks start once reset has been seen at a clock edge: a simulation
-  // applies an asynchronous clear only on an edge, so from a random start
-  // a synchronized reset can read released for the first cycles, before
-  // reset has reached this unit. Simulation only.
-`ifndef SYNTHESIS
-  logic checks_on = 1'b0;
-  always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
-`endif
-
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
 
     // INPUT STAGE
@@ -171,7 +162,14 @@ module jam_stats #(
       assign high_parts[c] = HIGH_WIDTH'(high);
       assign value[lane][c] = {high, low};
 
+      // The check starts once reset has been seen at a clock edge: a
+      // simulation applies an asynchronous clear only on an edge, so from a
+      // random start a synchronized reset can read released for the first
+      // cycles, before reset has reached this unit. Simulation only.
 `ifndef SYNTHESIS
+      logic checks_on = 1'b0;
+      always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
       a_carry_served : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
         (event_q[c] && low_sum[LOW]) |-> (!carry_waiting || update[c]));
 `endif
