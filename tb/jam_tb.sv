@@ -2358,6 +2358,45 @@ module jam_tb;
     bus.s_axil_rready = 1'b0;
   end
 
+  // DESIGN INPUTS
+  // The bench class drives resets and the AXI4-Lite master through a virtual
+  // interface. Verilator can settle logic that reads only such signals once at
+  // time zero and never again: in gate simulation of one netlist the write
+  // channel's awvalid AND wvalid stayed 0 in the register block, so no write
+  // was accepted. The design and the port drivers therefore take these
+  // inputs from copies that an ordinary process refreshes on every change of
+  // the bus, in the same time step.
+  logic        pin_core_rst_n;
+  logic        pin_ctl_rst_n;
+  logic [7:0]  pin_port_rst_n;
+  logic [15:0] pin_awaddr;
+  logic        pin_awvalid;
+  logic [31:0] pin_wdata;
+  logic [3:0]  pin_wstrb;
+  logic        pin_wvalid;
+  logic        pin_bready;
+  logic [15:0] pin_araddr;
+  logic        pin_arvalid;
+  logic        pin_rready;
+
+  initial forever begin
+    pin_core_rst_n = bus.core_rst_n;
+    pin_ctl_rst_n  = bus.ctl_rst_n;
+    pin_port_rst_n = bus.port_rst_n;
+    pin_awaddr     = bus.s_axil_awaddr;
+    pin_awvalid    = bus.s_axil_awvalid;
+    pin_wdata      = bus.s_axil_wdata;
+    pin_wstrb      = bus.s_axil_wstrb;
+    pin_wvalid     = bus.s_axil_wvalid;
+    pin_bready     = bus.s_axil_bready;
+    pin_araddr     = bus.s_axil_araddr;
+    pin_arvalid    = bus.s_axil_arvalid;
+    pin_rready     = bus.s_axil_rready;
+    @(bus.core_rst_n or bus.ctl_rst_n or bus.port_rst_n or bus.s_axil_awaddr
+      or bus.s_axil_awvalid or bus.s_axil_wdata or bus.s_axil_wstrb or bus.s_axil_wvalid
+      or bus.s_axil_bready or bus.s_axil_araddr or bus.s_axil_arvalid or bus.s_axil_rready);
+  end
+
   // STREAMS
   logic [127:0] rx_tdata [8];
   logic [15:0]  rx_tkeep [8];
@@ -2375,8 +2414,8 @@ module jam_tb;
   for (genvar n = 0; n < 8; n++) begin : g_port
     jam_tb_port #(.LANE(n)) u_port (
       .port_clk   (port_clk[n]),
-      .core_rst_n (bus.core_rst_n),
-      .port_rst_n (bus.port_rst_n[n]),
+      .core_rst_n (pin_core_rst_n),
+      .port_rst_n (pin_port_rst_n[n]),
       .rx_tdata   (rx_tdata[n]),
       .rx_tkeep   (rx_tkeep[n]),
       .rx_tlast   (rx_tlast[n]),
@@ -2395,7 +2434,7 @@ module jam_tb;
   // DESIGN
   `define JAM_TB_LANE(n) \
     .port_clk_``n    (port_clk[n]), \
-    .port_rst_n_``n  (bus.port_rst_n[n]), \
+    .port_rst_n_``n  (pin_port_rst_n[n]), \
     .rx``n``_tdata   (rx_tdata[n]), \
     .rx``n``_tkeep   (rx_tkeep[n]), \
     .rx``n``_tlast   (rx_tlast[n]), \
@@ -2411,8 +2450,8 @@ module jam_tb;
 
   jam_top dut (
     .core_clk        (core_clk),
-    .core_rst_n      (bus.core_rst_n),
-    .ctl_rst_n       (bus.ctl_rst_n),
+    .core_rst_n      (pin_core_rst_n),
+    .ctl_rst_n       (pin_ctl_rst_n),
     .ctl_clk_out     (ctl_clk_out),
     `JAM_TB_LANE(0)
     `JAM_TB_LANE(1)
@@ -2422,23 +2461,23 @@ module jam_tb;
     `JAM_TB_LANE(5)
     `JAM_TB_LANE(6)
     `JAM_TB_LANE(7)
-    .s_axil_awaddr   (bus.s_axil_awaddr),
-    .s_axil_awvalid  (bus.s_axil_awvalid),
+    .s_axil_awaddr   (pin_awaddr),
+    .s_axil_awvalid  (pin_awvalid),
     .s_axil_awready  (bus.s_axil_awready),
-    .s_axil_wdata    (bus.s_axil_wdata),
-    .s_axil_wstrb    (bus.s_axil_wstrb),
-    .s_axil_wvalid   (bus.s_axil_wvalid),
+    .s_axil_wdata    (pin_wdata),
+    .s_axil_wstrb    (pin_wstrb),
+    .s_axil_wvalid   (pin_wvalid),
     .s_axil_wready   (bus.s_axil_wready),
     .s_axil_bresp    (bus.s_axil_bresp),
     .s_axil_bvalid   (bus.s_axil_bvalid),
-    .s_axil_bready   (bus.s_axil_bready),
-    .s_axil_araddr   (bus.s_axil_araddr),
-    .s_axil_arvalid  (bus.s_axil_arvalid),
+    .s_axil_bready   (pin_bready),
+    .s_axil_araddr   (pin_araddr),
+    .s_axil_arvalid  (pin_arvalid),
     .s_axil_arready  (bus.s_axil_arready),
     .s_axil_rdata    (bus.s_axil_rdata),
     .s_axil_rresp    (bus.s_axil_rresp),
     .s_axil_rvalid   (bus.s_axil_rvalid),
-    .s_axil_rready   (bus.s_axil_rready),
+    .s_axil_rready   (pin_rready),
     .scan_clk        (scan_clk),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
