@@ -1,6 +1,10 @@
 include = "signoff/jam_top.limits.toml"
 design = "design.json"
 
+# The top is some 130,000 cells with eight lane macros: every tool's time-out
+# is doubled.
+patience = 2
+
 # The lane's views and GDS as the top's layout was built with them
 [vars]
 lane_views = "build/jam_lane/views"
