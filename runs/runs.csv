@@ -24,3 +24,5 @@ jam_lane-place-5,2026-12-21,decf3fb,jam_lane,place_detail,15.2,0.0,40.3,-,-,-,ja
 jam_top-place-3,2026-12-21,decf3fb,jam_top,place_detail,66.6,0.0,18.6,-,-,-,jam_top-route-5.rst
 jam_top-route-7,2026-12-21,decf3fb,jam_top,final,-27.8,-27.8,-23.4,186,10,166690.1,jam_top-route-5.rst
 jam_top-route-8,2026-12-21,d099f96,jam_top,final,61.2,0.0,-60.9,143,10,166887.5,jam_top-clock-2.rst
+jam_lane-signoff-4,2026-12-21,35e9dff,jam_lane,signoff,6.2,-,4.2,-,-,-,signoff-3.rst
+jam_top-signoff-3,2026-12-21,1e70fc1,jam_top,signoff,38.9,-,-131.3,-,-,-,signoff-3.rst
