@@ -219,10 +219,11 @@ also run on the RTL before commit ``69a7236``, where they fail.
      - met: ``core_clk`` insertion 578.3 ps at SS against 600 ps
      - clock report on top route 8
    * - R11
-     - lane: pass, 0.36% on VDD and 0.25% on VSS against 0.5%; top: not
-       measured, since its drop check takes the activity of the routed
-       netlist's workload run, which fails
-     - lane sign-off ir; top: runs/signoff-2.rst
+     - pass: lane 0.36% on VDD and 0.25% on VSS against 0.5%; top 1.37%
+       (9.6 mV) against 2.5%, from the routed netlist's workload run and the
+       bumps as source points
+     - ir of ``jam_lane-signoff-4`` and ``jam_top-signoff-3``
+       (runs/signoff-3.rst)
    * - R12
      - the top's sinks lie -28 to -5 ps from the lanes' registers, within
        30 ps; the flat ``core_clk`` skew is 100.2 ps at SS against 100 ps,

@@ -380,6 +380,13 @@ from the port clock's source while the lanes' registers lie some 160 ps behind
 the lanes' clock pins, and some 20,000 buffers on long wires across the bank
 rows.
 
+After the freeze, only simulation-only text changed in the RTL (commits
+``35ccf01`` and ``2abfde1``): the assertions of the lane's units and of the
+statistics start once their unit's reset has been seen at a clock edge, since
+gate simulation from random starts fired them before reset had reached the
+unit (runs/signoff-3.rst). Synthesis of both levels gives the same netlists
+byte for byte, so the layouts and counts above stand.
+
 Verification
 ------------
 
