@@ -30,3 +30,8 @@ uncertainty_ns = [0.008, 0.300]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Outline at RTL freeze: 183.60 x 78.84 um, at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14476.0

@@ -55,3 +55,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 100.0
+
+# Outline at RTL freeze: 784.62 x 392.31 um, from the lane at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 307815.0
