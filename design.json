@@ -27,6 +27,8 @@
     "rtl/jam_dlyctl.sv",
     "rtl/jam_stats.sv",
     "rtl/jam_regs.sv",
+    "rtl/jam_stream_slice.sv",
+    "rtl/jam_mac_slice.sv",
     "rtl/jam_top.sv"
   ],
   "inc": [],
@@ -157,6 +159,7 @@
       "+test=enable",
       "+test=delay",
       "+test=backpressure",
+      "+test=throttle",
       "+test=model"
     ],
     "timescale": "1ns/1ps"

@@ -3,7 +3,6 @@
   "files": [
     "rtl/jam_sync.sv",
     "rtl/jam_rst_sync.sv",
-    "rtl/jam_clkmux.sv",
     "rtl/jam_async_fifo.sv",
     "rtl/jam_ingress.sv",
     "rtl/jam_parser.sv",
@@ -31,11 +30,6 @@
       "port": "port_clk",
       "period_ns": 1.24108,
       "target_ns": 1.24108
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
     }
   ],
   "reset": {
@@ -53,6 +47,7 @@
   "bench": {
     "top": "jam_tb",
     "files": [
+      "rtl/jam_clkmux.sv",
       "rtl/jam_icg.sv",
       "rtl/jam_sram.sv",
       "rtl/jam_lane_gate.sv",
@@ -61,6 +56,8 @@
       "rtl/jam_dlyctl.sv",
       "rtl/jam_stats.sv",
       "rtl/jam_regs.sv",
+      "rtl/jam_stream_slice.sv",
+      "rtl/jam_mac_slice.sv",
       "rtl/jam_top.sv",
       "tb/jam_frame_pkg.sv",
       "tb/jam_model_pkg.sv",
@@ -81,6 +78,7 @@
       "+test=enable",
       "+test=delay",
       "+test=backpressure",
+      "+test=throttle",
       "+test=model"
     ],
     "timescale": "1ns/1ps"

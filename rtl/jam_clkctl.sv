@@ -12,6 +12,7 @@ module jam_clkctl (
   input  logic [7:0] stat_idle,
   input  logic [7:0] cfg_enable,
   input  logic [7:0] rx_waiting,
+  input  logic [7:0] slice_busy,         // port domains, one per lane
   input  logic [7:0] port_rst_n,         // raw port resets, one per lane
   input  logic       regs_busy,
 
@@ -19,6 +20,7 @@ module jam_clkctl (
   output logic [7:0] lane_rst_n,          // core reset of each lane's region
   output logic       centre_rst_n,        // core reset of the statistics
   output logic       ctl_rst_sync_n,
+  output logic [7:0] lane_idle,          // lane and its MAC slices empty
   output logic [7:0] lane_clk,
   output logic       top_clk,
   output logic [8:0] gate_status
@@ -140,6 +142,8 @@ module jam_clkctl (
       .stat_idle  (stat_idle[lane]),
       .cfg_enable (cfg_enable[lane]),
       .rx_waiting (rx_waiting[lane]),
+      .slice_busy (slice_busy[lane]),
+      .idle       (lane_idle[lane]),
       .port_rst_n (port_rst_n[lane]),
       .open_next  (lane_open_next[lane]),
       .enable     (lane_enable[lane]),

@@ -14,6 +14,7 @@ module jam_ingress (
   input  logic         rx_tvalid,
   output logic         rx_tready,
   output logic         rx_waiting,
+  output logic         rx_admit,
 
   input  logic         enable,           // lane-enable bit, registered in the core domain
   input  logic         clear_done,       // bank clear done, core domain
@@ -82,35 +83,31 @@ module jam_ingress (
 
   // PORT SIDE READY
   // The beat in the input registers was transferred when ready was high at its
-  // edge. Ready for the edge after next is decided without the beat on the pins,
-  // so with the lane disabled a frame in progress is taken every other cycle.
+  // edge. The lane-enable bit does not stop a beat here: the MAC slice in the
+  // top admits a frame at its first beat from rx_admit, since it has taken
+  // beats before the lane sees them, and every frame it admits must pass.
   logic ready_q;                         // twin of rx_tready for the logic inside
   logic ready_held;                      // ready at the edge that loaded in_*
   logic accept;
-  logic in_frame;
-  logic in_frame_next;
   logic enable_port;
   logic open_port;
   logic room;
   logic ready_next;
 
   assign accept        = in_valid & ready_held;
-  assign in_frame_next = accept ? !in_last : in_frame;
   assign room          = ({1'b0, wr_count} + 6'(accept) + 6'(ready_q)) < 6'(DEPTH);
-  assign ready_next    = open_port & room & (enable_port | (in_frame_next & !ready_q));
+  assign ready_next    = open_port & room;
 
   always_ff @(posedge clk_port) begin
     if (!fifo_port_rst_n) begin
       ready_q    <= 1'b0;
       rx_tready  <= 1'b0;
       ready_held <= 1'b0;
-      in_frame   <= 1'b0;
       rx_waiting <= 1'b0;
     end else begin
       ready_q    <= ready_next;
       rx_tready  <= ready_next;
       ready_held <= ready_q;
-      in_frame   <= in_frame_next;
       rx_waiting <= accept | (wr_count != '0);
     end
   end
@@ -158,6 +155,8 @@ module jam_ingress (
     .d     (enable),
     .q     (enable_port)
   );
+
+  assign rx_admit = enable_port;
 
   jam_sync u_open_sync (
     .clk   (clk_port),

@@ -1,8 +1,7 @@
-// One lane: clock selects, reset synchronizers, the front, edit and back units, idle detect and statistics.
+// One lane: reset synchronizers, the front, edit and back units, idle detect and statistics.
 module jam_lane (
   input  logic         core_clk,
   input  logic         port_clk,
-  input  logic         scan_clk,
   input  logic         core_rst_n,
   input  logic         port_rst_n,
   input  logic         scan_mode,
@@ -25,6 +24,7 @@ module jam_lane (
   output logic         tx_tvalid,
   input  logic         tx_tready,
   output logic         rx_waiting,
+  output logic         rx_admit,
 
   output logic [7:0]   st_addr,
   output logic         st_ce,
@@ -68,22 +68,13 @@ module jam_lane (
 );
 
   // CLOCKS
+  // The top selects scan_clk ahead of both clock pins, so one tree serves
+  // each clock in every mode.
   logic clk_core;
   logic clk_port;
 
-  jam_clkmux u_core_clkmux (
-    .clk_func  (core_clk),
-    .clk_scan  (scan_clk),
-    .scan_mode (scan_mode),
-    .clk_out   (clk_core)
-  );
-
-  jam_clkmux u_port_clkmux (
-    .clk_func  (port_clk),
-    .clk_scan  (scan_clk),
-    .scan_mode (scan_mode),
-    .clk_out   (clk_port)
-  );
+  assign clk_core = core_clk;
+  assign clk_port = port_clk;
 
   // RESETS
   logic core_rst_core_n;
@@ -176,6 +167,7 @@ module jam_lane (
     .rx_tvalid       (rx_tvalid),
     .rx_tready       (rx_tready),
     .rx_waiting      (rx_waiting),
+    .rx_admit        (rx_admit),
     .cfg_enable      (cfg_enable),
     .cfg_rules       (cfg_rules),
     .cfg_udp_port    (cfg_udp_port),

@@ -9,7 +9,9 @@ module jam_lane_gate (
   input  logic stat_idle,
   input  logic cfg_enable,
   input  logic rx_waiting,                    // port_clk domain
+  input  logic slice_busy,                    // port_clk domain, the MAC slices
   input  logic port_rst_n,                    // the lane's port reset, raw
+  output logic idle,                          // lane and its MAC slices empty
   output logic open_next,
   output logic enable,
   output logic gclk
@@ -24,6 +26,20 @@ module jam_lane_gate (
     .d     (rx_waiting),
     .q     (waiting)
   );
+
+  // MAC SLICES
+  // Beats held in the MAC slices keep the lane from reading as idle, so that
+  // software never takes a lane with a frame on its way to the MAC for idle.
+  logic slice_busy_core;
+
+  jam_sync u_busy_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (slice_busy),
+    .q     (slice_busy_core)
+  );
+
+  assign idle = stat_idle && !slice_busy_core;
 
   // PORT RESET
   // A port reset resets both sides of the lane's FIFOs, and the core side
@@ -79,7 +95,7 @@ module jam_lane_gate (
   // acknowledge, which it does only on its own clock. Data in the ingress
   // FIFO opens the gate whatever the enable bit, since the port side admits
   // a frame only while the bit is set and that frame must be finished.
-  assign open_next = hold || mgmt_req || mgmt_ack || !stat_idle || enable_change
+  assign open_next = hold || mgmt_req || mgmt_ack || !idle || enable_change
                      || (change_hold != '0) || waiting
                      || !port_rst_gate_n || (port_hold != '0);
 

@@ -204,6 +204,8 @@ module jam_top #(
   logic [7:0][4:0]       stat_tx_bytes;
   logic [7:0]            stat_idle;
   logic [7:0]            rx_waiting;
+  logic [7:0]            slice_busy;
+  logic [7:0]            lane_idle;
 
   // CLOCKS AND RESETS
   logic       ctl_clk;
@@ -225,6 +227,7 @@ module jam_top #(
     .stat_idle       (stat_idle),
     .cfg_enable      (cfg_enable),
     .rx_waiting      (rx_waiting),
+    .slice_busy      (slice_busy),
     .port_rst_n      ({port_rst_n_7, port_rst_n_6, port_rst_n_5, port_rst_n_4,
                        port_rst_n_3, port_rst_n_2, port_rst_n_1, port_rst_n_0}),
     .regs_busy       (regs_busy),
@@ -232,6 +235,7 @@ module jam_top #(
     .lane_rst_n      (lane_rst_n),
     .centre_rst_n    (centre_rst_n),
     .ctl_rst_sync_n  (ctl_rst_sync_n),
+    .lane_idle       (lane_idle),
     .lane_clk        (lane_clk),
     .top_clk         (top_clk),
     .gate_status     (gate_status)
@@ -275,7 +279,7 @@ module jam_top #(
     .mgmt_ack       (mgmt_ack),
     .mgmt_rdata     (mgmt_rdata),
     .mgmt_ready     (mgmt_ready),
-    .idle           (stat_idle),
+    .idle           (lane_idle),
     .gate_status    (gate_status),
     .stat_lane      (stat_lane),
     .stat_index     (stat_index),
@@ -355,8 +359,8 @@ module jam_top #(
   end
 
   // PORT CLOCK SELECTS
-  // In scan shift the lanes' port trees take scan_clk from here, so that the
-  // lane's timing view sees a clock at its port_clk pin in both modes.
+  // Each port clock meets scan_clk at one select, which drives the lane's
+  // port tree and the MAC slices alike, so shift and functional skew match.
   logic [7:0] port_clk_in;
   logic [7:0] lane_port_clk;
 
@@ -372,6 +376,101 @@ module jam_top #(
     );
   end
 
+  // MAC SLICES
+  // Each MAC stream passes a register slice on its lane's port clock, in the
+  // port strip beside the lane, so the MAC ports face the top's registers and
+  // every lane pin on the port side faces a register.
+  logic [7:0][127:0] mac_rx_tdata;
+  logic [7:0][15:0]  mac_rx_tkeep;
+  logic [7:0]        mac_rx_tlast;
+  logic [7:0]        mac_rx_tuser;
+  logic [7:0]        mac_rx_tvalid;
+  logic [7:0]        mac_rx_tready;
+  logic [7:0][127:0] mac_tx_tdata;
+  logic [7:0][15:0]  mac_tx_tkeep;
+  logic [7:0]        mac_tx_tlast;
+  logic [7:0]        mac_tx_tuser;
+  logic [7:0]        mac_tx_tvalid;
+  logic [7:0]        mac_tx_tready;
+  logic [7:0]        port_rst_in_n;
+
+  logic [7:0][127:0] lane_rx_tdata;
+  logic [7:0][15:0]  lane_rx_tkeep;
+  logic [7:0]        lane_rx_tlast;
+  logic [7:0]        lane_rx_tuser;
+  logic [7:0]        lane_rx_tvalid;
+  logic [7:0]        lane_rx_tready;
+  logic [7:0]        lane_rx_admit;
+  logic [7:0][127:0] lane_tx_tdata;
+  logic [7:0][15:0]  lane_tx_tkeep;
+  logic [7:0]        lane_tx_tlast;
+  logic [7:0]        lane_tx_tuser;
+  logic [7:0]        lane_tx_tvalid;
+  logic [7:0]        lane_tx_tready;
+
+  assign mac_rx_tdata = {rx7_tdata, rx6_tdata, rx5_tdata, rx4_tdata,
+                         rx3_tdata, rx2_tdata, rx1_tdata, rx0_tdata};
+  assign mac_rx_tkeep = {rx7_tkeep, rx6_tkeep, rx5_tkeep, rx4_tkeep,
+                         rx3_tkeep, rx2_tkeep, rx1_tkeep, rx0_tkeep};
+  assign mac_rx_tlast = {rx7_tlast, rx6_tlast, rx5_tlast, rx4_tlast,
+                         rx3_tlast, rx2_tlast, rx1_tlast, rx0_tlast};
+  assign mac_rx_tuser = {rx7_tuser, rx6_tuser, rx5_tuser, rx4_tuser,
+                         rx3_tuser, rx2_tuser, rx1_tuser, rx0_tuser};
+  assign mac_rx_tvalid = {rx7_tvalid, rx6_tvalid, rx5_tvalid, rx4_tvalid,
+                          rx3_tvalid, rx2_tvalid, rx1_tvalid, rx0_tvalid};
+  assign mac_tx_tready = {tx7_tready, tx6_tready, tx5_tready, tx4_tready,
+                          tx3_tready, tx2_tready, tx1_tready, tx0_tready};
+  assign port_rst_in_n = {port_rst_n_7, port_rst_n_6, port_rst_n_5, port_rst_n_4,
+                          port_rst_n_3, port_rst_n_2, port_rst_n_1, port_rst_n_0};
+
+  assign {rx7_tready, rx6_tready, rx5_tready, rx4_tready,
+          rx3_tready, rx2_tready, rx1_tready, rx0_tready} = mac_rx_tready;
+  assign {tx7_tdata, tx6_tdata, tx5_tdata, tx4_tdata,
+          tx3_tdata, tx2_tdata, tx1_tdata, tx0_tdata} = mac_tx_tdata;
+  assign {tx7_tkeep, tx6_tkeep, tx5_tkeep, tx4_tkeep,
+          tx3_tkeep, tx2_tkeep, tx1_tkeep, tx0_tkeep} = mac_tx_tkeep;
+  assign {tx7_tlast, tx6_tlast, tx5_tlast, tx4_tlast,
+          tx3_tlast, tx2_tlast, tx1_tlast, tx0_tlast} = mac_tx_tlast;
+  assign {tx7_tuser, tx6_tuser, tx5_tuser, tx4_tuser,
+          tx3_tuser, tx2_tuser, tx1_tuser, tx0_tuser} = mac_tx_tuser;
+  assign {tx7_tvalid, tx6_tvalid, tx5_tvalid, tx4_tvalid,
+          tx3_tvalid, tx2_tvalid, tx1_tvalid, tx0_tvalid} = mac_tx_tvalid;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_mac_slice
+    jam_mac_slice u_mac_slice (
+      .port_clk       (lane_port_clk[lane]),
+      .core_rst_n     (core_rst_n),
+      .port_rst_n     (port_rst_in_n[lane]),
+      .scan_mode      (scan_mode),
+      .rx_tdata       (mac_rx_tdata[lane]),
+      .rx_tkeep       (mac_rx_tkeep[lane]),
+      .rx_tlast       (mac_rx_tlast[lane]),
+      .rx_tuser       (mac_rx_tuser[lane]),
+      .rx_tvalid      (mac_rx_tvalid[lane]),
+      .rx_tready      (mac_rx_tready[lane]),
+      .tx_tdata       (mac_tx_tdata[lane]),
+      .tx_tkeep       (mac_tx_tkeep[lane]),
+      .tx_tlast       (mac_tx_tlast[lane]),
+      .tx_tuser       (mac_tx_tuser[lane]),
+      .tx_tvalid      (mac_tx_tvalid[lane]),
+      .tx_tready      (mac_tx_tready[lane]),
+      .lane_rx_tdata  (lane_rx_tdata[lane]),
+      .lane_rx_tkeep  (lane_rx_tkeep[lane]),
+      .lane_rx_tlast  (lane_rx_tlast[lane]),
+      .lane_rx_tuser  (lane_rx_tuser[lane]),
+      .lane_rx_tvalid (lane_rx_tvalid[lane]),
+      .lane_rx_tready (lane_rx_tready[lane]),
+      .lane_rx_admit  (lane_rx_admit[lane]),
+      .lane_tx_tdata  (lane_tx_tdata[lane]),
+      .lane_tx_tkeep  (lane_tx_tkeep[lane]),
+      .lane_tx_tlast  (lane_tx_tlast[lane]),
+      .lane_tx_tuser  (lane_tx_tuser[lane]),
+      .lane_tx_tvalid (lane_tx_tvalid[lane]),
+      .lane_tx_tready (lane_tx_tready[lane]),
+      .busy           (slice_busy[lane])
+    );
+  end
+
   // LANES
   // The top's own chains in scan bits 7:0 are stitched after synthesis.
   assign scan_out[7:0] = 8'h00;
@@ -379,26 +478,26 @@ module jam_top #(
   jam_lane u_lane0 (
     .core_clk        (lane_clk[0]),
     .port_clk        (lane_port_clk[0]),
-    .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_0),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[11:8]),
     .scan_out        (scan_out[11:8]),
-    .rx_tdata        (rx0_tdata),
-    .rx_tkeep        (rx0_tkeep),
-    .rx_tlast        (rx0_tlast),
-    .rx_tuser        (rx0_tuser),
-    .rx_tvalid       (rx0_tvalid),
-    .rx_tready       (rx0_tready),
-    .tx_tdata        (tx0_tdata),
-    .tx_tkeep        (tx0_tkeep),
-    .tx_tlast        (tx0_tlast),
-    .tx_tuser        (tx0_tuser),
-    .tx_tvalid       (tx0_tvalid),
-    .tx_tready       (tx0_tready),
+    .rx_tdata        (lane_rx_tdata[0]),
+    .rx_tkeep        (lane_rx_tkeep[0]),
+    .rx_tlast        (lane_rx_tlast[0]),
+    .rx_tuser        (lane_rx_tuser[0]),
+    .rx_tvalid       (lane_rx_tvalid[0]),
+    .rx_tready       (lane_rx_tready[0]),
+    .tx_tdata        (lane_tx_tdata[0]),
+    .tx_tkeep        (lane_tx_tkeep[0]),
+    .tx_tlast        (lane_tx_tlast[0]),
+    .tx_tuser        (lane_tx_tuser[0]),
+    .tx_tvalid       (lane_tx_tvalid[0]),
+    .tx_tready       (lane_tx_tready[0]),
     .rx_waiting      (rx_waiting[0]),
+    .rx_admit        (lane_rx_admit[0]),
     .st_addr         (st_addr[0]),
     .st_ce           (st_ce[0]),
     .st_we           (st_we[0]),
@@ -439,26 +538,26 @@ module jam_top #(
   jam_lane u_lane1 (
     .core_clk        (lane_clk[1]),
     .port_clk        (lane_port_clk[1]),
-    .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_1),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[15:12]),
     .scan_out        (scan_out[15:12]),
-    .rx_tdata        (rx1_tdata),
-    .rx_tkeep        (rx1_tkeep),
-    .rx_tlast        (rx1_tlast),
-    .rx_tuser        (rx1_tuser),
-    .rx_tvalid       (rx1_tvalid),
-    .rx_tready       (rx1_tready),
-    .tx_tdata        (tx1_tdata),
-    .tx_tkeep        (tx1_tkeep),
-    .tx_tlast        (tx1_tlast),
-    .tx_tuser        (tx1_tuser),
-    .tx_tvalid       (tx1_tvalid),
-    .tx_tready       (tx1_tready),
+    .rx_tdata        (lane_rx_tdata[1]),
+    .rx_tkeep        (lane_rx_tkeep[1]),
+    .rx_tlast        (lane_rx_tlast[1]),
+    .rx_tuser        (lane_rx_tuser[1]),
+    .rx_tvalid       (lane_rx_tvalid[1]),
+    .rx_tready       (lane_rx_tready[1]),
+    .tx_tdata        (lane_tx_tdata[1]),
+    .tx_tkeep        (lane_tx_tkeep[1]),
+    .tx_tlast        (lane_tx_tlast[1]),
+    .tx_tuser        (lane_tx_tuser[1]),
+    .tx_tvalid       (lane_tx_tvalid[1]),
+    .tx_tready       (lane_tx_tready[1]),
     .rx_waiting      (rx_waiting[1]),
+    .rx_admit        (lane_rx_admit[1]),
     .st_addr         (st_addr[1]),
     .st_ce           (st_ce[1]),
     .st_we           (st_we[1]),
@@ -499,26 +598,26 @@ module jam_top #(
   jam_lane u_lane2 (
     .core_clk        (lane_clk[2]),
     .port_clk        (lane_port_clk[2]),
-    .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_2),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[19:16]),
     .scan_out        (scan_out[19:16]),
-    .rx_tdata        (rx2_tdata),
-    .rx_tkeep        (rx2_tkeep),
-    .rx_tlast        (rx2_tlast),
-    .rx_tuser        (rx2_tuser),
-    .rx_tvalid       (rx2_tvalid),
-    .rx_tready       (rx2_tready),
-    .tx_tdata        (tx2_tdata),
-    .tx_tkeep        (tx2_tkeep),
-    .tx_tlast        (tx2_tlast),
-    .tx_tuser        (tx2_tuser),
-    .tx_tvalid       (tx2_tvalid),
-    .tx_tready       (tx2_tready),
+    .rx_tdata        (lane_rx_tdata[2]),
+    .rx_tkeep        (lane_rx_tkeep[2]),
+    .rx_tlast        (lane_rx_tlast[2]),
+    .rx_tuser        (lane_rx_tuser[2]),
+    .rx_tvalid       (lane_rx_tvalid[2]),
+    .rx_tready       (lane_rx_tready[2]),
+    .tx_tdata        (lane_tx_tdata[2]),
+    .tx_tkeep        (lane_tx_tkeep[2]),
+    .tx_tlast        (lane_tx_tlast[2]),
+    .tx_tuser        (lane_tx_tuser[2]),
+    .tx_tvalid       (lane_tx_tvalid[2]),
+    .tx_tready       (lane_tx_tready[2]),
     .rx_waiting      (rx_waiting[2]),
+    .rx_admit        (lane_rx_admit[2]),
     .st_addr         (st_addr[2]),
     .st_ce           (st_ce[2]),
     .st_we           (st_we[2]),
@@ -559,26 +658,26 @@ module jam_top #(
   jam_lane u_lane3 (
     .core_clk        (lane_clk[3]),
     .port_clk        (lane_port_clk[3]),
-    .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_3),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[23:20]),
     .scan_out        (scan_out[23:20]),
-    .rx_tdata        (rx3_tdata),
-    .rx_tkeep        (rx3_tkeep),
-    .rx_tlast        (rx3_tlast),
-    .rx_tuser        (rx3_tuser),
-    .rx_tvalid       (rx3_tvalid),
-    .rx_tready       (rx3_tready),
-    .tx_tdata        (tx3_tdata),
-    .tx_tkeep        (tx3_tkeep),
-    .tx_tlast        (tx3_tlast),
-    .tx_tuser        (tx3_tuser),
-    .tx_tvalid       (tx3_tvalid),
-    .tx_tready       (tx3_tready),
+    .rx_tdata        (lane_rx_tdata[3]),
+    .rx_tkeep        (lane_rx_tkeep[3]),
+    .rx_tlast        (lane_rx_tlast[3]),
+    .rx_tuser        (lane_rx_tuser[3]),
+    .rx_tvalid       (lane_rx_tvalid[3]),
+    .rx_tready       (lane_rx_tready[3]),
+    .tx_tdata        (lane_tx_tdata[3]),
+    .tx_tkeep        (lane_tx_tkeep[3]),
+    .tx_tlast        (lane_tx_tlast[3]),
+    .tx_tuser        (lane_tx_tuser[3]),
+    .tx_tvalid       (lane_tx_tvalid[3]),
+    .tx_tready       (lane_tx_tready[3]),
     .rx_waiting      (rx_waiting[3]),
+    .rx_admit        (lane_rx_admit[3]),
     .st_addr         (st_addr[3]),
     .st_ce           (st_ce[3]),
     .st_we           (st_we[3]),
@@ -619,26 +718,26 @@ module jam_top #(
   jam_lane u_lane4 (
     .core_clk        (lane_clk[4]),
     .port_clk        (lane_port_clk[4]),
-    .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_4),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[27:24]),
     .scan_out        (scan_out[27:24]),
-    .rx_tdata        (rx4_tdata),
-    .rx_tkeep        (rx4_tkeep),
-    .rx_tlast        (rx4_tlast),
-    .rx_tuser        (rx4_tuser),
-    .rx_tvalid       (rx4_tvalid),
-    .rx_tready       (rx4_tready),
-    .tx_tdata        (tx4_tdata),
-    .tx_tkeep        (tx4_tkeep),
-    .tx_tlast        (tx4_tlast),
-    .tx_tuser        (tx4_tuser),
-    .tx_tvalid       (tx4_tvalid),
-    .tx_tready       (tx4_tready),
+    .rx_tdata        (lane_rx_tdata[4]),
+    .rx_tkeep        (lane_rx_tkeep[4]),
+    .rx_tlast        (lane_rx_tlast[4]),
+    .rx_tuser        (lane_rx_tuser[4]),
+    .rx_tvalid       (lane_rx_tvalid[4]),
+    .rx_tready       (lane_rx_tready[4]),
+    .tx_tdata        (lane_tx_tdata[4]),
+    .tx_tkeep        (lane_tx_tkeep[4]),
+    .tx_tlast        (lane_tx_tlast[4]),
+    .tx_tuser        (lane_tx_tuser[4]),
+    .tx_tvalid       (lane_tx_tvalid[4]),
+    .tx_tready       (lane_tx_tready[4]),
     .rx_waiting      (rx_waiting[4]),
+    .rx_admit        (lane_rx_admit[4]),
     .st_addr         (st_addr[4]),
     .st_ce           (st_ce[4]),
     .st_we           (st_we[4]),
@@ -679,26 +778,26 @@ module jam_top #(
   jam_lane u_lane5 (
     .core_clk        (lane_clk[5]),
     .port_clk        (lane_port_clk[5]),
-    .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_5),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[31:28]),
     .scan_out        (scan_out[31:28]),
-    .rx_tdata        (rx5_tdata),
-    .rx_tkeep        (rx5_tkeep),
-    .rx_tlast        (rx5_tlast),
-    .rx_tuser        (rx5_tuser),
-    .rx_tvalid       (rx5_tvalid),
-    .rx_tready       (rx5_tready),
-    .tx_tdata        (tx5_tdata),
-    .tx_tkeep        (tx5_tkeep),
-    .tx_tlast        (tx5_tlast),
-    .tx_tuser        (tx5_tuser),
-    .tx_tvalid       (tx5_tvalid),
-    .tx_tready       (tx5_tready),
+    .rx_tdata        (lane_rx_tdata[5]),
+    .rx_tkeep        (lane_rx_tkeep[5]),
+    .rx_tlast        (lane_rx_tlast[5]),
+    .rx_tuser        (lane_rx_tuser[5]),
+    .rx_tvalid       (lane_rx_tvalid[5]),
+    .rx_tready       (lane_rx_tready[5]),
+    .tx_tdata        (lane_tx_tdata[5]),
+    .tx_tkeep        (lane_tx_tkeep[5]),
+    .tx_tlast        (lane_tx_tlast[5]),
+    .tx_tuser        (lane_tx_tuser[5]),
+    .tx_tvalid       (lane_tx_tvalid[5]),
+    .tx_tready       (lane_tx_tready[5]),
     .rx_waiting      (rx_waiting[5]),
+    .rx_admit        (lane_rx_admit[5]),
     .st_addr         (st_addr[5]),
     .st_ce           (st_ce[5]),
     .st_we           (st_we[5]),
@@ -739,26 +838,26 @@ module jam_top #(
   jam_lane u_lane6 (
     .core_clk        (lane_clk[6]),
     .port_clk        (lane_port_clk[6]),
-    .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_6),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[35:32]),
     .scan_out        (scan_out[35:32]),
-    .rx_tdata        (rx6_tdata),
-    .rx_tkeep        (rx6_tkeep),
-    .rx_tlast        (rx6_tlast),
-    .rx_tuser        (rx6_tuser),
-    .rx_tvalid       (rx6_tvalid),
-    .rx_tready       (rx6_tready),
-    .tx_tdata        (tx6_tdata),
-    .tx_tkeep        (tx6_tkeep),
-    .tx_tlast        (tx6_tlast),
-    .tx_tuser        (tx6_tuser),
-    .tx_tvalid       (tx6_tvalid),
-    .tx_tready       (tx6_tready),
+    .rx_tdata        (lane_rx_tdata[6]),
+    .rx_tkeep        (lane_rx_tkeep[6]),
+    .rx_tlast        (lane_rx_tlast[6]),
+    .rx_tuser        (lane_rx_tuser[6]),
+    .rx_tvalid       (lane_rx_tvalid[6]),
+    .rx_tready       (lane_rx_tready[6]),
+    .tx_tdata        (lane_tx_tdata[6]),
+    .tx_tkeep        (lane_tx_tkeep[6]),
+    .tx_tlast        (lane_tx_tlast[6]),
+    .tx_tuser        (lane_tx_tuser[6]),
+    .tx_tvalid       (lane_tx_tvalid[6]),
+    .tx_tready       (lane_tx_tready[6]),
     .rx_waiting      (rx_waiting[6]),
+    .rx_admit        (lane_rx_admit[6]),
     .st_addr         (st_addr[6]),
     .st_ce           (st_ce[6]),
     .st_we           (st_we[6]),
@@ -799,26 +898,26 @@ module jam_top #(
   jam_lane u_lane7 (
     .core_clk        (lane_clk[7]),
     .port_clk        (lane_port_clk[7]),
-    .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n_7),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[39:36]),
     .scan_out        (scan_out[39:36]),
-    .rx_tdata        (rx7_tdata),
-    .rx_tkeep        (rx7_tkeep),
-    .rx_tlast        (rx7_tlast),
-    .rx_tuser        (rx7_tuser),
-    .rx_tvalid       (rx7_tvalid),
-    .rx_tready       (rx7_tready),
-    .tx_tdata        (tx7_tdata),
-    .tx_tkeep        (tx7_tkeep),
-    .tx_tlast        (tx7_tlast),
-    .tx_tuser        (tx7_tuser),
-    .tx_tvalid       (tx7_tvalid),
-    .tx_tready       (tx7_tready),
+    .rx_tdata        (lane_rx_tdata[7]),
+    .rx_tkeep        (lane_rx_tkeep[7]),
+    .rx_tlast        (lane_rx_tlast[7]),
+    .rx_tuser        (lane_rx_tuser[7]),
+    .rx_tvalid       (lane_rx_tvalid[7]),
+    .rx_tready       (lane_rx_tready[7]),
+    .tx_tdata        (lane_tx_tdata[7]),
+    .tx_tkeep        (lane_tx_tkeep[7]),
+    .tx_tlast        (lane_tx_tlast[7]),
+    .tx_tuser        (lane_tx_tuser[7]),
+    .tx_tvalid       (lane_tx_tvalid[7]),
+    .tx_tready       (lane_tx_tready[7]),
     .rx_waiting      (rx_waiting[7]),
+    .rx_admit        (lane_rx_admit[7]),
     .st_addr         (st_addr[7]),
     .st_ce           (st_ce[7]),
     .st_we           (st_we[7]),

@@ -104,6 +104,17 @@ from = ["u_lane*.rx_waiting"]
 reason = "each lane's data-waiting flag leaves a port_clk register and enters the core domain only at its gate's two-stage wake synchronizer (u_wake_sync)"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["g_mac_slice[*].u_mac_slice.busy"]
+reason = "each lane's MAC-slice busy flag leaves a port_clk register and enters the core domain only at its gate's two-stage synchronizer (u_busy_sync), for the idle status"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "port_rst_n_*"]
+to = ["g_mac_slice[*].u_mac_slice.u_slice_rst_sync.reset_stage1", "g_mac_slice[*].u_mac_slice.u_slice_rst_sync.reset_stage2"]
+reason = "the MAC slices reset with their lane's FIFO port side: either reset is asserted asynchronously and released through the slices' synchronizer on the lane's port clock"
+
+[[crossing]]
 scheme = "reset"
 from = ["ctl_rst_n"]
 to = ["u_clkctl.u_ctl_rst_root_sync.reset_stage1", "u_clkctl.u_ctl_rst_root_sync.reset_stage2"]

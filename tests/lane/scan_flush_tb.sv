@@ -13,9 +13,8 @@ module scan_flush_tb;
   int errors = 0;
 
   jam_lane dut (
-    .core_clk        (1'b0),
-    .port_clk        (1'b0),
-    .scan_clk        (scan_clk),
+    .core_clk        (scan_clk),
+    .port_clk        (scan_clk),
     .core_rst_n      (1'b1),
     .port_rst_n      (1'b1),
     .scan_mode       (1'b1),

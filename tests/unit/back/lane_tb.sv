@@ -59,7 +59,6 @@ module lane_tb;
   jam_lane dut (
     .core_clk        (core_clk),
     .port_clk        (port_clk),
-    .scan_clk        (1'b0),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n),
     .scan_mode       (1'b0),

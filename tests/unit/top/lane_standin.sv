@@ -2,7 +2,6 @@
 module jam_lane (
   input  logic         core_clk,
   input  logic         port_clk,
-  input  logic         scan_clk,
   input  logic         core_rst_n,
   input  logic         port_rst_n,
   input  logic         scan_mode,
@@ -63,8 +62,8 @@ module jam_lane (
   logic rst_n;
   logic port_clk_sel;
   logic port_ready;
-  assign clk = scan_mode ? scan_clk : core_clk;
-  assign port_clk_sel = scan_mode ? scan_clk : port_clk;
+  assign clk = core_clk;
+  assign port_clk_sel = port_clk;
 
   always_ff @(posedge clk) rst_n <= core_rst_n;
   always_ff @(posedge port_clk_sel) port_ready <= core_rst_n && port_rst_n;

@@ -13,6 +13,8 @@ rtl/jam_stats.sv
 rtl/jam_regs.sv
 rtl/jam_lane_gate.sv
 rtl/jam_clkctl.sv
+rtl/jam_stream_slice.sv
+rtl/jam_mac_slice.sv
 rtl/jam_top.sv
 tests/unit/top/lane_standin.sv
 tests/unit/top/top_tb.sv

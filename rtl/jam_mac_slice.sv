@@ -1,0 +1,99 @@
+// Register slices of one lane's two MAC streams, on that lane's port clock.
+module jam_mac_slice (
+  input  logic         port_clk,
+  input  logic         core_rst_n,
+  input  logic         port_rst_n,
+  input  logic         scan_mode,
+
+  // MAC SIDE
+  input  logic [127:0] rx_tdata,
+  input  logic [15:0]  rx_tkeep,
+  input  logic         rx_tlast,
+  input  logic         rx_tuser,
+  input  logic         rx_tvalid,
+  output logic         rx_tready,
+  output logic [127:0] tx_tdata,
+  output logic [15:0]  tx_tkeep,
+  output logic         tx_tlast,
+  output logic         tx_tuser,
+  output logic         tx_tvalid,
+  input  logic         tx_tready,
+
+  // LANE SIDE
+  output logic [127:0] lane_rx_tdata,
+  output logic [15:0]  lane_rx_tkeep,
+  output logic         lane_rx_tlast,
+  output logic         lane_rx_tuser,
+  output logic         lane_rx_tvalid,
+  input  logic         lane_rx_tready,
+  input  logic         lane_rx_admit,
+  input  logic [127:0] lane_tx_tdata,
+  input  logic [15:0]  lane_tx_tkeep,
+  input  logic         lane_tx_tlast,
+  input  logic         lane_tx_tuser,
+  input  logic         lane_tx_tvalid,
+  output logic         lane_tx_tready,
+
+  output logic         busy              // a beat held in either slice
+);
+
+  // RESET
+  // The slices reset with the lane's FIFO port side, on either reset, and
+  // drop the beats they hold.
+  logic slice_rst_in_n;
+  logic slice_rst_n;
+
+  assign slice_rst_in_n = core_rst_n && port_rst_n;
+
+  jam_rst_sync u_slice_rst_sync (
+    .clk        (port_clk),
+    .rst_n      (slice_rst_in_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (slice_rst_n)
+  );
+
+  logic rx_holding;
+  logic tx_holding;
+
+  // INGRESS
+  // The lane's port side leaves reset after the slice, and keeps rx_tready
+  // low through its bank clear, so the MAC is refused until the lane has
+  // been ready once. Frames are admitted here, against the lane-enable bit
+  // as the lane's port side sees it, because the slice takes beats before
+  // the lane does.
+  jam_stream_slice #(.WIDTH(146), .WAIT_FOR_READY(1'b1), .ADMIT_FRAMES(1'b1)) u_rx_slice (
+    .clk       (port_clk),
+    .rst_n     (slice_rst_n),
+    .in_data   ({rx_tuser, rx_tlast, rx_tkeep, rx_tdata}),
+    .in_valid  (rx_tvalid),
+    .in_last   (rx_tlast),
+    .in_ready  (rx_tready),
+    .admit     (lane_rx_admit),
+    .out_data  ({lane_rx_tuser, lane_rx_tlast, lane_rx_tkeep, lane_rx_tdata}),
+    .out_valid (lane_rx_tvalid),
+    .out_ready (lane_rx_tready),
+    .holding   (rx_holding)
+  );
+
+  // EGRESS
+  jam_stream_slice #(.WIDTH(146), .WAIT_FOR_READY(1'b0), .ADMIT_FRAMES(1'b0)) u_tx_slice (
+    .clk       (port_clk),
+    .rst_n     (slice_rst_n),
+    .in_data   ({lane_tx_tuser, lane_tx_tlast, lane_tx_tkeep, lane_tx_tdata}),
+    .in_valid  (lane_tx_tvalid),
+    .in_last   (lane_tx_tlast),
+    .in_ready  (lane_tx_tready),
+    .admit     (1'b1),
+    .out_data  ({tx_tuser, tx_tlast, tx_tkeep, tx_tdata}),
+    .out_valid (tx_tvalid),
+    .out_ready (tx_tready),
+    .holding   (tx_holding)
+  );
+
+  // BUSY
+  // Beats held here keep the lane from reading as idle.
+  always_ff @(posedge port_clk) begin
+    busy <= rx_holding || tx_holding;
+  end
+
+endmodule
