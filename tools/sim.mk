@@ -17,5 +17,5 @@ sim_verilator_build = $(VERILATOR) $(VERILATOR_FLAGS) -j $(SIM_BUILD_JOBS) --top
 # $(call sim_verilator_run,TOP,OBJ_DIR,PLUSARGS): one run of the compiled bench
 sim_verilator_run = $(2)/V$(1) $(3)
 
-# $(call sim_poppy_run,TOP,FILE_LIST,PLUSARGS,CACHE_DIR): four-state compile and run in one step
-sim_poppy_run = $(POPPY) sim $(POPPY_FLAGS) --cache $(4) --top $(1) -f $(2) $(3)
+# $(call sim_four_state_run,TOP,FILE_LIST,PLUSARGS,CACHE_DIR): four-state compile and run in one step
+sim_four_state_run = $(POPPY) sim $(POPPY_FLAGS) --cache $(4) --top $(1) -f $(2) $(3)

@@ -134,4 +134,4 @@ EQUIV_WALL_S ?= 1800
 # FOUR-STATE SIMULATION
 # $(call sim_four_state,TOP,FILE_LIST,PLUSARGS,CACHE_DIR), for the layout's own
 # checks; tools/sim.mk holds the command line.
-sim_four_state = $(call sim_poppy_run,$(1),$(2),$(3),$(4))
+sim_four_state = $(call sim_four_state_run,$(1),$(2),$(3),$(4))
