@@ -92,8 +92,33 @@ are low from the second edge of a port reset until its release, that no rx
 beat is taken in the 256 core cycles after the core reset, that a tx beat stays unchanged until taken,
 that ``tkeep`` has the specified form, and that ``rx_tready`` and the tx
 outputs never move while their port clock is low (they come from registers).
-The MAC fills bytes outside ``tkeep`` with noise and, in the workload and the
-paused-beat case, toggles ``tuser`` on beats before the last.
+The MAC fills bytes outside ``tkeep`` with noise and, in the workload, the
+throttle case and the paused-beat case, toggles ``tuser`` on beats before the
+last.
+
+The MAC holds ``tx_tready`` high, holds it low, sets it at random with a given
+probability, or drives it from a fixed shape of one value per port cycle
+(``10``, ``110``, or runs of high and low), which each lane starts at its own
+phase. While a shape or a random level runs, the 1.5 us bound on a delayed
+frame is not checked on that lane. The throttle case adds three checks on
+every lane:
+
+* While the lane holds at least 64 beats that it has taken on rx and not yet
+  sent on tx, every rising edge with ``tx_tready`` high must carry a beat. The
+  ingress FIFO and the pipeline ahead of the bypass ring hold fewer than 64,
+  so some of these beats are waiting for egress.
+* In the 200 port cycles after the shapes end, with ``tx_tready`` held high,
+  the lane must send a beat in every cycle.
+* Every frame is forwarded at its own length, so the beats sent on tx must
+  equal the beats taken on rx. A beat lost or repeated inside a frame also
+  fails the frame's comparison.
+
+An edit of the egress that leaves ``tx_tvalid`` low for one cycle after every
+cycle of ``tx_tready`` low, and loses no beat, passes the workload and every
+frame comparison. The throttle case fails it on every lane, at 139 to 141
+edges with a backlog and in the first cycle of the steady window. Under ``10``
+alone such a gap always falls on a low cycle, which is why the other shapes
+are run.
 
 Idle is judged from lone frames. A lane may read idle only in an
 ``IDLE_STATUS`` read accepted at least 8 ns after its last tx beat, and must read
@@ -259,23 +284,34 @@ Runs
        and 3 (``rx_tready`` must fall), delayed frames under back-pressure;
        IPv6, VLAN tags, bad ICRC, bad FCS and ``tuser`` mixed in, so that
        stalls meet every CRC patch
+   * - ``+test=throttle``
+     - minimum frames at full rate on all eight lanes, three queue pairs a
+       lane with offsets, runs of five back-to-back frames of one queue pair,
+       a PSN wrap, requests and responses, while ``tx_tready`` follows
+       ``10`` for 500 port cycles, ``110`` for 300 and low runs of 1 to 5
+       cycles for 440, each lane at its own phase; then 200 port cycles with
+       ``tx_tready`` high
    * - ``+test=core_reset``
-     - ``core_rst_n`` in mid-traffic on all lanes with a state read pending;
+     - ``core_rst_n`` in mid-traffic on all lanes, with ``tx_tready``
+       toggling every port cycle and a state read pending;
        a register read and an rx frame in the first cycle after; the bank
        clear (R7), zeroed entries and counters; a second core reset with the
        lanes idle and no state access, a frame offered during its bank clear
        and a lane enabled after it (S5)
    * - ``+test=ctl_reset``
-     - ``ctl_rst_n`` in mid-traffic with a state write in flight (it lands
+     - ``ctl_rst_n`` in mid-traffic, with ``tx_tready`` toggling every port
+       cycle on all lanes and a state write in flight (it lands
        whole or not at all); AXI4-Lite idle during it; a read and a write in
        the first cycle after; register reset values; lanes finish their frames
        and admit none until enabled; counters and entries kept
    * - ``+test=port_reset``
      - each ``port_rst_n_<N>`` alone, staggered over the eight lanes, cutting
-       a 1086-byte frame after 40 beats; even lanes hold egress so the cut
-       frame must leave; two delayed frames in the ring through the reset
-       must leave whole; the next frame offered in the first cycle after; the
-       cut frame's state update stands; a register read right after; then
+       a 1086-byte frame after 40 beats, with ``tx_tready`` toggling every
+       port cycle through the reset; even lanes hold egress until 12 port
+       cycles before the reset, so the cut frame must leave; two delayed frames
+       in the ring through the reset must leave whole; the next frame offered
+       in the first cycle after; the cut frame's state update stands; a
+       register read right after; then
        each port reset alone on a lane idle with its gate closed, for 3 and
        for 40 port cycles, with and without a frame right after (S4)
    * - ``+test=model``
@@ -326,6 +362,10 @@ Figures
    * - ``delay_line_rate_pct``
      - delay
      - the same over 1200 beats with delayed frames released among them
+   * - ``throttle_line_rate_pct``
+     - throttle
+     - beats sent on all eight tx ports in the 200 port cycles of
+       ``tx_tready`` high after the shapes, as a percentage of those cycles
    * - ``state_access_ns_max``
      - model
      - longest state access under back-to-back frames, from the write's
@@ -335,7 +375,8 @@ Figures
      - core cycles simulated
 
 The window opens once every lane has taken 160 beats and lasts 1500 port
-cycles (1.86 us). On the RTL the workload gives 100.000%.
+cycles (1.86 us). On the RTL the workload and the throttle case both give
+100.000%.
 
 Running
 -------
@@ -353,47 +394,51 @@ Logs are in ``build/tb/``. The simulator command lines are in ``tools/sim.mk``.
      - Verilator, s
    * - workload
      - 7416
-     - 3.6
+     - 3.8
    * - rules
      - 9346
-     - 3.3
+     - 2.9
    * - crc
      - 7384
-     - 3.2
+     - 2.8
    * - regs
      - 12772
-     - 5.5
-   * - core_reset
-     - 8294
-     - 4.2
-   * - ctl_reset
-     - 7009
      - 4.3
+   * - core_reset
+     - 8444
+     - 3.1
+   * - ctl_reset
+     - 7029
+     - 2.6
    * - port_reset
-     - 8602
-     - 4.2
+     - 8622
+     - 2.4
    * - enable
      - 11318
-     - 4.3
+     - 5.1
    * - delay
      - 5536
-     - 2.5
+     - 2.0
    * - backpressure
      - 6040
-     - 3.3
+     - 2.1
+   * - throttle
+     - 6512
+     - 3.0
    * - model
      - 11392
-     - 4.4
+     - 3.9
 
-The times are the CPU seconds of each run in the sign-off bench check, taken
-with the machine loaded by other jobs (load average 4 to 8 on 15 cores), at
-1.6 to 2.8 us of simulated time per second. All eleven runs took 43 s
-together, over the 40 s allowed, and the check passed with a note. The same
-check on the bench before the closed-gate cases took 36 s under a similar
-load, and 27.5 s on a quieter machine. The closed-gate cases add 5,400 core
-cycles, 6% of the total, and 2 to 3.5 s in these checks, so a quiet machine
-should give about 30 s. Runs from one check to the next vary by up to 20%
-under load.
+The times are the CPU seconds of each run in the sign-off bench check on the
+RTL before the MAC register slices (commit 7700eda), taken with the machine
+loaded by other jobs (load average 4 to 6 on 15 cores), at 2.0 to 3.7 us of
+simulated time per second. All twelve runs took 37.8 s together, within the
+40 s allowed, and the check passed with no note. The
+throttle case and the toggling in the reset cases add 6,700 core cycles, 7% of
+the total. Under a load of 13 to 17 the same runs took 74 s in ``make
+bench-verilator``, and runs from one check to the next vary by up to 20% under
+load. With the slices (commit e8c6575) all twelve runs pass, and each takes
+between 166 fewer and 106 more core cycles than the table gives.
 
 On the RTL the eleven runs reach 99.7% of its lines (1294 of 1298) and 99.1%
 of its branches (629 of 635), as the sign-off coverage check counts them.
@@ -500,8 +545,10 @@ Open points
   whose port side took the reset straight from the port, but not in the
   four-state simulator.
 * The specification gives no minimum width for a port reset, no time from a
-  ``LANE_ENABLE`` write to the lane taking a first beat, and no forwarding
-  latency. The bounds of the closed-gate cases above are the bench's own.
+  ``LANE_ENABLE`` write to the lane taking a first beat, no forwarding
+  latency and no depth of the lane's buffers. The bounds of the closed-gate
+  cases above and the 64-beat backlog of the throttle case are the bench's
+  own.
 * Where the specification does not say which side of a FIFO counts an event,
   the bench holds ``rx_frames`` and ``tx_frames`` to a range around port
   resets rather than a value.

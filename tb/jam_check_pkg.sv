@@ -16,6 +16,10 @@ package jam_check_pkg;
   localparam realtime ADMIT_BOUND  = 300.0;
   localparam realtime RELEASE_SLACK = 1500.0;
   localparam int      MAX_REPORTS  = 40;
+  // Beats taken on rx and not yet sent on tx beyond which some must be waiting for
+  // egress: more than the ingress FIFO and the pipeline ahead of the bypass ring hold.
+  // A bench bound, since the specification gives no depth or latency.
+  localparam int      BACKLOG_BEATS = 64;
 
   // A frame queued for an rx port
   class jam_item;
@@ -133,6 +137,18 @@ package jam_check_pkg;
   longint        tx_offers [LANES];        // port cycles with tx_tvalid not low
   int            tx_ready_pct [LANES];
   bit            tx_hold [LANES];
+  bit            tx_pattern [LANES][$];    // tx_tready for the coming port cycles, ahead of tx_ready_pct
+  bit            tx_pattern_repeat [LANES];
+  bit            tx_free_before [LANES];
+  longint        tx_beats [LANES];         // beats taken on tx outside reset
+  int            tx_window_left [LANES];   // steady port cycles still to count once the pattern ends
+  longint        tx_window_cycles [LANES];
+  longint        tx_window_beats [LANES];
+  bit            ready_watch [LANES];
+  longint        ready_backlog [LANES];    // tx_tready high with a backlog in the lane
+  longint        ready_unused [LANES];     // of those, with no beat taken
+  realtime       ready_unused_first [LANES];
+  longint        backlog_max [LANES];
   realtime       core_release = -1.0e9;
   int            count_low_slack [LANES][16];
   int            count_high_slack [LANES][16];
@@ -154,6 +170,18 @@ package jam_check_pkg;
       tx_offers[n] = 0;
       tx_ready_pct[n] = 100;
       tx_hold[n] = 1'b0;
+      tx_pattern[n].delete();
+      tx_pattern_repeat[n] = 1'b0;
+      tx_free_before[n] = 1'b1;
+      tx_beats[n] = 0;
+      tx_window_left[n] = 0;
+      tx_window_cycles[n] = 0;
+      tx_window_beats[n] = 0;
+      ready_watch[n] = 1'b0;
+      ready_backlog[n] = 0;
+      ready_unused[n] = 0;
+      ready_unused_first[n] = -1.0;
+      backlog_max[n] = 0;
       rx_busy[n] = 1'b0;
       cut_required[n] = 1'b0;
       cut_seen[n] = 0;
@@ -176,6 +204,32 @@ package jam_check_pkg;
 
   function automatic int random_below(int limit);
     return int'(random32() % limit);
+  endfunction
+
+  // TX_TREADY SHAPES
+  // A shape is a string of 1 and 0, one per port cycle, started at character
+  // phase. With no cycle count it repeats until tx_steady; otherwise it is
+  // queued behind the shapes before it for that many cycles.
+  function automatic void tx_shape(int n, string shape, int phase, int cycles = 0);
+    int at = phase % shape.len();
+    if (tx_pattern[n].size() == 0) tx_free_before[n] = board[n].tx_free;
+    tx_pattern_repeat[n] = (cycles == 0);
+    if (cycles == 0) tx_pattern[n].delete();
+    for (int i = 0; i < ((cycles == 0) ? shape.len() : cycles); i++) begin
+      tx_pattern[n].push_back(shape[at] == "1");
+      at = (at + 1) % shape.len();
+    end
+    board[n].tx_free = 1'b0;
+  endfunction
+
+  function automatic void tx_toggle(int n);
+    tx_shape(n, "10", n);
+  endfunction
+
+  function automatic void tx_steady(int n);
+    if (tx_pattern[n].size() > 0) board[n].tx_free = tx_free_before[n];
+    tx_pattern[n].delete();
+    tx_pattern_repeat[n] = 1'b0;
   endfunction
 
   function automatic longint core_cycle();

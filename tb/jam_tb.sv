@@ -1618,6 +1618,87 @@ package jam_bench_pkg;
       end
     endtask
 
+    // Minimum frames at full rate on every lane while tx_tready follows fixed shapes,
+    // each lane at its own phase, then a window of tx_tready high
+    task test_throttle();
+      string shapes [3] = '{"10", "110", "1011001000110000100000"};
+      int    lengths [3] = '{500, 300, 440};
+      int    FRAMES = 270;
+      int    WINDOW = 200;
+      int    req_psn [8][3];
+      int    rsp_psn [8][3];
+      longint sent = 0;
+      longint window = 0;
+      bit    watching = 1'b1;
+
+      bring_up();
+      for (int n = 0; n < 8; n++) begin
+        for (int k = 0; k < 3; k++) begin
+          req_psn[n][k] = (k == 1) ? (24'hFFFFF0 + n) : (500 * (k + 1) + 11 * n);
+          rsp_psn[n][k] = 24'h200000 + 1024 * k + n;
+          st_write(n, 8'h50 + k, plain_entry(qp_of(n, 8'h50 + k, k), req_psn[n][k],
+                                             24'h020000 * (k + 1) + n, 24'h000500 + 16 * k + n));
+        end
+      end
+      set_enable(8'hFF);
+
+      // Runs of five frames on one queue pair among random ones
+      for (int n = 0; n < 8; n++) begin
+        for (int i = 0; i < FRAMES; i++) begin
+          int k = (i % 12 < 5) ? 0 : random_below(3);
+          if (k != 0 && random_below(4) == 0) begin
+            send(n, roce(n, OP_READ_RSP_MIDDLE, qp_of(n, 8'h50 + k, k), rsp_psn[n][k], 2), 0, 0, 1'b1);
+            rsp_psn[n][k] = (rsp_psn[n][k] + 1) & 24'hFFFFFF;
+          end else begin
+            send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h50 + k, k), req_psn[n][k], 2), 0, 0, 1'b1);
+            req_psn[n][k] = (req_psn[n][k] + 1) & 24'hFFFFFF;
+          end
+        end
+      end
+
+      // 10, 110, then low runs of 1 to 5 cycles
+      for (int n = 0; n < 8; n++) begin
+        tx_shape(n, shapes[0], n, lengths[0]);
+        tx_shape(n, shapes[1], n, lengths[1]);
+        tx_shape(n, shapes[2], 3 * n, lengths[2]);
+        tx_window_left[n] = WINDOW;
+        ready_watch[n] = 1'b1;
+      end
+      while (watching) begin
+        #(20.0);
+        watching = 1'b0;
+        for (int n = 0; n < 8; n++) if (tx_pattern[n].size() > 0 || tx_window_left[n] > 0) watching = 1'b1;
+      end
+      #(2.0 * PORT_PERIOD);
+
+      for (int n = 0; n < 8; n++) begin
+        ready_watch[n] = 1'b0;
+        sent += tx_window_beats[n];
+        window += tx_window_cycles[n];
+        note($sformatf("lane %0d: %0d edges with tx_tready high and a backlog, at most %0d beats inside, %0d rx beats taken, %0d refused",
+                       n, ready_backlog[n], backlog_max[n], rx_beats[n], rx_stalls[n]));
+        if (!rx_busy[n]) fail($sformatf("lane %0d ran out of frames before the steady window ended; the case proves nothing", n));
+        if (ready_backlog[n] < 600) fail($sformatf("lane %0d held a backlog at only %0d edges with tx_tready high", n, ready_backlog[n]));
+        if (ready_unused[n] != 0) begin
+          fail($sformatf("lane %0d: no beat at %0d of %0d edges with tx_tready high and a backlog, the first at %0.3f ns",
+                         n, ready_unused[n], ready_backlog[n], ready_unused_first[n]));
+        end
+        if (tx_window_beats[n] != tx_window_cycles[n] || tx_window_cycles[n] != WINDOW) begin
+          fail($sformatf("lane %0d sent %0d beats in %0d steady port cycles after the throttling", n,
+                         tx_window_beats[n], tx_window_cycles[n]));
+        end
+      end
+      $display("FIGURE throttle_line_rate_pct %0.3f", 100.0 * sent / window);
+
+      // Every beat taken on rx leaves once, since every frame is forwarded at its own length
+      drain("throttle");
+      for (int n = 0; n < 8; n++) begin
+        if (tx_beats[n] != rx_beats[n]) fail($sformatf("lane %0d: %0d beats taken on rx, %0d sent on tx", n, rx_beats[n], tx_beats[n]));
+      end
+      check_all_counters("throttle");
+      for (int n = 0; n < 8; n++) for (int k = 0; k < 2; k++) st_expect(n, 8'h50 + k, "throttle");
+    endtask
+
     // Traffic used by the reset cases: a queue pair with offsets and one with a delay rule
     task program_reset_traffic(int frames, int delay_every);
       for (int n = 0; n < 8; n++) begin
@@ -1644,6 +1725,7 @@ package jam_bench_pkg;
       bit pending_done = 1'b0;
       bring_up();
       program_reset_traffic(250, 10);
+      for (int n = 0; n < 8; n++) tx_toggle(n);
       wait_lane_beats(0, 500);
 
       #(0.37);
@@ -1675,6 +1757,7 @@ package jam_bench_pkg;
       if (status[0] !== 1'b0) fail("ST_STATUS read in the first cycle after the core reset shows the clear done");
       wait_bank_clear(released);
       while (!pending_done) #(10.0);
+      for (int n = 0; n < 8; n++) tx_steady(n);
 
       drain("after the core reset");
       check_all_counters("after the core reset");
@@ -1795,6 +1878,7 @@ package jam_bench_pkg;
       bring_up();
       axi_write(A_UDP_PORT, 32'd4791);
       program_reset_traffic(300, 8);
+      for (int n = 0; n < 8; n++) tx_toggle(n);
       for (int n = 0; n < 8; n++) begin
         for (int k = 0; k < 4; k++) axi_write(a_st_data(n, k), 32'hA5A5_0000 + 32'(n * 4 + k));
       end
@@ -1854,6 +1938,7 @@ package jam_bench_pkg;
         if (!rx_busy[n]) fail($sformatf("lane %0d ran out of frames before the check; the case proves nothing", n));
       end
       reg_expect(A_IDLE_STATUS, 32'hF0, 32'hF0, "lanes 4 to 7 idle after the register reset");
+      for (int n = 0; n < 8; n++) tx_steady(n);
       set_enable(8'hFF);
       drain("after the register reset");
       check_all_counters("after the register reset");
@@ -1895,6 +1980,7 @@ package jam_bench_pkg;
       end
       while (finished < 8) #(20.0);
       drain("port resets");
+      for (int n = 0; n < 8; n++) tx_steady(n);
       for (int n = 0; n < 8; n++) begin
         if (cut_required[n] && cut_seen[n] == 0) fail($sformatf("lane %0d: the cut frame never left", n));
         st_expect(n, 8'h12, "update of the cut frame stands");
@@ -1989,13 +2075,16 @@ package jam_bench_pkg;
       end
     endtask
 
-    // Even lanes hold egress, so that the cut frame waits whole in the bypass ring
+    // Every lane toggles tx_tready through its reset. Even lanes hold egress until
+    // 12 port cycles before it, so that the cut frame waits whole in the bypass ring
+    // behind the frames that egress is sending.
     task reset_one_port(int n);
       logic [31:0] value;
       longint start;
       tx_hold[n] = (n % 2 == 0);
       cut_required[n] = (n % 2 == 0);
       board[n].tx_free = 1'b0;
+      if (n % 2 == 1) tx_toggle(n);
       start = rx_beats[n];
       // Two delayed frames sit in the ring through the reset
       send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h13), 0, 2));
@@ -2004,6 +2093,9 @@ package jam_bench_pkg;
       for (int i = 0; i < 6; i++) send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h10), psn_next(n), 2 + 16 * (i % 2)));
       send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h12), 0, 1024));
       for (int i = 0; i < 5; i++) send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h10), psn_next(n), 2));
+      wait_lane_beats(n, start + 27 + 28);
+      tx_toggle(n);
+      tx_hold[n] = 1'b0;
       wait_lane_beats(n, start + 27 + 40);
 
       #(0.41);
@@ -2020,7 +2112,6 @@ package jam_bench_pkg;
       join
       if (value !== 32'hFF) fail($sformatf("LANE_ENABLE read after port reset %0d gave %08h", n, value));
       #(60.0);
-      tx_hold[n] = 1'b0;
     endtask
 
     int plain_psn_of [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
@@ -2271,6 +2362,7 @@ package jam_bench_pkg;
         "enable":       test_enable();
         "delay":        test_delay();
         "backpressure": test_backpressure();
+        "throttle":     test_throttle();
         "core_reset":   test_reset_core();
         "ctl_reset":    test_reset_ctl();
         "port_reset":   test_reset_port();

@@ -43,6 +43,7 @@ module jam_tb_port #(
   logic [15:0] tx_keep_seen = '0;
   logic        tx_last_seen = 1'b0;
   logic        tx_user_seen = 1'b0;
+  bit          window_edge = 1'b0;   // the coming edge is one of the steady window's
 
   initial begin
     rx_tdata = '0;
@@ -143,6 +144,21 @@ module jam_tb_port #(
     if (taken && armed && reset_history[1] && reset_history[2]) begin
       fail($sformatf("lane %0d: tx beat sent while the lane was in reset", LANE));
     end
+    // Beat, window and backlog counts
+    if (taken && !in_reset) tx_beats[LANE]++;
+    if (window_edge) begin
+      tx_window_cycles[LANE]++;
+      if (taken && !in_reset) tx_window_beats[LANE]++;
+    end
+    if (ready_watch[LANE] && rx_beats[LANE] - tx_beats[LANE] > backlog_max[LANE]) backlog_max[LANE] = rx_beats[LANE] - tx_beats[LANE];
+    if (ready_watch[LANE] && tx_tready && !in_reset && rx_beats[LANE] - tx_beats[LANE] >= BACKLOG_BEATS) begin
+      ready_backlog[LANE]++;
+      if (!taken) begin
+        if (ready_unused[LANE] == 0) ready_unused_first[LANE] = $realtime;
+        ready_unused[LANE]++;
+      end
+    end
+
     // A frame that ends as a reset hits is lost with the expectations the reset cleared
     if (taken && in_reset) begin
       collecting = null;
@@ -183,9 +199,22 @@ module jam_tb_port #(
     tx_keep_seen = tx_tkeep;
     tx_last_seen = tx_tlast;
     tx_user_seen = tx_tuser;
-    if (tx_hold[LANE]) tx_tready = 1'b0;
-    else if (tx_ready_pct[LANE] >= 100) tx_tready = 1'b1;
-    else tx_tready = (random_below(100) < tx_ready_pct[LANE]);
+    window_edge = 1'b0;
+    if (tx_hold[LANE]) begin
+      tx_tready = 1'b0;
+    end else if (tx_pattern[LANE].size() > 0) begin
+      tx_tready = tx_pattern[LANE].pop_front();
+      if (tx_pattern_repeat[LANE]) tx_pattern[LANE].push_back(tx_tready);
+      else if (tx_pattern[LANE].size() == 0) board[LANE].tx_free = tx_free_before[LANE];
+    end else if (tx_window_left[LANE] > 0) begin
+      tx_tready = 1'b1;
+      window_edge = 1'b1;
+      tx_window_left[LANE]--;
+    end else if (tx_ready_pct[LANE] >= 100) begin
+      tx_tready = 1'b1;
+    end else begin
+      tx_tready = (random_below(100) < tx_ready_pct[LANE]);
+    end
   endfunction
 
   // Outputs come from registers on the rising edge, so none may move while the clock is low

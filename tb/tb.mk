@@ -8,7 +8,7 @@ TB_DIR      := $(BUILD)/tb
 TB_TOP      := jam_tb
 TB_PERIOD   := 1.0
 TB_SOURCES  := tb/jam_frame_pkg.sv tb/jam_model_pkg.sv tb/jam_check_pkg.sv tb/jam_tb_port.sv tb/jam_tb.sv
-TB_RUNS     := workload rules crc regs enable delay backpressure core_reset ctl_reset port_reset model
+TB_RUNS     := workload rules crc regs enable delay backpressure throttle core_reset ctl_reset port_reset model
 TB_MODELS   := $(sort $(wildcard tb/models/*.v))
 
 # File lists and runs come from the design description once it exists, so that
@@ -48,7 +48,7 @@ bench-sim: $(TB_DIR)/files.f
 	@mkdir -p $(TB_DIR)/sim
 	@status=0; for run in $(TB_RUNS); do \
 	  log=$(TB_DIR)/sim/$$run.log; \
-	  $(call sim_poppy_run,$(TB_TOP),$<,+test=$$run +period_ns=$(TB_PERIOD),$(TB_DIR)/sim/cache) > $$log 2>&1; \
+	  $(call sim_four_state_run,$(TB_TOP),$<,+test=$$run +period_ns=$(TB_PERIOD),$(TB_DIR)/sim/cache) > $$log 2>&1; \
 	  if grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then \
 	    status=1; printf '%-14s FAIL  %s\n' $$run $$log; \
 	  else printf '%-14s pass\n' $$run; fi; \
