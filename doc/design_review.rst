@@ -170,6 +170,74 @@ that covers it. The results, with the runs they come from, follow the table.
        only admits new frames on the port side.
      - bench ``+test=enable`` (enable cleared during the wake)
 
+Change C1
+---------
+
+After the RTL freeze, the routed top carried some 38,000 hold buffers on its
+MAC inputs and failed setup by 178.8 ps when read flat, and the shift mode
+failed hold across every lane edge (runs/signoff-3.rst). Change C1 puts a
+register slice with a skid register on each MAC stream in the top, on the
+lane's port clock, and selects ``scan_clk`` once at each clock's entry in the
+top. Before its RTL, the change was given with the requirements and the plan
+alone to a reviewer who had no part in it, to break it by concrete cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1-1
+     - A lane's enable bit is clear. The rx slice takes the first two beats of
+       the next frame before the lane refuses it, then holds ``rx<N>_tready``
+       low in mid-frame until the bit is set again.
+     - high
+     - The rx slice admits frames at the edge that takes the previous frame's
+       last beat, from the bit as the lane's port side sees it (new lane
+       output ``rx_admit``), and the lane takes every beat the slice passes on.
+       A second copy of the bit in the top would race the lane's.
+     - bench ``+test=enable``, ``+test=ctl_reset``
+   * - C1-2
+     - The MAC holds ``tx<N>_tready`` low after the lane has handed over a
+       frame's end. ``IDLE_STATUS`` reads idle while the tx slice still holds
+       the last two beats, and a reset on that idle cuts the frame.
+     - medium
+     - A beat held in either slice keeps the lane from reading as idle, through
+       a synchronizer beside the lane's gate.
+     - bench ``+test=throttle``, ``+test=enable``
+   * - C1-3
+     - In the shift mode ``ctl_clk`` bypasses the divider flop, so its tree is
+       25 to 34 ps (FF) earlier against the core trees than in the functional
+       mode, which the register-block-to-lane hold paths lose.
+     - medium
+     - The ctl_clk select's scan input takes a branch of its own, delayed by
+       the divider's share in the clock stage.
+     - top sign-off hold in ``shift`` at FF; flat timing in ``shift``
+   * - C1-4
+     - The interface document no longer says what the ports do: one more port
+       cycle each way, up to two beats each way held in the top, beats that a
+       reset discards outside the lane.
+     - low
+     - Streams, back-pressure, lane enable, resets and lane ports amended.
+     - bench ``+test=port_reset``, ``+test=core_reset``
+   * - C1-5
+     - The plan's strip budget counted 300 select cells and 918 um2 a lane. The
+       slices need about 590 select cells and the rows give about 790 um2, so
+       the strip is nearly half full.
+     - low
+     - Figures corrected in the plan; the outline is unchanged.
+     - floorplan check on the placed top
+
+The reviewer also worked these cases through the change and found them to
+hold: line rate with ``tready`` toggling every cycle on either side, each
+port and core reset alone and the first beat after it, the MAC budgets
+(644 ps in, 704 ps out), the lane edge at SS and FF, skew within each port
+clock, the shift mode's core and port trees, and the scan chain through the
+slices.
+
 Results
 -------
 

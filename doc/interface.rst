@@ -123,6 +123,13 @@ A transfer takes place at a rising edge of the port clock where ``tvalid`` and
 registers. The MAC may lower ``rx<N>_tvalid`` between beats of a frame, and may
 lower ``tx<N>_tready`` at any time.
 
+Each stream passes a register slice in the top, on the lane's port clock,
+between its ports and the lane. A slice holds up to two beats, adds one port
+cycle of latency and moves one beat per cycle while its downstream side is
+ready, however ``tready`` toggles. The rx slice admits frames (see *Lane
+enable and idle*), and takes no beat after a reset until the lane has shown
+``rx_tready`` high once.
+
 Each lane accepts one beat per port cycle, and a minimum frame (4 beats) every
 4 port cycles, including back-to-back frames of one queue pair, whenever no
 condition listed under *Back-pressure* holds.
@@ -347,9 +354,7 @@ Back-pressure
 * while lane N's port side or core side is in reset, and for the 256 cycles of
   the bank clear after the core reset,
 * from a first beat while the lane-enable bit is clear (the frame in progress is
-  accepted to its end, at one beat every other port cycle, because
-  ``rx_tready`` comes from a register and the port side learns of ``tlast`` only
-  when the beat has been taken),
+  accepted to its end at full rate),
 * when the ingress FIFO is full, which happens only while the bypass ring waits
   for room, during the one-cycle stalls of register accesses beyond the 24%
   headroom of the core clock, or while ``tx<N>_tready`` is held low.
@@ -359,16 +364,18 @@ Lane enable and idle
 
 A lane whose ``LANE_ENABLE`` bit is clear holds ``rx<N>_tready`` low from the next
 first beat, finishes the frames already inside and then reports idle. The
-frame in progress when the bit is cleared is accepted at half rate, as listed
-under *Back-pressure*. Setting
-the bit again admits frames from the next first beat. The lane takes the bit
+frame in progress when the bit is cleared is accepted to its end. Setting
+the bit again admits frames from the next first beat. The rx slice in the top
+makes this decision, at the edge that takes a frame's last beat, from the bit
+as the lane's port side sees it (``rx_admit``), so a frame is refused whole
+or taken whole and the lane takes every beat that the slice passes on. The lane takes the bit
 on its own gated clock, so its gate opens for 4 cycles after every change of
 the bit. The gate also opens whenever the ingress FIFO holds data, whatever
 the bit, so a frame whose first beat was admitted before the bit was cleared is
 finished even when the clear comes before the wake has reached the gate. Lane
 N is idle (``IDLE_STATUS`` bit N) when its FIFOs, pipeline and delay rings
-have been empty for 16 cycles and its state bank clear after the core reset
-is complete; from the core reset until then it reads not idle, and its gate
+have been empty for 16 cycles, its MAC slices hold no beat, and its state bank
+clear after the core reset is complete; from the core reset until then it reads not idle, and its gate
 stays open.
 
 Registers
@@ -578,7 +585,8 @@ Resets
      - leaves running
    * - ``core_rst_n``
      - every core-domain flop: lanes' pipelines and state units, delay
-       controllers, statistics, gate enables; both sides of every lane FIFO.
+       controllers, statistics, gate enables; both sides of every lane FIFO
+       and every MAC slice, whose held beats are lost without a count.
        After release each lane clears its state bank (256 cycles) with
        ``rx_tready`` low, then accepts frames and register accesses.
      - registers (``ctl_clk``); ``ctl_clk_out`` keeps running
@@ -589,7 +597,8 @@ Resets
        granted it, it completes in the lane and its result is lost.
      - lanes, delay rings, statistics
    * - ``port_rst_n_<N>``
-     - both sides of lane N's ingress and egress FIFOs; ``rx<N>_tready`` and
+     - both sides of lane N's ingress and egress FIFOs and its two MAC slices
+       (up to two beats each way, lost without a count); ``rx<N>_tready`` and
        ``tx<N>_tvalid`` are low from the first ``port_clk_<N>`` edge after it is
        asserted until it is released. Beats still in the ingress FIFO are lost
        without a count; a frame that had not yet left the FIFO is lost whole.
@@ -642,12 +651,14 @@ register through one mux level, as AXI4-Stream needs.
      - in
      - 1
      -
-     - gated core clock from the lane's regional gate
-   * - ``port_clk``, ``scan_clk``
+     - gated core clock from the lane's regional gate (``scan_clk`` in the shift
+       mode, selected at the trunk root)
+   * - ``port_clk``
      - in
      - 1
      -
-     - port clock; scan clock (selected by ``scan_mode`` inside the lane for both)
+     - port clock from the top's port clock select (``scan_clk`` in the shift
+       mode, selected in the top)
    * - ``core_rst_n``, ``port_rst_n``
      - in
      - 1
@@ -668,6 +679,13 @@ register through one mux level, as AXI4-Stream needs.
      - 1
      - ``port_clk``
      - the ingress FIFO holds data (for the wake synchronizer)
+   * - ``rx_admit``
+     - out
+     - 1
+     - ``port_clk``
+     - the lane-enable bit synchronized into the port clock, from the
+       synchronizer's last stage; the top's rx slice admits a frame at its
+       first beat only while it is high
    * - ``st_addr``, ``st_ce``, ``st_we``, ``st_wdata``
      - out
      - 8, 1, 1, 128

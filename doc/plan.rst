@@ -93,6 +93,36 @@ before its first flop, and an output leaves a flop through at most a buffer.
 The lane keeps 150 ps of the cycle on each side of its boundary and the top has
 the rest.
 
+MAC slices
+~~~~~~~~~~
+
+Each MAC stream passes a register slice in the top (change C1, after the RTL
+freeze). Without it the top had no register on a port clock, so its MAC
+budgets counted from the lane's clock pin while the lane captures some
+100 to 160 ps behind it, and route 8 carried about 38,000 hold buffers on the
+MAC inputs, which also broke setup by 178.8 ps when the lanes were read flat.
+
+- A slice is a main register and a skid register of 146 bits each, with their
+  valid bits and a ready register that is high while the skid register is
+  empty. It moves one beat per cycle while its downstream side is ready,
+  however ``tready`` toggles, and adds one port cycle of latency.
+- The slices of lane N sit in the port strip beside its MAC pins and hang on
+  a branch of the port clock select's output whose latency is balanced to the
+  lane's own port registers, so the MAC ports face the top's registers and
+  the lane edge is register to register at equal latency.
+- The rx slice admits frames. Its ready for a first beat is decided at the
+  edge that takes the previous frame's last beat, from the lane-enable bit as
+  the lane's port side sees it (``rx_admit``). The lane takes every beat the
+  slice passes on, since the slice has taken beats before the lane sees them
+  and a second copy of the bit would race the lane's (C1-1).
+- Both slices reset with the lane's FIFO port side, from ``core_rst_n`` and
+  ``port_rst_n_<N>`` through a synchronizer on the port clock, and after a
+  reset the rx slice waits until the lane has raised ``rx_tready`` once.
+- A beat held in either slice keeps the lane from reading as idle, through a
+  synchronizer beside the lane's gate (C1-2).
+- Per lane the slices take about 590 flops and 590 select cells, nearly half
+  of the port strip's 790 um2 of rows (C1-5).
+
 Delay path sizing
 ~~~~~~~~~~~~~~~~~
 
@@ -193,9 +223,19 @@ synchronizer in every clock domain it reaches (R9). All other flops use
 synchronous resets, since ASAP7 scan flops have none.
 
 In ``shift``, ``scan_mode`` selects ``scan_clk`` at every clock select, holds
-the synchronized resets inactive and opens every gate. Chains stay within one
+the synchronized resets inactive and opens every gate. The selects are in the
+top alone, one at each clock's entry: the core select at the trunk root, the
+ctl_clk select after the divider, and one select for each port clock, which
+drives both the lane's ``port_clk`` pin and the MAC slices. The lanes have no
+select and no ``scan_clk`` pin, so their trees carry ``scan_clk`` through the
+same buffers and gates as the functional clocks, and skew across a lane's
+edge in the shift mode is the functional skew. The ctl_clk select's scan input
+is delayed by what the divider adds in the functional mode (C1-3). Chains stay within one
 clock tree or cross it through a lockup latch, and none ends on a
-synchronizer's first stage. The lane has four chains (three on its core tree,
+synchronizer's first stage. The top's chains start and end on flops behind
+the gates, since the scan ports are budgeted from the mean arrival at the port
+registers and an ungated flop arrives some 80 ps early. Each lane's MAC slices
+lead into that lane's port chain. The lane has four chains (three on its core tree,
 one on its port tree) and the top eight of its own.
 
 Floorplan
@@ -265,6 +305,21 @@ about 810 um, so the trunk spends most of its share before any branch.
 Skew is at most 100 ps across ``core_clk`` and 80 ps within each ``port_clk``,
 and the trunk arrives at the nine gates within 25 ps of each other, at SS and
 FF.
+
+Clock figures
+~~~~~~~~~~~~~
+
+Every clock arrival in the clock report is taken from the clock source with
+the 5% late derate and the port's driving cell, so insertion is the latest
+late arrival. Skew is the spread of late arrivals over the sinks of one clock
+at one corner, with the lanes read flat, and the 100 ps and 80 ps limits are
+held on it. The 30 ps balance below each lane gate compares mean late arrivals
+in the same way. We do not set one sink's late arrival against another's early
+arrival, because that counts on-chip variation twice. The derates alone part
+a register at 548 ps from itself by about 70 ps at SS. The timer charges that
+variation in slack and removes its pessimism on the common path. The report
+still prints the latest late less the earliest early arrival beside each skew,
+for information only.
 
 Enable timing
 ~~~~~~~~~~~~~

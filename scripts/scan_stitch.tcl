@@ -2,7 +2,9 @@
 # Each chain stays on one clock tree, so no lockup latch is needed. The scan
 # flops of a clock are ordered along a serpentine of horizontal bands from
 # north to south and cut into as many equal runs as that clock has chains.
-# SDFH has QN only, so every stage inverts.
+# SDFH has QN only, so every stage inverts. A chain entry that names a lane
+# runs from its scan input through the top's flops into that lane's port
+# chain, whose scan output the lane drives.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {int($scan_band_height * $dbu)}]
@@ -17,9 +19,49 @@ proc scan_net_of {iterm name} {
   return $net
 }
 
+# A chain's ends face the scan ports, whose budgets count from the mean
+# arrival at the port registers. A flop on an ungated clock (the trunk root's
+# reset hold count, the gates' enable flops) arrives some 70 to 90 ps before
+# the flops behind the gates, so it is kept off the ends.
+proc behind_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc swap_flops {flops from to} {
+  set moved [lindex $flops $from]
+  lset flops $from [lindex $flops $to]
+  lset flops $to $moved
+  return $flops
+}
+
+# Takes a lane's scan input pin off the scan port's net, with any buffers
+# that served only it.
+proc free_lane_input {iterm} {
+  global block
+  set net [$iterm getNet]
+  $iterm disconnect
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 set chain_lengths {}
 foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
   set chains [lmap chain $scan_chains {expr {[lindex $chain 1] eq $clock ? [lindex $chain 0] : [continue]}}]
+  set lanes [lmap chain $scan_chains {expr {[lindex $chain 1] eq $clock ? [lindex $chain 2] : [continue]}}]
 
   set flops {}
   foreach cell [all_registers -clock $clock -cells -edge_triggered] {
@@ -41,14 +83,38 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
   set parts [llength $chains]
   for {set part 0} {$part < $parts} {incr part} {
     set chain [lindex $chains $part]
+    set lane [lindex $lanes $part]
     set first [expr {$part * $count / $parts}]
     set last [expr {($part + 1) * $count / $parts - 1}]
 
+    foreach end [list $first $last] step {1 -1} {
+      if {[behind_gate [lindex $flops $end 2]]} {
+        continue
+      }
+      for {set index [expr {$end + $step}]} {$index >= $first && $index <= $last} {incr index $step} {
+        if {[behind_gate [lindex $flops $index 2]]} {
+          set flops [swap_flops $flops $end $index]
+          break
+        }
+      }
+    }
+
+    set lane_input ""
+    if {$lane ne ""} {
+      set lane_input [[$block findInst $lane] findITerm "scan_in\[3\]"]
+      free_lane_input $lane_input
+    }
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     for {set index $first} {$index <= $last} {incr index} {
       set inst [lindex $flops $index 2]
       [$inst findITerm SI] connect $previous
       set previous [scan_net_of [$inst findITerm QN] "scan_chain${chain}_$index"]
+    }
+
+    lappend chain_lengths $chain [expr {$last - $first + 1}]
+    if {$lane_input ne ""} {
+      $lane_input connect $previous
+      continue
     }
 
     # The scan output was tied low in the RTL. Follow its buffers back to the
@@ -77,8 +143,6 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
       $load disconnect
       $load connect $previous
     }
-
-    lappend chain_lengths $chain [expr {$last - $first + 1}]
   }
 }
 

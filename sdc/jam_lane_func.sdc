@@ -2,8 +2,8 @@
 source /opt/signoff/sdc.tcl
 
 # MODE
-# scan_mode low selects the functional clocks at both clock selects; scan_en low
-# deselects every scan input.
+# scan_mode low releases the synchronized resets; scan_en low deselects every
+# scan input.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -45,7 +45,7 @@ set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # MAC INTERFACE
 set mac_inputs [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tuser rx_tvalid}]
-set mac_outputs [get_ports {rx_tready tx_tdata* tx_tkeep* tx_tlast tx_tuser tx_tvalid rx_waiting}]
+set mac_outputs [get_ports {rx_tready rx_admit tx_tdata* tx_tkeep* tx_tlast tx_tuser tx_tvalid rx_waiting}]
 set port_outside [at_mean_arrival port_clk]
 set_input_delay {*}$port_outside -max 1091.08 $mac_inputs
 set_input_delay {*}$port_outside -min 40.0 $mac_inputs

@@ -2,13 +2,14 @@
 source /opt/signoff/sdc.tcl
 
 # MODE
-# scan_mode high selects scan_clk at both clock selects, opens the reset
-# synchronizers and keeps every flop on one clock; scan_en high shifts.
+# scan_mode high holds the synchronized resets inactive; scan_en high shifts.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # CLOCKS
-create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+# The top selects scan_clk ahead of both clock pins, so in this mode one
+# clock reaches the lane at both.
+create_clock -name scan_clk -period 10000.0 [get_ports {core_clk port_clk}]
 set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
 
@@ -25,7 +26,7 @@ set_load 5.0 [all_outputs]
 # the functional mode, inputs arrive at least 40 ps after the clock.
 set tester_inputs {}
 foreach port [all_inputs] {
-  if {[get_full_name $port] ni {scan_clk core_clk port_clk scan_mode scan_en core_rst_n port_rst_n}} {
+  if {[get_full_name $port] ni {core_clk port_clk scan_mode scan_en core_rst_n port_rst_n}} {
     lappend tester_inputs $port
   }
 }

@@ -43,7 +43,7 @@ modes = ["func"]
 input_ns = [0.04, 0.7]
 
 [[timing.port]]
-name = ["rx_tready", "rx_waiting", "tx_tdata*", "tx_tkeep*", "tx_tlast", "tx_tuser", "tx_tvalid"]
+name = ["rx_tready", "rx_admit", "rx_waiting", "tx_tdata*", "tx_tkeep*", "tx_tlast", "tx_tuser", "tx_tvalid"]
 modes = ["func"]
 output_ns = [0.0, 1.09108]
 

@@ -41,6 +41,8 @@ proc scan_loads {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
       }
+    } elseif {[[$inst getMaster] isBlock] && [string match {scan_in*} [[$iterm getMTerm] getName]]} {
+      lappend found $iterm
     } elseif {[regexp {^(BUF|INV)} $master]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
@@ -65,7 +67,7 @@ foreach clock [get_clocks *] {
 
 set visited [dict create]
 foreach chain $scan_chains {
-  lassign $chain index clock
+  lassign $chain index clock lane
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set length 0
   while {1} {
@@ -75,6 +77,12 @@ foreach chain $scan_chains {
       break
     }
     set next [lindex $loads 0]
+    if {[string match *dbITerm* $next]} {
+      if {[[$next getInst] getName] ne $lane || [[$next getMTerm] getName] ne "scan_in\[3\]"} {
+        lappend faults "chain $index ends at [[$next getInst] getName]/[[$next getMTerm] getName]"
+      }
+      break
+    }
     if {[string match *dbBTerm* $next]} {
       if {[$next getName] ne "scan_out\[$index\]"} {
         lappend faults "chain $index ends at [$next getName]"

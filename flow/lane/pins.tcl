@@ -1,8 +1,9 @@
 # MAC SIDE
-# The MAC streams, the port clock and reset and the lane's scan ports face the
+# The MAC streams, the admit flag for the top's MAC slice, the port clock and
+# reset and the lane's scan ports face the
 # outer edge: north as placed for lanes 0 to 3, and south for lanes 4 to 7,
 # which are the same abstract mirrored (MX).
-set mac_side [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tuser rx_tvalid rx_tready
+set mac_side [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tuser rx_tvalid rx_tready rx_admit
                          port_clk port_rst_n scan_*
                          tx_tdata* tx_tkeep* tx_tlast tx_tuser tx_tvalid tx_tready}]
 set_io_pin_constraint -pin_names $mac_side -region top:*

@@ -194,6 +194,8 @@ proc add_gate_stage {gate} {
 }
 set core_select [$block findInst [get_full_name [get_cells -hierarchical *core_clk_mux*u_select]]]
 dict set group_sinks scan_ports [lmap inst $port_selects {$inst findITerm B1}]
+dict set group_sinks scan_ctl [list [$ctl_select findITerm B1]]
+dict set group_sinks ctl_out [list [$ctl_out_pad findITerm Y]]
 
 proc group_targets {} {
   global block lane_tree
@@ -212,6 +214,20 @@ proc group_targets {} {
   foreach name {entry ctl store_ctl} {
     dict set targets $name [expr {$total / 8.0 + $::trunk_estimate_margin}]
   }
+
+  # The MAC slices meet their lane's port registers: the lane's pin plus the
+  # lane's own port tree.
+  for {set lane 0} {$lane < 8} {incr lane} {
+    dict set targets port_$lane [expr {[clock_arrival [[$block findInst u_lane$lane] findITerm port_clk]] + $port_lane_tree}]
+  }
+
+  # The ctl_clk select's scan input lies behind the core select's by what its
+  # clock input lies behind the core select's clock input, so that shift and
+  # functional skew match. ctl_clk_out follows the ctl_clk registers' mean.
+  global ctl_select ctl_out_margin
+  dict set targets scan_ctl [expr {[clock_arrival [$core_select findITerm B1]] \
+    + [clock_arrival [$ctl_select findITerm A1]] - [clock_arrival [$core_select findITerm A1]]}]
+  dict set targets ctl_out [expr {[mean_arrival [dict get $::group_sinks ctl]] + $ctl_out_margin}]
 
   # Port registers in the shift mode: the select's scan input, plus the select
   # and the lane's port tree, meet the core leaves, which lie behind the core

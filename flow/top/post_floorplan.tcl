@@ -190,3 +190,79 @@ make_region clock_entry \
   [expr {int($core_margin * $dbu)}] [expr {max(int($core_margin * $dbu), $pin_y - $entry_box_height / 2)}] \
   [expr {int($west_strip * $dbu)}] [expr {$pin_y + $entry_box_height / 2}] $entry
 puts "regions: clock entry of [llength $entry] cells at the core_clk pin"
+
+# MAC SLICES
+# Each lane's MAC slices fill the port strip between that lane's MAC edge and
+# the die edge, over the lane's own width, beside its MAC pins. Synthesis
+# names only the flops, so the selects ahead of their data pins and the
+# inverters behind their outputs join them by connection; left free, the
+# placer put the selects 80 um away in the fan-out channel.
+proc logic_neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin eq "D"} {
+      set frontier [list $net]
+      for {set depth 0} {$depth < 2} {incr depth} {
+        set next {}
+        foreach driver_net $frontier {
+          set driver [$driver_net getFirstOutput]
+          if {$driver eq "NULL"} {
+            continue
+          }
+          set cell [$driver getInst]
+          if {[[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} {
+            continue
+          }
+          lappend found $cell
+          foreach input [$cell getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend next [$input getNet]
+            }
+          }
+        }
+        set frontier $next
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {[$load isInputSignal] && ![[$cell getMaster] isSequential] && ![[$cell getMaster] isBlock]} {
+          lappend found $cell
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set core [$block getCoreArea]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^g_mac_slice\\\\?\\\[$lane\\\\?\\\]\\." [$inst getName]]} {
+      lappend flops $inst
+    }
+  }
+  set members $flops
+  foreach inst $flops {
+    lappend members {*}[logic_neighbours $inst]
+  }
+  set members [lsort -unique $members]
+  if {[llength $members] == 0} {
+    error "regions: no MAC slice cells of lane $lane"
+  }
+  set box [[$block findInst u_lane$lane] getBBox]
+  if {$lane < 4} {
+    set y1 [$box yMax]
+    set y2 [$core yMax]
+  } else {
+    set y1 [$core yMin]
+    set y2 [$box yMin]
+  }
+  make_region mac_slice_$lane [$box xMin] $y1 [$box xMax] $y2 $members
+  puts "regions: MAC slices of lane $lane, [llength $members] cells in [expr {double($y2 - $y1) / $dbu}] um of port strip"
+}

@@ -33,6 +33,10 @@ set far_sink          150.0
 # A chain stage of about 14 ps at SS: with 34 ps stages a group or store came
 # up to half a stage late, and a late group cannot be mended.
 set delay_buffer      BUFx3_ASAP7_75t_SL
+# ctl_clk_out leaves this much after the ctl_clk registers' mean arrival, so
+# that the tester's hold at the port, taken against that mean with the early
+# derate and the hold uncertainty, is met in the shift mode.
+set ctl_out_margin    60.0
 
 # CLOCK TREE
 # Clock wires are estimated as M5, on which the trunk and trees mostly run, in

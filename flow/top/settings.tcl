@@ -21,8 +21,10 @@ set tap_distance 25
 set tap_cell     TAPCELL_ASAP7_75t_R
 
 # SCAN
-# The top's flops are on two trees: the core clock (behind the trunk and its
-# nine gates) and ctl_clk. Each chain keeps to one of them.
+# The top's flops are on the core clock (behind the trunk and its nine
+# gates), ctl_clk and the eight port clocks (the MAC slices). Each chain keeps
+# to one of them. Each lane's MAC slices lead into that lane's port chain, so
+# the chain from scan_in[11+4N] to scan_out[11+4N] passes both.
 set scan_chains {
   {0 core_clk}
   {1 core_clk}
@@ -32,6 +34,14 @@ set scan_chains {
   {5 core_clk}
   {6 core_clk}
   {7 ctl_clk}
+  {11 port_clk_0 u_lane0}
+  {15 port_clk_1 u_lane1}
+  {19 port_clk_2 u_lane2}
+  {23 port_clk_3 u_lane3}
+  {27 port_clk_4 u_lane4}
+  {31 port_clk_5 u_lane5}
+  {35 port_clk_6 u_lane6}
+  {39 port_clk_7 u_lane7}
 }
 set scan_band_height 5.0
 

@@ -508,8 +508,74 @@ foreach net [lsort -unique $old_nets] {
   }
 }
 
+# SCAN CLOCK TO THE CTL_CLK SELECT
+# In the shift mode ctl_clk's tree takes scan_clk at the select's scan input,
+# without the divider's clock-to-output that it has in the functional mode,
+# and ran early against the core leaves. The scan input gets a branch of its
+# own, which the balance delays by the divider's share.
+set ctl_scan_old [[$ctl_select findITerm B1] getNet]
+leaf_group scan_ctl $scan_root_net [pin_centre [$scan_root findITerm Y]] [list [$ctl_select findITerm B1]]
+while {$ctl_scan_old ne "NULL" && $ctl_scan_old ne $scan_root_net} {
+  set loads [lmap iterm [$ctl_scan_old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set driver [$ctl_scan_old getFirstOutput]
+  if {[llength $loads] > 0 || [llength [$ctl_scan_old getBTerms]] > 0 || $driver eq "NULL" ||
+      ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set buffer [$driver getInst]
+  set ctl_scan_old [[$buffer findITerm A] getNet]
+  set dead [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $dead
+}
+
+# CTL_CLK_OUT
+# The forwarded clock leaves from a pad of its own beside the pin, whose
+# chain the balance sets to the ctl_clk registers' mean arrival plus a margin
+# (ctl_out_margin), so that the fabric and the tester see the registers'
+# phase in both modes rather than the select's.
+set ctl_out_port [$block findBTerm ctl_clk_out]
+set ctl_out_pin [[lindex [$ctl_out_port getBPins] 0] getBBox]
+set ctl_out_point [list [to_um [expr {([$ctl_out_pin xMin] + [$ctl_out_pin xMax]) / 2}]] \
+  [to_um [expr {([$ctl_out_pin yMin] + [$ctl_out_pin yMax]) / 2}]]]
+set ctl_out_point [list [expr {max([lindex $ctl_out_point 0], 3.0)}] [lindex $ctl_out_point 1]]
+set ctl_out_pad [clock_cell $pad_buffer clk_ctl_out_pad $ctl_out_point]
+[$ctl_out_pad findITerm A] connect [[$ctl_select findITerm Y] getNet]
+set ctl_out_net [clock_net clk_ctl_out]
+[$ctl_out_pad findITerm Y] connect $ctl_out_net
+$ctl_out_port disconnect
+$ctl_out_port connect $ctl_out_net
+lappend leaf_groups [list ctl_out $ctl_out_pad $ctl_out_net]
+
+# MAC SLICES
+# Each port clock select drives its lane's port_clk pin straight, and the MAC
+# slices beside it behind a pad, whose chain the balance sets to the lane's
+# own port registers.
+foreach inst $port_selects {
+  regexp {\[(\d)} [$inst getName] -> lane
+  set select_net [[$inst findITerm Y] getNet]
+  set loads {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$select_net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lappend loads $iterm
+    lassign [pin_centre $iterm] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  if {[llength $loads] == 0} {
+    error "trunk: no MAC slice registers on lane $lane's port clock"
+  }
+  set count [llength $loads]
+  leaf_group port_$lane $select_net [list [expr {$x / $count}] [expr {$y / $count}]] $loads
+  puts "trunk: lane $lane's MAC slices, $count clock pins behind their pad"
+}
+
 # Nets for the tree builder: the groups and every gated net below them
-set tree_nets [lmap group $leaf_groups {[lindex $group 2] getName}]
+set tree_nets [lmap group $leaf_groups {expr {[lindex $group 0] eq "ctl_out" ? [continue] : [[lindex $group 2] getName]}}]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact [dict values $gates] $inst] < 0} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
