@@ -38,7 +38,12 @@ add_pdn_connect -grid lane -layers {M7 M8} -cut_pitch 0.078
 
 # BANKS
 # The bank's supply pins are M4 bars across its width; M5 straps pick them up.
-define_pdn_grid -name bank -macro -cells fakeram_256x128 -grid_over_boundary -voltage_domains CORE -starts_with POWER
+# The bank's M7 straps run to its north and south edges. Without a halo the
+# core's M7 straps began 0.072 um past those ends, and the router marked the
+# pairs that lined up for spacing. At a halo of 0.54 um the core's M5 straps
+# no longer reached the rail of the row beside the bank, so it is half that.
+define_pdn_grid -name bank -macro -cells fakeram_256x128 -grid_over_boundary -voltage_domains CORE -starts_with POWER \
+  -halo {0 0.27 0 0.27}
 add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid bank -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
