@@ -51,8 +51,12 @@ MACRO_LEFS_jam_top  = $(FAKERAM_LEF) $(LANE_VIEWS)/jam_lane.lef
 MACRO_LIBS_jam_top  = $(FAKERAM_LIB) $(LANE_VIEWS)/jam_lane_$(CORNER).lib
 
 # STAGES
+# The top's clock-stage scripts are read from the clock stage on, and are
+# listed there.
+LATE_ONLY_jam_top := flow/top/clock.tcl flow/top/trunk.tcl flow/top/balance.tcl flow/top/cts.tcl \
+                     flow/top/routing.tcl flow/top/image_routed.tcl
 stage_scripts = flow/common/load.tcl flow/common/report.tcl tools/pnr_hooks.tcl \
-                $(filter-out %/image.tcl,$(wildcard $(LEVEL_DIR_$(1))/*.tcl))
+                $(filter-out %/image.tcl $(LATE_ONLY_$(1)),$(wildcard $(LEVEL_DIR_$(1))/*.tcl))
 
 define level_stages
 $(BUILD)/synth/$(1).sha: tools/synth.tcl $(RTL_$(1)) $(SDC_FUNC_$(1))
@@ -129,7 +133,7 @@ $(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_TOP = jam_lane
 $(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_NETLIST = $(BUILD)/jam_lane/place_global.v
 $(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_STAGES = $(BUILD)/synth/jam_lane.stages
 $(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_LIBS = $(EQUIV_KIT_LIBS)
-$(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_CLOCKS = core_clk port_clk scan_clk
+$(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_CLOCKS = core_clk port_clk
 $(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_HOLD = scan_en=0
 $(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_REMOVE_PORTS = scan_out
 $(BUILD)/jam_lane/equiv/place_global.ok: private EQUIV_IGNORED_CELLS = TAPCELL*
@@ -219,6 +223,17 @@ jam_lane-reset-check: $(LANE_NETLIST) $(LANE_SIM)/cells.v tests/lane/reset_tb.sv
 .PHONY: jam_lane-cells-check
 jam_lane-cells-check: $(BUILD)/jam_lane/final.def scripts/lane_cells_check.py
 	$(PYTHON) scripts/lane_cells_check.py $< --platform $(PLATFORM_DIR)
+
+# The same share for the top's own cells and for the whole design, with every
+# lane counted as the lane's final layout. The routed DEFs are no
+# prerequisites, so the check never starts the flow.
+.PHONY: jam_top-cells-check
+jam_top-cells-check: scripts/lane_cells_check.py
+	@for file in $(BUILD)/jam_lane/final.def $(BUILD)/jam_top/final.def; do \
+	  [ -f $$file ] || { echo "cells check: no $$file"; exit 1; }; \
+	done
+	$(PYTHON) scripts/lane_cells_check.py $(BUILD)/jam_lane/final.def --top $(BUILD)/jam_top/final.def \
+	  --platform $(PLATFORM_DIR)
 
 # ROUTED PICTURE
 # Copied by hand into the documents when the layout changes.

@@ -9,9 +9,19 @@ $(BUILD)/%/floorplan_check.txt: $(BUILD)/%/place_detail.def scripts/floorplan_ch
 	@mv $@.new $@
 	@tail -1 $@
 
-.PHONY: jam_lane-floorplan-check jam_top-floorplan-check floorplan-check jam_top-bumps jam_top-picture
+# The floorplan stage alone, before the cells, enable flops and chains are
+# placed.
+$(BUILD)/%/floorplan_stage_check.txt: $(BUILD)/%/floorplan.def scripts/floorplan_check.py
+	$(PYTHON) scripts/floorplan_check.py --stage floorplan $< $(foreach lef,$(FLOORPLAN_CHECK_LEFS_$*),--lef $(lef)) > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
+.PHONY: jam_lane-floorplan-check jam_top-floorplan-check jam_top-floorplan-stage-check floorplan-check jam_top-bumps jam_top-picture
 jam_lane-floorplan-check: $(BUILD)/jam_lane/floorplan_check.txt
 jam_top-floorplan-check: $(BUILD)/jam_top/floorplan_check.txt
+jam_top-floorplan-stage-check: $(BUILD)/jam_top/floorplan_stage_check.txt
+$(BUILD)/jam_top/floorplan_stage_check.txt: $(BUILD)/jam_top/floorplan.def
 
 # For CI: the lane's latest placed DEF, which must exist, and the top's
 # detailed placement where there is one. Nothing is built.
@@ -32,8 +42,8 @@ jam_top-bumps: $(BUILD)/jam_top/place_detail.def
 
 # PICTURE
 # The placed top for the documents, copied by hand when the floorplan changes.
-jam_top-picture: $(BUILD)/jam_top/image.png
-	cp $< doc/img/jam_top_placed.png
+jam_top-picture: $(BUILD)/jam_top/image.png scripts/png_shrink.py
+	$(PYTHON) scripts/png_shrink.py $< doc/img/jam_top_placed.png 2
 
 # CLOCK TRUNK, TREES, ROUTING AND FINISH
 # The top builds its trunk, the trees below the gates and the delay chains
@@ -94,9 +104,23 @@ jam_top-route_detail: $(BUILD)/jam_top/route_detail.odb
 jam_top-final: $(BUILD)/jam_top/final.odb
 jam_top-gds: $(BUILD)/jam_top/final.gds
 
+# BUFFER COUNT
+# The routed top's cells by the step that added them, and the hold, long-wire
+# and setup buffers by bus. The database is no prerequisite, so the count
+# never starts the flow. BUFFER_COUNT_DB may name another build's database.
+BUFFER_COUNT_DB ?= $(BUILD)/jam_top/final.odb
+
+.PHONY: jam_top-buffer-count
+jam_top-buffer-count: scripts/count_buffers.tcl
+	@mkdir -p $(BUILD)/jam_top/logs; rm -f $(BUILD)/jam_top/buffer_count.txt
+	BUFFER_COUNT_DB=$(BUFFER_COUNT_DB) BUFFER_COUNT_OUT=$(BUILD)/jam_top/buffer_count.txt \
+	  $(PNR) -no_init -no_splash -exit -threads 1 scripts/count_buffers.tcl \
+	  > $(BUILD)/jam_top/logs/buffer_count.log 2>&1 || { tail -5 $(BUILD)/jam_top/logs/buffer_count.log; exit 1; }
+	@cat $(BUILD)/jam_top/buffer_count.txt
+
 # CLOCK REPORT
-# Trunk arrival and enable slack at each gate, insertion, skew and the balance
-# below the gates, at SS and FF in both modes, each against its limit. The
+# Trunk arrival, insertion, skew and enable slack of each gate, the clock
+# figures and the balance below the gates, at SS and FF in both modes. The
 # lanes are timed flat from their routed netlist and parasitics once both
 # exist, and by their timing view until then. Exits 1 on any miss.
 CLOCK_REPORT_STAGE ?= final
@@ -116,7 +140,7 @@ jam_top-clock-report: $(BUILD)/jam_top/$(CLOCK_REPORT_STAGE).odb scripts/clock_r
 	  TOP_NETLIST=$(if $(clock_report_flat),$(BUILD)/jam_top/final.v) \
 	  LANE_NETLIST=$(if $(clock_report_flat),$(BUILD)/jam_lane/final.v) \
 	  LANE_SPEF=$(if $(clock_report_flat),$(BUILD)/jam_lane/final.spef) \
-	  $(PNR) -no_init -no_splash -exit -threads 6 scripts/clock_report.tcl \
+	  $(PNR) -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl \
 	    > $(CLOCK_REPORT_DIR)/$$session.log 2>&1 || { tail -5 $(CLOCK_REPORT_DIR)/$$session.log; }; \
 	done
 	@set -o pipefail; tclsh scripts/clock_report.tcl summary $(CLOCK_REPORT_DIR) | tee $(CLOCK_REPORT_DIR)/summary.txt

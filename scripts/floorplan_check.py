@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF of jam_lane or jam_top, and the flow's settings, to the
-floorplan and scan targets of the Helmsley-JAM plan."""
+"""Holds a placed DEF of jam_lane or jam_top, or the top's floorplan, and the
+flow's settings to the floorplan and scan targets of the Helmsley-JAM plan."""
 
 import argparse
 import glob
@@ -17,7 +17,9 @@ TOP_LAYER = {"jam_lane": 6, "jam_top": 7}
 PORT_STRIP_UM = 5.0
 FANOUT_CHANNEL_UM = 15.0
 CENTRE_CHANNEL_UM = 20.0
+BAND_TOLERANCE_UM = 0.3   # one row pitch and rounding
 WEST_STRIP_UM = 15.0
+EAST_MARGIN_UM = 5.0
 LANE_CHANNEL_MAX_UM = 12.0
 PIN_CHANNEL_MIN_UM = 10.0
 ASPECT = 2.0
@@ -29,6 +31,7 @@ KEEPOUT_INSET_UM = 1.5
 GATE_FROM_CLOCK_PIN_UM = 10.0
 GATE_FROM_CENTRE_UM = 25.0
 ENABLE_FROM_GATE_UM = 8.0
+CLOCK_PINS_UM = (5.0, 15.0)   # from the south edge
 TOP_CHAINS = 8
 LANE_CHAINS = 4
 LANE_PORTS = 306
@@ -37,7 +40,23 @@ SCAN_CELL = re.compile(r"^SDF")
 LOCKUP_CELL = re.compile(r"^(DLL|DHL)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 
-MAC_SIDE = re.compile(r"^(rx_t|tx_t|port_clk$|port_rst_n$|scan_)")
+# BANK GROUPS
+# Offsets from the group's west edge, and orientations by row, of the three
+# banks under each lane.
+BANK_OFFSET_UM = {"delay_a": 0.0, "delay_b": 28.72, "state": 57.44}
+BANK_GROUP_WIDTH_UM = 74.16
+BANK_OFFSET_TOLERANCE_UM = 0.1
+GROUP_CENTRE_TOLERANCE_UM = 0.5
+BANK_ORIENT = {
+    ("north", "delay_a"): "FN",
+    ("north", "delay_b"): "N",
+    ("north", "state"): "N",
+    ("south", "delay_a"): "S",
+    ("south", "delay_b"): "FS",
+    ("south", "state"): "FS",
+}
+
+MAC_SIDE = re.compile(r"^(rx_t|rx_admit$|tx_t|port_clk$|port_rst_n$|scan_)")
 CORE_SIDE = re.compile(r"^(st_|dly_|mgmt_|cfg_|stat_|core_clk$|core_rst_n$|rx_waiting$)")
 
 
@@ -315,7 +334,7 @@ def read_settings(path):
     for name, value in re.findall(r"^set (\w+)\s+(\S+)", text, re.M):
         settings[name] = value
     chains = re.search(r"^set scan_chains \{(.*?)^\}", text, re.M | re.S)
-    settings["scan_chains"] = re.findall(r"\{(\d+) (\S+)\}", chains.group(1)) if chains else []
+    settings["scan_chains"] = re.findall(r"\{(\d+) (\S+)(?: (\S+))?\}", chains.group(1)) if chains else []
     return settings
 
 
@@ -339,20 +358,22 @@ def check_layers(design, masters, settings, results):
                       f"{len(high_wires)} signal nets routed above M{limit}")
 
 
-def check_chains(design, masters, pin_net, chain_count, results):
+def check_chains(design, masters, pin_net, chain_entries, results):
     scan_cells = {name for name, item in design.components.items() if SCAN_CELL.match(item[0])}
     stitched = set()
     lengths = {}
     roots_by_chain = {}
-    for chain in range(chain_count):
+    # A chain that names a lane ends at that lane's port chain input.
+    for chain, _, lane in ((int(entry[0]), entry[1], entry[2]) for entry in chain_entries):
         start = f"scan_in[{chain}]"
+        end = (lane, "scan_in[3]") if lane else ("PIN", f"scan_out[{chain}]")
         net = pin_net.get(("PIN", start))
         cells = []
         ended = False
         while net is not None and len(cells) <= len(scan_cells):
             loads = forward(design, masters, pin_net, net)
             shifts = [component for component, pin in loads if pin == "SI" and component in scan_cells]
-            if ("PIN", f"scan_out[{chain}]") in loads:
+            if end in loads:
                 ended = True
                 break
             if len(shifts) != 1:
@@ -365,7 +386,7 @@ def check_chains(design, masters, pin_net, chain_count, results):
         roots_by_chain[chain] = roots
         lockups = [cell for cell in cells if LOCKUP_CELL.match(design.components[cell][0])]
         results.check(f"chain:{chain}", ended and cells,
-                      f"{len(cells)} flops from scan_in[{chain}]" + ("" if ended else " and no way to its scan_out"))
+                      f"{len(cells)} flops from scan_in[{chain}]" + ("" if ended else f" and no way to {end[0]} {end[1]}"))
         results.check(f"chain:{chain}:clock", len(roots) == 1 or lockups,
                       f"{len(roots)} clock tree(s)" + (f": {sorted(roots)[:3]}" if len(roots) > 1 else ""))
         last = cells[-1] if cells else ""
@@ -419,7 +440,7 @@ def check_lane(design, masters, settings, results):
 
 
 # TOP
-def check_top(design, masters, settings, results, pin_net):
+def check_top(design, masters, settings, results, pin_net, floorplan):
     dbu = design.dbu
     die = design.die
     die_width = (die[2] - die[0]) / dbu
@@ -445,10 +466,13 @@ def check_top(design, masters, settings, results, pin_net):
                   "lanes 0 to 3 west to east, lanes 4 to 7 under them")
     strip_north = (die[3] - max(boxes[name][3] for name in north)) / dbu
     strip_south = (min(boxes[name][1] for name in south) - die[1]) / dbu
-    results.check("top:port_strips", strip_north >= PORT_STRIP_UM - 0.3 and strip_south >= PORT_STRIP_UM - 0.3,
-                  f"north {strip_north:.2f} um, south {strip_south:.2f} um")
+    results.check("top:port_strips",
+                  all(abs(strip - PORT_STRIP_UM) <= BAND_TOLERANCE_UM for strip in (strip_north, strip_south)),
+                  f"north {strip_north:.2f} um, south {strip_south:.2f} um, planned {PORT_STRIP_UM}")
     west = (boxes[lanes[0]][0] - die[0]) / dbu
     results.check("top:west_strip", west >= WEST_STRIP_UM - 0.1, f"{west:.2f} um")
+    east = (die[2] - max(boxes[name][2] for name in lanes)) / dbu
+    results.check("top:east_margin", east >= EAST_MARGIN_UM - 0.1, f"{east:.2f} um, at least {EAST_MARGIN_UM}")
     channels = [(boxes[row[i + 1]][0] - boxes[row[i]][2]) / dbu for row in (north, south) for i in range(3)]
     results.check("top:lane_channels", all(0 < gap <= LANE_CHANNEL_MAX_UM for gap in channels),
                   "widths " + ", ".join(f"{gap:.2f}" for gap in channels) + f" um, at most {LANE_CHANNEL_MAX_UM}")
@@ -467,7 +491,7 @@ def check_top(design, masters, settings, results, pin_net):
                 role = (component, "state")
             elif component in boxes and pin.startswith("dly_rd_data"):
                 bit = int(re.search(r"\[(\d+)\]", pin).group(1))
-                role = (component, "delay" if bit < 128 else "delay")
+                role = (component, "delay_a" if bit < 128 else "delay_b")
         roles[bank] = role
     unknown = [bank for bank, role in roles.items() if role is None]
     results.check("top:bank_roles", not unknown,
@@ -488,6 +512,42 @@ def check_top(design, masters, settings, results, pin_net):
     results.check("top:bank_places", not misplaced,
                   "every bank upright in its lane's row, under its lane" + (f"; {misplaced[0]} is not" if misplaced else ""))
 
+    wrong_orient = []
+    for bank, role in roles.items():
+        if role is None:
+            continue
+        row = "north" if role[0] in north else "south"
+        if design.components[bank][3] != BANK_ORIENT[(row, role[1])]:
+            wrong_orient.append(f"{bank} {design.components[bank][3]}")
+    results.check("top:bank_orientation", not wrong_orient,
+                  "delay bank a FN / S, delay bank b and state bank N / FS (north / south)"
+                  + (f"; {wrong_orient[0]}" if wrong_orient else ""))
+
+    # The group of each lane, in its row
+    offsets = []
+    off_centre = []
+    for lane in lanes:
+        group = {role[1]: bank for bank, role in roles.items() if role and role[0] == lane}
+        if sorted(group) != sorted(BANK_OFFSET_UM):
+            off_centre.append(f"{lane} has banks {sorted(group)}")
+            continue
+        group_west = min(bank_boxes[bank][0] for bank in group.values())
+        for part, bank in group.items():
+            offset = (bank_boxes[bank][0] - group_west) / dbu
+            if abs(offset - BANK_OFFSET_UM[part]) > BANK_OFFSET_TOLERANCE_UM:
+                offsets.append(f"{lane} {part} at {offset:.3f} um")
+        group_centre = group_west / dbu + BANK_GROUP_WIDTH_UM / 2
+        shift = group_centre - centre(boxes[lane])[0] / dbu
+        if abs(shift) > GROUP_CENTRE_TOLERANCE_UM:
+            off_centre.append(f"{lane} group {shift:+.3f} um from the lane's centre")
+    results.check("top:bank_groups", not offsets and not off_centre,
+                  "banks at " + ", ".join(f"{offset} um" for offset in BANK_OFFSET_UM.values())
+                  + " in a group centred under its lane"
+                  + (f"; {(offsets + off_centre)[0]}" if offsets or off_centre else ""))
+    row_lines = {(bank_boxes[bank][1] > centre_line, bank_boxes[bank][1], bank_boxes[bank][3]) for bank in banks}
+    results.check("top:bank_rows", len(row_lines) == 2,
+                  "bands " + ", ".join(f"{low / dbu:.3f} to {high / dbu:.3f} um" for _, low, high in sorted(row_lines)))
+
     # Rows of bands
     north_bank_top = max(bank_boxes[bank][3] for bank in banks if bank_boxes[bank][1] > centre_line)
     north_bank_bottom = min(bank_boxes[bank][1] for bank in banks if bank_boxes[bank][1] > centre_line)
@@ -496,8 +556,9 @@ def check_top(design, masters, settings, results, pin_net):
     fanout_north = (min(boxes[name][1] for name in north) - north_bank_top) / dbu
     fanout_south = (south_bank_bottom - max(boxes[name][3] for name in south)) / dbu
     centre_channel = (north_bank_bottom - south_bank_top) / dbu
-    results.check("top:fanout_channels", min(fanout_north, fanout_south) >= FANOUT_CHANNEL_UM - 0.3,
-                  f"north {fanout_north:.2f} um, south {fanout_south:.2f} um")
+    results.check("top:fanout_channels",
+                  all(abs(channel - FANOUT_CHANNEL_UM) <= BAND_TOLERANCE_UM for channel in (fanout_north, fanout_south)),
+                  f"north {fanout_north:.2f} um, south {fanout_south:.2f} um, planned {FANOUT_CHANNEL_UM}")
     results.check("top:centre_channel", centre_channel >= CENTRE_CHANNEL_UM - 0.3, f"{centre_channel:.2f} um")
 
     # Pin edges of the banks
@@ -590,10 +651,11 @@ def check_top(design, masters, settings, results, pin_net):
             if abs(x - west_edge) > dbu or y > centre_line:
                 wrong.append(name)
         elif name in ("core_clk", "core_rst_n", "ctl_rst_n", "ctl_clk_out"):
-            if abs(x - west_edge) > dbu or y > die[1] + 2 * WEST_STRIP_UM * dbu:
+            low, high = (die[1] + value * dbu for value in CLOCK_PINS_UM)
+            if abs(x - west_edge) > dbu or not low <= y <= high:
                 wrong.append(name)
         elif name.startswith("scan_"):
-            if abs(x - west_edge) > dbu:
+            if abs(x - west_edge) > dbu or y < centre_line:
                 wrong.append(name)
         else:
             wrong.append(name)
@@ -629,6 +691,11 @@ def check_top(design, masters, settings, results, pin_net):
             else:
                 in_channel = box[3] <= gate_centre[1] <= south_bank_bottom
             good = in_channel and abs(gate_centre[0] - clock_pin[0]) <= GATE_FROM_CLOCK_PIN_UM * dbu
+        if floorplan:
+            placed_gates += good
+            if not good:
+                problems.append(gate)
+            continue
         source = driver(design, masters, pin_net.get((gate, "ENA")))
         for _ in range(3):
             if source is None or source[0] == "PIN" or masters[design.components[source[0]][0]].pins.get("CLK"):
@@ -646,7 +713,8 @@ def check_top(design, masters, settings, results, pin_net):
         else:
             problems.append(gate)
     results.check("top:gates", len(lane_of) == LANES and len(trunk_gates) == LANES + 1 and not problems,
-                  f"{placed_gates} of {len(trunk_gates)} trunk gates in place with their enable flops"
+                  f"{placed_gates} of {len(trunk_gates)} trunk gates in place"
+                  + ("" if floorplan else " with their enable flops")
                   + (f"; {problems[0]} is not" if problems else ""))
 
     # Utilization of the top's own cells over the free rows
@@ -665,6 +733,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[],
                         help="the lane's abstract for the top; default build/jam_lane/views/jam_lane.lef")
     parser.add_argument("--settings", help="the level's settings.tcl")
+    parser.add_argument("--stage", choices=("floorplan", "placed"), default="placed",
+                        help="floorplan: the cells, enable flops and chains are not placed yet")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -690,20 +760,30 @@ def main():
 
     level_dir = {"jam_lane": "flow/lane", "jam_top": "flow/top"}[design.name]
     settings = read_settings(args.settings or os.path.join(level_dir, "settings.tcl"))
-    unplaced = [name for name, item in design.components.items() if item[1] is None]
-    results.check("placement", not unplaced,
-                  f"{len(design.components) - len(unplaced)} of {len(design.components)} instances placed")
+    floorplan = args.stage == "floorplan"
+    if floorplan:
+        macros = [name for name, item in design.components.items() if masters[item[0]].kind == "BLOCK"]
+        loose = [name for name in macros if design.components[name][4] != "FIXED"]
+        results.check("placement:macros", not loose,
+                      f"{len(macros) - len(loose)} of {len(macros)} macros fixed" + (f", {loose[0]} not" if loose else ""))
+    else:
+        unplaced = [name for name, item in design.components.items() if item[1] is None]
+        results.check("placement", not unplaced,
+                      f"{len(design.components) - len(unplaced)} of {len(design.components)} instances placed")
     pin_net = connectivity(design)
     check_layers(design, masters, settings, results)
     if design.name == "jam_lane":
         check_lane(design, masters, settings, results)
         chains = LANE_CHAINS
     else:
-        check_top(design, masters, settings, results, pin_net)
-        chains = TOP_CHAINS
+        check_top(design, masters, settings, results, pin_net, floorplan)
+        # The top's own chains, and one through each lane's MAC slices
+        chains = TOP_CHAINS + 8
     results.check("settings:scan_chains", len(settings["scan_chains"]) == chains,
                   f"{len(settings['scan_chains'])} chains set, {chains} planned")
-    check_chains(design, masters, pin_net, chains, results)
+    # The chains are stitched after the first global placement.
+    if not floorplan:
+        check_chains(design, masters, pin_net, settings["scan_chains"], results)
 
     print(f"{results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds the lane's final DEF to the specification's SLVT share and to the
-utilization bound of the floorplan note."""
+utilization bound of the floorplan note. With the top's final DEF it also
+gives the share of the top's own cells and of the whole design."""
 
 import argparse
 import glob
@@ -11,6 +12,7 @@ import sys
 SLVT_SHARE_MAX = 0.28
 UTILIZATION_MAX = 0.72
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+MACROS = ("jam_lane", "fakeram_256x128")
 
 
 def cell_sizes(platform):
@@ -26,10 +28,34 @@ def cell_sizes(platform):
     return sizes
 
 
+def count_cells(text, sizes, label):
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    cells = slvt = 0
+    area = 0.0
+    macros = {}
+    unknown = set()
+    for master in re.findall(r"^\s*- \S+ (\S+)", components, re.M):
+        if PHYSICAL.match(master):
+            continue
+        if master in MACROS:
+            macros[master] = macros.get(master, 0) + 1
+            continue
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        cells += 1
+        area += sizes[master]
+        slvt += master.endswith("_ASAP7_75t_SL")
+    if unknown:
+        sys.exit(f"{label} cells: no size for {sorted(unknown)[:5]}")
+    return cells, slvt, area, macros
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--top", help="the top's final DEF")
     args = parser.parse_args()
 
     sizes = cell_sizes(args.platform)
@@ -43,31 +69,36 @@ def main():
     if row_area == 0:
         sys.exit("lane cells: no rows in the DEF")
 
-    # CELLS
-    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    cells = slvt = 0
-    area = 0.0
-    unknown = set()
-    for master in re.findall(r"^\s*- \S+ (\S+)", components, re.M):
-        if PHYSICAL.match(master):
-            continue
-        if master not in sizes:
-            unknown.add(master)
-            continue
-        cells += 1
-        area += sizes[master]
-        slvt += master.endswith("_ASAP7_75t_SL")
-    if unknown:
-        sys.exit(f"lane cells: no size for {sorted(unknown)[:5]}")
-
+    # LANE
+    cells, slvt, area, _ = count_cells(text, sizes, "lane")
+    del text
     share = slvt / cells if cells else 1.0
     utilization = area / row_area
+    figures = [("slvt_share", share, SLVT_SHARE_MAX), ("utilization", utilization, UTILIZATION_MAX)]
+    notes = [f"cells {cells}, SLVT {slvt}, cell area {area:.1f} um2 in {row_area:.1f} um2 of rows"]
+
+    # TOP AND WHOLE DESIGN
+    # Every lane instance is counted as the lane's own final layout.
+    if args.top:
+        top_cells, top_slvt, top_area, macros = count_cells(open(args.top).read(), sizes, "top")
+        lanes = macros.get("jam_lane", 0)
+        if lanes == 0:
+            sys.exit("top cells: no jam_lane instance in the top's DEF")
+        design_cells = top_cells + lanes * cells
+        design_slvt = top_slvt + lanes * slvt
+        figures.append(("top_slvt_share", top_slvt / top_cells if top_cells else 1.0, SLVT_SHARE_MAX))
+        figures.append(("design_slvt_share", design_slvt / design_cells, SLVT_SHARE_MAX))
+        notes.append(f"top: cells {top_cells}, SLVT {top_slvt}, cell area {top_area:.1f} um2, "
+                     f"{lanes} lanes and {macros.get('fakeram_256x128', 0)} banks apart")
+        notes.append(f"design: cells {design_cells}, SLVT {design_slvt}, the top's own and {lanes} lanes")
+
     faults = 0
-    for name, value, limit in (("slvt_share", share, SLVT_SHARE_MAX), ("utilization", utilization, UTILIZATION_MAX)):
+    for name, value, limit in figures:
         verdict = "PASS" if value <= limit else "FAIL"
         faults += verdict == "FAIL"
         print(f"{verdict} {name} {value:.3f} (at most {limit})")
-    print(f"cells {cells}, SLVT {slvt}, cell area {area:.1f} um2 in {row_area:.1f} um2 of rows")
+    for note in notes:
+        print(note)
     sys.exit(1 if faults else 0)
 
 

@@ -5,12 +5,13 @@
 all: jam_lane-gds jam_lane-views jam_top-gds
 
 # SIGN-OFF
-# The own checks of each level, then one whole run of the sign-off command on
-# the lane and one on the top. Every step runs even when an earlier one
-# fails, and the target fails if any did.
-SIGNOFF_STEPS := jam_lane-scan-flush jam_lane-reset-check jam_lane-cells-check \
-  floorplan-check jam_top-clock-report jam_top-flat-timing \
-  jam_lane-signoff jam_top-signoff
+# The own checks of each level, one whole run of the sign-off command on the
+# lane and one on the top, and the hand-off views. Every step runs even when
+# an earlier one fails, and the target fails if any did.
+SIGNOFF_STEPS := jam_lane-scan-flush jam_lane-reset-check jam_lane-cells-check jam_top-cells-check \
+  floorplan-check jam_top-scan-flush jam_top-reset-check \
+  jam_top-clock-report jam_top-flat-timing \
+  jam_lane-signoff jam_top-signoff handoff
 
 .PHONY: signoff jam_lane-signoff jam_top-signoff
 signoff: all

@@ -1,0 +1,529 @@
+Helmsley-JAM integration
+========================
+
+Helmsley-JAM is handed to the chip as one hard block, ``jam_top``, of
+784.62 x 392.31 um in ASAP7. It holds eight copies of the hardened lane
+``jam_lane`` (183.60 x 78.84 um), 24 banks ``fakeram_256x128``, the clock
+entry with its trunk and nine regional gates, and an M8 and M9 supply mesh over
+the whole die. The ASIC carries two blocks. The top goes to the chip as GDS,
+routed netlist and parasitics, and the lane as abstract, timing models, GDS,
+netlist and parasitics, so that the chip can time the top with its lanes
+either by their models or flat.
+
+Figures are from top route 8 (the layout of commit ``d099f96``) and lane run
+6, the layouts that the views are built from, unless a line names another
+run. The design is not signed off. The lane's whole run ``jam_lane-signoff-4``
+ends in SIGNOFF PASS. The top's whole run ``jam_top-signoff-3`` ends in SIGNOFF
+FAIL on the port skew of ``core_clk`` at TT and FF, with four shift-mode hold
+items open (see *What was not checked*).
+
+Placement
+---------
+
+Lanes 0 to 3 have their MAC pins on the north edge and lanes 4 to 7 on the
+south edge, each group over its own lane, so the MACs stand along those two
+edges. The block uses every layer up to M9 over its whole area, with signals
+on M1 to M7 and the supply mesh on M8 and M9. The chip routes nothing across
+it and feeds it from the bumps straight above (see *Power*).
+
+Pins by edge, as placed in top route 8 (x and y from the die's southwest
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span (um)
+   * - north, lane N = 0 to 3
+     - ``rx<N>_*``, ``tx<N>_*``, ``port_clk_<N>``, ``port_rst_n_<N>``,
+       ``scan_in`` and ``scan_out`` bits 8 + 4N to 11 + 4N
+     - 306 a lane
+     - M5
+     - x 15.95 to 198.54 (lane 0), 209.58 to 391.12 (1), 403.12 to 584.65
+       (2), 595.88 to 778.38 (3)
+   * - south, lane N = 4 to 7
+     - as north
+     - 306 a lane
+     - M5
+     - as lane N - 4
+   * - west, southwest corner
+     - ``core_clk``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_clk_out``
+     - 4
+     - M4
+     - y 14.70 to 14.99
+   * - west, south half
+     - ``s_axil_*``
+     - 114
+     - M4
+     - y 15.08 to 196.14
+   * - west, north half
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 19
+     - M4
+     - y 196.24 to 382.00
+   * - east
+     -
+     - 0
+     -
+     -
+
+``VDD`` and ``VSS`` are the M9 straps of the mesh. The order of pins within a
+group and their exact places are in the GDS and in the top's final DEF. The
+ports themselves are specified in the Helmsley-JAM interface document,
+section *Top-level ports*.
+
+Port timing
+-----------
+
+The constraints that the chip receives are the ones signed off, one file a
+mode and level. Both modes put the same driver and load on every port: each
+input is driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 5 fF. Setup
+uncertainty is 3% of each period and hold uncertainty 8 ps, with derates of
+0.95 early and 1.05 late on every cell and wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input delay, max / min
+     - output delay, max / min
+     - counted from
+   * - MAC, lane N
+     - ``rx<N>_t*``, ``tx<N>_t*``
+     - ``port_clk_<N>``
+     - 560 / 0 ps
+     - 500 / 0 ps
+     - the clock at the block's ``port_clk_<N>`` pin
+   * - AXI4-Lite
+     - ``s_axil_*``
+     - ``ctl_clk``
+     - 1000 / 0 ps
+     - 900 / 0 ps
+     - the mean arrival of ``ctl_clk`` at the register block
+   * - scan, functional mode
+     - ``scan_in``, ``scan_out``
+     - each chain's own clock
+     - 100 / 0 ps
+     - 100 / 0 ps
+     - the mean arrival of ``core_clk`` at the top's registers, or the
+       ``port_clk_<N>`` pin for a lane's port chain
+   * - every data port, shift mode
+     - all but clocks, resets and mode pins
+     - ``scan_clk``
+     - 2000 / 0 ps
+     - 2000 / 0 ps
+     - the mean arrival of ``scan_clk`` at its registers
+
+The MAC budgets count from the clock pin because the top has no register of
+its own on a port clock, and the lanes' port registers lie behind each lane's
+port tree (see *Clocks*). The resets are asynchronous and bounded only to
+their synchronizers, by one core period with clock latency ignored (one
+``scan_clk`` period in the shift mode). The scan ports are held in the
+functional mode only so that none is unconstrained, since the tester uses
+them in the shift mode alone.
+
+The constraint files find the reference register of each mean arrival with
+the procedure ``at_mean_arrival``, which they source from the sign-off
+command's installation (``/opt/signoff/sdc.tcl``). It picks the register only
+once the clock tree is built (``::clock_tree_built`` set to 1) and gives
+``-clock`` alone before that. A chip flow without that file must give
+``-clock`` alone in its place, and the AXI4-Lite budgets then count from the
+``ctl_clk`` source rather than from its registers.
+
+Clocks
+------
+
+The chip provides three clocks and receives one:
+
+* ``core_clk``, 1.0 GHz from the chip PLL, at the southwest corner.
+* ``port_clk_<N>``, 805.664 MHz ±100 ppm from lane N's SerDes, at the lane's
+  edge. The eight are asynchronous to each other and to ``core_clk``.
+* ``scan_clk``, 100 MHz, used in the shift mode only.
+* ``ctl_clk_out`` (output): ``core_clk`` divided by 2 at the entry, which the
+  chip takes to the AXI4-Lite fabric.
+
+Insertion delays from each clock pin, at SS and FF, with the 5% derates and
+the lanes timed flat from their routed netlist and parasitics, are those of
+the clock report of top route 8. The record *Clock trunk and trees of the
+top, second round* shows how they were reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - FF
+     - limit
+   * - ``core_clk``, trunk arrival at the nine gates
+     - 353.1 to 372.1 ps
+     - 227.7 to 240.5 ps
+     - within 25 ps
+   * - ``core_clk``, latest register
+     - 578.3 ps
+     - 378.1 ps
+     - 600 ps
+   * - ``core_clk``, skew over all registers
+     - 100.2 ps
+     - 79.2 ps
+     - 100 ps
+   * - ``ctl_clk``, latest register
+     - 539.4 ps
+     - 331.6 ps
+     - 715 ps
+   * - ``port_clk_<N>``, skew within each lane
+     - 44.1 to 44.7 ps
+     - 29.6 to 30.0 ps
+     - 80 ps
+   * - ``scan_clk`` (shift mode), latest register and spread
+     - 1407.0 ps, 990.2 ps
+     - 733.5 ps, 505.1 ps
+     -
+
+The clock report gives no insertion of the port clocks and no phase of
+``ctl_clk_out``. We took them from a timing session on top route 8 set up as
+the clock report's (lanes flat, one corner a session, the functional
+constraints). Its ``core_clk`` and ``ctl_clk`` figures equal the report's.
+Each mean is midway between the early and late arrival of every register, as
+the port budgets count it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS, late / mean / early
+     - FF, late / mean / early
+   * - ``port_clk_<N>`` to lane N's port registers
+     - 226.8 to 232.8 / 204.5 to 210.2 / 182.8 to 188.1 ps
+     - 140.4 to 143.5 / 125.8 to 128.8 / 110.8 to 113.5 ps
+   * - ``core_clk`` to every core register
+     - 578.3 / 528.4 / 478.0 ps
+     - 378.1 / 340.9 / 298.9 ps
+   * - ``core_clk`` to the ``ctl_clk`` registers
+     - 539.4 / 492.9 / 448.2 ps
+     - 331.6 / 302.6 / 275.6 ps
+   * - ``core_clk`` to the ``ctl_clk_out`` pin, rising edge
+     - 589.7 / 550.8 / 511.8 ps
+     - 357.6 / 334.8 / 311.9 ps
+
+In top route 8 the rising edge of ``ctl_clk_out`` therefore leaves the block
+57.9 ps (SS) and 32.2 ps (FF) after the mean arrival of ``ctl_clk`` at the
+register block.
+
+The chip balances against these figures as follows:
+
+* MAC. The budgets count from the edge at the block's ``port_clk_<N>`` pin,
+  so each MAC is clocked in step with that pin. Lane N's port registers lie
+  the insertion above behind it, and the top's hold buffers on the MAC inputs
+  cover that difference. A MAC balanced to the registers' mean arrival
+  instead would launch 205 to 210 ps (SS) later than the budget allows for,
+  and the block's inputs would lose that much setup margin.
+* AXI4-Lite fabric. It is clocked from ``ctl_clk_out``, and its edge lies
+  the phase above plus the chip's own tree after the reference of the
+  budgets. The chip takes that sum from the fabric's 1.0 ns input budget and
+  adds it to the hold the fabric needs on the block's outputs.
+* ``core_clk`` has no port budget. Only ``ctl_clk_out`` leaves the block on
+  it, so the chip balances nothing else against the core leaves.
+
+A change is in work that moves ``ctl_clk_out`` to the mean arrival of the
+``ctl_clk`` registers. The figures of this section will be updated from the
+layout that carries it.
+
+Resets
+------
+
+The block has ten resets, all active low, each asserted asynchronously and
+released through a two-flop synchronizer in every clock domain it reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronized into
+     - resets
+     - keeps running
+   * - ``core_rst_n``
+     - ``core_clk`` at the entry and in each region, and each lane's core
+       and port clocks
+     - lanes, delay controllers, statistics, gate enables, both sides of every
+       lane FIFO
+     - register block, ``ctl_clk_out``
+   * - ``ctl_rst_n``
+     - ``core_clk`` at the entry, then ``ctl_clk``
+     - register block and AXI4-Lite slave, lane enables
+     - lanes, delay rings, statistics
+   * - ``port_rst_n_<N>``
+     - lane N's port and core clocks, and the ungated ``core_clk`` beside
+       lane N's gate
+     - both sides of lane N's FIFOs
+     - every other lane, lane N's state bank and delay rings
+
+The resets may be released in any order, and each one alone is specified.
+The clocks must run while a reset is held, because every flop but the
+synchronizers' stages resets synchronously, and every regional gate is held
+open while ``core_rst_n`` is asserted so that the lanes see those edges. The
+specification gives no minimum width. The testbench pulsed ``core_rst_n`` for
+20 ns and each port reset for 3 port cycles or more, and shorter pulses were
+not verified.
+
+What each reset alone does, and the first access after it:
+
+* ``core_rst_n``. After the release each lane writes zero to all 256 entries
+  of its state bank (256 core cycles) with ``rx<N>_tready`` low. A frame
+  offered in the first cycle after the release waits for ``rx<N>_tready``,
+  and a state access waits until the clear is done.
+* ``ctl_rst_n``. Every register returns to its reset value, so the lane
+  enables clear and each lane finishes the frames inside it and then admits
+  none. A pending state access is withdrawn. ``awready``, ``wready`` and
+  ``arready`` stay low until 2 core cycles and 2 ``ctl_clk`` cycles after the
+  release, and a request offered in the first cycle waits until then.
+* ``port_rst_n_<N>``. ``rx<N>_tready`` and ``tx<N>_tvalid`` are low from the
+  first ``port_clk_<N>`` edge after assertion until the release. The open
+  ingress frame is cut with an error mark, beats still in the ingress FIFO
+  are lost, and egress discards beats up to the next first beat. A frame
+  offered in the first cycle after the release waits for ``rx<N>_tready``.
+
+The Helmsley-JAM interface document, section *Resets*, gives the full
+behaviour.
+
+Scan
+----
+
+With ``scan_mode`` high, ``scan_clk`` clocks every flop through the clock
+selects, the synchronized resets are held inactive and every gate is open.
+With ``scan_en`` also high each chain shifts one bit per rising edge of
+``scan_clk`` from ``scan_in[j]`` to ``scan_out[j]``. Both pins are static in
+the functional mode and must be held low there. Every stage is a scan flop
+with an inverting output, so a chain of odd length delivers its input
+inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock tree
+     - flops a chain
+   * - top 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``, west edge
+     - ``core_clk``
+     - 2,533 or 2,534
+   * - top 7
+     - ``scan_in[7]``, ``scan_out[7]``, west edge
+     - ``ctl_clk``
+     - 1,319
+   * - lane N, 0 to 2
+     - bits 8 + 4N to 10 + 4N, beside lane N's MAC pins
+     - lane N's core tree
+     - 2,896 or 2,897
+   * - lane N, 3
+     - bit 11 + 4N, beside lane N's MAC pins
+     - lane N's port tree
+     - 2,804
+
+Lengths are those that the chains' stitching reported for top route 8 and
+lane run 6. The scan flush shifted a random pattern through all 40 chains of
+top route 8 with no mismatch (the record *Whole sign-off runs on the frozen
+RTL, second round*, section *Top own checks on route 8*). The tester drives
+and samples every port within the shift mode's 2 ns budgets on ``scan_clk``.
+In that mode ``scan_clk`` reaches the lanes' registers and the top's
+registers by branches some 300 to 450 ps apart, which leaves the hold misses
+listed under *What was not checked*.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal, and is fed
+from the chip's bumps above it. Its grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of a pair
+     - where
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - whole die, over the lanes on their M6 supply pins
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10 um
+     - whole die
+   * - M9
+     - vertical
+     - 1.6 um
+     - 10 um
+     - whole die
+
+The drop of ``jam_top-signoff-3`` was analysed with the chip's bumps on a
+50 um pitch, each a 16 um pad. The ``VDD`` bumps stand at (25, 25) um and
+every 50 um from there, and the ``VSS`` bumps on the same grid shifted by
+half a pitch, from (50, 50) um. That gives 128 ``VDD`` and 105 ``VSS``
+bumps. Each bump was fed as five points 4 um apart along the M9
+strap of its net under its pad. The chip's bump map must match these places,
+and the sign-off configuration of the top lists every point.
+
+The static drop limit of 3% is shared between the levels, since their drops
+add. The top has 2.5% and each lane 0.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - share
+     - run
+   * - top, static drop
+     - 1.37% (9.6 mV)
+     - 2.5%
+     - ``jam_top-signoff-3``
+   * - lane, static drop
+     - 0.36% (VDD), 0.25% (VSS)
+     - 0.5%
+     - ``jam_lane-signoff-4``
+   * - block power at the workload (TT)
+     - 239.5 mW
+     -
+     - ``jam_top-signoff-3``
+   * - lane power at the workload (TT)
+     - 13.04 mW
+     -
+     - ``jam_lane-signoff-4``
+
+The workload is the testbench's sustained run of minimum frames at full rate
+on all eight lanes. The top's figure counts each lane at the 13.04 mW of its
+own run and each bank at 4 mW, 96 mW for the 24 banks.
+
+Memory macro
+------------
+
+The banks are ``fakeram_256x128``, which the kit ships with a single typical
+Liberty view and no layout. Both modes time it at every corner with that view
+derated by 10% (0.90 early, 1.10 late, on its cell delays). Its cells are empty
+in the block's GDS, under the name ``fakeram_256x128``, and the chip must
+place the real memory's layout there.
+
+These figures rest on that model and are estimates:
+
+* every setup and hold slack to and from a bank pin, at SS and FF, and the
+  hold buffers on the bank inputs,
+* the power and static drop, which count each bank at an assumed 4 mW.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the routed databases of both levels
+into ``build/handoff``, and ``make signoff`` builds them too. The views are
+never committed. ``build/handoff/SHA256SUMS`` lists the sums of every file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - made by
+     - path under ``build/``
+   * - lane abstract
+     - ``jam_lane-views``
+     - ``handoff/jam_lane/jam_lane.lef``
+   * - lane timing models, one a corner
+     - ``jam_lane-views``
+     - ``handoff/jam_lane/jam_lane_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - lane GDS
+     - ``jam_lane-gds``
+     - ``handoff/jam_lane/jam_lane.gds``
+   * - lane netlist
+     - ``jam_lane-final``
+     - ``handoff/jam_lane/jam_lane.v``
+   * - lane parasitics, one a corner
+     - ``handoff``
+     - ``handoff/jam_lane/jam_lane_SS.spef``, ``_TT.spef``, ``_FF.spef``
+   * - lane constraints
+     - ``handoff``
+     - ``handoff/jam_lane/jam_lane_func.sdc``, ``jam_lane_shift.sdc``
+   * - top GDS with the lanes and the kit's cells
+     - ``jam_top-gds``
+     - ``handoff/jam_top/jam_top.gds``
+   * - top netlist
+     - ``jam_top-final``
+     - ``handoff/jam_top/jam_top.v``
+   * - top parasitics, one a corner
+     - ``handoff``
+     - ``handoff/jam_top/jam_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
+   * - top constraints
+     - ``handoff``
+     - ``handoff/jam_top/jam_top_func.sdc``, ``jam_top_shift.sdc``
+   * - top constraints for the lanes timed flat
+     - ``handoff``
+     - ``handoff/jam_top/jam_top_flat_func.sdc``
+   * - clock report at SS and FF
+     - ``jam_top-clock-report``
+     - ``handoff/jam_top/clock_report.txt``
+
+Each lane timing model is written in a session of its own with only that
+corner's libraries loaded, from the functional constraints without their
+``set_driving_cell`` lines. With several corners loaded the fast model would
+take the slow clock-to-output, and with the driving cell every arc would
+carry its delay.
+
+The kit gives one set of wire resistance and capacitance for every corner.
+Its extraction rules hold a single model, and its layer settings one value a
+layer. Each corner's parasitics are still extracted in a session of their
+own, choosing the rules' model for that corner (model 0 for all three), so a
+kit with corner models needs only the index changed. The three files are
+therefore identical, and every net in them has the total capacitance of the
+routed layout's own extraction. Only the cells differ between the corners.
+
+The netlists leave out tap and filler cells. The top's netlist and
+parasitics hold each lane as an instance of ``jam_lane``. To time the lanes
+flat, the lane's netlist and parasitics are read once for each instance
+``u_lane0`` to ``u_lane7``, and ``jam_top_flat_func.sdc`` is read after the
+functional constraints, since it bounds the crossings inside the lanes.
+
+Rebuilding
+----------
+
+From a checkout, with the tools installed that the tools note (*Tools*)
+lists::
+
+    make BUILD=DIR handoff
+
+builds both levels from synthesis to GDS where ``DIR`` holds no up-to-date
+layout, then every view. ``make all`` from a clean clone took 28 minutes on
+eight threads and gave both levels' DEF and parasitics byte for byte (the
+record *Whole sign-off runs on the frozen RTL, second round*, section *Clean
+checkout*). The clock report runs only when its summary is older than the
+routed files. It fails on the misses below, so its verdict is kept in the
+file and the build goes on.
+
+What was not checked
+--------------------
+
+* The top is not signed off. ``jam_top-signoff-3`` fails the port skew of
+  ``core_clk`` at TT (73.3 ps) and FF (92.4 ps) against 50 ps, because the
+  reset hold counter runs at the trunk root. Shift-mode hold misses at FF
+  (-28.7 ps, 42 ends) and on ``ctl_clk_out`` (-131.3 ps at SS) are open.
+* The flat ``core_clk`` skew is 100.2 ps at SS against 100 ps, and flat timing
+  with the lanes from their netlists misses setup at the MAC inputs by
+  178.8 ps at SS and hold in the shift mode (clock report and flat timing on
+  top route 8).
+* The wires have one set of extraction values at every corner, so neither
+  temperature nor process moves them in the SS and FF figures.
+* The views were not read back by a chip flow. The lane's abstract and models
+  were read by the top's own layout and sign-off, and the top's GDS by its
+  DRC and LVS, whose deck ran on 632 of the die's 3,160 windows.
+* There is no abstract or timing model of the top. The chip takes it as
+  GDS, netlist and parasitics.
+* The banks are empty cells in the GDS, and every figure that rests on their
+  model is an estimate (see *Memory model*).
+* The power and drop figures are at TT with the testbench's workload, and
+  the bump places above are assumed, not taken from the chip's bump map.
