@@ -24,8 +24,8 @@ From north to south:
      - height
      - contents
    * - north port strip
-     - 5 um
-     - the top's port buffers for lanes 0 to 3
+     - 7.5 um
+     - the MAC slices and port buffers of lanes 0 to 3
    * - north lanes
      - lane height *h*
      - ``u_lane0`` to ``u_lane3``, west to east, R0, MAC pins north
@@ -48,8 +48,8 @@ From north to south:
      - *h*
      - ``u_lane4`` to ``u_lane7``, MX, MAC pins south
    * - south port strip
-     - 5 um
-     - port buffers for lanes 4 to 7
+     - 7.5 um
+     - the MAC slices and port buffers of lanes 4 to 7
 
 Across the die, from west to east, a 15 um west strip holds the clock entry,
 the ctl_clk divider and the register block. Then come four lane columns of
@@ -62,7 +62,7 @@ Die
 
 With *w* and *h* taken from the lane's abstract, the stack gives
 
-* height *H* = 2 (5 + *h* + 15 + 84) + 20 = 2 *h* + 228 um,
+* height *H* = 2 (7.5 + *h* + 15 + 84) + 20 = 2 *h* + 233 um,
 * width *W* = 15 + 4 *w* + 3 x 10 + 5 = 4 *w* + 50 um.
 
 The die is 2 *H* by *H*. When 2 *H* is the larger, the lane channels widen up to
@@ -70,13 +70,22 @@ their limit of 12 um and the east margin takes the rest. When 4 *w* + 50 is the
 larger, *H* is raised to half of it and the centre channel takes the extra
 height. Both edges are rounded up to the 0.27 um row pitch.
 
-The two sides match, with no spare band, when *w* = *h* + 101.5 um. A lane of
+The two sides match, with no spare band, when *w* = *h* + 104 um. A lane of
 area *A* (its cell area over the 54% starting utilization) is then
 
-    *w* = (101.5 + sqrt(101.5² + 4 *A*)) / 2.
+    *w* = (104 + sqrt(104² + 4 *A*)) / 2.
 
-For the plan's 24,000 cells (6,300 um² at 54%) that is 145 x 43 um and a die of
-630 x 315 um. A lane twice that size should grow to about 174 x 72 um, not
+The port strips were 5 um until the MAC slices (change C1) came into them.
+Each lane's slices are some 600 flops and 1,500 selects and inverters, about
+400 um2, which filled a 5 um strip (3.9 um of rows) to 56% before the clock
+tree and repair buffers, and the legalizer, which keeps other cells out of a
+fence, put those buffers 80 um away across the lane. At 7.5 um the slices are
+fenced in the outer 4.5 um of rows and the 7 rows next to the lane stay free
+for their tree and repair buffers. The 2.5 um a strip comes from the centre
+channel's spare height, so the die is unchanged.
+
+For the plan's 24,000 cells (6,300 um² at 54%) that was 145 x 43 um and a die of
+630 x 315 um, with 5 um port strips. A lane twice that size should grow to about 174 x 72 um, not
 taller at 145 um: a 145 x 87 um lane would leave an east margin of 170 um.
 
 Present die

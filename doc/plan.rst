@@ -120,8 +120,11 @@ MAC inputs, which also broke setup by 178.8 ps when the lanes were read flat.
   reset the rx slice waits until the lane has raised ``rx_tready`` once.
 - A beat held in either slice keeps the lane from reading as idle, through a
   synchronizer beside the lane's gate (C1-2).
-- Per lane the slices take about 590 flops and 590 select cells, nearly half
-  of the port strip's 790 um2 of rows (C1-5).
+- Per lane the slices take about 600 flops and 1,500 selects and inverters,
+  some 400 um2. In a 5 um port strip that was 56% of the rows before the
+  clock tree and repair buffers, which the legalizer then put across the lane
+  (C1-5), so the strips grow to 7.5 um out of the centre channel's spare
+  height and the die stays as it is.
 
 Delay path sizing
 ~~~~~~~~~~~~~~~~~
@@ -243,7 +246,8 @@ Floorplan
 
 The die is a 2:1 rectangle. From north to south:
 
-#. a 5 um strip for the top's port buffers,
+#. a 7.5 um strip for the top's MAC slices and port buffers (5 um before
+   change C1),
 #. lanes 0 to 3 in lane order, west to east, each placed R0 with its MAC pins
    on its north edge,
 #. a 15 um fan-out channel holding the eight lane gates and the lanes'
@@ -253,7 +257,7 @@ The die is a 2:1 rectangle. From north to south:
 #. the south SRAM row for lanes 4 to 7,
 #. the south fan-out channel,
 #. lanes 4 to 7 placed MX with their MAC pins on the south edge,
-#. the south port-buffer strip.
+#. the south port strip.
 
 A 15 um strip on the west side carries the clock entry and the register block
 beside the AXI4-Lite pins. Channels between lanes are 10 um. Each bank

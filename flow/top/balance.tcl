@@ -217,14 +217,18 @@ proc group_targets {} {
 
   # The MAC slices meet their lane's port registers: the lane's pin plus the
   # lane's own port tree.
+  # Where the slices come later than that, the lane's pin is held back to
+  # them instead, since a chain can only delay.
+  global port_lane_tree
   for {set lane 0} {$lane < 8} {incr lane} {
     dict set targets port_$lane [expr {[clock_arrival [[$block findInst u_lane$lane] findITerm port_clk]] + $port_lane_tree}]
+    dict set targets lane_port_$lane [expr {[group_level port_$lane] - $port_lane_tree}]
   }
 
   # The ctl_clk select's scan input lies behind the core select's by what its
   # clock input lies behind the core select's clock input, so that shift and
   # functional skew match. ctl_clk_out follows the ctl_clk registers' mean.
-  global ctl_select ctl_out_margin
+  global ctl_select ctl_out_margin core_select
   dict set targets scan_ctl [expr {[clock_arrival [$core_select findITerm B1]] \
     + [clock_arrival [$ctl_select findITerm A1]] - [clock_arrival [$core_select findITerm A1]]}]
   dict set targets ctl_out [expr {[mean_arrival [dict get $::group_sinks ctl]] + $ctl_out_margin}]

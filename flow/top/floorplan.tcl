@@ -31,7 +31,8 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 # BANDS
 set row_height 0.27
 set site_width 0.054
-set port_strip 5.0
+# The port strips hold the MAC slices as well as the port buffers.
+set port_strip 7.5
 set fanout_channel 15.0
 set centre_channel 20.0
 set west_strip 15.0

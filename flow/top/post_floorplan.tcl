@@ -240,6 +240,7 @@ proc logic_neighbours {inst} {
 }
 
 set core [$block getCoreArea]
+set slice_free_rows 7
 for {set lane 0} {$lane < 8} {incr lane} {
   set flops {}
   foreach inst [$block getInsts] {
@@ -255,13 +256,17 @@ for {set lane 0} {$lane < 8} {incr lane} {
   if {[llength $members] == 0} {
     error "regions: no MAC slice cells of lane $lane"
   }
+  # The fence leaves the rows next to the lane free, since the legalizer
+  # keeps other cells out of a fence and the slices' clock tree and repair
+  # buffers must stand beside them.
   set box [[$block findInst u_lane$lane] getBBox]
+  set free_rows [expr {int($slice_free_rows * 0.27 * $dbu)}]
   if {$lane < 4} {
-    set y1 [$box yMax]
+    set y1 [expr {[$box yMax] + $free_rows}]
     set y2 [$core yMax]
   } else {
     set y1 [$core yMin]
-    set y2 [$box yMin]
+    set y2 [expr {[$box yMin] - $free_rows}]
   }
   make_region mac_slice_$lane [$box xMin] $y1 [$box xMax] $y2 $members
   puts "regions: MAC slices of lane $lane, [llength $members] cells in [expr {double($y2 - $y1) / $dbu}] um of port strip"

@@ -489,10 +489,14 @@ set scan_root [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getIn
 set scan_root_net [[$scan_root findITerm Y] getNet]
 set old_nets {}
 foreach inst $port_selects {
-  lappend old_nets [[$inst findITerm B1] getNet]
+  lappend old_nets [[[$inst findITerm B1] getNet] getName]
 }
 leaf_group scan_ports $scan_root_net [pin_centre [$scan_root findITerm Y]] [lmap inst $port_selects {$inst findITerm B1}]
-foreach net [lsort -unique $old_nets] {
+
+# Nets are found again by name, since one old net can lie behind another and
+# go with it.
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
   while {$net ne "NULL" && $net ne $scan_root_net} {
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set driver [$net getFirstOutput]
@@ -572,10 +576,15 @@ foreach inst $port_selects {
   set count [llength $loads]
   leaf_group port_$lane $select_net [list [expr {$x / $count}] [expr {$y / $count}]] $loads
   puts "trunk: lane $lane's MAC slices, $count clock pins behind their pad"
+
+  # The lane's port_clk pin gets a pad too, so that its chain can hold the
+  # lane back where its slices' tree comes later than the lane's own.
+  set lane_pin [[$block findInst u_lane$lane] findITerm port_clk]
+  leaf_group lane_port_$lane $select_net [pin_centre $lane_pin] [list $lane_pin]
 }
 
 # Nets for the tree builder: the groups and every gated net below them
-set tree_nets [lmap group $leaf_groups {expr {[lindex $group 0] eq "ctl_out" ? [continue] : [[lindex $group 2] getName]}}]
+set tree_nets [lmap group $leaf_groups {expr {[regexp {^(ctl_out|lane_port_\d)$} [lindex $group 0]] ? [continue] : [[lindex $group 2] getName]}}]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact [dict values $gates] $inst] < 0} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
