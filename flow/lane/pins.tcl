@@ -1,12 +1,51 @@
 # MAC SIDE
 # The MAC streams, the admit flag for the top's MAC slice, the port clock and
-# reset and the lane's scan ports face the
-# outer edge: north as placed for lanes 0 to 3, and south for lanes 4 to 7,
-# which are the same abstract mirrored (MX).
-set mac_side [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tuser rx_tvalid rx_tready rx_admit
-                         port_clk port_rst_n scan_*
-                         tx_tdata* tx_tkeep* tx_tlast tx_tuser tx_tvalid tx_tready}]
-set_io_pin_constraint -pin_names $mac_side -region top:*
+# reset and the lane's scan ports face the outer edge: north as placed for
+# lanes 0 to 3, and south for lanes 4 to 7, which are the same abstract
+# mirrored (MX). The top lines its MAC pins and slices up with these, and its
+# port strip has room for the slices only across the lane's whole width, so
+# the pins are spread evenly over it: scan at the two ends, the ingress
+# stream in the west half, the clock and reset in the middle and the egress
+# stream in the east half. Left to the pin placer, they crowded into 70 um
+# beside the FIFOs and the top's port strip overflowed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set edge_y [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set edge_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set mac_pitch 0.048
+set mac_offset 0.012
+set mac_pin_width 0.024
+set mac_pin_depth 0.084
+
+proc bus_names {name width} {
+  set names {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+proc spread_pins {names from to} {
+  global edge_y mac_pitch mac_offset mac_pin_width mac_pin_depth
+  set count [llength $names]
+  set step [expr {($to - $from) / double(max(1, $count - 1))}]
+  set index 0
+  foreach name $names {
+    set x [expr {$from + $index * $step}]
+    set track [expr {int(round(($x - $mac_offset) / $mac_pitch))}]
+    place_pin -pin_name $name -layer M5 -location [list [expr {$mac_offset + $track * $mac_pitch}] [expr {$edge_y - $mac_pin_depth / 2.0}]] \
+      -pin_size [list $mac_pin_width $mac_pin_depth]
+    incr index
+  }
+}
+
+set ingress [concat [bus_names rx_tdata 128] [bus_names rx_tkeep 16] rx_tlast rx_tuser rx_tvalid rx_tready rx_admit]
+set egress [concat [bus_names tx_tdata 128] [bus_names tx_tkeep 16] tx_tlast tx_tuser tx_tvalid tx_tready]
+spread_pins [concat [bus_names scan_in 4] [bus_names scan_out 2]] 1.0 4.0
+spread_pins $ingress 5.0 [expr {$edge_width / 2.0 - 1.5}]
+spread_pins {port_clk port_rst_n} [expr {$edge_width / 2.0 - 0.5}] [expr {$edge_width / 2.0 + 0.5}]
+spread_pins $egress [expr {$edge_width / 2.0 + 1.5}] [expr {$edge_width - 5.0}]
+spread_pins [concat [list "scan_out\[2\]" "scan_out\[3\]"] scan_en scan_mode] [expr {$edge_width - 4.0}] [expr {$edge_width - 1.0}]
 
 # CORE SIDE
 # The south edge faces the lane's three banks, which the top centres under the

@@ -14,26 +14,51 @@ proc port_names {patterns} {
 }
 
 # LANE PORTS
-# Each lane's MAC, clock, reset and scan pins lie over or under that lane.
+# Each lane's MAC, clock, reset and scan pins lie over or under that lane,
+# each straight above (or below) the lane pin that it leads to through the
+# MAC slice, in the lane's order, on the next free M5 track two tracks apart.
+# Left to the pin placer, which sees only the unplaced slices, their order
+# crossed the lane's and the port strips overflowed.
+set pin_layer M5
+set pin_pitch 0.048
+set pin_offset 0.012
+set pin_width 0.024
+set pin_depth 0.084
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "jam_lane"} {
     continue
   }
   regexp {(\d+)$} [$inst getName] -> lane
-  set box [$inst getBBox]
-  set x1 [expr {[$box xMin] / double($dbu)}]
-  set x2 [expr {[$box xMax] / double($dbu)}]
-  set edge [expr {$lane < 4 ? "top" : "bottom"}]
   set first_chain [expr {8 + 4 * $lane}]
-  set chains {}
-  for {set chain $first_chain} {$chain < $first_chain + 4} {incr chain} {
-    lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+  set pairs {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(rx|tx)_(.*)$} $pin -> side rest]} {
+      set port "$side${lane}_$rest"
+    } elseif {$pin in {port_clk port_rst_n}} {
+      set port "${pin}_$lane"
+    } elseif {[regexp {^scan_(in|out)\[(\d)\]$} $pin -> direction bit]} {
+      set port "scan_$direction\[[expr {$first_chain + $bit}]\]"
+    } else {
+      continue
+    }
+    if {[$block findBTerm $port] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend pairs [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $port]
   }
-  set names [port_names [concat "rx${lane}_*" "tx${lane}_*" "port_clk_$lane" "port_rst_n_$lane" $chains]]
-  if {[llength $names] != 306} {
-    error "pins: lane $lane has [llength $names] ports, expected 306"
+  if {[llength $pairs] != 306} {
+    error "pins: lane $lane has [llength $pairs] ports with a lane pin, expected 306"
   }
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $x1 $x2]
+  set y [expr {$lane < 4 ? $die_height - $pin_depth / 2.0 : $pin_depth / 2.0}]
+  set track -2
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair x port
+    set track [expr {max($track + 2, int(round(($x - $pin_offset) / $pin_pitch)))}]
+    place_pin -pin_name $port -layer $pin_layer -location [list [expr {$pin_offset + $track * $pin_pitch}] $y] \
+      -pin_size [list $pin_width $pin_depth]
+  }
 }
 
 # WEST EDGE
