@@ -7,19 +7,19 @@ jam_lane,bench_throttle_line_rate_pct,100
 jam_lane,bench_wake_line_rate_pct,100
 jam_lane,bench_workload_end_ns,4885.6
 jam_lane,bench_workload_start_ns,3024
-jam_lane,cell_area_um2,8028.96
+jam_lane,cell_area_um2,8029.16
 jam_lane,core_area_um2,13912.8
 jam_lane,die_area_um2,14475
 jam_lane,excepted_endpoints,1463
 jam_lane,exceptions,19
-jam_lane,hold_slack_ns,0.005334
+jam_lane,hold_slack_ns,0.005546
 jam_lane,max_delays_ns,11
 jam_lane,period_ns,1
-jam_lane,power_mw,12.9638
-jam_lane,setup_slack_ns,0.008039
+jam_lane,power_mw,13.0862
+jam_lane,setup_slack_ns,0.019092
 jam_lane,synth_cells,39475
 jam_lane,timed_endpoints,47614
-jam_lane,wire_length_um,261885
+jam_lane,wire_length_um,275181
 jam_top,bench_cycles,7416
 jam_top,bench_delay_line_rate_pct,100
 jam_top,bench_line_rate_pct,100

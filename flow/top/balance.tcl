@@ -195,6 +195,7 @@ proc add_gate_stage {gate} {
 set core_select [$block findInst [get_full_name [get_cells -hierarchical *core_clk_mux*u_select]]]
 dict set group_sinks scan_ports [lmap inst $port_selects {$inst findITerm B1}]
 dict set group_sinks scan_ctl [list [$ctl_select findITerm B1]]
+dict set group_sinks scan_core [list [$core_select findITerm B1]]
 dict set group_sinks ctl_out [list [$ctl_out_pad findITerm Y]]
 
 proc group_targets {} {

@@ -34,9 +34,10 @@ set far_sink          150.0
 # up to half a stage late, and a late group cannot be mended.
 set delay_buffer      BUFx3_ASAP7_75t_SL
 # ctl_clk_out leaves this much after the ctl_clk registers' mean arrival, so
-# that the tester's hold at the port, taken against that mean with the early
-# derate and the hold uncertainty, is met in the shift mode.
-set ctl_out_margin    60.0
+# that the tester's hold at the port, taken against the registers' mean with
+# the early derate on some 700 ps of shift-mode insertion (about 65 ps) and
+# the hold uncertainty, is met in the shift mode.
+set ctl_out_margin    100.0
 
 # CLOCK TREE
 # Clock wires are estimated as M5, on which the trunk and trees mostly run, in

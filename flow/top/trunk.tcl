@@ -478,26 +478,46 @@ foreach iterm [$ctl_net getITerms] {
 leaf_group ctl $ctl_net [pin_centre [$ctl_select findITerm Y]] $ctl_loads
 leaf_group store_ctl $ctl_net [pin_centre [$ctl_select findITerm Y]] $store_loads
 
-# SCAN CLOCK TO THE PORT TREES
-# In the shift mode scan_clk reaches each lane's port tree through that lane's
-# port clock select, and the tester samples every port against the mean
-# arrival at the registers, which the core leaves set. The selects therefore
-# get a branch of their own from the scan_clk port, balanced in the same way,
-# and the buffers that served them before are removed.
+# SCAN CLOCK
+# In the shift mode scan_clk reaches the core tree through the core select at
+# the trunk root, ctl_clk's tree through its select after the divider, and
+# each lane's port tree through that lane's port clock select. The port gets
+# a root buffer at its pin, and each kind of select a branch of its own from
+# it: the core select's sets the shift arrivals, the port selects' branch is
+# balanced so that the port registers meet the core leaves, and the ctl_clk
+# select's is delayed by what the divider adds in the functional mode. The
+# buffers that served the selects before are removed: setup repair had left
+# 16 of them on the way to the core select, 850 ps, which the shift mode's
+# 5% derates turned into a 140 ps spread between early and late arrivals.
 set port_selects [lmap cell [get_cells -hierarchical *port_clk_mux*u_select] {$block findInst [get_full_name $cell]}]
-set scan_root [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
-set scan_root_net [[$scan_root findITerm Y] getNet]
+set scan_selects [concat [list $entry_select $ctl_select] $port_selects]
+set scan_port_net [[$block findBTerm scan_clk] getNet]
 set old_nets {}
-foreach inst $port_selects {
-  lappend old_nets [[[$inst findITerm B1] getNet] getName]
+foreach inst $scan_selects {
+  set net [[$inst findITerm B1] getNet]
+  if {$net ne $scan_port_net} {
+    lappend old_nets [$net getName]
+  }
+  [$inst findITerm B1] disconnect
 }
-leaf_group scan_ports $scan_root_net [pin_centre [$scan_root findITerm Y]] [lmap inst $port_selects {$inst findITerm B1}]
+
+set scan_pin [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_point [list [expr {max([to_um [expr {([$scan_pin xMin] + [$scan_pin xMax]) / 2}]], 3.0)}] \
+  [to_um [expr {([$scan_pin yMin] + [$scan_pin yMax]) / 2}]]]
+set scan_root [clock_cell $entry_buffer clk_scan_0 $scan_point]
+[$scan_root findITerm A] connect $scan_port_net
+set scan_root_net [clock_net clk_scan_0]
+[$scan_root findITerm Y] connect $scan_root_net
+
+leaf_group scan_core $scan_root_net [pin_centre [$entry_select findITerm A1]] [list [$entry_select findITerm B1]]
+leaf_group scan_ports $scan_root_net $scan_point [lmap inst $port_selects {$inst findITerm B1}]
+leaf_group scan_ctl $scan_root_net $scan_point [list [$ctl_select findITerm B1]]
 
 # Nets are found again by name, since one old net can lie behind another and
 # go with it.
 foreach name [lsort -unique $old_nets] {
   set net [$block findNet $name]
-  while {$net ne "NULL" && $net ne $scan_root_net} {
+  while {$net ne "NULL" && $net ne $scan_port_net} {
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set driver [$net getFirstOutput]
     if {[llength $loads] > 0 || [llength [$net getBTerms]] > 0 || $driver eq "NULL" ||
@@ -510,27 +530,6 @@ foreach name [lsort -unique $old_nets] {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $dead
   }
-}
-
-# SCAN CLOCK TO THE CTL_CLK SELECT
-# In the shift mode ctl_clk's tree takes scan_clk at the select's scan input,
-# without the divider's clock-to-output that it has in the functional mode,
-# and ran early against the core leaves. The scan input gets a branch of its
-# own, which the balance delays by the divider's share.
-set ctl_scan_old [[$ctl_select findITerm B1] getNet]
-leaf_group scan_ctl $scan_root_net [pin_centre [$scan_root findITerm Y]] [list [$ctl_select findITerm B1]]
-while {$ctl_scan_old ne "NULL" && $ctl_scan_old ne $scan_root_net} {
-  set loads [lmap iterm [$ctl_scan_old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set driver [$ctl_scan_old getFirstOutput]
-  if {[llength $loads] > 0 || [llength [$ctl_scan_old getBTerms]] > 0 || $driver eq "NULL" ||
-      ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    break
-  }
-  set buffer [$driver getInst]
-  set ctl_scan_old [[$buffer findITerm A] getNet]
-  set dead [[$buffer findITerm Y] getNet]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $dead
 }
 
 # CTL_CLK_OUT
@@ -584,7 +583,7 @@ foreach inst $port_selects {
 }
 
 # Nets for the tree builder: the groups and every gated net below them
-set tree_nets [lmap group $leaf_groups {expr {[regexp {^(ctl_out|lane_port_\d)$} [lindex $group 0]] ? [continue] : [[lindex $group 2] getName]}}]
+set tree_nets [lmap group $leaf_groups {expr {[regexp {^(ctl_out|lane_port_\d|scan_core)$} [lindex $group 0]] ? [continue] : [[lindex $group 2] getName]}}]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact [dict values $gates] $inst] < 0} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
