@@ -93,6 +93,9 @@ proc pin_class {iterm} {
   if {[regexp {u_dlyctl} $name]} {
     return "delay controller"
   }
+  if {[string match g_mac_slice* $name]} {
+    return "MAC slices"
+  }
   if {[regexp {^(u_[a-z]+)} $name -> unit]} {
     return $unit
   }
@@ -108,6 +111,9 @@ proc logic_unit {inst direction depth} {
   if {[info exists logic_memo($key)]} {
     return $logic_memo($key)
   }
+  # A cell met again on the way is taken as glue, which ends loops of
+  # unnamed cells.
+  set logic_memo($key) [list "top logic"]
   set units {}
   foreach iterm [signal_pins $inst $direction] {
     set net [$iterm getNet]
@@ -168,55 +174,79 @@ proc signal_pins {inst direction} {
 }
 
 # The driver's unit, with the buffers ahead of it looked through
+# The source and the loads of a net, looking through added buffers. Both
+# walk iteratively, since hold chains and repair chains run deep.
 proc source_of {net} {
   global source_memo
-  if {[info exists source_memo($net)]} {
-    return $source_memo($net)
-  }
+  set path {}
   set source "undriven"
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set source [port_class $bterm]
+  while {1} {
+    if {[info exists source_memo($net)]} {
+      set source $source_memo($net)
+      break
     }
+    lappend path $net
+    set next ""
+    set source "undriven"
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set source [port_class $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[passes_through $inst]} {
+        set next [[lindex [signal_pins $inst INPUT] 0] getNet]
+      } else {
+        set source [pin_class $iterm]
+      }
+    }
+    if {$next eq "" || [lsearch -exact $path $next] >= 0} {
+      break
+    }
+    set net $next
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[passes_through $inst]} {
-      set source [source_of [[lindex [signal_pins $inst INPUT] 0] getNet]]
-    } else {
-      set source [pin_class $iterm]
-    }
+  foreach visited $path {
+    set source_memo($visited) $source
   }
-  set source_memo($net) $source
   return $source
 }
 
-# The loads' units, with the buffers behind them looked through
 proc loads_of {net} {
   global loads_memo
   if {[info exists loads_memo($net)]} {
     return $loads_memo($net)
   }
   set loads {}
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend loads [port_class $bterm]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[passes_through $inst]} {
-      foreach out [signal_pins $inst OUTPUT] {
-        lappend loads {*}[loads_of [$out getNet]]
+  set queue [list $net]
+  set seen [dict create $net 1]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads [port_class $bterm]
       }
-    } else {
-      lappend loads [pin_class $iterm]
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[passes_through $inst]} {
+        foreach out [signal_pins $inst OUTPUT] {
+          set next [$out getNet]
+          if {![dict exists $seen $next]} {
+            dict set seen $next 1
+            lappend queue $next
+          }
+        }
+      } else {
+        lappend loads [pin_class $iterm]
+      }
     }
   }
   set loads_memo($net) [lsort -unique $loads]
