@@ -220,19 +220,21 @@ proc group_targets {} {
   # lane's own port tree.
   # Where the slices come later than that, the lane's pin is held back to
   # them instead, since a chain can only delay.
-  global port_lane_tree
+  global port_lane_tree rx_slice_lead
   for {set lane 0} {$lane < 8} {incr lane} {
-    dict set targets port_$lane [expr {[clock_arrival [[$block findInst u_lane$lane] findITerm port_clk]] + $port_lane_tree}]
-    dict set targets lane_port_$lane [expr {[group_level port_$lane] - $port_lane_tree}]
+    set lane_level [expr {[clock_arrival [[$block findInst u_lane$lane] findITerm port_clk]] + $port_lane_tree}]
+    dict set targets port_tx_$lane $lane_level
+    dict set targets port_rx_$lane [expr {$lane_level - $rx_slice_lead}]
+    dict set targets lane_port_$lane [expr {max([group_level port_tx_$lane], [group_level port_rx_$lane] + $rx_slice_lead) \
+      - $port_lane_tree}]
   }
 
   # The ctl_clk select's scan input lies behind the core select's by what its
   # clock input lies behind the core select's clock input, so that shift and
-  # functional skew match. ctl_clk_out follows the ctl_clk registers' mean.
-  global ctl_select ctl_out_margin core_select
+  # functional skew match.
+  global ctl_select core_select
   dict set targets scan_ctl [expr {[clock_arrival [$core_select findITerm B1]] \
     + [clock_arrival [$ctl_select findITerm A1]] - [clock_arrival [$core_select findITerm A1]]}]
-  dict set targets ctl_out [expr {[mean_arrival [dict get $::group_sinks ctl]] + $ctl_out_margin}]
 
   # Port registers in the shift mode: the select's scan input, plus the select
   # and the lane's port tree, meet the core leaves, which lie behind the core
@@ -312,6 +314,36 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 puts "balance: $gate_stages stages ahead of the stores' gates"
+
+# CTL_CLK_OUT
+# ctl_clk_out is taken from a leaf of ctl_clk's own tree, at a register near
+# the registers' mean arrival, so that it follows them at every corner and in
+# both modes; a delay chain from the select, set at SS, came 100 ps early at
+# FF. Of the registers within 10 ps of the mean, the one nearest the pin is
+# taken, and the pad beside it drives the pin.
+estimate_parasitics -placement
+set ctl_sinks [dict get $group_sinks ctl]
+set ctl_mean [mean_arrival $ctl_sinks]
+set out_point [pin_centre [$ctl_out_pad findITerm Y]]
+set tap ""
+set tap_rank ""
+foreach iterm $ctl_sinks {
+  set gap [expr {abs([clock_arrival $iterm] - $ctl_mean)}]
+  set rank [expr {$gap <= 10.0 ? [distance [pin_centre $iterm] $out_point] : 1e6 + $gap}]
+  if {$tap eq "" || $rank < $tap_rank} {
+    set tap $iterm
+    set tap_rank $rank
+  }
+}
+[$ctl_out_pad findITerm A] disconnect
+[$ctl_out_pad findITerm A] connect [$tap getNet]
+swap_master $ctl_out_pad $ctl_out_buffer
+lassign [pin_centre $tap] tap_x tap_y
+$ctl_out_pad setLocation [to_dbu $tap_x] [to_dbu $tap_y]
+detailed_placement
+estimate_parasitics -placement
+puts [format "balance: ctl_clk_out taps [[$tap getInst] getName] at %.1f ps, against the ctl_clk registers' mean of %.1f ps; the port at %.1f ps" \
+  [clock_arrival $tap] $ctl_mean [get_property [get_ports ctl_clk_out] arrival_max_rise]]
 
 # RESULT
 estimate_parasitics -placement

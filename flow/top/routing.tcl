@@ -33,11 +33,11 @@ set far_sink          150.0
 # A chain stage of about 14 ps at SS: with 34 ps stages a group or store came
 # up to half a stage late, and a late group cannot be mended.
 set delay_buffer      BUFx3_ASAP7_75t_SL
-# ctl_clk_out leaves this much after the ctl_clk registers' mean arrival, so
-# that the tester's hold at the port, taken against the registers' mean with
-# the early derate on some 700 ps of shift-mode insertion (about 65 ps) and
-# the hold uncertainty, is met in the shift mode.
-set ctl_out_margin    100.0
+# The forwarded clock's pad drives the pin from a leaf of ctl_clk's tree.
+set ctl_out_buffer    BUFx12f_ASAP7_75t_SL
+# The ingress MAC slice clocks this much ahead of the lane's port registers,
+# within the port skew limit of 50 ps about the mean of both slices.
+set rx_slice_lead     30.0
 
 # CLOCK TREE
 # Clock wires are estimated as M5, on which the trunk and trees mostly run, in

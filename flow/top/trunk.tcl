@@ -533,10 +533,10 @@ foreach name [lsort -unique $old_nets] {
 }
 
 # CTL_CLK_OUT
-# The forwarded clock leaves from a pad of its own beside the pin, whose
-# chain the balance sets to the ctl_clk registers' mean arrival plus a margin
-# (ctl_out_margin), so that the fabric and the tester see the registers'
-# phase in both modes rather than the select's.
+# The forwarded clock leaves from a pad of its own, which the balance moves
+# onto a leaf of ctl_clk's tree near the registers' mean arrival, so that the
+# fabric and the tester see the registers' phase in both modes rather than
+# the select's.
 set ctl_out_port [$block findBTerm ctl_clk_out]
 set ctl_out_pin [[lindex [$ctl_out_port getBPins] 0] getBBox]
 set ctl_out_point [list [to_um [expr {([$ctl_out_pin xMin] + [$ctl_out_pin xMax]) / 2}]] \
@@ -552,29 +552,37 @@ lappend leaf_groups [list ctl_out $ctl_out_pad $ctl_out_net]
 
 # MAC SLICES
 # Each port clock select drives its lane's port_clk pin straight, and the MAC
-# slices beside it behind a pad, whose chain the balance sets to the lane's
-# own port registers.
+# slices beside it behind two pads, one for the ingress slice and one for the
+# egress slice with the rest, whose chains the balance sets against the
+# lane's own port registers: the egress slice at their latency, the ingress
+# slice rx_slice_lead earlier. The MAC inputs then meet hold without delay
+# cells, since their budgets count from the mean of both, and the ingress
+# slice still launches into the lane well after the lane's own hold.
 foreach inst $port_selects {
   regexp {\[(\d)} [$inst getName] -> lane
   set select_net [[$inst findITerm Y] getNet]
-  set loads {}
-  set x 0.0
-  set y 0.0
+  set loads [dict create rx {} tx {}]
+  set sums [dict create rx {0.0 0.0} tx {0.0 0.0}]
   foreach iterm [$select_net getITerms] {
     if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
-    lappend loads $iterm
+    set side [expr {[string match *u_rx_slice* [[$iterm getInst] getName]] ? "rx" : "tx"}]
+    dict lappend loads $side $iterm
     lassign [pin_centre $iterm] load_x load_y
-    set x [expr {$x + $load_x}]
-    set y [expr {$y + $load_y}]
+    lassign [dict get $sums $side] sum_x sum_y
+    dict set sums $side [list [expr {$sum_x + $load_x}] [expr {$sum_y + $load_y}]]
   }
-  if {[llength $loads] == 0} {
-    error "trunk: no MAC slice registers on lane $lane's port clock"
+  foreach side {rx tx} {
+    set count [llength [dict get $loads $side]]
+    if {$count == 0} {
+      error "trunk: no $side slice registers on lane $lane's port clock"
+    }
+    lassign [dict get $sums $side] sum_x sum_y
+    leaf_group port_${side}_$lane $select_net [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+      [dict get $loads $side]
+    puts "trunk: lane $lane's $side slice, $count clock pins behind their pad"
   }
-  set count [llength $loads]
-  leaf_group port_$lane $select_net [list [expr {$x / $count}] [expr {$y / $count}]] $loads
-  puts "trunk: lane $lane's MAC slices, $count clock pins behind their pad"
 
   # The lane's port_clk pin gets a pad too, so that its chain can hold the
   # lane back where its slices' tree comes later than the lane's own.
