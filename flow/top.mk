@@ -225,9 +225,12 @@ endef
 # lane N (scan_out 8+4N to 11+4N), each of the length that its stitch reported.
 TOP_STITCH_LOG  = $(BUILD)/jam_top/logs/place_global.log
 LANE_STITCH_LOG = $(BUILD)/jam_lane/logs/place_global.log
+# A lane's port chain follows its MAC slices in the top's chain of the same
+# number, so the two lengths add.
 top_chain_lengths = $(shell awk '/^scan: chain [0-9]+ has [0-9]+ flops/ { \
-  if (FILENAME == ARGV[1]) print "+length" $$3 "=" $$5; \
-  else for (lane = 0; lane < 8; lane++) print "+length" 8 + 4 * lane + $$3 "=" $$5 }' \
+  if (FILENAME == ARGV[1]) length_of[$$3] += $$5; \
+  else for (lane = 0; lane < 8; lane++) length_of[8 + 4 * lane + $$3] += $$5 } \
+  END { for (chain in length_of) print "+length" chain "=" length_of[chain] }' \
   $(TOP_STITCH_LOG) $(LANE_STITCH_LOG))
 
 .PHONY: jam_top-scan-flush jam_top-reset-check

@@ -99,6 +99,21 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
       }
     }
 
+    # Flops on an ungated clock follow the chain's first flop as one group,
+    # so that only one hop in the chain goes from a late clock to an early
+    # one, which takes the whole latency difference in hold delay.
+    set gated {}
+    set ungated {}
+    for {set index $first} {$index <= $last} {incr index} {
+      set entry [lindex $flops $index]
+      if {$index == $first || $index == $last || [behind_gate [lindex $entry 2]]} {
+        lappend gated $entry
+      } else {
+        lappend ungated $entry
+      }
+    }
+    set flops [lreplace $flops $first $last {*}[lrange $gated 0 0] {*}$ungated {*}[lrange $gated 1 end]]
+
     set lane_input ""
     if {$lane ne ""} {
       set lane_input [[$block findInst $lane] findITerm "scan_in\[3\]"]

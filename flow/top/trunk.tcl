@@ -546,8 +546,15 @@ set ctl_out_pad [clock_cell $pad_buffer clk_ctl_out_pad $ctl_out_point]
 [$ctl_out_pad findITerm A] connect [[$ctl_select findITerm Y] getNet]
 set ctl_out_net [clock_net clk_ctl_out]
 [$ctl_out_pad findITerm Y] connect $ctl_out_net
+set ctl_select_net [[$ctl_select findITerm Y] getNet]
 $ctl_out_port disconnect
 $ctl_out_port connect $ctl_out_net
+
+# The select's net took the port's name from the netlist; a netlist written
+# with it would drive the port from the select and from the pad.
+if {[$ctl_select_net getName] eq "ctl_clk_out"} {
+  $ctl_select_net rename ctl_clk_select
+}
 lappend leaf_groups [list ctl_out $ctl_out_pad $ctl_out_net]
 
 # MAC SLICES
