@@ -363,11 +363,16 @@ def check_chains(design, masters, pin_net, chain_entries, results):
     stitched = set()
     lengths = {}
     roots_by_chain = {}
-    # A chain that names a lane ends at that lane's port chain input.
+    # A chain that names a lane runs from its scan input into that lane's
+    # port chain, and the top's flops follow the lane's scan output.
     for chain, _, lane in ((int(entry[0]), entry[1], entry[2]) for entry in chain_entries):
         start = f"scan_in[{chain}]"
-        end = (lane, "scan_in[3]") if lane else ("PIN", f"scan_out[{chain}]")
+        end = ("PIN", f"scan_out[{chain}]")
         net = pin_net.get(("PIN", start))
+        if lane:
+            into_lane = (lane, "scan_in[3]") in forward(design, masters, pin_net, net) if net is not None else False
+            results.check(f"chain:{chain}:lane", into_lane, f"scan_in[{chain}] " + ("reaches" if into_lane else "misses") + f" {lane}/scan_in[3]")
+            net = pin_net.get((lane, "scan_out[3]"))
         cells = []
         ended = False
         while net is not None and len(cells) <= len(scan_cells):

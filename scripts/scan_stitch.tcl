@@ -3,8 +3,9 @@
 # flops of a clock are ordered along a serpentine of horizontal bands from
 # north to south and cut into as many equal runs as that clock has chains.
 # SDFH has QN only, so every stage inverts. A chain entry that names a lane
-# runs from its scan input through the top's flops into that lane's port
-# chain, whose scan output the lane drives.
+# runs from its scan input through that lane's port chain, as the RTL wires
+# it, and on from the lane's scan output through the top's flops to the scan
+# output port, so that every lane input keeps its RTL driver.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {int($scan_band_height * $dbu)}]
@@ -39,23 +40,28 @@ proc swap_flops {flops from to} {
   return $flops
 }
 
-# Takes a lane's scan input pin off the scan port's net, with any buffers
-# that served only it.
-proc free_lane_input {iterm} {
+# Takes a lane's scan output pin off the scan port's net, with any buffers
+# between, and gives the port a net of its own.
+proc free_lane_output {iterm port} {
   global block
-  set net [$iterm getNet]
-  $iterm disconnect
-  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+  set net [$port getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || $driver eq $iterm || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set buffer [$driver getInst]
     set input [[$buffer findITerm A] getNet]
+    $port disconnect
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
     set net $input
+    $port connect $net
   }
+  $port disconnect
+  set net [odb::dbNet_create $block "[$port getName]_chain"]
+  $port connect $net
+  return $net
 }
 
 set chain_lengths {}
@@ -114,12 +120,14 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
     }
     set flops [lreplace $flops $first $last {*}[lrange $gated 0 0] {*}$ungated {*}[lrange $gated 1 end]]
 
-    set lane_input ""
+    set chain_out ""
     if {$lane ne ""} {
-      set lane_input [[$block findInst $lane] findITerm "scan_in\[3\]"]
-      free_lane_input $lane_input
+      set lane_output [[$block findInst $lane] findITerm "scan_out\[3\]"]
+      set chain_out [free_lane_output $lane_output [$block findBTerm "scan_out\[$chain\]"]]
+      set previous [scan_net_of $lane_output "${lane}_scan_out_3"]
+    } else {
+      set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     }
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     for {set index $first} {$index <= $last} {incr index} {
       set inst [lindex $flops $index 2]
       [$inst findITerm SI] connect $previous
@@ -127,8 +135,11 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
     }
 
     lappend chain_lengths $chain [expr {$last - $first + 1}]
-    if {$lane_input ne ""} {
-      $lane_input connect $previous
+    if {$chain_out ne ""} {
+      set port [$block findBTerm "scan_out\[$chain\]"]
+      $port disconnect
+      odb::dbNet_destroy $chain_out
+      $port connect $previous
       continue
     }
 

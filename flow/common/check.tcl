@@ -77,11 +77,19 @@ foreach chain $scan_chains {
       break
     }
     set next [lindex $loads 0]
+    # A chain that names a lane passes through that lane's port chain and
+    # goes on from its scan output.
     if {[string match *dbITerm* $next]} {
       if {[[$next getInst] getName] ne $lane || [[$next getMTerm] getName] ne "scan_in\[3\]"} {
         lappend faults "chain $index ends at [[$next getInst] getName]/[[$next getMTerm] getName]"
+        break
       }
-      break
+      set net [[[$next getInst] findITerm "scan_out\[3\]"] getNet]
+      if {$net eq "NULL"} {
+        lappend faults "chain $index: $lane/scan_out\[3\] leads nowhere"
+        break
+      }
+      continue
     }
     if {[string match *dbBTerm* $next]} {
       if {[$next getName] ne "scan_out\[$index\]"} {

@@ -19,7 +19,7 @@ set trunk_spacing     0.072
 # clock's port branch) aim that much later than the lanes' estimate.
 set trunk_estimate_margin 45.0
 set spine_offset      6.0
-set root_offset       28.0
+set root_offset       0.0
 set regional_gate_cell ICGx8DC_ASAP7_75t_SL
 set store_gate_cell   ICGx5_ASAP7_75t_SL
 set select_cell       AO22x2_ASAP7_75t_SL

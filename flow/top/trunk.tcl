@@ -209,10 +209,11 @@ foreach iterm $root_loads {
 # the H-tree centre, where the last repeater is the root of the H-tree. The
 # west arm of level 1 runs back along the centre line itself, and with the
 # spine on the same line the router took that arm in short jogs round it.
-# Even so the router takes the west arm round the statistics' wiring in the
-# west half of the centre channel, about 45 um longer than the east arm and
-# 10 ps later, so the root sits west of the centre by the length that evens
-# the two arms.
+# The root once sat 28 um west of the centre, for a west arm that the router
+# took round the statistics' wiring; with each trunk net held to a tenth over
+# its loads' distance (below), the routed arms follow their geometry, and at
+# that offset the west gates came 12 ps after the east ones (route 190d477),
+# so the root sits at the centre (root_offset).
 set core [$block getCoreArea]
 set west_lane_edge [to_um [expr {min([[[$block findInst u_lane0] getBBox] xMin], [[[$block findInst u_lane4] getBBox] xMin])}]]
 set strip_x [expr {([to_um [$core xMin]] + $west_lane_edge) / 2.0}]
