@@ -326,3 +326,25 @@ also run on the RTL before commit ``69a7236``, where they fail.
      - fixed: before the fix 7 of 8 lanes took only 16 of 64 beats; passes
        after
      - bench ``+test=enable``
+   * - C1-1
+     - fixed before the RTL landed: with the slice in place and the lane's
+       own admission, the enable run failed (lanes took 2 beats of a frame
+       with the enable bit clear, ``rx_tready`` low 2 cycles in a frame); with
+       admission in the slice from ``rx_admit`` it passes
+     - bench ``+test=enable``, ``+test=ctl_reset`` at ``e8c6575``
+   * - C1-2
+     - fixed; passes
+     - bench ``+test=throttle``, ``+test=enable`` at ``9b67f7b``
+   * - C1-3
+     - the scan input's branch is delayed as planned; the top's sign-off
+       shift hold at FF misses by 29.6 ps on 49 ends from the register block
+       into lane 5, and flat shift hold misses inside the lanes; open
+     - ``jam_top-signoff-4``; ``jam_top-flat-timing`` on run E
+   * - C1-4
+     - amended; the bench's reset runs pass with beats held in the slices
+     - bench ``+test=port_reset``, ``+test=core_reset``
+   * - C1-5
+     - the 5 um strips could not hold the slices' clock tree, so the strips
+       grew to 7.5 um out of the centre channel; the outline is unchanged and
+       the floorplan check passes
+     - floorplan check at ``97e2c6d``; runs/c1-closure.rst

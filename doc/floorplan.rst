@@ -102,15 +102,17 @@ Present die
      - 784.620 x 392.310 um
    * - lane channels
      - 10.00 um
+   * - port strips
+     - 7.5 um each
    * - centre channel
-     - 26.16 um
+     - 21.30 um
    * - east margin
      - 5.24 um
 
 The lane was widened to 183.6 um, the width at which a lane of its area fills
 the 2:1 die, so the east margin is gone and the spare height goes to the
 centre channel. The floorplan still prints the matched width on every run
-(181.5 um at the lane's present area).
+(183.3 um at the lane's present area, with 7.5 um port strips).
 
 Banks
 -----

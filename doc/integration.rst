@@ -99,7 +99,7 @@ uncertainty is 3% of each period and hold uncertainty 8 ps, with derates of
      - ``port_clk_<N>``
      - 560 / 0 ps
      - 500 / 0 ps
-     - the clock at the block's ``port_clk_<N>`` pin
+     - the mean arrival of ``port_clk_<N>`` at lane N's MAC slices
    * - AXI4-Lite
      - ``s_axil_*``
      - ``ctl_clk``
@@ -111,8 +111,8 @@ uncertainty is 3% of each period and hold uncertainty 8 ps, with derates of
      - each chain's own clock
      - 100 / 0 ps
      - 100 / 0 ps
-     - the mean arrival of ``core_clk`` at the top's registers, or the
-       ``port_clk_<N>`` pin for a lane's port chain
+     - the mean arrival of ``core_clk`` at the top's registers, or of
+       ``port_clk_<N>`` at the MAC slices for a lane's port chain
    * - every data port, shift mode
      - all but clocks, resets and mode pins
      - ``scan_clk``
@@ -120,9 +120,10 @@ uncertainty is 3% of each period and hold uncertainty 8 ps, with derates of
      - 2000 / 0 ps
      - the mean arrival of ``scan_clk`` at its registers
 
-The MAC budgets count from the clock pin because the top has no register of
-its own on a port clock, and the lanes' port registers lie behind each lane's
-port tree (see *Clocks*). The resets are asynchronous and bounded only to
+Each MAC stream passes a register slice in the top, in the port strip beside
+its lane, so every MAC port faces one of the top's registers and the budgets
+count from their mean arrival (see *Clocks*). The slices add one port cycle
+of latency each way, as the interface document gives under *Streams*. The resets are asynchronous and bounded only to
 their synchronizers, by one core period with clock latency ignored (one
 ``scan_clk`` period in the shift mode). The scan ports are held in the
 functional mode only so that none is unconstrained, since the tester uses
@@ -150,8 +151,9 @@ The chip provides three clocks and receives one:
 
 Insertion delays from each clock pin, at SS and FF, with the 5% derates and
 the lanes timed flat from their routed netlist and parasitics, are those of
-the clock report of top route 8. The record *Clock trunk and trees of the
-top, second round* shows how they were reached.
+the clock report of the top's run E (commit ``190d477``,
+runs/c1-closure.rst). Skew is the spread of late arrivals over a clock's
+registers, as doc/plan.rst defines it.
 
 .. list-table::
    :header-rows: 1
@@ -161,78 +163,56 @@ top, second round* shows how they were reached.
      - FF
      - limit
    * - ``core_clk``, trunk arrival at the nine gates
-     - 353.1 to 372.1 ps
-     - 227.7 to 240.5 ps
+     - 351.1 to 386.8 ps
+     - 228.2 to 255.2 ps
      - within 25 ps
    * - ``core_clk``, latest register
-     - 578.3 ps
-     - 378.1 ps
+     - 571.2 ps
+     - 374.7 ps
      - 600 ps
    * - ``core_clk``, skew over all registers
-     - 100.2 ps
-     - 79.2 ps
+     - 59.6 ps
+     - 61.2 ps
      - 100 ps
    * - ``ctl_clk``, latest register
-     - 539.4 ps
-     - 331.6 ps
+     - 642.5 ps
+     - 386.6 ps
      - 715 ps
    * - ``port_clk_<N>``, skew within each lane
-     - 44.1 to 44.7 ps
-     - 29.6 to 30.0 ps
+     - 36.4 to 72.5 ps
+     - 24.9 to 45.9 ps
      - 80 ps
    * - ``scan_clk`` (shift mode), latest register and spread
-     - 1407.0 ps, 990.2 ps
-     - 733.5 ps, 505.1 ps
+     - 864.4 ps, 154.5 ps
+     - 542.4 ps
      -
 
-The clock report gives no insertion of the port clocks and no phase of
-``ctl_clk_out``. We took them from a timing session on top route 8 set up as
-the clock report's (lanes flat, one corner a session, the functional
-constraints). Its ``core_clk`` and ``ctl_clk`` figures equal the report's.
-Each mean is midway between the early and late arrival of every register, as
-the port budgets count it.
+The trunk spread of run E is over its limit: its root sat 28 um west of the
+H-tree centre for a detour that the west arm no longer takes, and the flow at
+``97e2c6d`` puts it back at the centre (runs/c1-closure.rst).
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - SS, late / mean / early
-     - FF, late / mean / early
-   * - ``port_clk_<N>`` to lane N's port registers
-     - 226.8 to 232.8 / 204.5 to 210.2 / 182.8 to 188.1 ps
-     - 140.4 to 143.5 / 125.8 to 128.8 / 110.8 to 113.5 ps
-   * - ``core_clk`` to every core register
-     - 578.3 / 528.4 / 478.0 ps
-     - 378.1 / 340.9 / 298.9 ps
-   * - ``core_clk`` to the ``ctl_clk`` registers
-     - 539.4 / 492.9 / 448.2 ps
-     - 331.6 / 302.6 / 275.6 ps
-   * - ``core_clk`` to the ``ctl_clk_out`` pin, rising edge
-     - 589.7 / 550.8 / 511.8 ps
-     - 357.6 / 334.8 / 311.9 ps
-
-In top route 8 the rising edge of ``ctl_clk_out`` therefore leaves the block
-57.9 ps (SS) and 32.2 ps (FF) after the mean arrival of ``ctl_clk`` at the
-register block.
+Each port clock reaches lane N's ``port_clk`` pin and the two MAC slices of
+lane N from one select beside the lane's MAC edge. The egress slice is
+balanced to the lane's own port registers and the ingress slice clocks 30 ps
+ahead of it, so the port budgets count from the mean of both and the lane
+edge is register to register at equal latency. ``ctl_clk_out`` leaves from a
+leaf of ctl_clk's own tree, at a register within 10 ps of the ctl_clk
+registers' mean arrival, through a pad that drives the pin: in run E the tap
+is at the mean less 11.8 ps and the pin 106 ps after the mean at SS, from the
+clock stage's estimate.
 
 The chip balances against these figures as follows:
 
-* MAC. The budgets count from the edge at the block's ``port_clk_<N>`` pin,
-  so each MAC is clocked in step with that pin. Lane N's port registers lie
-  the insertion above behind it, and the top's hold buffers on the MAC inputs
-  cover that difference. A MAC balanced to the registers' mean arrival
-  instead would launch 205 to 210 ps (SS) later than the budget allows for,
-  and the block's inputs would lose that much setup margin.
+* MAC. Each MAC is clocked in step with the mean arrival of its port clock
+  at the slices, which the chip takes from the ``port_clk_<N>`` insertion
+  that the clock report gives. A MAC clocked from the block's pin instead
+  would launch that much earlier against the budgets.
 * AXI4-Lite fabric. It is clocked from ``ctl_clk_out``, and its edge lies
-  the phase above plus the chip's own tree after the reference of the
+  the pin's phase above plus the chip's own tree after the reference of the
   budgets. The chip takes that sum from the fabric's 1.0 ns input budget and
   adds it to the hold the fabric needs on the block's outputs.
 * ``core_clk`` has no port budget. Only ``ctl_clk_out`` leaves the block on
   it, so the chip balances nothing else against the core leaves.
-
-A change is in work that moves ``ctl_clk_out`` to the mean arrival of the
-``ctl_clk`` registers. The figures of this section will be updated from the
-layout that carries it.
 
 Resets
 ------
@@ -321,19 +301,20 @@ inverted.
      - bits 8 + 4N to 10 + 4N, beside lane N's MAC pins
      - lane N's core tree
      - 2,896 or 2,897
-   * - lane N, 3
+   * - lane N, 3 and the MAC slices
      - bit 11 + 4N, beside lane N's MAC pins
      - lane N's port tree
-     - 2,804
+     - 2,803 in the lane, then 595 in the top
 
-Lengths are those that the chains' stitching reported for top route 8 and
-lane run 6. The scan flush shifted a random pattern through all 40 chains of
-top route 8 with no mismatch (the record *Whole sign-off runs on the frozen
-RTL, second round*, section *Top own checks on route 8*). The tester drives
-and samples every port within the shift mode's 2 ns budgets on ``scan_clk``.
-In that mode ``scan_clk`` reaches the lanes' registers and the top's
-registers by branches some 300 to 450 ps apart, which leaves the hold misses
-listed under *What was not checked*.
+Lengths are those that the chains' stitching reported for the top at
+``97e2c6d`` and lane run ``224cb41``. Each lane's port chain runs from the
+top's scan input through the lane and then through that lane's MAC slices in
+the top to the scan output, so the chain inverts according to its whole
+length of 3,398. The scan flush shifted a random pattern through all 40
+chains of top run E with every chain but the eight port chains matching; the
+eight were checked against the slices' length alone, which the flush target
+at ``64c9493`` corrects (runs/c1-closure.rst). The tester drives and samples
+every port within the shift mode's 2 ns budgets on ``scan_clk``.
 
 Power
 -----

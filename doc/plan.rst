@@ -446,6 +446,34 @@ gate simulation from random starts fired them before reset had reached the
 unit (runs/signoff-3.rst). Synthesis of both levels gives the same netlists
 byte for byte, so the layouts and counts above stand.
 
+Change C1 (commit ``e8c6575``) is the one architectural change after the
+freeze, made for the reasons given under *MAC slices* and reviewed as
+doc/design_review.rst records. It changes the sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells at synthesis
+     - cells routed
+     - die (um)
+   * - ``jam_lane``
+     - 39,475
+     - 45,130 (run ``224cb41``)
+     - 183.60 x 78.84, unchanged
+   * - ``jam_top`` (own)
+     - 59,577, of which 59,542 count against the specification's bound
+     - 135,352 (run E, ``190d477``)
+     - 784.62 x 392.31, unchanged
+
+The slices add 4,776 flops and about 12,000 selects and inverters to the top,
+which takes it over the specification's bound of 1.5 times its planned 32,000
+cells (48,000) by 11,542 cells. The bound held before the change (42,828
+cells). A slice that keeps one beat a cycle behind a registered ``tready``
+needs a main and a skid register on each of its 146 bits, 4,672 flops for the
+16 streams, so we list the miss rather than take the slices out;
+signoff/pending gives it.
+
 Verification
 ------------
 

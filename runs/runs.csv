@@ -26,3 +26,8 @@ jam_top-route-7,2026-12-21,decf3fb,jam_top,final,-27.8,-27.8,-23.4,186,10,-,1666
 jam_top-route-8,2026-12-21,d099f96,jam_top,final,61.2,0.0,-60.9,143,10,17379.8,166887.5,jam_top-clock-2.rst
 jam_lane-signoff-4,2026-12-21,35e9dff,jam_lane,signoff,6.2,-,4.2,-,-,-,-,signoff-3.rst
 jam_top-signoff-3,2026-12-21,1e70fc1,jam_top,signoff,38.9,-,-131.3,-,-,-,-,signoff-3.rst
+jam_lane-signoff-5,2026-12-22,764abd6,jam_lane,signoff,8.0,-,5.3,-,-,8029.0,-,c1-closure.rst
+jam_lane-route-7,2026-12-22,224cb41,jam_lane,final,14.3,0.0,5.5,-,0,8029.2,-,c1-closure.rst
+jam_lane-signoff-6,2026-12-22,224cb41,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,c1-closure.rst
+jam_top-route-9,2026-12-22,190d477,jam_top,final,94.2,0.0,-113.5,268,1,19603.3,169111.0,c1-closure.rst
+jam_top-route-10,2026-12-22,97e2c6d,jam_top,final,87.4,0.0,-81.7,282,0,20912.9,170420.6,c1-closure.rst

@@ -250,11 +250,6 @@ proc group_targets {} {
   dict set targets scan_ports [expr {[clock_arrival [$core_select findITerm B1]] + $total / 8.0 \
     + $::trunk_estimate_margin - [clock_arrival [$core_select findITerm A1]] - $select_delay - $port_lane_tree}]
 
-  # The port selects' branch spans the die and can come late; the core
-  # select's scan input then waits for it, since in the shift mode the lanes'
-  # port and core trees meet at their FIFOs' synchronizers.
-  dict set targets scan_core [expr {[clock_arrival [$core_select findITerm B1]] \
-    + max(0.0, [group_level scan_ports] - [dict get $targets scan_ports])}]
   return $targets
 }
 
