@@ -10,12 +10,11 @@ routed netlist and parasitics, and the lane as abstract, timing models, GDS,
 netlist and parasitics, so that the chip can time the top with its lanes
 either by their models or flat.
 
-Figures are from top route 8 (the layout of commit ``d099f96``) and lane run
-6, the layouts that the views are built from, unless a line names another
-run. The design is not signed off. The lane's whole run ``jam_lane-signoff-4``
-ends in SIGNOFF PASS. The top's whole run ``jam_top-signoff-3`` ends in SIGNOFF
-FAIL on the port skew of ``core_clk`` at TT and FF, with four shift-mode hold
-items open (see *What was not checked*).
+Figures are from the top's run E (the layout of commit ``190d477``) and the
+lane's layout of commit ``224cb41``, unless a line names another run. The
+design is not signed off. The lane's whole run ``jam_lane-signoff-6`` ends in
+SIGNOFF PASS. The top's whole run ``jam_top-signoff-4`` on run E ends in
+SIGNOFF FAIL (see *What was not checked*).
 
 Placement
 ---------
@@ -26,8 +25,9 @@ edges. The block uses every layer up to M9 over its whole area, with signals
 on M1 to M7 and the supply mesh on M8 and M9. The chip routes nothing across
 it and feeds it from the bumps straight above (see *Power*).
 
-Pins by edge, as placed in top route 8 (x and y from the die's southwest
-corner):
+Pins by edge, as placed in run E (x and y from the die's southwest corner).
+Each MAC pin stands straight over (or under) the lane pin that it leads to
+through the MAC slice, so a lane's pins follow the lane's own order:
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +42,8 @@ corner):
        ``scan_in`` and ``scan_out`` bits 8 + 4N to 11 + 4N
      - 306 a lane
      - M5
-     - x 15.95 to 198.54 (lane 0), 209.58 to 391.12 (1), 403.12 to 584.65
-       (2), 595.88 to 778.38 (3)
+     - x 16.00 to 195.56 (lane 0), 209.68 to 389.24 (1), 403.21 to 582.78
+       (2), 596.89 to 776.46 (3)
    * - south, lane N = 4 to 7
      - as north
      - 306 a lane
@@ -53,7 +53,7 @@ corner):
      - ``core_clk``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_clk_out``
      - 4
      - M4
-     - y 14.70 to 14.99
+     - y 12.68 to 14.99
    * - west, south half
      - ``s_axil_*``
      - 114
@@ -64,7 +64,7 @@ corner):
        ``scan_out[7:0]``
      - 19
      - M4
-     - y 196.24 to 382.00
+     - y 196.24 to 382.19
    * - east
      -
      - 0
@@ -489,14 +489,15 @@ file and the build goes on.
 What was not checked
 --------------------
 
-* The top is not signed off. ``jam_top-signoff-3`` fails the port skew of
-  ``core_clk`` at TT (73.3 ps) and FF (92.4 ps) against 50 ps, because the
-  reset hold counter runs at the trunk root. Shift-mode hold misses at FF
-  (-28.7 ps, 42 ends) and on ``ctl_clk_out`` (-131.3 ps at SS) are open.
-* The flat ``core_clk`` skew is 100.2 ps at SS against 100 ps, and flat timing
-  with the lanes from their netlists misses setup at the MAC inputs by
-  178.8 ps at SS and hold in the shift mode (clock report and flat timing on
-  top route 8).
+* The top is not signed off. ``jam_top-signoff-4`` on run E fails the cell
+  bound of its synthesized netlist (59,542 against 48,000, from the MAC
+  slices), a setup end by 1.5 ps, hold at FF by 34.5 ps (61 ends) and in the
+  shift mode by 29.6 ps (49 ends), and two netlist faults that the flow at
+  ``97e2c6d`` fixes; the layout of that commit has had only the project's own
+  checks. runs/c1-closure.rst gives the reports.
+* Flat timing with the lanes from their netlists meets the functional mode at
+  SS and FF on run E and misses hold in the shift mode inside the lanes, at
+  their FIFO synchronizers (-75.5 ps at SS).
 * The wires have one set of extraction values at every corner, so neither
   temperature nor process moves them in the SS and FF figures.
 * The views were not read back by a chip flow. The lane's abstract and models

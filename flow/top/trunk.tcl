@@ -209,11 +209,12 @@ foreach iterm $root_loads {
 # the H-tree centre, where the last repeater is the root of the H-tree. The
 # west arm of level 1 runs back along the centre line itself, and with the
 # spine on the same line the router took that arm in short jogs round it.
-# The root once sat 28 um west of the centre, for a west arm that the router
-# took round the statistics' wiring; with each trunk net held to a tenth over
-# its loads' distance (below), the routed arms follow their geometry, and at
-# that offset the west gates came 12 ps after the east ones (route 190d477),
-# so the root sits at the centre (root_offset).
+# The root sat 28 um west of the centre for a west arm that the router took
+# round the statistics' wiring. With 7.5 um port strips the gates spread
+# 35.7 ps at SS with the root there (route 9) and 28.3 ps with it at the
+# centre (route 10), the west gates 16 and 22 ps after the east ones and the
+# top gate earliest, so the root sits at the centre (root_offset) and the
+# spread stays open.
 set core [$block getCoreArea]
 set west_lane_edge [to_um [expr {min([[[$block findInst u_lane0] getBBox] xMin], [[[$block findInst u_lane4] getBBox] xMin])}]]
 set strip_x [expr {([to_um [$core xMin]] + $west_lane_edge) / 2.0}]
