@@ -197,3 +197,11 @@ Route 8 gave -178.8 ps of setup at SS (1,770 ends) and shift hold of
 registers to the first stages of their FIFOs' synchronizers on the port side:
 the port selects' branch of ``scan_clk`` spans the die and came 60 ps after
 its target, so the lanes' port trees run late against their core trees.
+
+The clock report of run F gives a trunk spread of 28.3 ps at SS and 21.2 ps
+at FF against 25 ps, with the root at the H-tree centre, where run E, with the
+root 28 um west of it, gave 35.7 and 27.0 ps. In both the west gates arrive
+after the east ones (by 16 ps in E and 22 ps in F) and the top gate first, so
+moving the root was not the cure that the arm lengths suggested; the spread
+stays open. Run F's other clock figures: core_clk insertion 583.2 ps, skew
+71.5 ps, ctl_clk insertion 593.5 ps at SS.
