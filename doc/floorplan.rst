@@ -12,6 +12,10 @@ so they are worked out again whenever the lane changes.
 .. image:: img/jam_top_placed.png
    :width: 100%
 
+The picture is the placed top of route 10 (commit ``97e2c6d``), shaded by
+placement density: the lanes along both edges, their banks in the two rows
+between them, and the densest cells in the pin channels and the centre.
+
 Bands
 -----
 
@@ -324,7 +328,8 @@ figures.
 .. image:: img/jam_top_routed.png
    :width: 100%
 
-The picture shows the routed top's clock nets over its lanes and banks. The
+The picture shows the routed top's clock nets over its lanes and banks, at
+route 10 (commit ``97e2c6d``). The
 trunk is built by script after detailed placement, from coordinates taken
 from the placed gates. Every stage is the same SLVT buffer (``BUFx12f``), on
 double-width wires kept to M6 and M7, and no stage drives more than 200 um.
