@@ -151,9 +151,9 @@ The chip provides three clocks and receives one:
 
 Insertion delays from each clock pin, at SS and FF, with the 5% derates and
 the lanes timed flat from their routed netlist and parasitics, are those of
-the clock report of the top's run E (commit ``190d477``,
-runs/c1-closure.rst). Skew is the spread of late arrivals over a clock's
-registers, as doc/plan.rst defines it.
+the clock report of route 11 (commit ``acff8d7``, the layout of the flow as
+it stands; runs/c1-closure.rst), in which every item passes. Skew is the
+spread of late arrivals over a clock's registers, as doc/plan.rst defines it.
 
 .. list-table::
    :header-rows: 1
@@ -163,33 +163,29 @@ registers, as doc/plan.rst defines it.
      - FF
      - limit
    * - ``core_clk``, trunk arrival at the nine gates
-     - 351.1 to 386.8 ps
-     - 228.2 to 255.2 ps
+     - 368.3 to 388.2 ps
+     - 237.6 to 254.3 ps
      - within 25 ps
    * - ``core_clk``, latest register
-     - 571.2 ps
-     - 374.7 ps
+     - 580.3 ps
+     - 391.9 ps
      - 600 ps
    * - ``core_clk``, skew over all registers
-     - 59.6 ps
-     - 61.2 ps
+     - 71.1 ps
+     - 70.1 ps
      - 100 ps
    * - ``ctl_clk``, latest register
-     - 642.5 ps
-     - 386.6 ps
+     - 597.2 ps
+     - 375.2 ps
      - 715 ps
    * - ``port_clk_<N>``, skew within each lane
-     - 36.4 to 72.5 ps
-     - 24.9 to 45.9 ps
+     - 34.6 to 63.7 ps
+     - 23.9 to 42.0 ps
      - 80 ps
    * - ``scan_clk`` (shift mode), latest register and spread
-     - 864.4 ps, 154.5 ps
-     - 542.4 ps
+     - 821.1 ps, 121.2 ps
+     - 532.5 ps, 90.0 ps
      -
-
-The trunk spread of run E is over its limit: its root sat 28 um west of the
-H-tree centre for a detour that the west arm no longer takes, and the flow at
-``97e2c6d`` puts it back at the centre (runs/c1-closure.rst).
 
 Each port clock reaches lane N's ``port_clk`` pin and the two MAC slices of
 lane N from one select beside the lane's MAC edge. The egress slice is
@@ -197,9 +193,9 @@ balanced to the lane's own port registers and the ingress slice clocks 30 ps
 ahead of it, so the port budgets count from the mean of both and the lane
 edge is register to register at equal latency. ``ctl_clk_out`` leaves from a
 leaf of ctl_clk's own tree, at a register within 10 ps of the ctl_clk
-registers' mean arrival, through a pad that drives the pin: in run E the tap
-is at the mean less 11.8 ps and the pin 106 ps after the mean at SS, from the
-clock stage's estimate.
+registers' mean arrival, through a pad that drives the pin: in route 11 the
+tap is at the mean less 11.7 ps and the pin 135 ps after the mean at SS, from
+the clock stage's estimate.
 
 The chip balances against these figures as follows:
 

@@ -100,7 +100,50 @@ parasitics, global-route overflow in tracks).
        buffers on the MAC paths against E's 18,691
      - the wait on the core select's scan branch taken out again, since it
        added some 150 ps of shift insertion and its derates outweighed what
-       it aligned (after ``97e2c6d``, not yet built)
+       it aligned (``acff8d7``)
+   * - G, route 11, ``acff8d7``
+     - setup +75.8 ps, overflow 266 tracks, no router marker; flat timing
+       meets the functional mode at SS and FF, shift hold -51.2 ps at SS
+       (81 ends) and -36.4 ps at FF (429 ends); scan flush of all 40 chains,
+       reset check pass; 33,200 hold buffers, 23,500 of them on the MAC paths
+     - the layout of the flow as it stands; no whole run has read it
+
+Top whole run on route 9
+------------------------
+
+``jam_top-signoff-4`` ran on route 9 (run E, commit ``190d477``), one whole run
+at a time, from 03:02. Its checks::
+
+  FAIL  size         fail cells: 59542 cells (at most 48000), buffers and
+                     ties aside; 32000 planned
+  FAIL  structure    fail drivers: 1 nets with drivers that can fight not
+                     listed under [[allow]] what = "drivers": ctl_clk_out
+  FAIL  equiv        fail macros: 8 of 9344 macro inputs differ from the
+                     synthesised netlist: u_lane7/scan_in[3], ...
+  FAIL  rtl          fail macros: 8 of 9344 macro inputs differ from the RTL
+  FAIL  slack        setup/func/SS -0.00146 ns, u_stats.read_pending to
+                     u_regs.snapshot[7], 1 end; hold/func/FF -0.034511 ns,
+                     u_regs.udp_port[11] to u_lane5/cfg_udp_port[11], 61 ends;
+                     hold/shift/FF -0.029576 ns, 49 ends; the three pending
+                     rows for ctl_clk_out's output hold in the shift mode
+                     fail as stale, since it now passes
+  FAIL  drc          rule/M6.AUX.3: 2 of 'M6 may not bend' at (378.75,
+                     196.61) in jam_top
+  FAIL  clocks       only the two pending rows for the core_clk port skew,
+                     which now passes: nothing fails under them
+  PASS  bench 24/24, coverage 3/3, crossings 10/10, placement 4/4, grid 7/7,
+        gatesim 24/24, mutants 5/5, macros 11/11, parasitics 3/3,
+        electrical 13/13, corners 11/11, power 12/12, ir 2/2,
+        exceptions 3/3, constrained 19/19, sdc 29/29
+
+The port skew of ``core_clk``, which failed at route 8 because a chain
+started on the reset hold counter at the trunk root, passes now that the
+stitch keeps ungated flops off the chain ends; the output hold of
+``ctl_clk_out`` in the shift mode passes with the port taken from a leaf of
+ctl_clk's tree. Structure, equivalence and the RTL comparison failed on two
+faults of the layout scripts, both fixed after the run (``64c9493``,
+``97e2c6d``) and not yet read by a whole run. The cell bound is the cost of
+the slices (doc/plan.rst, *Size*). signoff/pending lists every miss.
 
 Cells by cause
 --------------

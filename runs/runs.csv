@@ -31,3 +31,5 @@ jam_lane-route-7,2026-12-22,224cb41,jam_lane,final,14.3,0.0,5.5,-,0,8029.2,-,c1-
 jam_lane-signoff-6,2026-12-22,224cb41,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,c1-closure.rst
 jam_top-route-9,2026-12-22,190d477,jam_top,final,94.2,0.0,-113.5,268,1,19603.3,169111.0,c1-closure.rst
 jam_top-route-10,2026-12-22,97e2c6d,jam_top,final,87.4,0.0,-81.7,282,0,20912.9,170420.6,c1-closure.rst
+jam_top-signoff-4,2026-12-22,190d477,jam_top,signoff,-1.5,-,-34.5,-,2,-,-,c1-closure.rst
+jam_top-route-11,2026-12-22,acff8d7,jam_top,final,75.8,0.0,-106.5,266,0,20018.9,169526.6,c1-closure.rst
