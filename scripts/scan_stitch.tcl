@@ -59,6 +59,11 @@ proc free_lane_output {iterm port} {
     $port connect $net
   }
   $port disconnect
+  # The lane's net keeps the port's name; written so, it would drive the
+  # port a second time once the chain's last flop drives it.
+  if {$net ne "NULL" && [$net getName] eq [$port getName]} {
+    $net rename "[$port getName]_lane"
+  }
   set net [odb::dbNet_create $block "[$port getName]_chain"]
   $port connect $net
   return $net

@@ -548,14 +548,22 @@ set ctl_out_pad [clock_cell $pad_buffer clk_ctl_out_pad $ctl_out_point]
 [$ctl_out_pad findITerm A] connect [[$ctl_select findITerm Y] getNet]
 set ctl_out_net [clock_net clk_ctl_out]
 [$ctl_out_pad findITerm Y] connect $ctl_out_net
-set ctl_select_net [[$ctl_select findITerm Y] getNet]
+set ctl_out_old [$ctl_out_port getNet]
 $ctl_out_port disconnect
 $ctl_out_port connect $ctl_out_net
 
-# The select's net took the port's name from the netlist; a netlist written
-# with it would drive the port from the select and from the pad.
-if {[$ctl_select_net getName] eq "ctl_clk_out"} {
-  $ctl_select_net rename ctl_clk_select
+# The port's old net keeps the port's name; written so, it would drive the
+# port a second time (route 9's netlist did, from the port buffer). It is
+# renamed, and a port buffer left without a load goes with it.
+if {$ctl_out_old ne "NULL" && [$ctl_out_old getName] eq "ctl_clk_out"} {
+  $ctl_out_old rename ctl_clk_out_old
+  set driver [$ctl_out_old getFirstOutput]
+  if {[llength [$ctl_out_old getITerms]] == 1 && $driver ne "NULL" &&
+      [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $ctl_out_old
+  }
 }
 lappend leaf_groups [list ctl_out $ctl_out_pad $ctl_out_net]
 
