@@ -106,13 +106,23 @@ parasitics, global-route overflow in tracks).
        meets the functional mode at SS and FF, shift hold -51.2 ps at SS
        (81 ends) and -36.4 ps at FF (429 ends); scan flush of all 40 chains,
        reset check pass; 33,200 hold buffers, 23,500 of them on the MAC paths
-     - the layout of the flow as it stands; no whole run has read it
+     - a sign-off structure check on it (``--only structure``) found nine
+       nets with drivers that fight: the nets that kept the names of
+       ``ctl_clk_out`` and of the eight port chains' ``scan_out`` ports on
+       their old drivers after the ports moved; the flow renames them and
+       drops the port buffer left without a load (``7c8329e``, route 12,
+       whose structure check alone passes the drivers item)
+       and a slack check alone met setup everywhere and missed hold at FF by
+       25.8 ps (36 ends) and in the shift mode at FF by 23.1 ps (38 ends),
+       both from the register block's ``mgmt_wdata`` into lane 5
 
 Top whole run on route 9
 ------------------------
 
 ``jam_top-signoff-4`` ran on route 9 (run E, commit ``190d477``), one whole run
-at a time, from 03:02. Its checks::
+at a time, from 03:02. LVS passed (7 of 7) at 8,766 s; the run was still in
+its routing check when the session ended, so its routing, levels, goals and
+record checks and its verdict line were not reached. Its checks::
 
   FAIL  size         fail cells: 59542 cells (at most 48000), buffers and
                      ties aside; 32000 planned
