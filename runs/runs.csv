@@ -33,4 +33,4 @@ jam_top-route-9,2026-12-22,190d477,jam_top,final,94.2,0.0,-113.5,268,1,19603.3,1
 jam_top-route-10,2026-12-22,97e2c6d,jam_top,final,87.4,0.0,-81.7,282,0,20912.9,170420.6,c1-closure.rst
 jam_top-signoff-4,2026-12-22,190d477,jam_top,signoff,-1.5,-,-34.5,-,2,-,-,c1-closure.rst
 jam_top-route-11,2026-12-22,acff8d7,jam_top,final,75.8,0.0,-106.5,266,0,20018.9,169526.6,c1-closure.rst
-jam_top-route-12,2026-12-22,7c8329e,jam_top,final,76.2,0.0,-113.7,Overflow:,0,-,-,c1-closure.rst
+jam_top-route-12,2026-12-22,7c8329e,jam_top,final,76.2,0.0,-113.7,170,0,-,-,c1-closure.rst
