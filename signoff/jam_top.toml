@@ -47,8 +47,9 @@ stage = "layout"
 reason = "the chains are stitched by location after global placement"
 
 # Scan ports are timed in the functional mode on their chains' clocks with
-# 100 ps outside the top, since no chain data is used there, and every port
-# on scan_clk in the shift mode.
+# 100 ps outside the top, since no chain data is used there, and in the shift
+# mode on scan_clk (each lane's port chain on scan_clk at that lane's port
+# tree, port_shift_N).
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]

@@ -3,21 +3,30 @@ set scene_corners {SS FF}
 
 # TRUNK
 # Every stage of the trunk is the same buffer, so that each gate sees the same
-# cells. The trunk runs about 980 um to a gate, so it takes SLVT buffers (some
-# forty cells) and double-width wires on M6 and M7. A stage drives at most
-# this much wire: at placement, BUFx12f stages of up to 200 um reached the
-# gates about 15 ps sooner than BUFx16f or BUFx24 stages of 150 um.
+# cells. The trunk runs about 980 um to a gate, so it takes SLVT buffers on
+# M6 and M7 at the least width with double spacing. The extraction rules hold
+# one width for each layer, so sign-off's extraction gives a wide wire the
+# resistance of a narrow one: the trunk of 0.16 um wires in 200 um stages
+# came 58 ps later at the gates at SS in sign-off's parasitics than in the
+# flow's, which credit the width (route 11: 4 times the resistance on each
+# trunk net; core_clk insertion 634.7 against 580.3 ps, trunk spread 39.3
+# against 19.9 ps). At the least width both agree, within 2% on resistance,
+# and stages of 100 um keep each narrow stage's wire delay short.
 set trunk_buffer      BUFx12f_ASAP7_75t_SL
-set trunk_segment     200.0
+set trunk_segment     100.0
 set trunk_layers      M6-M7
 set trunk_root_buffer BUFx24_ASAP7_75t_SL
-set trunk_width       0.16
-set trunk_spacing     0.072
-# The placement estimate of the wide trunk came 45 ps early at the lanes'
-# clock pins against the routed and extracted top (about 348 against 393 ps),
-# so the groups that skip the trunk (the entry's flops, ctl_clk and the scan
-# clock's port branch) aim that much later than the lanes' estimate.
-set trunk_estimate_margin 45.0
+set trunk_width       0.032
+set trunk_spacing     0.064
+# The placement estimate of the narrow trunk comes late at the lanes' clock
+# gates against the routed and extracted top (about 504 against 455 ps at SS,
+# route 13), since it prices the wires at the layer's capacitance without
+# their double spacing. The groups that skip the trunk (the entry's flops,
+# ctl_clk and the scan clock's port branch) therefore aim that much earlier
+# than the lanes' estimate. With the wide trunk the estimate came 45 ps early;
+# route 13 kept that margin, and the entry's flops came last of all sinks
+# (core_clk insertion 676.1 ps, skew 106.4 ps).
+set trunk_estimate_margin -48.0
 set spine_offset      6.0
 set root_offset       0.0
 set regional_gate_cell ICGx8DC_ASAP7_75t_SL

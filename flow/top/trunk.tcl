@@ -618,12 +618,13 @@ puts "trunk: [llength $clock_cells] cells, [llength $leaf_groups] leaf groups, [
 
 # TRUNK WIRES
 # M6 and M7 take only the widths of their width table (0.032, then 0.16 um
-# and up), so a double-width rule is routed at the least width. The trunk
-# takes the next width, with the spacing that the table asks of a wide wire.
-create_ndr -name trunk_wide -width [list M6 $trunk_width M7 $trunk_width] \
+# and up). The trunk keeps the least width, which sign-off's extraction and
+# the flow's price alike (flow/top/routing.tcl), and double spacing from its
+# neighbours.
+create_ndr -name trunk_spaced -width [list M6 $trunk_width M7 $trunk_width] \
   -spacing [list M6 $trunk_spacing M7 $trunk_spacing]
 foreach net $trunk_nets {
-  assign_ndr -ndr trunk_wide -net [$net getName]
+  assign_ndr -ndr trunk_spaced -net [$net getName]
 }
 set_net_routing -layers $trunk_layers [lmap net $trunk_nets {$net getName}]
 
