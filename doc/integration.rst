@@ -113,16 +113,30 @@ uncertainty is 3% of each period and hold uncertainty 8 ps, with derates of
      - 100 / 0 ps
      - the mean arrival of ``core_clk`` at the top's registers, or of
        ``port_clk_<N>`` at the MAC slices for a lane's port chain
-   * - every data port, shift mode
+   * - MAC and port chain of lane N, shift mode
+     - ``rx<N>_t*``, ``tx<N>_t*``, ``scan_in[11+4N]``, ``scan_out[11+4N]``
+     - ``port_shift_<N>``: ``scan_clk`` as lane N's port select passes it
+     - 2000 / 0 ps
+     - 2000 / 0 ps
+     - the mean arrival of ``scan_clk`` at lane N's MAC slices
+   * - every other data port, shift mode
      - all but clocks, resets and mode pins
      - ``scan_clk``
      - 2000 / 0 ps
      - 2000 / 0 ps
-     - the mean arrival of ``scan_clk`` at its registers
+     - the mean arrival of ``scan_clk`` at the top's registers
 
 Each MAC stream passes a register slice in the top, in the port strip beside
 its lane, so every MAC port faces one of the top's registers and the budgets
-count from their mean arrival (see *Clocks*). The slices add one port cycle
+count from their mean arrival (see *Clocks*). In the shift mode each lane's
+port select passes ``scan_clk`` to the same port tree, which the shift
+constraints name ``port_shift_<N>``, so the MAC ports and the lane's port
+chain again count from the slices they face. Counted from the core
+registers' mean instead, some 150 ps later behind the trunk, every MAC
+output needed some 90 ps of hold delay in the shift mode at FF (about 1,100
+ends), which the flow padded with 10,159 buffers (route 11). The
+chip delivers its MAC-side test clock to match ``port_shift_<N>``, as it
+matches ``port_clk_<N>`` in the functional mode. The slices add one port cycle
 of latency each way, as the interface document gives under *Streams*. The resets are asynchronous and bounded only to
 their synchronizers, by one core period with clock latency ignored (one
 ``scan_clk`` period in the shift mode). The scan ports are held in the
