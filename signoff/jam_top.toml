@@ -46,6 +46,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement"
 
+# Each lane's port tree in the shift mode is named as a clock of its own
+# (sdc/jam_top_shift.sdc): scan_clk as that lane's port select passes it, with
+# scan_clk's period and uncertainty.
+[[timing.clock]]
+name = ["port_shift_*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
 # Scan ports are timed in the functional mode on their chains' clocks with
 # 100 ps outside the top, since no chain data is used there, and in the shift
 # mode on scan_clk (each lane's port chain on scan_clk at that lane's port
