@@ -11,15 +11,17 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 # CONTENT STAMPS
 # A stamp holds the sums of its prerequisites and of STAMP_SETTINGS. It is
 # rewritten only when that text changes, so a stage that depends on it is redone
-# when the content of its inputs changes, not their dates.
+# when the content of its inputs changes, not their dates. The temporary file
+# carries make's process number, so that two makes in one build folder (the
+# signoff target's streams) never write the same one.
 .PHONY: FORCE
 FORCE:
 
 %.sha: FORCE
 	@mkdir -p $(@D)
 	@{ for file in $(filter-out FORCE,$^); do sha256sum "$$file"; done; \
-	   echo '$(STAMP_SETTINGS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+	   echo '$(STAMP_SETTINGS)'; } > $@.$$PPID.new
+	@if cmp -s $@.$$PPID.new $@; then rm -f $@.$$PPID.new; else mv -f $@.$$PPID.new $@; echo "changed: $@"; fi
 
 # SYNTHESIS
 # $(BUILD)/synth/LEVEL.v from the files RTL_LEVEL, with SDC_FUNC_LEVEL.
