@@ -54,7 +54,7 @@ MACRO_LIBS_jam_top  = $(FAKERAM_LIB) $(LANE_VIEWS)/jam_lane_$(CORNER).lib
 # The top's clock-stage scripts are read from the clock stage on, and are
 # listed there.
 LATE_ONLY_jam_top := flow/top/clock.tcl flow/top/trunk.tcl flow/top/balance.tcl flow/top/cts.tcl \
-                     flow/top/routing.tcl flow/top/image_routed.tcl
+                     flow/top/routing.tcl flow/top/image_routed.tcl flow/top/eco.tcl flow/top/eco_extract.tcl
 stage_scripts = flow/common/load.tcl flow/common/report.tcl tools/pnr_hooks.tcl \
                 $(filter-out %/image.tcl $(LATE_ONLY_$(1)),$(wildcard $(LEVEL_DIR_$(1))/*.tcl))
 

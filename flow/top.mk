@@ -63,7 +63,9 @@ $(BUILD)/jam_top/clock.sha: $(BUILD)/jam_top/place_detail.odb flow/top/clock.tcl
 $(BUILD)/jam_top/cts.sha: $(BUILD)/jam_top/clock.odb flow/top/cts.tcl $(top_late_scripts)
 $(BUILD)/jam_top/route_global.sha: $(BUILD)/jam_top/cts.odb flow/common/route_global.tcl $(top_late_scripts)
 $(BUILD)/jam_top/route_detail.sha: $(BUILD)/jam_top/route_global.odb flow/common/route_detail.tcl $(top_late_scripts)
-$(BUILD)/jam_top/final.sha: $(BUILD)/jam_top/route_detail.odb flow/common/finish.tcl $(top_late_scripts)
+$(BUILD)/jam_top/eco_extract.sha: $(BUILD)/jam_top/route_detail.odb flow/top/eco_extract.tcl $(top_late_scripts)
+$(BUILD)/jam_top/eco.sha: $(BUILD)/jam_top/route_detail.odb $(BUILD)/jam_top/eco_extract.spef flow/top/eco.tcl $(top_late_scripts)
+$(BUILD)/jam_top/final.sha: $(BUILD)/jam_top/eco.odb flow/common/finish.tcl $(top_late_scripts)
 
 $(BUILD)/jam_top/clock.odb $(BUILD)/jam_top/clock.def: private STAGE_INPUT = $(BUILD)/jam_top/place_detail.odb
 $(BUILD)/jam_top/clock.odb $(BUILD)/jam_top/clock.def: private STAGE_SCRIPT = flow/top/clock.tcl
@@ -71,15 +73,25 @@ $(BUILD)/jam_top/cts.odb $(BUILD)/jam_top/cts.def: private STAGE_INPUT = $(BUILD
 $(BUILD)/jam_top/cts.odb $(BUILD)/jam_top/cts.def: private STAGE_SCRIPT = flow/top/cts.tcl
 $(BUILD)/jam_top/route_global.odb $(BUILD)/jam_top/route_global.def: private STAGE_INPUT = $(BUILD)/jam_top/cts.odb
 $(BUILD)/jam_top/route_detail.odb $(BUILD)/jam_top/route_detail.def: private STAGE_INPUT = $(BUILD)/jam_top/route_global.odb
-$(BUILD)/jam_top/final.odb $(BUILD)/jam_top/final.def: private STAGE_INPUT = $(BUILD)/jam_top/route_detail.odb
+# ECO: the detailed route's parasitics in a session of their own, then hold
+# delay at the lanes' inputs on the routed database (flow/top/eco.tcl).
+$(BUILD)/jam_top/eco_extract.spef: $(BUILD)/%.spef: $(BUILD)/%.sha
+	$(run_stage)
+$(BUILD)/jam_top/eco_extract.spef: private STAGE_INPUT = $(BUILD)/jam_top/route_detail.odb
+$(BUILD)/jam_top/eco_extract.spef: private STAGE_SCRIPT = flow/top/eco_extract.tcl
+$(BUILD)/jam_top/eco.odb $(BUILD)/jam_top/eco.def: private STAGE_INPUT = $(BUILD)/jam_top/route_detail.odb
+$(BUILD)/jam_top/eco.odb $(BUILD)/jam_top/eco.def: private STAGE_SCRIPT = flow/top/eco.tcl
+$(BUILD)/jam_top/final.odb $(BUILD)/jam_top/final.def: private STAGE_INPUT = $(BUILD)/jam_top/eco.odb
 $(BUILD)/jam_top/final.odb $(BUILD)/jam_top/final.def: private STAGE_SCRIPT = flow/common/finish.tcl
 $(BUILD)/jam_top/final.v $(BUILD)/jam_top/final.spef: $(BUILD)/jam_top/final.odb ;
 
 # The stages that time SS and FF together find the lane's FF view by the name
 # of its SS view with the corner in place of SS, spelt either way.
-$(foreach stage,cts route_global route_detail final,$(eval \
+$(foreach stage,cts route_global route_detail eco final,$(eval \
 $(BUILD)/jam_top/$(stage).odb $(BUILD)/jam_top/$(stage).def: private MACRO_LIBS_jam_top = $(FAKERAM_LIB) $(TOP_LANE_VIEWS)/jam_lane_SS.lib))
+$(BUILD)/jam_top/eco_extract.spef: private MACRO_LIBS_jam_top = $(FAKERAM_LIB) $(TOP_LANE_VIEWS)/jam_lane_SS.lib
 $(BUILD)/jam_top/cts.sha $(BUILD)/jam_top/route_global.sha $(BUILD)/jam_top/route_detail.sha \
+  $(BUILD)/jam_top/eco_extract.sha $(BUILD)/jam_top/eco.sha \
   $(BUILD)/jam_top/final.sha: | $(TOP_LANE_VIEWS)/jam_lane_SS.lib
 $(TOP_LANE_VIEWS)/jam_lane_SS.lib: FORCE
 	@mkdir -p $(@D)
@@ -96,11 +108,12 @@ $(BUILD)/jam_top/final.gds: $(BUILD)/jam_top/final.def flow/top/gds.py $(LANE_GD
 	  > $(BUILD)/jam_top/logs/gds.log 2>&1 || { tail -20 $(BUILD)/jam_top/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/jam_top/logs/gds.log
 
-.PHONY: jam_top-clock jam_top-cts jam_top-route_global jam_top-route_detail jam_top-final jam_top-gds
+.PHONY: jam_top-clock jam_top-cts jam_top-route_global jam_top-route_detail jam_top-eco jam_top-final jam_top-gds
 jam_top-clock: $(BUILD)/jam_top/clock.odb
 jam_top-cts: $(BUILD)/jam_top/cts.odb
 jam_top-route_global: $(BUILD)/jam_top/route_global.odb
 jam_top-route_detail: $(BUILD)/jam_top/route_detail.odb
+jam_top-eco: $(BUILD)/jam_top/eco.odb
 jam_top-final: $(BUILD)/jam_top/final.odb
 jam_top-gds: $(BUILD)/jam_top/final.gds
 

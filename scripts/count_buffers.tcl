@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # Each step names its cells, so the name tells the cause. Every pattern must
 # match, or the steps have changed and the count would mislead.
 set causes {
-  hold      {^hold\d+$}
+  hold      {^(hold|eco_hold_)\d+$}
   long_wire {^(load_slew|max_length)\d+$}
   setup     {^rebuffer\d+$}
   clock     {^clk(buf)?_}
