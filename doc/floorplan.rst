@@ -316,23 +316,24 @@ beside the ``core_clk`` pin.
 Clock trunk
 -----------
 
-The trunk, the gates' cells and the balance below the gates changed in the
-second clock round (runs/jam_top-clock-2.rst): the trunk is routed 0.16 um wide
-on M6 and M7 ahead of the signals, its root sits 28 um west of the H-tree
-centre, the top gate's arm leaves the root straight north, the gates and the
-trees below them are SLVT, the clock port's buffer is placed with the trunk,
-and the regional reset synchronizers hang on their gates' taps. The sections
-below describe the trunk before that round; the run record gives the present
-figures.
+The trunk runs on M6 and M7 at the layers' least width (0.032 um) with
+double spacing (0.064 um), in stages of 100 um, ahead of the signals; its root
+sits 28 um west of the H-tree centre, the top gate's arm leaves the root
+straight north, the gates and the trees below them are SLVT, the clock port's
+buffer is placed with the trunk, and the regional reset synchronizers hang on
+their gates' taps (flow/top/routing.tcl, *Trunk*). An earlier trunk of
+0.16 um wires in 200 um stages came 58 ps later at the gates in sign-off's
+extraction than in the flow's, since the extraction rules hold one width for
+each layer (runs/jam_top-route-13.rst, *Extraction of the trunk*); at the
+least width both extractions agree. The table of stages below gives the
+geometry of the first trunk, whose lengths the present one keeps.
 
-.. image:: img/jam_top_routed.png
-   :width: 100%
-
-The picture shows the routed top's clock nets over its lanes and banks, at
-route 10 (commit ``97e2c6d``). The
+The picture shows the routed top's clock nets over its lanes and banks, from
+the release run (runs/release-1.rst, commit ``ef669ee``). The
 trunk is built by script after detailed placement, from coordinates taken
 from the placed gates. Every stage is the same SLVT buffer (``BUFx12f``), on
-double-width wires kept to M6 and M7, and no stage drives more than 200 um.
+least-width, double-spaced wires kept to M6 and M7, and no stage drives more
+than 100 um.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +416,8 @@ Measured clock figures
 
 ``make jam_top-clock-report`` times the routed top at SS and FF in both
 modes, with the lanes read flat from their routed netlist and parasitics, and
-holds each figure to its limit. On the present layout:
+holds each figure to its limit. On the release run's layout (release-1,
+commit ``ef669ee``; the whole report is runs/release-1-clock-report.txt):
 
 .. list-table::
    :header-rows: 1
@@ -425,46 +427,44 @@ holds each figure to its limit. On the present layout:
      - FF
      - limit
    * - trunk arrival at the gates
-     - 416 to 472 ps
-     - 296 to 331 ps
+     - 422.5 to 446.7 ps
+     - 298.8 to 320.6 ps
      -
    * - trunk spread
-     - 56.3 ps
-     - 51.8 ps
+     - 24.2 ps
+     - 21.8 ps
      - 25 ps
    * - core_clk insertion
-     - 889.4 ps
-     - 569.8 ps
+     - 635.5 ps (miss)
+     - 446.2 ps
      - 600 ps
-   * - core_clk skew
-     - 334.1 ps
-     - 281.6 ps
+   * - core_clk skew (spread of late arrivals)
+     - 64.8 ps
+     - 88.6 ps
      - 100 ps
    * - port_clk skew
-     - 39.5 ps
-     - 24.2 ps
+     - 45.4 to 68.0 ps
+     - 31.5 to 43.1 ps
      - 80 ps
    * - ctl_clk insertion
-     - 850.0 ps
-     - 493.8 ps
+     - 596.6 ps
+     - 372.5 ps
      - 715 ps
    * - enable slack, worst gate
-     - 511.1 ps
-     - 720 ps
+     - 569.7 ps
+     - 752.2 ps
      - 0
    * - top sinks behind a lane gate against its lane's registers
-     - -19.4 to -4.6 ps
-     - -28.0 to -20.5 ps
+     - +7.5 to +14.3 ps
+     - +2.8 to +7.2 ps
      - 30 ps
 
-The trunk alone takes about 420 to 470 ps to the gates, against the plan's
+The trunk alone takes 422 to 447 ps to the gates at SS, against the plan's
 280 ps, because it is about 980 um long now that the lane is 183.6 um wide,
-and the lane's own tree takes 191 ps against its 170 ps share, so the lane's
-registers already lie past the 600 ps limit. The register stores' gated
-trees, which the tree builder does not balance against one another, set the
-worst insertion and most of the skew. The west half of the trunk comes about
-52 ps after the east half, since the spine and the top gate's arm share the
-centre line with the west arm of level 1.
+and the lane's own tree takes 175 to 190 ps behind its pin against its
+170 ps share, so the lane's registers lie past the 600 ps limit. Three
+trunks missed it (signoff/pending). The west and east halves now reach the
+gates within 24.2 ps of each other.
 
 In the shift mode scan_clk reaches the lanes' port trees through the port
 clock selects, while the core leaves lie behind the trunk. The selects'
@@ -491,10 +491,14 @@ plain flops and stay out of the chains, and no chain ends on a first stage.
      - flops a chain
    * - 0 to 6
      - ``core_clk``
-     - 2,439 or 2,440
+     - 2,533 or 2,534
    * - 7
      - ``ctl_clk``
-     - 1,318
+     - 1,319
+
+Each lane adds its own four chains, so the scan flush of the whole top
+(``make jam_top-scan-flush``) shifts 40 chains: chain counts above are from
+the release run (release-1), after the MAC slices joined the top's chains.
 
 Checks
 ------
@@ -511,6 +515,10 @@ failure.
 
 Engineering notes
 -----------------
+
+These notes were taken at the first placement of the top, before the MAC
+slices and the narrow trunk; the release run's counts are in
+runs/release-1.rst (*Cells by cause*).
 
 * The top's netlist has 41,560 cells (18,418 flops) against the plan's 16,000.
   Most are the delay controllers' frame stores and the statistics. Their area,
