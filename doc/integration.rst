@@ -10,11 +10,13 @@ routed netlist and parasitics, and the lane as abstract, timing models, GDS,
 netlist and parasitics, so that the chip can time the top with its lanes
 either by their models or flat.
 
-Figures are from the top's run E (the layout of commit ``190d477``) and the
-lane's layout of commit ``224cb41``, unless a line names another run. The
-design is not signed off. The lane's whole run ``jam_lane-signoff-6`` ends in
-SIGNOFF PASS. The top's whole run ``jam_top-signoff-4`` on run E ends in
-SIGNOFF FAIL (see *What was not checked*).
+Clock, timing, power and drop figures are from the release run (release-2,
+commit ``9b96971``, runs/release-2.rst) and the lane's layout of commit
+``224cb41``, unless a line names another run; pin places are those of run E
+(commit ``190d477``), whose pin scripts the release layout keeps. The design
+is not signed off. The lane's whole run ``jam_lane-signoff-8`` ends in
+SIGNOFF PASS; the top's ``jam_top-signoff-6`` leaves its cell bound open
+(see *What was not checked*).
 
 Placement
 ---------
@@ -165,9 +167,10 @@ The chip provides three clocks and receives one:
 
 Insertion delays from each clock pin, at SS and FF, with the 5% derates and
 the lanes timed flat from their routed netlist and parasitics, are those of
-the clock report of route 11 (commit ``acff8d7``, the layout of the flow as
-it stands; runs/c1-closure.rst), in which every item passes. Skew is the
-spread of late arrivals over a clock's registers, as doc/plan.rst defines it.
+the clock report of the release layout (runs/release-1-clock-report.txt,
+release-1 at ``ef669ee``; release-2 at ``9b96971``, whose ECO added only
+data buffers, gives the same figures). Skew is the spread of late arrivals
+over a clock's registers, as doc/plan.rst defines it.
 
 .. list-table::
    :header-rows: 1
@@ -177,28 +180,28 @@ spread of late arrivals over a clock's registers, as doc/plan.rst defines it.
      - FF
      - limit
    * - ``core_clk``, trunk arrival at the nine gates
-     - 368.3 to 388.2 ps
-     - 237.6 to 254.3 ps
+     - 422.5 to 446.7 ps
+     - 298.8 to 320.6 ps
      - within 25 ps
    * - ``core_clk``, latest register
-     - 580.3 ps
-     - 391.9 ps
+     - 635.5 ps (miss)
+     - 446.2 ps
      - 600 ps
    * - ``core_clk``, skew over all registers
-     - 71.1 ps
-     - 70.1 ps
+     - 64.8 ps
+     - 88.6 ps
      - 100 ps
    * - ``ctl_clk``, latest register
-     - 597.2 ps
-     - 375.2 ps
+     - 596.6 ps
+     - 372.5 ps
      - 715 ps
    * - ``port_clk_<N>``, skew within each lane
-     - 34.6 to 63.7 ps
-     - 23.9 to 42.0 ps
+     - 45.4 to 68.0 ps
+     - 31.5 to 43.1 ps
      - 80 ps
    * - ``scan_clk`` (shift mode), latest register and spread
-     - 821.1 ps, 121.2 ps
-     - 532.5 ps, 90.0 ps
+     - 831.1 ps, 110.8 ps
+     - 579.2 ps, 113.0 ps
      -
 
 Each port clock reaches lane N's ``port_clk`` pin and the two MAC slices of
@@ -207,9 +210,10 @@ balanced to the lane's own port registers and the ingress slice clocks 30 ps
 ahead of it, so the port budgets count from the mean of both and the lane
 edge is register to register at equal latency. ``ctl_clk_out`` leaves from a
 leaf of ctl_clk's own tree, at a register within 10 ps of the ctl_clk
-registers' mean arrival, through a pad that drives the pin: in route 11 the
-tap is at the mean less 11.7 ps and the pin 135 ps after the mean at SS, from
-the clock stage's estimate.
+registers' mean arrival, through a pad that drives the pin: on the release
+layout the tap is at the mean less 6.0 ps (576.4 against 582.4 ps) and the
+pin 141.8 ps after the mean (724.2 ps) at SS, from the clock stage's
+estimate.
 
 The chip balances against these figures as follows:
 
@@ -499,15 +503,14 @@ file and the build goes on.
 What was not checked
 --------------------
 
-* The top is not signed off. ``jam_top-signoff-4`` on run E fails the cell
-  bound of its synthesized netlist (59,542 against 48,000, from the MAC
-  slices), a setup end by 1.5 ps, hold at FF by 34.5 ps (61 ends) and in the
-  shift mode by 29.6 ps (49 ends), and two netlist faults that the flow at
-  ``97e2c6d`` fixes; the layout of that commit has had only the project's own
-  checks. runs/c1-closure.rst gives the reports.
+* The top is not signed off: its synthesized netlist has 59,542 cells
+  against the specification's bound of 48,000 (from the MAC slices), which
+  the sign-off command leaves open, and core_clk reaches its latest register
+  at 635.5 ps at SS against 600 ps. runs/release-2.rst gives the release
+  run's results; signoff/pending lists every miss.
 * Flat timing with the lanes from their netlists meets the functional mode at
-  SS and FF on run E and misses hold in the shift mode inside the lanes, at
-  their FIFO synchronizers (-75.5 ps at SS).
+  SS and FF and misses hold in the shift mode inside the lanes, at their FIFO
+  synchronizers (-48.4 ps at SS, -78.7 ps at FF).
 * The wires have one set of extraction values at every corner, so neither
   temperature nor process moves them in the SS and FF figures.
 * The views were not read back by a chip flow. The lane's abstract and models

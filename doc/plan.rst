@@ -394,6 +394,40 @@ specification's limits (48,000 a lane, 32,000 for the top) are near the counts
 above: the lane is under its figure and the top 32% over it, within the 1.5
 times that synthesis may hold.
 
+Sizes and outline at release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the release run (runs/release-2.rst, commit ``9b96971``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - cells synthesized
+     - cells placed (no taps, fill, decap)
+     - own cell area
+   * - ``jam_lane``
+     - 183.60 x 78.84 um (14,475 um2)
+     - 39,475
+     - 45,130
+     - 8,029.2 um2
+   * - ``jam_top`` (own cells)
+     - 784.62 x 392.31 um (307,814 um2)
+     - 59,542 (bound 48,000, listed in signoff/pending)
+     - 128,158
+     - 18,951.2 um2
+   * - whole design (top and eight lanes)
+     -
+     -
+     - 489,166
+     -
+
+The top's synthesized count rose from 42,828 to 59,542 with the MAC slices
+of change C1, and its placed count is twice its synthesized count because of
+17,864 hold buffers, 21,980 long-wire buffers and 22,081 setup repair buffers
+(runs/release-2.rst, *Cells by cause*).
+
 RTL freeze
 ----------
 

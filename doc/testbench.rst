@@ -510,6 +510,32 @@ The survivors change nothing that the ports and registers show:
        that open, so no delayed frame can be placed within 4 lines of the guard
        with a certain outcome
 
+At the release run (runs/release-2.rst, commit ``9b96971``) the draws left
+these survivors: top 4 (``jam_egress.sv:101``, a byte-count bit of
+``tx_bytes``, which does not exist with ``STAT_COUNTERS`` at 8), 92, 95 (the
+row above as top 94) and 100 (as top 99); lane 9, 15 and 27 (as lane 9, 15
+and 28 above). The lane's ``jam_parser.sv:49`` was not drawn. Survivor 92 is
+new and not covered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - change
+     - why no test sees it
+   * - top 92
+     - ``jam_stream_slice.sv:71``, lane 3's ingress slice forgets that a frame
+       is open in a cycle with no beat (``frame_open`` held at 0 when
+       nothing is taken)
+     - the slice then admits the rest of the frame only while its admit
+       input (the lane's enable bit as its port side sees it) is high, so
+       the change shows only when the enable is cleared inside a frame whose
+       beats have a gap; the bench's enable and throttle cases send each
+       frame's beats without gaps or change the enable between frames (read
+       from the cases' text, not shown by a run). A case that drops
+       ``LANE_ENABLE`` in the middle of a frame with idle cycles between its
+       beats would catch it; it was not written.
+
 We also ran the bench by hand on the synthesized top netlist, with the lanes as
 RTL and the kit's RVT cell models (copied under LVT names for the few LVT
 cells). From a random two-state start all eleven runs pass the bench's checks,

@@ -34,3 +34,9 @@ jam_top-route-10,2026-12-22,97e2c6d,jam_top,final,87.4,0.0,-81.7,282,0,20912.9,1
 jam_top-signoff-4,2026-12-22,190d477,jam_top,signoff,-1.5,-,-34.5,-,2,-,-,c1-closure.rst
 jam_top-route-11,2026-12-22,acff8d7,jam_top,final,75.8,0.0,-106.5,266,0,20018.9,169526.6,c1-closure.rst
 jam_top-route-12,2026-12-22,7c8329e,jam_top,final,76.2,0.0,-113.7,170,0,-,-,c1-closure.rst
+jam_top-route-14,2026-12-22,ef669ee,jam_top,final,104.6,0.0,-95.9,468,0,18908.6,168416.3,release-1.rst
+jam_lane-signoff-7,2026-12-22,ef669ee,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,release-1.rst
+jam_top-signoff-5,2026-12-22,ef669ee,jam_top,signoff,45.3,-,-12.0,-,-,-,-,release-1.rst
+jam_top-eco-1,2026-12-22,9b96971,jam_top,final,104.6,0.0,-95.9,468,0,18951.2,168458.9,release-2.rst
+jam_lane-signoff-8,2026-12-22,9b96971,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,release-2.rst
+jam_top-signoff-6,2026-12-22,9b96971,jam_top,signoff,45.3,-,2.1,-,-,-,-,release-2.rst
