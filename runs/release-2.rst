@@ -12,7 +12,7 @@ Started 2026-12-22 17:41:16 UTC, beside the end of release-1's top sign-off
 run, which the machine's memory could not hold with this run's checks
 (runs/release-1.rst). From 18:32 UTC this run had the machine to itself.
 
-Result: the lane: SIGNOFF PASS. The top: at the time of writing the run had not ended: the groups lvs, routing, goals had not reported, so the top has no verdict from this run. Of its groups, 24 passed, size is open on its pending row (59,542 cells against 48,000), and none failed. Setup and hold were met in every mode and corner (45 of 45 slack items; hold +2.1 ps at FF, setup +45.3 ps at SS). The own checks failed on the clock report (core_clk insertion 635.5 ps at SS) and flat timing (shift-mode hold inside the lanes), both listed in signoff/pending.
+Result: the lane: SIGNOFF PASS. The top: at the time of writing the run had not ended: the groups routing, goals had not reported, so the top has no verdict from this run. Of its groups, 25 passed, size is open on its pending row (59,542 cells against 48,000), and none failed. Setup and hold were met in every mode and corner (45 of 45 slack items; hold +2.1 ps at FF, setup +45.3 ps at SS). The own checks failed on the clock report (core_clk insertion 635.5 ps at SS) and flat timing (shift-mode hold inside the lanes), both listed in signoff/pending.
 
 Layout: the same route 14 as release-1 (runs/jam_top-route-13.rst), with
 584 hold buffers at the lane inputs from the ECO stage (runs/release-1.rst,
@@ -69,6 +69,7 @@ The top
     PASS  clocks       61 of 61 items passed
     PASS  constrained  19 of 19 items passed
     PASS  sdc          29 of 29 items passed
+    PASS  lvs          7 of 7 items passed
 
 
 Own checks of the top:
