@@ -12,7 +12,7 @@ Started 2026-12-22 17:41:16 UTC, beside the end of release-1's top sign-off
 run, which the machine's memory could not hold with this run's checks
 (runs/release-1.rst). From 18:32 UTC this run had the machine to itself.
 
-Result: the lane: SIGNOFF PASS. The top: at the time of writing the run had not ended: the groups routing, goals had not reported, so the top has no verdict from this run. Of its groups, 25 passed, size is open on its pending row (59,542 cells against 48,000), and none failed. Setup and hold were met in every mode and corner (45 of 45 slack items; hold +2.1 ps at FF, setup +45.3 ps at SS). The own checks failed on the clock report (core_clk insertion 635.5 ps at SS) and flat timing (shift-mode hold inside the lanes), both listed in signoff/pending.
+Result: the lane: SIGNOFF PASS. The top: the run ended with the verdict line ``SIGNOFF OPEN jam_top (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record``. Of its groups, 28 passed, size is open on its pending row (59,542 cells against 48,000), and none failed. Setup and hold were met in every mode and corner (45 of 45 slack items; hold +2.1 ps at FF, setup +45.3 ps at SS). The own checks failed on the clock report (core_clk insertion 635.5 ps at SS) and flat timing (shift-mode hold inside the lanes), both listed in signoff/pending.
 
 Layout: the same route 14 as release-1 (runs/jam_top-route-13.rst), with
 584 hold buffers at the lane inputs from the ECO stage (runs/release-1.rst,
@@ -70,6 +70,12 @@ The top
     PASS  constrained  19 of 19 items passed
     PASS  sdc          29 of 29 items passed
     PASS  lvs          7 of 7 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN jam_top (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
 
 
 Own checks of the top:
@@ -112,4 +118,4 @@ slices share a net, 2,520 from the slices into the lanes' ``rx_*``), against
 Times
 -----
 
-Started 2026-12-22T17:41:16Z; the command had not ended at the time of writing.
+Started 2026-12-22T17:41:16Z, ended 2026-12-22T21:05:38Z: 3:24:22 in all, exit code 2. The lane was built in 5 minutes, the top (with its ECO stage) in about 30 beside the lane's checks and sign-off run, and the top's sign-off run took the rest, beside the top's own checks and hand-off views (about 20 minutes).
