@@ -506,7 +506,11 @@ cells (48,000) by 11,542 cells. The bound held before the change (42,828
 cells). A slice that keeps one beat a cycle behind a registered ``tready``
 needs a main and a skid register on each of its 146 bits, 4,672 flops for the
 16 streams, so we list the miss rather than take the slices out;
-signoff/pending gives it.
+signoff/pending gives it. The descriptor stores of S2 are the other large
+item, 21,912 cells, 12,680 of them flops. Clock gates on the slices' data
+registers in place of their hold selects took 4,638 cells off at synthesis,
+which leaves the top some 6,900 over the bound, so the RTL keeps the selects
+(runs/jam_top-size-1.rst).
 
 Verification
 ------------
