@@ -7,8 +7,9 @@ Every failing end lies inside a lane, on a path between its port tree and its
 core tree: a FIFO's Gray pointer into the other side's synchronizer, or the
 ingress unit's ``open_core`` into its port-side synchronizer. This note reads
 the two worst paths at FF from ``build/jam_top/flat_timing/shift_FF_hold.rpt``
-and the placement of the clock selects from the release DEF, and weighs the
-ways to fix the miss. No new layout was built.
+and the placement of the clock selects from the release DEF, takes the worst
+path of each lane in each direction from a probe session, and weighs the ways
+to fix the miss. No new layout was built.
 
 The lane's own shift constraints put one clock on ``core_clk`` and
 ``port_clk``, so the lane's hold repair closes these paths for equal arrivals
@@ -48,22 +49,101 @@ Two paths
      - -17.1
 
 The early leaf times carry the 0.95 derate and the late ones 1.05, from the
-root buffer on. Lane 3's two trees meet within a few picoseconds before the
-derates, and its path still misses by 17.1 ps. That is the floor of this
-clock structure: 5% on two unshared paths of that length costs about
-45 ps, and a launch flop and inverter give about 50 ps against the 8 ps
-uncertainty and 14 ps hold time. Lane 4's core leaves come some 70 ps after
-its port leaves before the derates, because one chain sets all eight port
-selects against the mean of the core leaves, and lane 4's gate comes some
-35 ps after lane 3's on the trunk.
+root buffer on. On two unshared paths of that length the derates cost some
+45 ps at a hold check, while a launch flop and an inverter give about 50 ps
+against the 8 ps uncertainty and the 14 ps hold time, so a few picoseconds of
+offset between a lane's pins decide the slack.
+
+Both directions, lane by lane
+-----------------------------
+
+A probe session on the same netlists, parasitics and shift constraints (the
+flat timing check's loading steps at FF and at SS, four threads each) took
+the worst hold path of each lane in each direction, from ``port_shift_N`` to
+``scan_clk`` and back. Moving a lane's port pin later by some delay raises
+the first slack and lowers the second by the same amount, so their sum is
+what any balance of that lane's pins can share out.
+
+.. list-table:: Worst shift-mode hold slack inside each lane (ps)
+   :header-rows: 1
+
+   * - lane
+     - SS port to core
+     - SS core to port
+     - SS sum
+     - FF port to core
+     - FF core to port
+     - FF sum
+   * - 0
+     - -23.8
+     - -8.9
+     - -32.7
+     - -75.6
+     - 12.2
+     - -63.4
+   * - 1
+     - -22.7
+     - -9.8
+     - -32.5
+     - -73.4
+     - 10.2
+     - -63.2
+   * - 2
+     - 4.3
+     - -34.2
+     - -29.9
+     - -51.4
+     - -9.3
+     - -60.7
+   * - 3
+     - 16.6
+     - -48.4
+     - -31.8
+     - -44.8
+     - -17.1
+     - -61.9
+   * - 4
+     - -28.3
+     - -3.9
+     - -32.2
+     - -78.7
+     - 15.7
+     - -63.0
+   * - 5
+     - -19.1
+     - -13.3
+     - -32.4
+     - -74.2
+     - 11.6
+     - -62.6
+   * - 6
+     - 5.2
+     - -35.2
+     - -30.0
+     - -51.5
+     - -9.2
+     - -60.7
+   * - 7
+     - 8.8
+     - -39.6
+     - -30.8
+     - -51.6
+     - -9.2
+     - -60.8
+
+Every lane's sum is negative, about -31 ps at SS and -62 ps at FF, so no
+setting of the port selects' chains, shared or per lane, can meet hold in
+both directions: the best would leave about -16 ps at SS and -31 ps at FF in
+each. The lanes' sums agree within 3 ps, which puts the miss in the clock
+structure common to them, the unshared 420 to 540 ps of each lane's two
+shift clocks, and not in any one lane's balance.
 
 Ways to fix it
 --------------
 
 Per-lane chains on the port selects' scan inputs
-  Each lane's port pin would meet its own core pin. This removes lane 4's
-  offset but not the floor, so every lane would still miss by about 17 ps at
-  FF.
+  Each lane's port pin would meet its own core pin. The sums above show that
+  this cannot close either corner.
 
 The port selects' shift clock from the trunk
   Taken from the trunk, the shift clock would share the core path as far as
@@ -80,21 +160,25 @@ The port selects' shift clock from the trunk
   misses its limit. We did not build it.
 
 Selects moved into the centre channel
-  With each port select at its lane's tap, the functional port clock would
-  run from its pin to the centre channel and back, about 90 ps more of port
-  insertion, whose derates the MAC budgets would pay in both modes.
+  With each port select at its lane's tap, the shift clock would share the
+  trunk to the tap, but the select's output would still run back out to the
+  lane's port pin and its pad, so the port pin would again come late. The
+  functional port clock would also run from its pin to the centre channel
+  and back, about 90 ps more of port insertion, whose derates the MAC budgets
+  would pay in both modes.
 
 The top's shift window in the lane's constraints
   Giving the lane its port pin's shift arrival as a window against the core
   pin would let the lane's repair close these crossings, with hold buffers on
-  some 180 ends per lane. This is a budget and buffers in place of a fix of
-  the clock structure, which the closure rule excludes.
+  some 180 ends per lane. That puts a budget and buffers in place of a fix
+  of the clock structure.
 
 Result
 ------
 
-The miss stays open in signoff/pending with its release-2 figures. Of the
-fixes above, only moving the selects into the centre channel removes the
-floor, and it costs the functional port clock; it needs its own layout run
-with the MAC timing and the hold buffers on the MAC paths measured against
-release-2.
+The miss stays open in signoff/pending with its release-2 figures. No change
+of the top's chains can close it, and the two ways of sharing the clock path
+found here put the port pin late by more than the derates they save. What is
+left is a change of the shift clock structure that shares the lane's two
+trees from a point near the lane, or a shift window in the lane's own
+constraints, which would stand a budget in for that change.
