@@ -221,6 +221,30 @@ closed until its bank clear was done. An edit of the lane that no longer
 counts the clear as busy stops the clear itself, which the bring-up of every
 run already catches.
 
+Enable cleared in a pause
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MAC may lower ``rx_tvalid`` between beats of a frame, and a frame that
+was admitted must still be taken whole when the lane-enable bit clears in such
+a gap. At the end of ``+test=enable`` every lane is offered a 12-beat frame
+whose fourth beat waits 48 port cycles (60 ns), with a minimum frame queued
+right behind it. Once every lane has taken the first three beats, one write
+clears all eight bits. Every lane must still be in its pause 20 ns after the
+write's response, by which time the clear has reached the port side, or the
+case fails as proving nothing. The beats after the pause have random gaps in
+30% of the cycles. The bench then checks that:
+
+* every lane takes the rest of the paused frame with no beat refused, and
+  forwards the frame,
+* the minimum frame behind it is refused for 100 ns after the paused frame's
+  last beat,
+* the minimum frame passes once the bits are set again, and lane 3's counters
+  match the model.
+
+Only lane 3's counters are read, because reading all eight lanes would add
+about 1.1 us to the run. The frames of every lane are compared on tx as
+usual. The case adds 516 core cycles to the run (11152 to 11668).
+
 Runs
 ----
 
@@ -271,7 +295,7 @@ Runs
        wake from idle at full rate three times (R13), first beats swept across
        the moment the lane reports idle, a MAC pausing between beats; on every
        lane the enable cleared as the first beat of a 64-beat frame wakes it
-       (S6)
+       (S6), and the enable cleared in a 48-cycle pause of a 12-beat frame
    * - ``+test=delay``
      - 30 delayed frames in flight, long and short delays alternating, 40
        frames for 32 slots, a frame longer than the ring and a fourth
@@ -440,6 +464,12 @@ bench-verilator``, and runs from one check to the next vary by up to 20% under
 load. With the slices (commit e8c6575) all twelve runs pass, and each takes
 between 166 fewer and 106 more core cycles than the table gives.
 
+With the paused-frame case in ``+test=enable`` the sign-off bench check took
+38.9 s for all twelve runs, at a load average of 1.3 to 2.5, and passed with
+no note. The enable run took 3.6 s for 11668 core cycles. That leaves about
+1 s of the 40 s, which is less than the spread between checks under load, so
+a further case needs time taken from another run.
+
 On the RTL the eleven runs reach 99.7% of its lines (1294 of 1298) and 99.1%
 of its branches (629 of 635), as the sign-off coverage check counts them.
 
@@ -515,26 +545,51 @@ these survivors: top 4 (``jam_egress.sv:101``, a byte-count bit of
 ``tx_bytes``, which does not exist with ``STAT_COUNTERS`` at 8), 92, 95 (the
 row above as top 94) and 100 (as top 99); lane 9, 15 and 27 (as lane 9, 15
 and 28 above). The lane's ``jam_parser.sv:49`` was not drawn. Survivor 92 is
-new and not covered:
+now caught by the enable case (see *Enable cleared in a pause*):
 
 .. list-table::
    :header-rows: 1
 
    * - level, number
      - change
-     - why no test sees it
+     - case that catches it
    * - top 92
      - ``jam_stream_slice.sv:71``, lane 3's ingress slice forgets that a frame
        is open in a cycle with no beat (``frame_open`` held at 0 when
        nothing is taken)
-     - the slice then admits the rest of the frame only while its admit
-       input (the lane's enable bit as its port side sees it) is high, so
-       the change shows only when the enable is cleared inside a frame whose
-       beats have a gap; the bench's enable and throttle cases send each
-       frame's beats without gaps or change the enable between frames (read
-       from the cases' text, not shown by a run). A case that drops
-       ``LANE_ENABLE`` in the middle of a frame with idle cycles between its
-       beats would catch it; it was not written.
+     - ``+test=enable``, the enable cleared in a pause. The slice then
+       admits the rest of the frame only while its admit input (the lane's
+       enable bit as its port side sees it) is high, so lane 3 refuses the
+       beats after the pause until the bits are set again.
+
+No earlier case cleared the enable inside a frame with gaps between its
+beats, so no run saw the change. We checked the new case against a
+copy of the RTL, built outside the repository, in which only lane 3's rx
+slice (``g_mac_slice[3].u_mac_slice.u_rx_slice``) takes the next
+``frame_open`` as ``take_in ? !in_last : 1'b0``. The runs were made with
+``make bench-verilator`` and ``make bench-sim``, pointed at that copy and
+restricted to the runs named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - RTL
+     - result
+   * - before the case
+     - lane 3 edited
+     - ``enable`` and ``throttle`` pass in Verilator, so the edit survives them
+   * - with the case
+     - lane 3 edited
+     - ``enable`` fails in both simulators: ``lane 3: only 703 of 712 beats
+       accepted``, then ``lane 3: rx_tready low for 260 port cycles in a row
+       inside the paused frame`` (265 in the four-state simulator)
+   * - with the case
+     - as committed
+     - all twelve runs pass in both simulators
+
+The sign-off mutant check itself was not rerun, so the draw's own count for
+the top is still the one given for the release run.
 
 We also ran the bench by hand on the synthesized top netlist, with the lanes as
 RTL and the kit's RVT cell models (copied under LVT names for the few LVT

@@ -29,11 +29,15 @@ package jam_check_pkg;
     realtime  t_first;
     realtime  t_last;
     bit       tuser_noise;   // tuser toggles on beats before the last
+    int       pause_beat;    // this beat waits pause_cycles port cycles
+    int       pause_cycles;
 
     function new(jam_frame frame, int idle = 0, int gaps = 0);
       f = frame;
       idle_before = idle;
       gap_pct = gaps;
+      pause_beat = 0;
+      pause_cycles = 0;
       t_first = -1.0;
       t_last = -1.0;
       tuser_noise = 1'b0;

@@ -49,6 +49,9 @@ package jam_bench_pkg;
   localparam real         ENABLE_WAIT_NS = 16.0;
   localparam real         WAKE_SLACK_NS = 4.0;
   localparam real         WAKE_OFFSETS [8] = '{1.5, 1.0, 0.5, 0.0, -0.5, -1.0, -1.5, -2.0};
+  localparam int          PAUSE_BEAT = 3;
+  localparam int          PAUSE_CYCLES = 48;     // port cycles, past the write and the clear's crossing
+  localparam int          PAUSE_FRAME_BEATS = 12;
 
   localparam logic [15:0] A_ID          = 16'h0000;
   localparam logic [15:0] A_LANE_ENABLE = 16'h0004;
@@ -1383,6 +1386,7 @@ package jam_bench_pkg;
         st_expect(n, 8'h10, "enable");
       end
       enable_cleared_at_wake(psn);
+      enable_cleared_in_pause();
     endtask
 
     // Every lane idle with its gate closed takes the first beat of a 64-beat frame
@@ -1497,6 +1501,53 @@ package jam_bench_pkg;
       set_enable(8'hFF);
       drain("enable cleared at wake");
       for (int n = 0; n < 8; n++) check_counters(n, "enable cleared at wake");
+    endtask
+
+    // Every lane takes the first PAUSE_BEAT beats of a 12-beat frame and then sees
+    // tvalid low for PAUSE_CYCLES port cycles, in which all lane-enable bits are
+    // cleared. The clear has crossed to the port side long before the pause ends,
+    // so a slice that lost track of the open frame in the idle cycles refuses its
+    // remaining beats.
+    task enable_cleared_in_pause();
+      longint start [8];
+      longint refused [8];
+      jam_item paused [8];
+      int psn;
+
+      for (int n = 0; n < 8; n++) begin
+        psn = int'(model.lane[n].bank[8'h10].req_epsn);
+        start[n] = rx_beats[n];
+        stall_run_max[n] = 0;
+        paused[n] = send_item(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h10), psn, 16 * PAUSE_FRAME_BEATS - 62), 0, 30, 1'b1);
+        paused[n].pause_beat = PAUSE_BEAT;
+        paused[n].pause_cycles = PAUSE_CYCLES;
+        send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h10), psn + 1, 2));
+      end
+      for (int n = 0; n < 8; n++) wait_lane_beats(n, start[n] + PAUSE_BEAT, 200.0);
+
+      // Clear inside the pause
+      set_enable(8'h00);
+      #(20.0);
+      for (int n = 0; n < 8; n++) begin
+        if (rx_beats[n] != start[n] + PAUSE_BEAT) fail($sformatf("lane %0d left its pause before the clear had crossed; the case proves nothing", n));
+      end
+
+      // The paused frame is taken whole at full rate and leaves, the next one is refused
+      for (int n = 0; n < 8; n++) begin
+        wait_lane_beats(n, start[n] + PAUSE_FRAME_BEATS, 300.0);
+        refused[n] = rx_stalls[n];
+        if (stall_run_max[n] > 0) fail($sformatf("lane %0d: rx_tready low for %0d port cycles in a row inside the paused frame", n, stall_run_max[n]));
+      end
+      #(100.0);
+      for (int n = 0; n < 8; n++) begin
+        if (rx_beats[n] > start[n] + PAUSE_FRAME_BEATS) fail($sformatf("lane %0d took %0d beats of the next frame with its enable clear", n, rx_beats[n] - start[n] - PAUSE_FRAME_BEATS));
+        else if (rx_stalls[n] == refused[n]) fail($sformatf("lane %0d: the next frame was not offered; the case proves nothing", n));
+        if (board[n].pending_required() != 0) fail($sformatf("lane %0d did not forward the frame paused as its enable cleared", n));
+      end
+
+      set_enable(8'hFF);
+      drain("enable cleared in a pause");
+      check_counters(3, "enable cleared in a pause");
     endtask
 
     // Delay ring depth, arrival-order release, overflow, and direct traffic around releases

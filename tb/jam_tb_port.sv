@@ -127,6 +127,9 @@ module jam_tb_port #(
       end else if (idle > 0) begin
         idle--;
         rx_tvalid = 1'b0;
+      end else if (beat > 0 && beat == current.pause_beat && current.pause_cycles > 0) begin
+        current.pause_cycles--;
+        rx_tvalid = 1'b0;
       end else if (beat > 0 && current.gap_pct > 0 && random_below(100) < current.gap_pct) begin
         rx_tvalid = 1'b0;
       end else begin
