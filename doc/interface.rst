@@ -366,9 +366,10 @@ A lane whose ``LANE_ENABLE`` bit is clear holds ``rx<N>_tready`` low from the ne
 first beat, finishes the frames already inside and then reports idle. The
 frame in progress when the bit is cleared is accepted to its end. Setting
 the bit again admits frames from the next first beat. The rx slice in the top
-makes this decision, at the edge that takes a frame's last beat, from the bit
-as the lane's port side sees it (``rx_admit``), so a frame is refused whole
-or taken whole and the lane takes every beat that the slice passes on. The lane takes the bit
+makes this decision one edge ahead of a first beat, from the bit as the
+lane's port side sees it (``rx_admit``): at the edge that takes a frame's
+last beat, and at every edge while no frame is open. Inside a frame the bit
+is not read, so a frame is refused whole or taken whole and the lane takes every beat that the slice passes on. The lane takes the bit
 on its own gated clock, so its gate opens for 4 cycles after every change of
 the bit. The gate also opens whenever the ingress FIFO holds data, whatever
 the bit, so a frame whose first beat was admitted before the bit was cleared is
@@ -684,8 +685,8 @@ register through one mux level, as AXI4-Stream needs.
      - 1
      - ``port_clk``
      - the lane-enable bit synchronized into the port clock, from the
-       synchronizer's last stage; the top's rx slice admits a frame at its
-       first beat only while it is high
+       synchronizer's last stage; the top's rx slice takes a first beat only
+       if it was high at the edge before, and reads it at no other beat
    * - ``st_addr``, ``st_ce``, ``st_we``, ``st_wdata``
      - out
      - 8, 1, 1, 128
