@@ -468,7 +468,11 @@ With the paused-frame case in ``+test=enable`` the sign-off bench check took
 38.9 s for all twelve runs, at a load average of 1.3 to 2.5, and passed with
 no note. The enable run took 3.6 s for 11668 core cycles. That leaves about
 1 s of the 40 s, which is less than the spread between checks under load, so
-a further case needs time taken from another run.
+a further case needs time taken from another run. A second check of the
+same bench (commit ``25bbd28``, function groups only) took 47 s and passed
+with a note that gate simulation and mutants then run slower; its mutant
+draw reports survivor 92 caught by ``+test=enable``, and leaves top 4, 95
+and 100 as at release-2.
 
 On the RTL the eleven runs reach 99.7% of its lines (1294 of 1298) and 99.1%
 of its branches (629 of 635), as the sign-off coverage check counts them.
