@@ -1,4 +1,4 @@
-// Register slices of one lane's two MAC streams, on that lane's port clock.
+// Register slice of one lane's ingress MAC stream, on that lane's port clock.
 module jam_mac_slice (
   input  logic         port_clk,
   input  logic         core_rst_n,
@@ -34,12 +34,12 @@ module jam_mac_slice (
   input  logic         lane_tx_tvalid,
   output logic         lane_tx_tready,
 
-  output logic         busy              // a beat held in either slice
+  output logic         busy              // a beat held in the slice or at tx
 );
 
   // RESET
-  // The slices reset with the lane's FIFO port side, on either reset, and
-  // drop the beats they hold.
+  // The slice resets with the lane's FIFO port side, on either reset, and
+  // drops the beat it holds.
   logic slice_rst_in_n;
   logic slice_rst_n;
 
@@ -53,7 +53,6 @@ module jam_mac_slice (
   );
 
   logic rx_holding;
-  logic tx_holding;
 
   // INGRESS
   // The lane's port side leaves reset after the slice, and keeps rx_tready
@@ -61,7 +60,7 @@ module jam_mac_slice (
   // been ready once. Frames are admitted here, against the lane-enable bit
   // as the lane's port side sees it, because the slice takes beats before
   // the lane does.
-  jam_stream_slice #(.WIDTH(146), .WAIT_FOR_READY(1'b1), .ADMIT_FRAMES(1'b1)) u_rx_slice (
+  jam_stream_slice #(.WIDTH(146)) u_rx_slice (
     .clk       (port_clk),
     .rst_n     (slice_rst_n),
     .in_data   ({rx_tuser, rx_tlast, rx_tkeep, rx_tdata}),
@@ -76,24 +75,20 @@ module jam_mac_slice (
   );
 
   // EGRESS
-  jam_stream_slice #(.WIDTH(146), .WAIT_FOR_READY(1'b0), .ADMIT_FRAMES(1'b0)) u_tx_slice (
-    .clk       (port_clk),
-    .rst_n     (slice_rst_n),
-    .in_data   ({lane_tx_tuser, lane_tx_tlast, lane_tx_tkeep, lane_tx_tdata}),
-    .in_valid  (lane_tx_tvalid),
-    .in_last   (lane_tx_tlast),
-    .in_ready  (lane_tx_tready),
-    .admit     (1'b1),
-    .out_data  ({tx_tuser, tx_tlast, tx_tkeep, tx_tdata}),
-    .out_valid (tx_tvalid),
-    .out_ready (tx_tready),
-    .holding   (tx_holding)
-  );
+  // The lane's egress output register drives the MAC, and tx_tready reaches
+  // its load select through the port strip.
+  assign tx_tdata = lane_tx_tdata;
+  assign tx_tkeep = lane_tx_tkeep;
+  assign tx_tlast = lane_tx_tlast;
+  assign tx_tuser = lane_tx_tuser;
+  assign tx_tvalid = lane_tx_tvalid;
+  assign lane_tx_tready = tx_tready;
 
   // BUSY
-  // Beats held here keep the lane from reading as idle.
+  // A beat held here or in the lane's egress output register keeps the lane
+  // from reading as idle. The lane's own idle detect sees neither.
   always_ff @(posedge port_clk) begin
-    busy <= rx_holding || tx_holding;
+    busy <= rx_holding || lane_tx_tvalid;
   end
 
 endmodule

@@ -1,8 +1,6 @@
-// Register slice with a skid register for one AXI4-Stream direction.
+// Forward register slice for the ingress AXI4-Stream, with frame admission.
 module jam_stream_slice #(
-  parameter int WIDTH = 146,
-  parameter bit WAIT_FOR_READY = 1'b0,       // hold in_ready low until out_ready has been seen
-  parameter bit ADMIT_FRAMES = 1'b0          // take a first beat only while admit is high
+  parameter int WIDTH = 146
 ) (
   input  logic             clk,
   input  logic             rst_n,           // synchronized, applied at the clock edge
@@ -15,96 +13,73 @@ module jam_stream_slice #(
 
   output logic [WIDTH-1:0] out_data,
   output logic             out_valid,
-  input  logic             out_ready,
-  output logic             holding          // a beat in either register after this edge
+  input  logic             out_ready,       // a register in the lane
+  output logic             holding          // a beat in the register
 );
 
-  // STATE
-  logic [WIDTH-1:0] skid_data;
-  logic             skid_valid;
-
-  logic take_in;
-  logic main_free;
-
-  assign take_in = in_valid && in_ready;
-  assign main_free = !out_valid || out_ready;
-
   // VALID AND READY
-  // in_ready is high only while the skid register is empty, so a beat taken
-  // while the main register cannot move always finds room.
-  logic skid_valid_next;
-  logic ready_seen_next;
-  logic admit_next;
+  // The register takes a beat whenever it is empty or its beat leaves at this
+  // edge, so in_ready follows out_ready within the cycle and one beat moves
+  // every cycle however tready toggles. in_ready stays low after reset until
+  // out_ready has been seen, since the lane is not ready before its bank clear
+  // ends.
+  logic out_free;
+  logic take_in;
+  logic ready_seen;
+  logic admit_now;
 
-  always_comb begin
-    skid_valid_next = skid_valid;
-    if (skid_valid && main_free) begin
-      skid_valid_next = 1'b0;
-    end else if (take_in && !main_free) begin
-      skid_valid_next = 1'b1;
-    end
-  end
-
-  if (WAIT_FOR_READY) begin : g_wait
-    logic ready_seen;
-
-    assign ready_seen_next = ready_seen || out_ready;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        ready_seen <= 1'b0;
-      end else begin
-        ready_seen <= ready_seen_next;
-      end
-    end
-  end else begin : g_no_wait
-    assign ready_seen_next = 1'b1;
-  end
-
-  // FRAME ADMISSION
-  // in_ready for a first beat is decided at the edge that takes the previous
-  // frame's last beat, so a frame is refused whole or taken whole.
-  if (ADMIT_FRAMES) begin : g_admit
-    logic frame_open;
-    logic frame_open_next;
-
-    assign frame_open_next = take_in ? !in_last : frame_open;
-    assign admit_next = frame_open_next || admit;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        frame_open <= 1'b0;
-      end else begin
-        frame_open <= frame_open_next;
-      end
-    end
-  end else begin : g_no_admit
-    assign admit_next = 1'b1;
-  end
+  assign out_free = !out_valid || out_ready;
+  assign in_ready = ready_seen && out_free && admit_now;
+  assign take_in = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      holding <= 1'b0;
-      in_ready <= 1'b0;
-    end else begin
-      if (main_free) begin
-        out_valid <= skid_valid || take_in;
-      end
-      skid_valid <= skid_valid_next;
-      holding <= skid_valid_next || (main_free ? (skid_valid || take_in) : out_valid);
-      in_ready <= !skid_valid_next && ready_seen_next && admit_next;
+    end else if (out_free) begin
+      out_valid <= take_in;
     end
   end
 
+  assign holding = out_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= ready_seen || out_ready;
+    end
+  end
+
+  // FRAME ADMISSION
+  // admit is registered here before it meets in_ready, since the lane clears
+  // it asynchronously on a reset. A first beat is taken only while that copy
+  // is high, and the copy is not read inside a frame, so a frame is refused
+  // whole or taken whole.
+  logic frame_open;
+  logic admit_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+    end else if (take_in) begin
+      frame_open <= !in_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admit_q <= 1'b0;
+    end else begin
+      admit_q <= admit;
+    end
+  end
+
+  assign admit_now = frame_open || admit_q;
+
   // DATA
   always_ff @(posedge clk) begin
-    if (main_free) begin
-      out_data <= skid_valid ? skid_data : in_data;
-    end
-    if (take_in && !main_free) begin
-      skid_data <= in_data;
+    if (out_free) begin
+      out_data <= in_data;
     end
   end
 
@@ -112,8 +87,6 @@ module jam_stream_slice #(
   logic checks_on = 1'b0;
   always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
 
-  a_skid_room : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
-    skid_valid |-> !in_ready);
   a_held_beat : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (out_valid && !out_ready) |=> (out_valid && $stable(out_data)));
 `endif

@@ -216,8 +216,8 @@ proc group_targets {} {
     dict set targets $name [expr {$total / 8.0 + $::trunk_estimate_margin}]
   }
 
-  # The MAC slices meet their lane's port registers: the lane's pin plus the
-  # lane's own port tree.
+  # The MAC slice and the slice's reset and busy flops meet their lane's port
+  # registers: the lane's pin plus the lane's own port tree.
   # Where the slices come later than that, the lane's pin is held back to
   # them instead, since a chain can only delay.
   global port_lane_tree rx_slice_lead

@@ -44,9 +44,11 @@ set far_sink          150.0
 set delay_buffer      BUFx3_ASAP7_75t_SL
 # The forwarded clock's pad drives the pin from a leaf of ctl_clk's tree.
 set ctl_out_buffer    BUFx12f_ASAP7_75t_SL
-# The ingress MAC slice clocks this much ahead of the lane's port registers,
-# within the port skew limit of 50 ps about the mean of both slices.
-set rx_slice_lead     30.0
+# The ingress MAC slice clocks this much ahead of the lane's port registers.
+# The slice's registers are the top's only ones on the port clock and set the
+# MAC budgets' reference, so a lead buys the MAC inputs nothing and costs the
+# slice-to-lane paths hold delay.
+set rx_slice_lead     0.0
 
 # CLOCK TREE
 # Clock wires are estimated as M5, on which the trunk and trees mostly run, in

@@ -569,12 +569,10 @@ lappend leaf_groups [list ctl_out $ctl_out_pad $ctl_out_net]
 
 # MAC SLICES
 # Each port clock select drives its lane's port_clk pin straight, and the MAC
-# slices beside it behind two pads, one for the ingress slice and one for the
-# egress slice with the rest, whose chains the balance sets against the
-# lane's own port registers: the egress slice at their latency, the ingress
-# slice rx_slice_lead earlier. The MAC inputs then meet hold without delay
-# cells, since their budgets count from the mean of both, and the ingress
-# slice still launches into the lane well after the lane's own hold.
+# slice beside it behind two pads, one for the ingress slice and one for the
+# slice's reset synchronizer and busy flop, whose chains the balance sets
+# against the lane's own port registers (the ingress slice rx_slice_lead
+# earlier).
 foreach inst $port_selects {
   regexp {\[(\d)} [$inst getName] -> lane
   set select_net [[$inst findITerm Y] getNet]
