@@ -238,6 +238,87 @@ port and core reset alone and the first beat after it, the MAC budgets
 clock, the shift mode's core and port trees, and the scan chain through the
 slices.
 
+Change C2
+---------
+
+C1's two slices a lane, each a main and a skid register behind a registered
+``tready``, took 16,816 of the top's 59,542 synthesized cells against the
+specification's bound of 48,000 (runs/jam_top-size-1.rst). Change C2 keeps
+one forward register on ``rx``, whose ``rx<N>_tready`` follows the lane's
+``rx_tready`` within the cycle, and drops the ``tx`` slice, so the lane's
+egress output register drives the MAC and ``tx<N>_tready`` reaches that
+register's load select through the port strip, as before C1. The rx slice's
+registers are then the top's own on each port clock and set the MAC budgets'
+reference at the lane's port latency. The change was given with the
+requirements, the plan and its diff to a reviewer who had no part in it,
+to break it by concrete cases; C2-1 and C2-2 were found by simulation of
+probe cases, the rest by reading and reasoning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C2-1
+     - A lone frame leaves the lane and the MAC holds ``tx<N>_tready`` low
+       before its last beat. The beat waits in the lane's egress output
+       register, which the lane's idle detect does not see, and
+       ``IDLE_STATUS`` reads idle (C1-2 again, since the tx slice that
+       covered it is gone).
+     - medium
+     - The slice's busy flag also takes the lane's ``tx_tvalid``, the valid
+       bit of that register.
+     - bench, idle with a held egress beat
+   * - C2-2
+     - ``core_rst_n`` or ``port_rst_n_<N>`` falls while the port clock is low.
+       The lane clears ``rx_admit`` asynchronously, and ``rx<N>_tready``
+       falls at once, between edges, on an untimed path into the MAC.
+     - medium
+     - The slice registers ``rx_admit`` (synchronous reset) before it meets
+       ``rx<N>_tready``. The admission rule stays as the interface gives it.
+     - bench, resets asserted in the port clock's low phase
+   * - C2-3
+     - ``tx<N>_tready`` runs from the MAC port into the lane, where the lane
+       budgets 700 ps of the port period. The top keeps 140 ps for the port
+       buffer, the wire and any hold delay, and the lane's capture lies
+       behind its own port tree.
+     - medium
+     - Judged on the layout: the top's sign-off setup and hold on
+       ``tx<N>_tready`` in both modes, and flat timing.
+     - ``jam_top`` sign-off and flat timing on the C2 layout
+   * - C2-4
+     - Without the 30 ps lead, the paths from the lane into the slice (the
+       lane's ``rx_tready`` and ``rx_admit``, and in the shift mode the
+       port chain's hop from the lane's ``scan_out[3]``) lose up to 30 ps of
+       hold.
+     - low
+     - None in the RTL; judged on the layout.
+     - ``jam_top`` sign-off hold in ``shift`` at FF
+   * - C2-5
+     - The top's part of each port chain falls from 595 to 150 flops, which
+       changes the chain's length and polarity given to integration.
+     - low
+     - doc/integration.rst from the new stitch log.
+     - ``jam_top-scan-flush``
+   * - C2-6
+     - The interface, plan and review documents still describe two slices a
+       lane, a registered ``rx<N>_tready`` and one more port cycle on ``tx``.
+     - low
+     - Amended with the change.
+     - sign-off ``design`` and ``bench`` groups
+
+The reviewer also worked these cases through the change and found them to
+hold: line rate with ``tready`` toggling every cycle on either side (the
+bench's throttle run passes at 100%), no path from ``tvalid`` to ``tready`` in
+either direction, each reset alone in mid-frame and the first beat after it,
+the enable bit changed around frame boundaries, the MAC budgets on ``rx``, and
+the cell bound (46,546 cells at synthesis before the fixes, which add 8 flops
+and a few gates).
+
 Results
 -------
 

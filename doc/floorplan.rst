@@ -80,13 +80,15 @@ area *A* (its cell area over the 54% starting utilization) is then
     *w* = (104 + sqrt(104² + 4 *A*)) / 2.
 
 The port strips were 5 um until the MAC slices (change C1) came into them.
-Each lane's slices are some 600 flops and 1,500 selects and inverters, about
-400 um2, which filled a 5 um strip (3.9 um of rows) to 56% before the clock
-tree and repair buffers, and the legalizer, which keeps other cells out of a
-fence, put those buffers 80 um away across the lane. At 7.5 um the slices are
-fenced in the outer 4.5 um of rows and the 7 rows next to the lane stay free
-for their tree and repair buffers. The 2.5 um a strip comes from the centre
-channel's spare height, so the die is unchanged.
+C1's two slices a lane were some 600 flops and 1,500 selects and inverters,
+about 400 um2, which filled a 5 um strip (3.9 um of rows) to 56% before the
+clock tree and repair buffers, and the legalizer, which keeps other cells out
+of a fence, put those buffers 80 um away across the lane. At 7.5 um the slices
+are fenced in the outer 4.5 um of rows and the 7 rows next to the lane stay
+free for their tree and repair buffers. The 2.5 um a strip comes from the
+centre channel's spare height, so the die is unchanged. Change C2 left one
+slice a lane of about 150 flops and 300 other cells, and the strips as they
+were.
 
 For the plan's 24,000 cells (6,300 um² at 54%) that was 145 x 43 um and a die of
 630 x 315 um, with 5 um port strips. A lane twice that size should grow to about 174 x 72 um, not

@@ -101,7 +101,7 @@ uncertainty is 3% of each period and hold uncertainty 8 ps, with derates of
      - ``port_clk_<N>``
      - 560 / 0 ps
      - 500 / 0 ps
-     - the mean arrival of ``port_clk_<N>`` at lane N's MAC slices
+     - the mean arrival of ``port_clk_<N>`` at lane N's MAC slice
    * - AXI4-Lite
      - ``s_axil_*``
      - ``ctl_clk``
@@ -114,13 +114,13 @@ uncertainty is 3% of each period and hold uncertainty 8 ps, with derates of
      - 100 / 0 ps
      - 100 / 0 ps
      - the mean arrival of ``core_clk`` at the top's registers, or of
-       ``port_clk_<N>`` at the MAC slices for a lane's port chain
+       ``port_clk_<N>`` at the MAC slice for a lane's port chain
    * - MAC and port chain of lane N, shift mode
      - ``rx<N>_t*``, ``tx<N>_t*``, ``scan_in[11+4N]``, ``scan_out[11+4N]``
      - ``port_shift_<N>``: ``scan_clk`` as lane N's port select passes it
      - 2000 / 0 ps
      - 2000 / 0 ps
-     - the mean arrival of ``scan_clk`` at lane N's MAC slices
+     - the mean arrival of ``scan_clk`` at lane N's MAC slice
    * - every other data port, shift mode
      - all but clocks, resets and mode pins
      - ``scan_clk``
@@ -128,18 +128,19 @@ uncertainty is 3% of each period and hold uncertainty 8 ps, with derates of
      - 2000 / 0 ps
      - the mean arrival of ``scan_clk`` at the top's registers
 
-Each MAC stream passes a register slice in the top, in the port strip beside
-its lane, so every MAC port faces one of the top's registers and the budgets
-count from their mean arrival (see *Clocks*). In the shift mode each lane's
+The ingress MAC stream passes a register slice in the top, in the port strip
+beside its lane, whose registers are the top's own on the port clock, so the
+MAC budgets count from their mean arrival (see *Clocks*). The egress stream
+leaves the lane's egress output register, which is balanced to the slice. In the shift mode each lane's
 port select passes ``scan_clk`` to the same port tree, which the shift
 constraints name ``port_shift_<N>``, so the MAC ports and the lane's port
-chain again count from the slices they face. Counted from the core
+chain again count from the slice. Counted from the core
 registers' mean instead, some 150 ps later behind the trunk, every MAC
 output needed some 90 ps of hold delay in the shift mode at FF (about 1,100
 ends), which the flow padded with 10,159 buffers (route 11). The
 chip delivers its MAC-side test clock to match ``port_shift_<N>``, as it
-matches ``port_clk_<N>`` in the functional mode. The slices add one port cycle
-of latency each way, as the interface document gives under *Streams*. The resets are asynchronous and bounded only to
+matches ``port_clk_<N>`` in the functional mode. The slice adds one port cycle
+of latency on ``rx``, as the interface document gives under *Streams*. The resets are asynchronous and bounded only to
 their synchronizers, by one core period with clock latency ignored (one
 ``scan_clk`` period in the shift mode). The scan ports are held in the
 functional mode only so that none is unconstrained, since the tester uses
@@ -204,11 +205,10 @@ over a clock's registers, as doc/plan.rst defines it.
      - 579.2 ps, 113.0 ps
      -
 
-Each port clock reaches lane N's ``port_clk`` pin and the two MAC slices of
-lane N from one select beside the lane's MAC edge. The egress slice is
-balanced to the lane's own port registers and the ingress slice clocks 30 ps
-ahead of it, so the port budgets count from the mean of both and the lane
-edge is register to register at equal latency. ``ctl_clk_out`` leaves from a
+Each port clock reaches lane N's ``port_clk`` pin and the MAC slice of
+lane N from one select beside the lane's MAC edge. The slice is balanced to
+the lane's own port registers, so the port budgets count from the latency of
+both and the lane edge is register to register at equal latency. ``ctl_clk_out`` leaves from a
 leaf of ctl_clk's own tree, at a register within 10 ps of the ctl_clk
 registers' mean arrival, through a pad that drives the pin: on the release
 layout the tap is at the mean less 6.0 ps (576.4 against 582.4 ps) and the
@@ -218,7 +218,7 @@ estimate.
 The chip balances against these figures as follows:
 
 * MAC. Each MAC is clocked in step with the mean arrival of its port clock
-  at the slices, which the chip takes from the ``port_clk_<N>`` insertion
+  at the slice, which the chip takes from the ``port_clk_<N>`` insertion
   that the clock report gives. A MAC clocked from the block's pin instead
   would launch that much earlier against the budgets.
 * AXI4-Lite fabric. It is clocked from ``ctl_clk_out``, and its edge lies
@@ -315,16 +315,16 @@ inverted.
      - bits 8 + 4N to 10 + 4N, beside lane N's MAC pins
      - lane N's core tree
      - 2,896 or 2,897
-   * - lane N, 3 and the MAC slices
+   * - lane N, 3 and the MAC slice
      - bit 11 + 4N, beside lane N's MAC pins
      - lane N's port tree
-     - 2,803 in the lane, then 595 in the top
+     - 2,803 in the lane, then 151 in the top
 
 Lengths are those that the chains' stitching reported for the top at
-``97e2c6d`` and lane run ``224cb41``. Each lane's port chain runs from the
-top's scan input through the lane and then through that lane's MAC slices in
+``4aa7107`` and lane run ``224cb41``. Each lane's port chain runs from the
+top's scan input through the lane and then through that lane's MAC slice in
 the top to the scan output, so the chain inverts according to its whole
-length of 3,398. The scan flush shifted a random pattern through all 40
+length of 2,954 (3,398 with change C1's two slices). The scan flush shifted a random pattern through all 40
 chains of top run E with every chain but the eight port chains matching; the
 eight were checked against the slices' length alone, which the flush target
 at ``64c9493`` corrects (runs/c1-closure.rst). The tester drives and samples

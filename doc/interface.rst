@@ -119,16 +119,19 @@ The lane handles frames of 64 to 4224 bytes (4 to 264 beats). A frame on
 longer than 4224 bytes is outside this specification.
 
 A transfer takes place at a rising edge of the port clock where ``tvalid`` and
-``tready`` are both high. ``rx<N>_tready`` and ``tx<N>_tvalid`` come from
-registers. The MAC may lower ``rx<N>_tvalid`` between beats of a frame, and may
-lower ``tx<N>_tready`` at any time.
+``tready`` are both high. ``tx<N>_tvalid`` and the rest of ``tx<N>`` come from
+the lane's egress output register. ``rx<N>_tready`` is a gate of registers in
+the top and the lane, and never depends on ``rx<N>_tvalid``. The MAC may lower
+``rx<N>_tvalid`` between beats of a frame, and may lower ``tx<N>_tready`` at
+any time.
 
-Each stream passes a register slice in the top, on the lane's port clock,
-between its ports and the lane. A slice holds up to two beats, adds one port
-cycle of latency and moves one beat per cycle while its downstream side is
-ready, however ``tready`` toggles. The rx slice admits frames (see *Lane
+The ingress stream passes a register slice in the top, on the lane's port
+clock, between the ``rx<N>`` ports and the lane. The slice holds one beat,
+adds one port cycle of latency and moves one beat per cycle while the lane is
+ready, however ``tready`` toggles: ``rx<N>_tready`` is high when the slice is
+empty or its beat leaves at that edge. The slice admits frames (see *Lane
 enable and idle*), and takes no beat after a reset until the lane has shown
-``rx_tready`` high once.
+``rx_tready`` high once. The egress stream has no slice in the top.
 
 Each lane accepts one beat per port cycle, and a minimum frame (4 beats) every
 4 port cycles, including back-to-back frames of one queue pair, whenever no
@@ -375,7 +378,7 @@ the bit. The gate also opens whenever the ingress FIFO holds data, whatever
 the bit, so a frame whose first beat was admitted before the bit was cleared is
 finished even when the clear comes before the wake has reached the gate. Lane
 N is idle (``IDLE_STATUS`` bit N) when its FIFOs, pipeline and delay rings
-have been empty for 16 cycles, its MAC slices hold no beat, and its state bank
+have been empty for 16 cycles, its MAC slice holds no beat, and its state bank
 clear after the core reset is complete; from the core reset until then it reads not idle, and its gate
 stays open.
 
@@ -587,7 +590,7 @@ Resets
    * - ``core_rst_n``
      - every core-domain flop: lanes' pipelines and state units, delay
        controllers, statistics, gate enables; both sides of every lane FIFO
-       and every MAC slice, whose held beats are lost without a count.
+       and every MAC slice, whose held beat is lost without a count.
        After release each lane clears its state bank (256 cycles) with
        ``rx_tready`` low, then accepts frames and register accesses.
      - registers (``ctl_clk``); ``ctl_clk_out`` keeps running
@@ -598,8 +601,8 @@ Resets
        granted it, it completes in the lane and its result is lost.
      - lanes, delay rings, statistics
    * - ``port_rst_n_<N>``
-     - both sides of lane N's ingress and egress FIFOs and its two MAC slices
-       (up to two beats each way, lost without a count); ``rx<N>_tready`` and
+     - both sides of lane N's ingress and egress FIFOs and its MAC slice
+       (one beat, lost without a count); ``rx<N>_tready`` and
        ``tx<N>_tvalid`` are low from the first ``port_clk_<N>`` edge after it is
        asserted until it is released. Beats still in the ingress FIFO are lost
        without a count; a frame that had not yet left the FIFO is lost whole.

@@ -96,35 +96,40 @@ the rest.
 MAC slices
 ~~~~~~~~~~
 
-Each MAC stream passes a register slice in the top (change C1, after the RTL
-freeze). Without it the top had no register on a port clock, so its MAC
-budgets counted from the lane's clock pin while the lane captures some
-100 to 160 ps behind it, and route 8 carried about 38,000 hold buffers on the
-MAC inputs, which also broke setup by 178.8 ps when the lanes were read flat.
+The ingress MAC stream of each lane passes a register slice in the top
+(change C1 after the RTL freeze, revised by change C2). Without a register of
+the top's own on a port clock, the top's MAC budgets counted from the lane's
+clock pin while the lane captures some 100 to 160 ps behind it, and route 8
+carried about 38,000 hold buffers on the MAC inputs, which also broke setup by
+178.8 ps when the lanes were read flat.
 
-- A slice is a main register and a skid register of 146 bits each, with their
-  valid bits and a ready register that is high while the skid register is
-  empty. It moves one beat per cycle while its downstream side is ready,
-  however ``tready`` toggles, and adds one port cycle of latency.
-- The slices of lane N sit in the port strip beside its MAC pins and hang on
+- The slice is a forward register of 146 bits with its valid bit. It takes a
+  beat whenever it is empty or its beat leaves at that edge, so
+  ``rx<N>_tready`` follows the lane's ``rx_tready`` within the cycle, one beat
+  moves per cycle however ``tready`` toggles, and the slice adds one port
+  cycle of latency.
+- The slice of lane N sits in the port strip beside its MAC pins and hangs on
   a branch of the port clock select's output whose latency is balanced to the
-  lane's own port registers, so the MAC ports face the top's registers and
-  the lane edge is register to register at equal latency.
-- The rx slice admits frames. Its ready for a first beat is decided at the
-  edge that takes the previous frame's last beat, from the lane-enable bit as
-  the lane's port side sees it (``rx_admit``). The lane takes every beat the
-  slice passes on, since the slice has taken beats before the lane sees them
-  and a second copy of the bit would race the lane's (C1-1).
-- Both slices reset with the lane's FIFO port side, from ``core_rst_n`` and
+  lane's own port registers. Its registers set the reference of lane N's MAC
+  budgets, so the MAC inputs face the top's registers at the lane's latency.
+- The egress stream has no slice. The lane's egress output register drives
+  ``tx<N>``, and ``tx<N>_tready`` reaches that register's load select through
+  the port strip, as the lane's 700 ps budget on ``tx_tready`` allows (the
+  MAC's 560 ps and 140 ps in the top).
+- The slice admits frames. A first beat is taken only while the lane-enable
+  bit, as the lane's port side sees it (``rx_admit``), was high at the edge
+  before, and the bit is not read inside a frame. The lane takes every beat
+  the slice passes on, since the slice has taken beats before the lane sees
+  them and a second copy of the bit would race the lane's (C1-1).
+- The slice resets with the lane's FIFO port side, from ``core_rst_n`` and
   ``port_rst_n_<N>`` through a synchronizer on the port clock, and after a
-  reset the rx slice waits until the lane has raised ``rx_tready`` once.
-- A beat held in either slice keeps the lane from reading as idle, through a
+  reset it waits until the lane has raised ``rx_tready`` once.
+- A beat held in the slice keeps the lane from reading as idle, through a
   synchronizer beside the lane's gate (C1-2).
-- Per lane the slices take about 600 flops and 1,500 selects and inverters,
-  some 400 um2. In a 5 um port strip that was 56% of the rows before the
-  clock tree and repair buffers, which the legalizer then put across the lane
-  (C1-5), so the strips grow to 7.5 um out of the centre channel's spare
-  height and the die stays as it is.
+- C1 had a main and a skid register on each stream, behind a registered
+  ``tready``, which took 16,816 cells in the top and put it 11,542 cells over
+  the specification's bound. The forward slice on ``rx`` and none on ``tx``
+  take about 3,800 (C2, doc/design_review.rst).
 
 Delay path sizing
 ~~~~~~~~~~~~~~~~~
@@ -229,7 +234,7 @@ In ``shift``, ``scan_mode`` selects ``scan_clk`` at every clock select, holds
 the synchronized resets inactive and opens every gate. The selects are in the
 top alone, one at each clock's entry: the core select at the trunk root, the
 ctl_clk select after the divider, and one select for each port clock, which
-drives both the lane's ``port_clk`` pin and the MAC slices. The lanes have no
+drives both the lane's ``port_clk`` pin and the MAC slice. The lanes have no
 select and no ``scan_clk`` pin, so their trees carry ``scan_clk`` through the
 same buffers and gates as the functional clocks, and skew across a lane's
 edge in the shift mode is the functional skew. The ctl_clk select's scan input
@@ -237,8 +242,8 @@ is delayed by what the divider adds in the functional mode (C1-3). Chains stay w
 clock tree or cross it through a lockup latch, and none ends on a
 synchronizer's first stage. The top's chains start and end on flops behind
 the gates, since the scan ports are budgeted from the mean arrival at the port
-registers and an ungated flop arrives some 80 ps early. Each lane's MAC slices
-lead into that lane's port chain. The lane has four chains (three on its core tree,
+registers and an ungated flop arrives some 80 ps early. Each lane's MAC slice
+leads into that lane's port chain. The lane has four chains (three on its core tree,
 one on its port tree) and the top eight of its own.
 
 Floorplan
@@ -246,7 +251,7 @@ Floorplan
 
 The die is a 2:1 rectangle. From north to south:
 
-#. a 7.5 um strip for the top's MAC slices and port buffers (5 um before
+#. a 7.5 um strip for the top's MAC slice and port buffers (5 um before
    change C1),
 #. lanes 0 to 3 in lane order, west to east, each placed R0 with its MAC pins
    on its north edge,
@@ -504,13 +509,15 @@ The slices add 4,776 flops and about 12,000 selects and inverters to the top,
 which takes it over the specification's bound of 1.5 times its planned 32,000
 cells (48,000) by 11,542 cells. The bound held before the change (42,828
 cells). A slice that keeps one beat a cycle behind a registered ``tready``
-needs a main and a skid register on each of its 146 bits, 4,672 flops for the
-16 streams, so we list the miss rather than take the slices out;
-signoff/pending gives it. The descriptor stores of S2 are the other large
-item, 21,912 cells, 12,680 of them flops. Clock gates on the slices' data
-registers in place of their hold selects took 4,638 cells off at synthesis,
-which leaves the top some 6,900 over the bound, so the RTL keeps the selects
-(runs/jam_top-size-1.rst).
+needs a main and a skid register on each of its 146 bits, and clock gates on
+their data registers in place of the hold selects left the top some 6,900
+over the bound (runs/jam_top-size-1.rst).
+
+Change C2 (commit ``4aa7107``) gives up the registered ``tready`` at the MAC.
+The ingress slice becomes a forward register whose ``rx<N>_tready`` follows
+the lane's ``rx_tready`` within the cycle, and the egress stream has no slice
+(*MAC slices*). The top synthesizes to 46,558 cells, within the bound, and the
+change was reviewed as doc/design_review.rst records.
 
 Verification
 ------------
