@@ -92,6 +92,9 @@ are low from the second edge of a port reset until its release, that no rx
 beat is taken in the 256 core cycles after the core reset, that a tx beat stays unchanged until taken,
 that ``tkeep`` has the specified form, and that ``rx_tready`` and the tx
 outputs never move while their port clock is low (they come from registers).
+The tx outputs are exempt while a reset of the lane is asserted, but
+``rx_tready`` is not, because it must fall at the first port clock edge after
+the assertion.
 The MAC fills bytes outside ``tkeep`` with noise and, in the workload, the
 throttle case and the paused-beat case, toggles ``tuser`` on beats before the
 last.
@@ -126,7 +129,9 @@ idle from 40 ns on. The 8 ns are the 16 empty cycles less 2 ns for the egress
 FIFO's crossing, 4 ns for the read's sampling and 2 ns to spare. Every read is
 8 ns long, so a lane that reports idle after a single empty cycle is always
 seen. Changes of ``LANE_ENABLE`` run the gated clocks for a few cycles, and
-empty lanes must read idle throughout.
+empty lanes must read idle throughout. A lane whose frame still has a beat
+waiting for ``tx_tready`` must read not idle, however long the wait (see
+*Held egress beat*).
 
 After the first reset the bench checks that ``ctl_clk_out`` runs at half the
 core clock and that two never-written entries read zero. Nothing is judged
@@ -144,8 +149,9 @@ They cover the review cases S4 to S6 of ``doc/design_review.rst``.
   frames of 5, 7 and 9 beats, which leave both FIFO pointers at odd
   positions, and goes idle. Each ``port_rst_n_<N>`` is then pulsed alone, for 3
   to 4 port cycles on lanes 0 to 3 and for 40 on lanes 4 to 7, where a
-  ``GATE_STATUS`` read during the reset must show the lane's gate open. Odd
-  lanes are offered a frame in the first cycle after the release. Even lanes
+  ``GATE_STATUS`` read during the reset must show the lane's gate open.
+  Each reset is asserted 0.2 ns after a falling edge of the lane's port
+  clock, with its ``rx_tready`` high. Odd lanes are offered a frame in the first cycle after the release. Even lanes
   get nothing for 200 ns, so that only the reset opens their gates, and must
   then read idle with their gates closed. The bench counts the port cycles
   with ``tx_tvalid`` high, which must equal the beats of the frames sent
@@ -154,7 +160,8 @@ They cover the review cases S4 to S6 of ``doc/design_review.rst``.
   model's counts.
 * Bank clear with no traffic (``+test=core_reset``). With every lane idle and
   lane 6 disabled, ``core_rst_n`` is pulsed for 20 ns and no state access is
-  made. ``IDLE_STATUS`` and ``GATE_STATUS`` are read in turn until 56 ns past
+  made. The pulse starts 0.2 ns after a falling edge of ``port_clk_0``, with
+  lane 0's ``rx_tready`` high. ``IDLE_STATUS`` and ``GATE_STATUS`` are read in turn until 56 ns past
   the 256 cycles of the clear. Every read accepted within the 256 cycles must
   show no lane idle and every lane gate open, and every read from 40 ns past
   them must show the lanes idle, lane 5 aside. Lane 5 is offered a frame
@@ -288,7 +295,8 @@ Runs
        mid-stream (R8), the statistics snapshot under traffic,
        ``GATE_STATUS`` and ``IDLE_STATUS`` busy and idle, twelve
        ``LANE_ENABLE`` changes on empty lanes, idle timing after lone frames on
-       every lane
+       every lane, and not idle while ``tx_tready`` holds the last one or two
+       beats of a lone frame for 800 ns
    * - ``+test=enable``
      - frames refused by a lane disabled since reset, the enable cleared
        mid-frame (the frame finishes, the next waits, idle and gate follow),
@@ -320,8 +328,9 @@ Runs
        toggling every port cycle and a state read pending;
        a register read and an rx frame in the first cycle after; the bank
        clear (R7), zeroed entries and counters; a second core reset with the
-       lanes idle and no state access, a frame offered during its bank clear
-       and a lane enabled after it (S5)
+       lanes idle and no state access, asserted in a low phase of
+       ``port_clk_0``, a frame offered during its bank clear and a lane
+       enabled after it (S5)
    * - ``+test=ctl_reset``
      - ``ctl_rst_n`` in mid-traffic, with ``tx_tready`` toggling every port
        cycle on all lanes and a state write in flight (it lands
@@ -336,8 +345,9 @@ Runs
        in the ring through the reset must leave whole; the next frame offered
        in the first cycle after; the cut frame's state update stands; a
        register read right after; then
-       each port reset alone on a lane idle with its gate closed, for 3 and
-       for 40 port cycles, with and without a frame right after (S4)
+       each port reset alone on a lane idle with its gate closed, asserted in
+       a low phase of its port clock, for 3 and for 40 port cycles, with and
+       without a frame right after (S4)
    * - ``+test=model``
      - the ten cases of the protocol models (below)
 

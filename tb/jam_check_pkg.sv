@@ -141,6 +141,7 @@ package jam_check_pkg;
   longint        tx_offers [LANES];        // port cycles with tx_tvalid not low
   int            tx_ready_pct [LANES];
   bit            tx_hold [LANES];
+  longint        tx_hold_from [LANES];     // tx_beats at which tx_hold sets itself, -1 for never
   bit            tx_pattern [LANES][$];    // tx_tready for the coming port cycles, ahead of tx_ready_pct
   bit            tx_pattern_repeat [LANES];
   bit            tx_free_before [LANES];
@@ -174,6 +175,7 @@ package jam_check_pkg;
       tx_offers[n] = 0;
       tx_ready_pct[n] = 100;
       tx_hold[n] = 1'b0;
+      tx_hold_from[n] = -1;
       tx_pattern[n].delete();
       tx_pattern_repeat[n] = 1'b0;
       tx_free_before[n] = 1'b1;

@@ -10,6 +10,7 @@ interface jam_tb_if;
   logic        core_rst_n;
   logic        ctl_rst_n;
   logic [7:0]  port_rst_n;
+  logic [7:0]  rx_tready;
 
   logic [15:0] s_axil_awaddr;
   logic        s_axil_awvalid;
@@ -52,6 +53,8 @@ package jam_bench_pkg;
   localparam int          PAUSE_BEAT = 3;
   localparam int          PAUSE_CYCLES = 48;     // port cycles, past the write and the clear's crossing
   localparam int          PAUSE_FRAME_BEATS = 12;
+  localparam real         HOLD_NS = 800.0;       // tx_tready low with a last beat unsent
+  localparam real         LOW_PHASE_NS = 0.2;    // reset asserted this long after a port clock's falling edge
 
   localparam logic [15:0] A_ID          = 16'h0000;
   localparam logic [15:0] A_LANE_ENABLE = 16'h0004;
@@ -1278,6 +1281,7 @@ package jam_bench_pkg;
         for (int n = 0; n < 8; n++) send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'hD0), round, 8 + 40 * round + 5 * n));
         idle_timing(round);
       end
+      idle_held_beat();
       check_all_counters("idle timing");
       for (int n = 0; n < 8; n++) st_expect(n, 8'hD0, "idle timing");
     endtask
@@ -1314,6 +1318,72 @@ package jam_bench_pkg;
         if (all_seen) break;
       end
       for (int n = 0; n < 8; n++) if (!seen[n]) fail($sformatf("round %0d: lane %0d never read idle", round, n));
+      for (int n = 0; n < 8; n++) settle(n);
+    endtask
+
+    function bit holds_pending();
+      for (int n = 0; n < 8; n++) if (!tx_hold[n]) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Every lane takes a lone frame, and tx_tready is held low for HOLD_NS once the
+    // MAC has taken all but the last beat (even lanes) or the last two (odd lanes).
+    // The lane must read not idle throughout, although nothing but those beats is
+    // left inside it.
+    task idle_held_beat();
+      logic [31:0] value;
+      longint held_beats [8];
+      longint offers [8];
+      realtime held;
+      realtime after;
+      int reads = 0;
+      bit late;
+
+      for (int n = 0; n < 8; n++) begin
+        jam_frame f = roce(n, OP_SEND_ONLY, qp_of(n, 8'hD0), 3, 16 * 6 - 62);
+        held_beats[n] = tx_beats[n] + f.beats() - 1 - n % 2;
+        tx_hold_from[n] = held_beats[n];
+        send(n, f);
+      end
+      held = $realtime + 1000.0;
+      while (holds_pending() && $realtime < held) #(5.0);
+      for (int n = 0; n < 8; n++) begin
+        if (!tx_hold[n]) fail($sformatf("lane %0d: the lone frame never reached its last %s on tx", n, (n % 2 == 1) ? string'("two beats") : string'("beat")));
+        offers[n] = tx_offers[n];
+      end
+
+      // Not idle while a beat waits at tx
+      held = $realtime;
+      repeat (4) begin
+        #(HOLD_NS / 4.0 - 10.0);
+        axi_read(A_IDLE_STATUS, value);
+        reads++;
+        for (int n = 0; n < 8; n++) begin
+          if (value[n] !== 1'b0) fail($sformatf("lane %0d read idle %0.1f ns into a hold of tx_tready, with the last %s of its frame unsent",
+                                                n, last_ar_accept - held, (n % 2 == 1) ? string'("two beats") : string'("beat")));
+        end
+      end
+      if ($realtime < held + HOLD_NS) #(held + HOLD_NS - $realtime);
+      for (int n = 0; n < 8; n++) begin
+        if (tx_beats[n] != held_beats[n] || tx_offers[n] == offers[n] || rx_busy[n]) begin
+          fail($sformatf("lane %0d: no beat waited at tx through the hold; the case proves nothing", n));
+        end
+        tx_hold[n] = 1'b0;
+      end
+      note($sformatf("IDLE_STATUS read %0d times in a %0.0f ns hold of tx_tready", reads, $realtime - held));
+
+      // Idle once the frames have left. The rest of the lane has long been empty,
+      // so the lane may read idle as soon as the egress register is.
+      for (int n = 0; n < 8; n++) wait_quiet(n, 500.0);
+      do begin
+        axi_read(A_IDLE_STATUS, value);
+        late = 1'b1;
+        for (int n = 0; n < 8; n++) begin
+          after = last_ar_accept - board[n].last_tx;
+          if (value[n] !== 1'b1 && after >= IDLE_LATE_NS) fail($sformatf("lane %0d not idle %0.1f ns after the held frame left", n, after));
+          if (after < IDLE_LATE_NS) late = 1'b0;
+        end
+      end while (value[7:0] !== 8'hFF && !late);
       for (int n = 0; n < 8; n++) settle(n);
     endtask
 
@@ -1855,8 +1925,10 @@ package jam_bench_pkg;
       reg_expect(A_IDLE_STATUS, 32'hFF, 32'hFF, "lanes idle before the quiet core reset");
       reg_expect(A_GATE_STATUS, 32'h00, 32'hFF, "gates closed before the quiet core reset");
 
-      @(negedge vif.ctl_clk);
-      #(0.3);
+      // Asserted in lane 0's low phase with its rx_tready high and no frame open
+      port_negedge(0);
+      #(LOW_PHASE_NS);
+      if (vif.rx_tready[0] !== 1'b1 || rx_busy[0]) fail("lane 0: rx_tready low or a frame open as the quiet core reset is asserted; the case proves nothing");
       vif.core_rst_n = 1'b0;
       core_reset_hit();
       #(20.0);
@@ -2071,7 +2143,10 @@ package jam_bench_pkg;
           begin
             logic [31:0] value;
             realtime held_until;
-            #(60.0 * lane + 0.23);
+            #(60.0 * lane);
+            port_negedge(lane);
+            #(LOW_PHASE_NS);
+            if (vif.rx_tready[lane] !== 1'b1) fail($sformatf("lane %0d: rx_tready low as its port reset is asserted; the case proves nothing", lane));
             vif.port_rst_n = vif.port_rst_n & ~(8'h1 << lane);
             held_until = $realtime + ((lane < 4) ? 3.0 : 40.0) * PORT_PERIOD;
             if (lane >= 4) begin
@@ -2473,6 +2548,7 @@ module jam_tb;
       end
     end
     assign bus.port_clk[n] = port_clk[n];
+    assign bus.rx_tready[n] = rx_tready[n];
   end
 
   always #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;

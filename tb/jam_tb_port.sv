@@ -203,6 +203,10 @@ module jam_tb_port #(
     tx_last_seen = tx_tlast;
     tx_user_seen = tx_tuser;
     window_edge = 1'b0;
+    if (tx_hold_from[LANE] >= 0 && tx_beats[LANE] >= tx_hold_from[LANE]) begin
+      tx_hold[LANE] = 1'b1;
+      tx_hold_from[LANE] = -1;
+    end
     if (tx_hold[LANE]) begin
       tx_tready = 1'b0;
     end else if (tx_pattern[LANE].size() > 0) begin
@@ -221,9 +225,18 @@ module jam_tb_port #(
   endfunction
 
   // Outputs come from registers on the rising edge, so none may move while the clock is low
-  always @(rx_tready or tx_tvalid or tx_tdata or tx_tkeep or tx_tlast or tx_tuser) begin
+  always @(tx_tvalid or tx_tdata or tx_tkeep or tx_tlast or tx_tuser) begin
     if (started && armed && port_clk === 1'b0 && core_rst_n && port_rst_n && reset_history == 3'b000) begin
       fail($sformatf("lane %0d: a port output changed while port_clk was low", LANE));
+    end
+  end
+
+  // rx_tready is watched through resets as well, because a reset asserted in the
+  // low phase must still take it low only at the next rising edge
+  always @(rx_tready) begin
+    if (started && armed && port_clk === 1'b0) begin
+      fail($sformatf("lane %0d: rx_tready changed to %b while port_clk was low%s", LANE, rx_tready,
+                     (core_rst_n && port_rst_n) ? "" : ", with a reset asserted"));
     end
   end
 
