@@ -429,3 +429,28 @@ also run on the RTL before commit ``69a7236``, where they fail.
        grew to 7.5 um out of the centre channel; the outline is unchanged and
        the floorplan check passes
      - floorplan check at ``97e2c6d``; runs/c1-closure.rst
+   * - C2-1
+     - fixed before the layout; the registers run's held egress beat fails
+       on the RTL with the fault put back (lanes read idle 192 ns into the
+       hold) and passes at ``4aa7107``, in both simulators
+     - bench ``+test=regs`` at ``a859a72``
+   * - C2-2
+     - fixed before the layout; the core and port reset runs fail on the RTL
+       with the fault put back (``rx_tready`` falls in the port clock's low
+       phase) and pass at ``4aa7107``, in both simulators
+     - bench ``+test=core_reset``, ``+test=port_reset`` at ``a859a72``
+   * - C2-3
+     - met: flat ``tx<N>_tready`` setup +171.6 ps at SS; sign-off slack 45
+       of 45 items
+     - ``jam_top-flat-timing`` and ``jam_top-signoff-7``
+       (runs/jam_top-c2-1.rst)
+   * - C2-4
+     - met: sign-off hold in both modes at FF, worst +2.8 ps over the top
+     - ``jam_top-signoff-7``
+   * - C2-5
+     - amended; each lane's port chain is 2,954 flops and the scan flush
+       passes through all 40 chains
+     - ``jam_top-scan-flush`` on the C2 layout
+   * - C2-6
+     - amended; the sign-off design and bench groups pass
+     - ``jam_top-signoff-7``

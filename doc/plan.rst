@@ -402,7 +402,9 @@ times that synthesis may hold.
 Sizes and outline at release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the release run (runs/release-2.rst, commit ``9b96971``):
+From the run of change C2 (runs/jam_top-c2-1.rst, commit ``4aa7107``); the
+lane is unchanged since the release run (runs/release-2.rst, commit
+``9b96971``):
 
 .. list-table::
    :header-rows: 1
@@ -419,19 +421,22 @@ From the release run (runs/release-2.rst, commit ``9b96971``):
      - 8,029.2 um2
    * - ``jam_top`` (own cells)
      - 784.62 x 392.31 um (307,814 um2)
-     - 59,542 (bound 48,000, listed in signoff/pending)
-     - 128,158
-     - 18,951.2 um2
+     - 46,558 (bound 48,000)
+     - 111,921
+     - 16,374.4 um2
    * - whole design (top and eight lanes)
      -
      -
-     - 489,166
+     - 472,961
      -
 
 The top's synthesized count rose from 42,828 to 59,542 with the MAC slices
-of change C1, and its placed count is twice its synthesized count because of
-17,864 hold buffers, 21,980 long-wire buffers and 22,081 setup repair buffers
-(runs/release-2.rst, *Cells by cause*).
+of change C1 and fell to 46,558 with change C2, which keeps one forward
+register on each lane's ingress stream and none on its egress stream. Its
+placed count is still more than twice its synthesized count, because of
+14,217 hold buffers (6,228 of them on the MAC paths), 22,302 long-wire
+buffers and 22,957 setup repair buffers (runs/jam_top-c2-1.rst, *Cells by
+cause*).
 
 RTL freeze
 ----------
