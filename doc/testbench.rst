@@ -315,7 +315,10 @@ Runs
      - ``tx_tready`` random at 25 to 90%, held low for 1.5 us on lanes 2
        and 3 (``rx_tready`` must fall), delayed frames under back-pressure;
        IPv6, VLAN tags, bad ICRC, bad FCS and ``tuser`` mixed in, so that
-       stalls meet every CRC patch
+       stalls meet every CRC patch; then, on all eight lanes, 60 IPv6 frames
+       with one or two tags (BTH past byte 63) while ``tx_tready`` is held
+       low until ``rx_tready`` falls and then toggles every port cycle, so
+       that first beats of these frames wait in the front's skid register
    * - ``+test=throttle``
      - minimum frames at full rate on all eight lanes, three queue pairs a
        lane with offsets, runs of five back-to-back frames of one queue pair,
@@ -553,6 +556,19 @@ The survivors change nothing that the ports and registers show:
        lines egress has already moved into its FIFO; the specification leaves
        that open, so no delayed frame can be placed within 4 lines of the guard
        with a certain outcome
+
+The whole sign-off run of the top on change C2 (``jam_top-signoff-7``,
+commit ``23b2a01``) left top 4 and 94 (the rows above) and a new survivor,
+top 16: ``jam_front.sv:373``, bit 6 of ``bth_pos`` stuck at 0 in lane 0's
+front skid register. The back-pressure run met it by chance only: with the
+simulator's default seed three first beats with the BTH past byte 63 waited
+in lane 0's skid register and the run failed on the mutant, but with the
+sign-off's seed none did. The run now ends with a part that puts four to six
+such first beats through the skid register of every lane whatever the seed
+(counted by a probe in a copy of the RTL, not committed). On a copy of the
+RTL with the change in lane 0 alone, the run fails in both simulators, with
+seeds 1, 2 and 3, at the first tagged IPv6 frame of that part in lane 0; on
+the unchanged RTL all twelve runs pass in both simulators.
 
 At the release run (runs/release-2.rst, commit ``9b96971``) the draws left
 these survivors: top 4 (``jam_egress.sv:101``, a byte-count bit of

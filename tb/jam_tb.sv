@@ -1702,6 +1702,8 @@ package jam_bench_pkg;
       int pct [6] = '{50, 25, 90, 100, 70, 30};
       int counts [6] = '{80, 40, 100, 80, 70, 45};
       longint stalls;
+      longint held_stalls [8];
+      realtime held;
       frame_opts_t o;
       bring_up();
       for (int n = 0; n < 6; n++) begin
@@ -1736,6 +1738,43 @@ package jam_bench_pkg;
       for (int n = 0; n < 6; n++) begin
         check_counters(n, "back-pressure");
         st_expect(n, 8'h10, "back-pressure");
+      end
+
+      // IPv6 frames with one or two tags, whose BTH starts past byte 63, on every
+      // lane: tx_tready is held low until the lane refuses rx beats, then toggles
+      // every port cycle, so that the lane runs full at half rate and first beats
+      // of these frames wait in the front's skid register again and again
+      for (int n = 0; n < 8; n++) begin
+        st_write(n, 8'h12, plain_entry(qp_of(n, 8'h12), 24'h000100, 24'h040000 + 24'h100 * n, 24'h0));
+      end
+      set_enable(8'hFF);
+      for (int n = 0; n < 8; n++) begin
+        tx_hold[n] = 1'b1;
+        held_stalls[n] = rx_stalls[n];
+        for (int i = 0; i < 60; i++) begin
+          o = roce_opts(n, OP_SEND_ONLY, qp_of(n, 8'h12), 24'h000100 + i, 2 + 8 * (i % 3));
+          o.ipv6 = 1'b1;
+          o.vlans = 1 + i % 2;
+          send(n, roce_with(o, "back-pressure, IPv6 with tags"));
+        end
+      end
+      held = $realtime + 3000.0;
+      while ($realtime < held) begin
+        bit all_full = 1'b1;
+        for (int n = 0; n < 8; n++) if (rx_stalls[n] == held_stalls[n]) all_full = 1'b0;
+        if (all_full) break;
+        #(20.0);
+      end
+      for (int n = 0; n < 8; n++) begin
+        if (rx_stalls[n] == held_stalls[n]) fail($sformatf("lane %0d: rx_tready never fell while tx_tready was held low before the IPv6 frames; the case proves nothing", n));
+        tx_toggle(n);
+        tx_hold[n] = 1'b0;
+      end
+      drain("back-pressure, IPv6 with tags", 40000.0);
+      for (int n = 0; n < 8; n++) begin
+        tx_steady(n);
+        check_counters(n, "back-pressure, IPv6 with tags");
+        st_expect(n, 8'h12, "back-pressure, IPv6 with tags");
       end
     endtask
 
