@@ -12,7 +12,7 @@ so they are worked out again whenever the lane changes.
 .. image:: img/jam_top_placed.png
    :width: 100%
 
-The picture is the placed top of route 10 (commit ``97e2c6d``), shaded by
+The picture is the placed top of change C2 (commit ``4aa7107``), shaded by
 placement density: the lanes along both edges, their banks in the two rows
 between them, and the densest cells in the pin channels and the centre.
 
