@@ -568,7 +568,9 @@ such first beats through the skid register of every lane whatever the seed
 (counted by a probe in a copy of the RTL, not committed). On a copy of the
 RTL with the change in lane 0 alone, the run fails in both simulators, with
 seeds 1, 2 and 3, at the first tagged IPv6 frame of that part in lane 0; on
-the unchanged RTL all twelve runs pass in both simulators.
+the unchanged RTL all twelve runs pass in both simulators. The sign-off
+mutant check of CI at ``561f8c4`` drew the same mutant and reports it caught
+by ``+test=backpressure``, leaving top 4, 94 and 99.
 
 At the release run (runs/release-2.rst, commit ``9b96971``) the draws left
 these survivors: top 4 (``jam_egress.sv:101``, a byte-count bit of

@@ -43,3 +43,5 @@ jam_top-signoff-6,2026-12-22,9b96971,jam_top,signoff,45.3,-,2.1,-,-,-,-,release-
 jam_top-eco-2,2026-12-23,4aa7107,jam_top,final,146.5,0.0,-80.4,342,0,16374.4,165882.1,jam_top-c2-1.rst
 jam_lane-signoff-9,2026-12-23,23b2a01,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,jam_top-c2-1.rst
 jam_top-signoff-7,2026-12-23,23b2a01,jam_top,signoff,8.0,-,2.8,-,-,16374.4,-,jam_top-c2-1.rst
+jam_lane-signoff-10,2026-12-23,561f8c4,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,release-3.rst
+jam_top-signoff-8,2026-12-23,561f8c4,jam_top,signoff,8.0,-,2.8,-,-,16374.4,-,release-3.rst
