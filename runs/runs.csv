@@ -45,3 +45,4 @@ jam_lane-signoff-9,2026-12-23,23b2a01,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,j
 jam_top-signoff-7,2026-12-23,23b2a01,jam_top,signoff,8.0,-,2.8,-,-,16374.4,-,jam_top-c2-1.rst
 jam_lane-signoff-10,2026-12-23,561f8c4,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,release-3.rst
 jam_top-signoff-8,2026-12-23,561f8c4,jam_top,signoff,8.0,-,2.8,-,-,16374.4,-,release-3.rst
+jam_top-shift-hold-2,2026-12-23,4aa7107,jam_top,flat timing,-,-,-58.6,-,-,-,-,jam_top-shift-hold-2.rst
