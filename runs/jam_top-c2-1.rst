@@ -301,8 +301,14 @@ in each mode and corner, and the delay of the hold buffers on each:
      - +37.8 ps
      - -8.6 ps
 
-The functional mode needs none of these buffers; the shift mode needs about
-39 ps on each data input. In the shift mode the budget counts from
+A second session of the same kind took every MAC input (1,184 ports) and,
+on each one's worst hold path in each mode, the delay of the hold buffers on
+it. Every one of those paths carries hold buffers. Without them all 1,184
+inputs would miss hold in the shift mode at FF, and 109 would miss in the
+functional mode at FF, by 4.0 ps at most (``rx5_tdata[112]``); at SS the
+functional mode would meet every input by 27.1 ps or more. The functional
+mode alone would thus call for one buffer on about a tenth of the inputs;
+the shift mode calls for about 39 ps on every data input. In the shift mode the budget counts from
 ``port_shift_<N>`` at the slice register nearest the mean arrival, some
 450 to 510 ps of ``scan_clk`` tree from the port at FF. The timer takes that
 reference pin's arrival early (-5%) and the capturing register's late (+5%)
