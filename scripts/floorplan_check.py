@@ -360,6 +360,11 @@ def check_layers(design, masters, settings, results):
 
 def check_chains(design, masters, pin_net, chain_entries, results):
     scan_cells = {name for name, item in design.components.items() if SCAN_CELL.match(item[0])}
+    # A plain flop behind a scan select of its own (named after it) shifts
+    # through the select's B1.
+    select_of = {name: name[:-len("_scan_select")] for name in design.components
+                 if name.endswith("_scan_select") and name[:-len("_scan_select")] in design.components}
+    scan_cells |= set(select_of.values())
     stitched = set()
     lengths = {}
     roots_by_chain = {}
@@ -378,6 +383,7 @@ def check_chains(design, masters, pin_net, chain_entries, results):
         while net is not None and len(cells) <= len(scan_cells):
             loads = forward(design, masters, pin_net, net)
             shifts = [component for component, pin in loads if pin == "SI" and component in scan_cells]
+            shifts += [select_of[component] for component, pin in loads if pin == "B1" and component in select_of]
             if end in loads:
                 ended = True
                 break

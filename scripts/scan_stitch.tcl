@@ -2,7 +2,8 @@
 # Each chain stays on one clock tree, so no lockup latch is needed. The scan
 # flops of a clock are ordered along a serpentine of horizontal bands from
 # north to south and cut into as many equal runs as that clock has chains.
-# SDFH has QN only, so every stage inverts. A chain entry that names a lane
+# SDFH has QN only, so every stage inverts, as does a plain DFFHQN behind
+# its own scan select. A chain entry that names a lane
 # runs from its scan input through that lane's port chain, as the RTL wires
 # it, and on from the lane's scan output through the top's flops to the scan
 # output port, so that every lane input keeps its RTL driver.
@@ -31,6 +32,35 @@ proc behind_gate {inst} {
   }
   set driver [$net getFirstOutput]
   return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# The edge-triggered registers that a clock reaches. all_registers follows a
+# clock through a select whose other input case analysis holds, so core_clk
+# would take in the port trees behind the port selects' shift inputs; each
+# register's clock pin names the clocks that reach it with the mode's case
+# analysis applied.
+proc clock_registers {clock} {
+  set cells {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] >= 0} {
+      lappend cells [get_cells -of_objects $pin]
+    }
+  }
+  return $cells
+}
+
+# A chain element's scan input: a scan flop's SI, or the B1 pin of the
+# select ahead of a flop that the swap scanned through a select of its own
+proc scan_input {inst} {
+  global block
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    return [$inst findITerm SI]
+  }
+  set select [$block findInst "[$inst getName]_scan_select"]
+  if {$select ne "NULL" && [string match AO22* [[$select getMaster] getName]]} {
+    return [$select findITerm B1]
+  }
+  return ""
 }
 
 proc swap_flops {flops from to} {
@@ -75,9 +105,9 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
   set lanes [lmap chain $scan_chains {expr {[lindex $chain 1] eq $clock ? [lindex $chain 2] : [continue]}}]
 
   set flops {}
-  foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+  foreach cell [clock_registers $clock] {
     set inst [$block findInst [get_full_name $cell]]
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {[scan_input $inst] eq ""} {
       continue
     }
     set box [$inst getBBox]
@@ -135,7 +165,7 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
     }
     for {set index $first} {$index <= $last} {incr index} {
       set inst [lindex $flops $index 2]
-      [$inst findITerm SI] connect $previous
+      [scan_input $inst] connect $previous
       set previous [scan_net_of [$inst findITerm QN] "scan_chain${chain}_$index"]
     }
 

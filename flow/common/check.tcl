@@ -29,7 +29,25 @@ foreach net {VDD VSS} {
 # Each chain is followed from its scan input, through buffers and inverters,
 # from scan input to scan output of its flops; every scan flop must be met
 # once, on the clock of its chain.
+# Whether a net reaches a pin straight or through buffers only
+proc drives_through_buffers {net pin} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $pin} {
+        return 1
+      }
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
 proc scan_loads {net} {
+  global block
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -40,6 +58,16 @@ proc scan_loads {net} {
     if {[string match SDFH* $master]} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
+      }
+    } elseif {[string match *_scan_select [$inst getName]] && [string match AO22* $master]} {
+      # A plain flop behind its own scan select: the select's B1 is its SI
+      if {[[$iterm getMTerm] getName] eq "B1"} {
+        set flop [$block findInst [regsub {_scan_select$} [$inst getName] {}]]
+        if {$flop eq "NULL" || ![drives_through_buffers [[$inst findITerm Y] getNet] [$flop findITerm D]]} {
+          lappend ::faults "[$inst getName] drives no flop of its name"
+        } else {
+          lappend found $flop
+        }
       }
     } elseif {[[$inst getMaster] isBlock] && [string match {scan_in*} [[$iterm getMTerm] getName]]} {
       lappend found $iterm
@@ -60,8 +88,13 @@ proc scan_loads {net} {
 
 set clock_of [dict create]
 foreach clock [get_clocks *] {
-  foreach cell [all_registers -clock $clock -cells -edge_triggered] {
-    dict set clock_of [[$block findInst [get_full_name $cell]] getName] [get_full_name $clock]
+  # all_registers follows a clock through a select whose other input case
+  # analysis holds; the clock pin names the clocks that reach it.
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[lsearch -exact [get_full_name [get_property $pin clocks]] [get_full_name $clock]] < 0} {
+      continue
+    }
+    dict set clock_of [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getName] [get_full_name $clock]
   }
 }
 
@@ -111,9 +144,48 @@ foreach chain $scan_chains {
   }
   puts "check: chain $index has $length flops on $clock"
 }
+# A scan select takes SI when scan_en is high: B2 follows scan_en through
+# buffers, and A2 through one inverter more.
+proc enable_inversions {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "scan_en" ? $inversions : -1}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      return -1
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return -1
+}
+
+foreach inst [$block getInsts] {
+  if {[string match *_scan_select [$inst getName]]} {
+    set b2 [enable_inversions [[$inst findITerm B2] getNet]]
+    set a2 [enable_inversions [[$inst findITerm A2] getNet]]
+    if {$b2 < 0 || $b2 % 2 != 0 || $a2 < 0 || $a2 % 2 != 1} {
+      lappend faults "scan select [$inst getName] does not take SI on scan_en and D on its inverse"
+    }
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $visited [$inst getName]]} {
     lappend faults "scan flop [$inst getName] is in no chain"
+  }
+  if {[string match *_scan_select [$inst getName]]} {
+    set flop [regsub {_scan_select$} [$inst getName] {}]
+    if {![dict exists $visited $flop]} {
+      lappend faults "flop $flop behind its own scan select is in no chain"
+    }
   }
 }
 

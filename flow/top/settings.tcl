@@ -50,6 +50,13 @@ set scan_band_height 5.0
 # delay, and the shift mode does not use it, since scan_clk replaces ctl_clk.
 set scan_excluded {u_clkctl.ctl_divide*}
 
+# The MAC slices' registers that take the MAC inputs are scanned through
+# selects of their own (scripts/scan_swap.tcl). The kit's scan flop checks
+# hold on D with scan_en high, and those inputs' shift budgets count from a
+# register some 450 ps down the scan clock's tree, which took 6,228 hold
+# buffers. tx_tready goes straight into the lane, whose scan flop takes it.
+set scan_select_ports {rx?_t*}
+
 # PLACEMENT
 set place_density 0.55
 set setup_margin  0
