@@ -284,6 +284,12 @@ proc clock_pins {clock} {
   set top {}
   set lanes [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
+    # all_registers follows a clock through a select whose other input case
+    # analysis holds (core_clk into the port trees through the port selects'
+    # shift inputs); the pin's own clocks are read with it applied.
+    if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+      continue
+    }
     set name [get_full_name $pin]
     if {[regexp {ctl_divide|ctl_rst_root_seen} $name]} {
       continue

@@ -153,7 +153,9 @@ proc first_gates {net} {
 set store_gates [dict create]
 foreach group $leaf_groups {
   lassign $group name pad net
-  if {[string match store_* $name]} {
+  # A far group holds register stores' gates that lie far from their lane
+  # gate, whose own trees follow them, as a store group's do.
+  if {[regexp {^(store|far)_} $name]} {
     foreach gate [first_gates $net] {
       dict lappend store_gates $name [list $gate [clock_sinks [[$gate findITerm GCLK] getNet]]]
     }

@@ -39,6 +39,9 @@ set entry_buffer      BUFx4_ASAP7_75t_SL
 set pad_buffer        BUFx4_ASAP7_75t_R
 set store_pad_buffer  BUFx12f_ASAP7_75t_SL
 set far_sink          150.0
+# A register store's gate further than this from the middle of its registers
+# is moved there.
+set store_gate_reach  50.0
 # A chain stage of about 14 ps at SS: with 34 ps stages a group or store came
 # up to half a stage late, and a late group cannot be mended.
 set delay_buffer      BUFx3_ASAP7_75t_SL

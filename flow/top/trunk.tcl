@@ -299,7 +299,7 @@ proc leaf_group {name driver_net point loads} {
   if {[llength $loads] == 0} {
     return
   }
-  set pad [clock_cell [expr {[string match store_* $name] ? $store_pad_buffer : $pad_buffer}] clk_${name}_pad $point]
+  set pad [clock_cell [expr {[regexp {^(store|far)_} $name] ? $store_pad_buffer : $pad_buffer}] clk_${name}_pad $point]
   [$pad findITerm A] connect $driver_net
   set net [clock_net clk_$name]
   [$pad findITerm Y] connect $net
@@ -360,6 +360,24 @@ foreach inst [$block getInsts] {
   }
   set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set groups [clusters $loads]
+
+  # The gate moves to the middle of the registers it keeps, or its own tree
+  # runs out to them behind it: one that the placer left 77 um from its
+  # registers came 60 ps after the other stores.
+  set cluster [lindex $groups 0]
+  set x 0.0
+  set y 0.0
+  foreach iterm $cluster {
+    lassign [pin_centre $iterm] load_x load_y
+    set x [expr {$x + $load_x / [llength $cluster]}]
+    set y [expr {$y + $load_y / [llength $cluster]}]
+  }
+  set gap [distance [pin_centre [$inst findITerm GCLK]] [list $x $y]]
+  if {$gap > $store_gate_reach} {
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    puts [format "trunk: %s moved %.0f um to its registers" [$inst getName] $gap]
+  }
+
   set copy 0
   foreach cluster [lrange $groups 1 end] {
     set name "[$inst getName]_copy[incr copy]"
