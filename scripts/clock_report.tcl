@@ -287,7 +287,7 @@ proc clock_pins {clock} {
     # all_registers follows a clock through a select whose other input case
     # analysis holds (core_clk into the port trees through the port selects'
     # shift inputs); the pin's own clocks are read with it applied.
-    if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+    if {[lsearch -exact [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}] $clock] < 0} {
       continue
     }
     set name [get_full_name $pin]

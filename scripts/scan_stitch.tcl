@@ -42,7 +42,7 @@ proc behind_gate {inst} {
 proc clock_registers {clock} {
   set cells {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] >= 0} {
+    if {[lsearch -exact [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}] $clock] >= 0} {
       lappend cells [get_cells -of_objects $pin]
     }
   }

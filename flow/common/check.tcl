@@ -91,7 +91,7 @@ foreach clock [get_clocks *] {
   # all_registers follows a clock through a select whose other input case
   # analysis holds; the clock pin names the clocks that reach it.
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    if {[lsearch -exact [get_full_name [get_property $pin clocks]] [get_full_name $clock]] < 0} {
+    if {[lsearch -exact [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}] [get_full_name $clock]] < 0} {
       continue
     }
     dict set clock_of [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getName] [get_full_name $clock]
