@@ -292,9 +292,19 @@ With ``scan_mode`` high, ``scan_clk`` clocks every flop through the clock
 selects, the synchronized resets are held inactive and every gate is open.
 With ``scan_en`` also high each chain shifts one bit per rising edge of
 ``scan_clk`` from ``scan_in[j]`` to ``scan_out[j]``. Both pins are static in
-the functional mode and must be held low there. Every stage is a scan flop
-with an inverting output, so a chain of odd length delivers its input
-inverted.
+the functional mode and must be held low there. ``scan_mode`` must not change
+while the clocks run: the clock selects are plain AO22 gates, not glitch-free
+multiplexers. Every stage is a scan flop with an inverting output, or a plain
+flop with an inverting output behind a scan select of its own, so a chain of
+odd length delivers its input inverted.
+
+The 148 registers of each MAC slice that take the rx MAC inputs are of the
+second kind, so that shifting puts no hold check on the MAC inputs (the
+kit's scan flop checks hold on D whatever its scan enable). With
+``scan_en`` high those inputs reach no register. Their capture through D is
+the functional path, timed in the functional mode against the MAC budgets;
+a capture cycle on ``scan_clk`` uses the same path at 100 MHz, which the
+signed-off modes do not time, and is for the chip's test constraints.
 
 .. list-table::
    :header-rows: 1

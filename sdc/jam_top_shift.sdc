@@ -4,6 +4,9 @@ source /opt/signoff/sdc.tcl
 # MODE
 # scan_mode high selects scan_clk at every clock select, opens every regional
 # gate and holds the synchronized resets inactive; scan_en high shifts.
+# With scan_en high the MAC slices' capture registers take their scan select's
+# SI, so the rx MAC inputs reach no register in this mode; their capture
+# through D is the functional path, timed in the functional mode.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
