@@ -319,6 +319,96 @@ the enable bit changed around frame boundaries, the MAC budgets on ``rx``, and
 the cell bound (46,546 cells at synthesis before the fixes, which add 8 flops
 and a few gates).
 
+Change C3
+---------
+
+Change C3 scans the MAC slices' capture registers through selects of their
+own, so that the shift mode puts no hold check on the MAC inputs, and in its
+first form also gave each lane's port select its shift clock from the trunk
+at the lane's gate (runs/jam_top-c3-1.rst). The change was given with the
+requirements, the plan and its diff to a reviewer who had no part in it, to
+break it by concrete cases; the reviewer read the trial builds and ran a
+small timing case of the select and the trunk tap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C3-1
+     - In the shift mode the rx MAC inputs reach no register, yet keep their
+       shift budgets. The reviewer expected sign-off's constrained item to
+       fail on them, and read the case analysis on ``scan_en`` as an
+       unwritten false path.
+     - fault
+     - None needed for sign-off. The shift constraints say why the inputs
+       reach nothing there, and the integration notes hand the scan capture
+       through D to the chip's test constraints.
+     - sign-off ``constrained``, ``exceptions``
+   * - C3-2
+     - ``tx<N>_tready`` goes straight into the lane, so naming it among the
+       ports selects no register; its hold check in the shift mode stays.
+     - fault (low)
+     - The pattern is ``rx?_t*`` alone, and the swap stops when its ports
+       reach no register; 1,184 are selected.
+     - floorplan stage log
+   * - C3-3
+     - Nothing measured or balanced the lane's port pin against its core pin
+       in the shift mode once the port select took the trunk.
+     - risk
+     - Measured on three layouts; the trunk tap was not kept.
+     - runs/jam_top-c3-1.rst
+   * - C3-4
+     - The runs to the port selects load the lane gates' trunk nets and not
+       the top gate's, so the trunk spread rises.
+     - risk
+     - Seen (30.5 ps against 25); the trunk tap was not kept.
+     - ``jam_top-clock-report``
+   * - C3-5
+     - With the lane pin's pad gone the slices can no longer hold the lane
+       back, and came 10 to 13 ps late.
+     - risk
+     - Gone with the trunk tap.
+     - ``jam_top-clock-report``
+   * - C3-6
+     - The MAC inputs' capture through D at scan capture is timed nowhere.
+     - risk
+     - The integration notes say so; the functional mode times the same
+       path at speed.
+     - doc/integration.rst, *Scan*
+   * - C3-7
+     - The clock selects are not glitch-free; with the trunk tap a glitch on
+       ``scan_mode`` would let ``core_clk`` into the port trees.
+     - risk
+     - The integration notes require ``scan_mode`` static while the clocks
+       run.
+     - doc/integration.rst, *Scan*
+   * - C3-8
+     - ``all_registers -clock`` follows a clock through a select whose other
+       input case analysis holds, and reading a pin's clocks by full name
+       fails where a pin has several.
+     - risk
+     - The stitch, the stage check and the clock report take each clock
+       pin's own clocks by name.
+     - ``jam_top-check``, ``jam_top-clock-report``
+   * - C3-9
+     - The scan flush held every MAC input at 0, so a select that still
+       passed D while shifting would go unseen, and the stage check did not
+       follow the selects' enables.
+     - note
+     - The flush drives random MAC inputs; the check follows B2 to
+       ``scan_en`` and A2 to its inverse.
+     - ``jam_top-scan-flush``, ``jam_top-check``
+
+The reviewer also found these to hold: the selected registers are exactly
+the 146 data bits, ``out_valid`` and ``frame_open`` of each slice, chain
+polarity is unchanged, the function with ``scan_en`` low is unchanged, no
+latency, reset or pin changes, and the slices grow by about 8.6 um2 each.
+
 Results
 -------
 
@@ -454,3 +544,25 @@ also run on the RTL before commit ``69a7236``, where they fail.
    * - C2-6
      - amended; the sign-off design and bench groups pass
      - ``jam_top-signoff-7``
+   * - C3-1
+     - sign-off's constrained and exceptions items pass with the MAC inputs
+       unreached in the shift mode
+     - ``jam_top-signoff-9``
+   * - C3-2
+     - amended; 1,184 registers selected, 148 a lane
+     - floorplan stage at ``e081740``
+   * - C3-3 to C3-5
+     - seen on the trial layouts; the C2 port clock structure was kept
+     - runs/jam_top-c3-1.rst
+   * - C3-6, C3-7
+     - amended in the integration notes
+     - doc/integration.rst
+   * - C3-8
+     - amended; the clock report and the stitch read the registers of each
+       clock as before, without the port trees on ``core_clk``
+     - ``jam_top-clock-report`` on the C3 layout
+   * - C3-9
+     - amended; the flush passes through all 40 chains with random MAC
+       inputs, and the stage check fails on a select whose A2 follows
+       ``scan_en``
+     - ``jam_top-scan-flush``, ``jam_top-check`` (runs/jam_top-c3-1.rst)

@@ -12,7 +12,7 @@ so they are worked out again whenever the lane changes.
 .. image:: img/jam_top_placed.png
    :width: 100%
 
-The picture is the placed top of change C2 (commit ``4aa7107``), shaded by
+The picture is the placed top of change C3 (commit ``e081740``), shaded by
 placement density: the lanes along both edges, their banks in the two rows
 between them, and the densest cells in the pin channels and the centre.
 
@@ -88,7 +88,8 @@ are fenced in the outer 4.5 um of rows and the 7 rows next to the lane stay
 free for their tree and repair buffers. The 2.5 um a strip comes from the
 centre channel's spare height, so the die is unchanged. Change C2 left one
 slice a lane of about 150 flops and 300 other cells, and the strips as they
-were.
+were. Change C3 puts a scan select ahead of 148 of those flops, about 9 um2 a
+lane, in the same strips.
 
 For the plan's 24,000 cells (6,300 um² at 54%) that was 145 x 43 um and a die of
 630 x 315 um, with 5 um port strips. A lane twice that size should grow to about 174 x 72 um, not

@@ -246,6 +246,18 @@ registers and an ungated flop arrives some 80 ps early. Each lane's MAC slice
 leads into that lane's port chain. The lane has four chains (three on its core tree,
 one on its port tree) and the top eight of its own.
 
+Every flop with a scan twin becomes that scan flop, except the slices'
+registers that the rx MAC inputs reach through logic alone. Those keep a
+plain flop behind a scan select of their own (change C3), because the kit's
+scan flop checks hold on D with its scan enable high, which would put a hold
+check on every MAC input in the shift mode against a budget taken some 450 ps
+down the scan clock's tree.
+
+The shift clocks of a lane's port and core trees share only ``scan_clk``'s
+root buffer, since the lane's port pin lies across the lane from its gate
+(runs/jam_top-c3-1.rst). Flat shift-mode timing misses hold inside the lanes
+there, on ends that do not shift (signoff/pending).
+
 Floorplan
 ---------
 
@@ -402,7 +414,7 @@ times that synthesis may hold.
 Sizes and outline at release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the run of change C2 (runs/jam_top-c2-1.rst, commit ``4aa7107``); the
+From the run of change C3 (runs/jam_top-c3-1.rst, commit ``e081740``); the
 lane is unchanged since the release run (runs/release-2.rst, commit
 ``9b96971``):
 
@@ -422,21 +434,23 @@ lane is unchanged since the release run (runs/release-2.rst, commit
    * - ``jam_top`` (own cells)
      - 784.62 x 392.31 um (307,814 um2)
      - 46,558 (bound 48,000)
-     - 111,921
-     - 16,374.4 um2
+     - 105,180
+     - 15,797.2 um2
    * - whole design (top and eight lanes)
      -
      -
-     - 472,961
+     - 466,220
      -
 
 The top's synthesized count rose from 42,828 to 59,542 with the MAC slices
 of change C1 and fell to 46,558 with change C2, which keeps one forward
 register on each lane's ingress stream and none on its egress stream. Its
 placed count is still more than twice its synthesized count, because of
-14,217 hold buffers (6,228 of them on the MAC paths), 22,302 long-wire
-buffers and 22,957 setup repair buffers (runs/jam_top-c2-1.rst, *Cells by
-cause*).
+8,928 hold buffers (1,384 of them on the MAC paths), 21,646 long-wire
+buffers and 20,894 setup repair buffers (runs/jam_top-c3-1.rst). Change C3
+took 4,844 hold buffers off the MAC paths by scanning the slices' capture
+registers through selects of their own, so that the shift mode keeps no hold
+check on a MAC input.
 
 RTL freeze
 ----------

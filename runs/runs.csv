@@ -46,3 +46,10 @@ jam_top-signoff-7,2026-12-23,23b2a01,jam_top,signoff,8.0,-,2.8,-,-,16374.4,-,jam
 jam_lane-signoff-10,2026-12-23,561f8c4,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,release-3.rst
 jam_top-signoff-8,2026-12-23,561f8c4,jam_top,signoff,8.0,-,2.8,-,-,16374.4,-,release-3.rst
 jam_top-shift-hold-2,2026-12-23,4aa7107,jam_top,flat timing,-,-,-58.6,-,-,-,-,jam_top-shift-hold-2.rst
+jam_top-c3-trial-a,2026-12-23,-,jam_top,final,-,-,-,-,-,-,-,jam_top-c3-1.rst
+jam_top-c3-trial-b,2026-12-23,-,jam_top,final,-,-,-,-,-,-,-,jam_top-c3-1.rst
+jam_top-c3-trial-c,2026-12-23,-,jam_top,final,-,-,-,-,-,-,-,jam_top-c3-1.rst
+jam_top-c3-1,2026-12-23,e081740,jam_top,final,96.4,0.0,-112.4,291,0,15797.2,165304.9,jam_top-c3-1.rst
+jam_lane-signoff-11,2026-12-23,e081740,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,jam_top-c3-1.rst
+jam_top-signoff-9,2026-12-23,408c8aa,jam_top,signoff,47.6,-,9.4,-,-,15797.2,-,jam_top-c3-1.rst
+jam_top-c3-flat,2026-12-23,fe7b19d,jam_top,flat timing,-,-,-61.8,-,-,-,-,jam_top-c3-1.rst

@@ -28,16 +28,16 @@ jam_top,bench_throttle_line_rate_pct,100
 jam_top,bench_wake_line_rate_pct,100
 jam_top,bench_workload_end_ns,4885.6
 jam_top,bench_workload_start_ns,3024
-jam_top,cell_area_um2,16374.4
+jam_top,cell_area_um2,15797.2
 jam_top,core_area_um2,305277
 jam_top,die_area_um2,307814
 jam_top,excepted_endpoints,256
 jam_top,exceptions,11
-jam_top,hold_slack_ns,0.002757
+jam_top,hold_slack_ns,0.009353
 jam_top,max_delays_ns,11
 jam_top,period_ns,1
-jam_top,power_mw,240.828
-jam_top,setup_slack_ns,0.008045
+jam_top,power_mw,240.297
+jam_top,setup_slack_ns,0.047555
 jam_top,synth_cells,46558
-jam_top,timed_endpoints,103534
-jam_top,wire_length_um,1.57963e+06
+jam_top,timed_endpoints,101182
+jam_top,wire_length_um,1.57662e+06
