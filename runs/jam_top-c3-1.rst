@@ -202,6 +202,46 @@ against 2.5%; coverage 99.7% of lines and 99.1% of branches; mutants 29 of
 (a to c) are the three layouts of the table above, built from the working
 tree and not committed.
 
+Long-wire buffers by bus
+------------------------
+
+The C3 layout holds 21,646 long-wire buffers (C2: 22,302). By bus, from
+``make jam_top-buffer-count``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - long-wire
+     - setup repair
+   * - register block to the lanes' ``mgmt_*`` pins
+     - 3,374
+     - 2,713
+   * - the lanes' ``mgmt_*`` pins to the register block
+     - 3,027
+     - 4,450
+   * - register block to the top's logic and itself
+     - 1,386
+     - 1,667
+   * - delay banks to the lanes' ``dly_*`` pins
+     - 2,464
+     - 1,216
+   * - state banks to the lanes' ``st_*`` pins
+     - 1,230
+     - 255
+   * - the lanes' ``dly_*`` pins to the delay banks
+     - 1,076
+     - 1,811
+
+The register block's management buses take some 7,800 of them and 8,800
+setup repair buffers besides: the block stands in the west strip beside the
+AXI4-Lite pins, and its wide write and read buses run to all eight lanes,
+up to some 750 um. Each lane's management access is a request and
+acknowledge handshake (``mgmt_req``, ``mgmt_ack``), so a register stage for
+each lane region on the write and read data would cut these runs at the
+cost of a cycle each way. That is an RTL change of the top, not made in this
+round; the counts stay open.
+
 What was not run
 ----------------
 
