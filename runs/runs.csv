@@ -53,3 +53,4 @@ jam_top-c3-1,2026-12-23,e081740,jam_top,final,96.4,0.0,-112.4,291,0,15797.2,1653
 jam_lane-signoff-11,2026-12-23,e081740,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,jam_top-c3-1.rst
 jam_top-signoff-9,2026-12-23,408c8aa,jam_top,signoff,47.6,-,9.4,-,-,15797.2,-,jam_top-c3-1.rst
 jam_top-c3-flat,2026-12-23,fe7b19d,jam_top,flat timing,-,-,-61.8,-,-,-,-,jam_top-c3-1.rst
+release-4,2026-12-23,a6c6087,both,make signoff,47.6,-,9.4,-,-,15797.2,-,release-4.rst
