@@ -260,10 +260,11 @@ released through a two-flop synchronizer in every clock domain it reaches:
 The resets may be released in any order, and each one alone is specified.
 The clocks must run while a reset is held, because every flop but the
 synchronizers' stages resets synchronously, and every regional gate is held
-open while ``core_rst_n`` is asserted so that the lanes see those edges. The
-specification gives no minimum width. The testbench pulsed ``core_rst_n`` for
-20 ns and each port reset for 3 port cycles or more, and shorter pulses were
-not verified.
+open while ``core_rst_n`` is asserted so that the lanes see those edges. For
+the same reason each reset must be held low for at least two cycles of every
+clock it reaches (Helmsley-JAM interface, *Resets*). The testbench pulsed
+``core_rst_n`` for 20 ns and each port reset for 3 port cycles or more, and
+shorter pulses were not verified.
 
 What each reset alone does, and the first access after it:
 

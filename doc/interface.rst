@@ -123,7 +123,9 @@ A transfer takes place at a rising edge of the port clock where ``tvalid`` and
 the lane's egress output register. ``rx<N>_tready`` is a gate of registers in
 the top and the lane, and never depends on ``rx<N>_tvalid``. The MAC may lower
 ``rx<N>_tvalid`` between beats of a frame, and may lower ``tx<N>_tready`` at
-any time.
+any time. The lane can lower ``tx<N>_tvalid`` between beats of a frame too,
+even while ``rx<N>`` runs at full rate, because a frame leaves the bypass ring
+as it is written.
 
 The ingress stream passes a register slice in the top, on the lane's port
 clock, between the ``rx<N>`` ports and the lane. The slice holds one beat,
@@ -149,10 +151,13 @@ BTH. The last 4 bytes of the IP datagram are the ICRC. Bytes between the end
 of the IP datagram and the FCS are Ethernet padding and are left as they are.
 
 The lane classifies a frame from its first 7 beats, before a long frame's end
-is known. A frame longer than 112 bytes is taken as RoCE when its IP length is
-at most 4220 bytes past the Ethernet header, even if the datagram then runs
-past the frame's end. Such a frame has no ICRC: none is checked or written, its
-rule and state update apply, and if its bytes changed it leaves with a new FCS.
+is known. A frame longer than 112 bytes is taken as RoCE when its IP length
+places the end of the datagram within the frame's first 4220 bytes, even if the
+datagram then runs past the frame's end. Such a frame has no ICRC: none is
+checked or written, its rule and state update apply, and if its bytes changed it
+leaves with a new FCS. If the datagram ends inside the FCS, its last 4 bytes
+are still the ICRC, which is checked and rewritten as in any RoCE frame, and the
+new FCS replaces the ICRC bytes that lie in the FCS.
 
 Every other frame, CNP (opcode 0x81) and RoCE frames with an opcode outside
 the two classes below pass unchanged, except for the CRC handling of a frame
@@ -267,7 +272,10 @@ for corrupt, the frame carries a capsule. When it applies, ``count`` is
 decremented in the write-back unless it is 255. Then:
 
 * corrupt: byte ``capsule start + param[15:8]`` of the frame is XORed with
-  ``param[7:0]``. If that byte is not before the ICRC, no byte changes.
+  ``param[7:0]``. If that byte is not before the ICRC, no byte changes. In a
+  frame without an ICRC, a byte in the FCS is changed and then replaced by the
+  new FCS, so nothing changes on the wire, but the frame is counted as
+  ``corrupted``. A byte past the frame's end changes nothing and is not counted.
 * drop: the frame is discarded and ``rule_drop`` is counted.
 * delay: the frame is sent to the delay ring with a delay of ``param`` times 4
   cycles (see *Delay*).
@@ -337,9 +345,10 @@ release time has come.
 * Each ring keeps up to 32 frames.
 * A frame with a delay rule is admitted to the delay ring when the delay ring
   has room for all its lines and a frame slot, and the bypass ring's free
-  lines, after admission, are at least the delay ring's lines in use. Otherwise
-  it is dropped and counted as ``overflow_drop``. A delayed frame longer than
-  the delay ring (3072 bytes) is always dropped so.
+  lines, after admission, are at least the delay ring's lines in use, this
+  frame's lines included. Otherwise it is dropped and counted as
+  ``overflow_drop``. A delayed frame longer than the delay ring (3072 bytes)
+  is always dropped so.
 * The length of a delayed frame is taken from its IP length (the IP datagram,
   padded to 60 bytes, plus the FCS). If the frame turns out longer, and the
   delay ring fills before its end, the frame is ended at the last line
@@ -360,7 +369,9 @@ Back-pressure
   accepted to its end at full rate),
 * when the ingress FIFO is full, which happens only while the bypass ring waits
   for room, during the one-cycle stalls of register accesses beyond the 24%
-  headroom of the core clock, or while ``tx<N>_tready`` is held low.
+  headroom of the core clock, or while ``tx<N>_tready`` is held low,
+* while frames of fewer than 4 beats arrive back to back, which the lane passes
+  below the line rate.
 
 Lane enable and idle
 ~~~~~~~~~~~~~~~~~~~~
@@ -371,8 +382,9 @@ frame in progress when the bit is cleared is accepted to its end. Setting
 the bit again admits frames from the next first beat. The rx slice in the top
 makes this decision one edge ahead of a first beat, from the bit as the
 lane's port side sees it (``rx_admit``): at the edge that takes a frame's
-last beat, and at every edge while no frame is open. Inside a frame the bit
-is not read, so a frame is refused whole or taken whole and the lane takes every beat that the slice passes on. The lane takes the bit
+last beat, and at every edge while no frame is open. A write to
+``LANE_ENABLE`` reaches this decision within 12 ns of its acceptance. Inside a
+frame the bit is not read, so a frame is refused whole or taken whole and the lane takes every beat that the slice passes on. The lane takes the bit
 on its own gated clock, so its gate opens for 4 cycles after every change of
 the bit. The gate also opens whenever the ingress FIFO holds data, whatever
 the bit, so a frame whose first beat was admitted before the bit was cleared is
@@ -385,13 +397,16 @@ stays open.
 Registers
 ---------
 
-The AXI4-Lite slave has a 16-bit byte address and 32-bit data. It accepts a
-write when ``awvalid`` and ``wvalid`` are both high, raising ``awready`` and
-``wready`` together for one cycle, and accepts a read when ``arvalid`` is high.
-One read and one write may be outstanding at a time. A read accepted in the
-same cycle as a write returns the value before that write. ``wstrb`` masks the
-bytes of read-write registers; ``ST_CMD`` acts on every write to it. Responses
-are always OKAY. Unmapped addresses read 0 and ignore writes.
+The AXI4-Lite slave has a 16-bit byte address and 32-bit data. Address bits
+1:0 are ignored. It accepts a write when ``awvalid`` and ``wvalid`` are both
+high, raising ``awready`` and ``wready`` together for one cycle, and accepts a
+read when ``arvalid`` is high. The slave takes one write and one read at a
+time. ``awready`` and ``wready`` stay low from a write's acceptance until its
+response has been taken, and ``arready`` likewise for a read. A read accepted
+in the same cycle as a write returns the value before that write. ``wstrb``
+masks the bytes of read-write registers. Bits outside the fields read 0 and
+ignore writes. ``ST_CMD`` reads 0 and takes ``wdata`` whatever ``wstrb`` says.
+Responses are always OKAY. Unmapped addresses read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -619,9 +634,11 @@ Resets
      - every other lane; lane N's state bank and delay rings
 
 Each reset is asserted asynchronously and released through a synchronizer in
-every clock domain it reaches. A port accepts nothing while the logic behind
-it is in reset. An access in the first cycle after a reset ends is handled
-normally: on ``rx``, it waits for ``rx_tready``; on AXI4-Lite, ``awready``,
+every clock domain it reaches. It must be held low for at least two cycles of
+each of those clocks, which is two ``port_clk_<N>`` cycles for a port reset and
+for ``core_rst_n``, and two ``ctl_clk`` cycles for ``ctl_rst_n``. A port
+accepts nothing while the logic behind it is in reset. An access in the first
+cycle after a reset ends is handled normally: on ``rx``, it waits for ``rx_tready``; on AXI4-Lite, ``awready``,
 ``wready`` and ``arready`` stay low until the register block leaves reset,
 2 core cycles and 2 ``ctl_clk`` cycles after ``ctl_rst_n`` rises, and a request
 offered in the first cycle waits until then.

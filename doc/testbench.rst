@@ -635,33 +635,24 @@ netlist runs, which use their own cell models, have not been run.
 Open points
 -----------
 
-* The specification takes a frame of more than 112 bytes as RoCE when its IP
-  length is at most 4220 bytes past the Ethernet header. The model reads this
-  as a datagram that ends at byte 4220 of the frame or before. The cases stay
-  far from that bound, and also send no frame whose datagram ends inside its
-  FCS, which the specification does not settle.
+* A frame of more than 112 bytes is taken as RoCE when its IP datagram ends
+  within the frame's first 4220 bytes (interface, *Frame processing*). The
+  cases stay far from that bound and send no frame whose datagram ends inside
+  its FCS, so neither case is verified.
 
 * ``+test=delay`` first failed on the RTL, which used one line of the 96-line
   delay ring less than specified: the third of four 1000-byte delayed frames
   was dropped with exactly its 32 lines free, and a frame longer than its IP
   length was cut after 31 of 32 free lines. The RTL now counts only its own
   writes that the ring's room has not yet seen, and the run passes.
-* In Verilator, a reset that the bench writes reaches a flop's asynchronous
-  reset only at the flop's next clock edge where the reset pin is wired
-  straight to the top-level port, and at once where a gate lies on the way.
-  A port reset shorter than about 3 core cycles then misses the core side of
-  an idle lane, whose gated clock has not started yet, and old frames come
-  back on tx. The four-state simulator takes the assertion at once and passes
-  a 2.6 ns pulse. The short pulses of ``+test=port_reset`` therefore last at
-  least 3 port cycles. For the same reason, the check that ``rx_tready`` is
-  low during a port reset fails in Verilator on the RTL before the change,
-  whose port side took the reset straight from the port, but not in the
-  four-state simulator.
-* The specification gives no minimum width for a port reset, no time from a
-  ``LANE_ENABLE`` write to the lane taking a first beat, no forwarding
-  latency and no depth of the lane's buffers. The bounds of the closed-gate
-  cases above and the 64-beat backlog of the throttle case are the bench's
-  own.
+* The short pulses of ``+test=port_reset`` last 3 port cycles, above the
+  two-cycle minimum that the interface gives under *Resets*. Shorter pulses
+  are not run.
+* The specification gives no forwarding latency and no depth of the lane's
+  buffers. The bounds of the closed-gate cases above and the 64-beat backlog
+  of the throttle case are the bench's own. The bench holds a first beat after
+  an enabling write to 16 ns from the write's response, not to the 12 ns from
+  its acceptance that the interface gives under *Lane enable and idle*.
 * Where the specification does not say which side of a FIFO counts an event,
   the bench holds ``rx_frames`` and ``tx_frames`` to a range around port
   resets rather than a value.
