@@ -39,7 +39,8 @@ edge and lanes 4 to 7 on the south edge, in lane order.
      - out
      - 1
      -
-     - ``ctl_clk`` (core clock divided by 2) forwarded to the register fabric
+     - ``ctl_clk`` forwarded to the register fabric: every other ``core_clk``
+       pulse (500 MHz, high for half a core cycle, 25% duty)
    * - ``port_clk_<N>``
      - in
      - 1

@@ -296,14 +296,23 @@ Runs
        ``GATE_STATUS`` and ``IDLE_STATUS`` busy and idle, twelve
        ``LANE_ENABLE`` changes on empty lanes, idle timing after lone frames on
        every lane, and not idle while ``tx_tready`` holds the last one or two
-       beats of a lone frame for 800 ns
+       beats of a lone frame for 800 ns; then a state write to lane 0, idle
+       with its gate closed, whose ``bvalid`` must rise exactly 20 ns (10
+       ``ctl_clk`` cycles) after the rising edge of ``ctl_clk`` that took it,
+       as the synthesized netlist answers it
    * - ``+test=enable``
      - frames refused by a lane disabled since reset, the enable cleared
        mid-frame (the frame finishes, the next waits, idle and gate follow),
        wake from idle at full rate three times (R13), first beats swept across
        the moment the lane reports idle, a MAC pausing between beats; on every
        lane the enable cleared as the first beat of a 64-beat frame wakes it
-       (S6), and the enable cleared in a 48-cycle pause of a 12-beat frame
+       (S6), and the enable cleared in a 48-cycle pause of a 12-beat frame; then
+       lane 3, idle with its gate closed, takes a lone minimum frame while
+       ``IDLE_STATUS`` is read back to back, 40 times with the first beat at
+       offsets about 0.2 ns apart across the 8 ns between two reads. Every read
+       accepted from the first beat's edge until 8 ns after the last tx beat
+       must show lane 3 not idle, every read from 40 ns after it idle, and the
+       gate must close again before the next frame
    * - ``+test=delay``
      - 30 delayed frames in flight, long and short delays alternating, 40
        frames for 32 slots, a frame longer than the ring and a fourth
@@ -407,6 +416,10 @@ Figures
      - model
      - longest state access under back-to-back frames, from the write's
        acceptance to its response
+   * - ``st_cmd_response_ns``
+     - regs
+     - time from the acceptance of the timed state write to the rise of
+       ``bvalid``
    * - ``cycles``
      - every run
      - core cycles simulated

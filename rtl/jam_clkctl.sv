@@ -1,4 +1,4 @@
-// Clock entry, ctl_clk divider, regional gates and reset synchronizers of the top.
+// Clock entry, ctl_clk gate, regional gates and reset synchronizers of the top.
 module jam_clkctl (
   input  logic       core_clk,
   input  logic       scan_clk,
@@ -40,7 +40,7 @@ module jam_clkctl (
   // ctl_rst_n is first synchronized into the core clock, which always runs,
   // and that copy feeds the ctl_clk synchronizer. Its first release then
   // reaches the register block over ctl_clk edges that follow a known
-  // divider state.
+  // gate state.
   logic ctl_rst_root_n;
   logic core_rst_sync_n;
 
@@ -86,10 +86,15 @@ module jam_clkctl (
     .rst_sync_n (ctl_rst_sync_n)
   );
 
-  // CTL_CLK DIVIDER
-  // The toggle flop is cleared for one cycle as the register reset is
-  // released, which at most lengthens one low phase of ctl_clk. A core reset
-  // never touches it, so ctl_clk runs through every core reset.
+  // CTL_CLK
+  // ctl_clk passes every other root pulse through a clock gate, so its
+  // registers take their edges from the same root edge as the core's, and
+  // in simulation they sample what the core registers held before it. Each
+  // pulse is high for half a core cycle (25% duty). The toggle flop is
+  // cleared for one cycle as the register reset is released, which at most
+  // drops one pulse. A core reset never touches it, so ctl_clk runs through
+  // every core reset. In the shift mode the gate passes every edge of the
+  // root, which then carries scan_clk.
   logic ctl_rst_root_seen;
   logic ctl_divide;
 
@@ -105,11 +110,11 @@ module jam_clkctl (
     end
   end
 
-  jam_clkmux u_ctl_clk_mux (
-    .clk_func  (ctl_divide),
-    .clk_scan  (scan_clk),
-    .scan_mode (scan_mode),
-    .clk_out   (ctl_clk)
+  jam_icg u_ctl_icg (
+    .clk         (clk_root),
+    .enable      (ctl_divide),
+    .test_enable (scan_mode),
+    .gclk        (ctl_clk)
   );
 
   // RESET HOLD

@@ -9,7 +9,7 @@ module jam_lane_gate (
   input  logic stat_idle,
   input  logic cfg_enable,
   input  logic rx_waiting,                    // port_clk domain
-  input  logic slice_busy,                    // port_clk domain, the MAC slices
+  input  logic slice_busy,                    // port_clk domain, slices to ingress FIFO and tx
   input  logic port_rst_n,                    // the lane's port reset, raw
   output logic idle,                          // lane and its MAC slices empty
   output logic open_next,
@@ -27,9 +27,12 @@ module jam_lane_gate (
     .q     (waiting)
   );
 
-  // MAC SLICES
-  // Beats held in the MAC slices keep the lane from reading as idle, so that
-  // software never takes a lane with a frame on its way to the MAC for idle.
+  // PORT-SIDE BUSY
+  // The port side raises one flag for a beat anywhere between the MAC and the
+  // lane's core side, and for a beat on its way to the MAC, so that software
+  // never takes a lane with a frame inside for idle. The lane's own idle
+  // falls before that flag does, since the flag stays up until the core side
+  // has read the ingress FIFO.
   logic slice_busy_core;
 
   jam_sync u_busy_sync (

@@ -27,6 +27,7 @@ module jam_mac_slice (
   output logic         lane_rx_tvalid,
   input  logic         lane_rx_tready,
   input  logic         lane_rx_admit,
+  input  logic         lane_rx_waiting,    // the lane's ingress FIFO holds data
   input  logic [127:0] lane_tx_tdata,
   input  logic [15:0]  lane_tx_tkeep,
   input  logic         lane_tx_tlast,
@@ -85,10 +86,17 @@ module jam_mac_slice (
   assign lane_tx_tready = tx_tready;
 
   // BUSY
-  // A beat held here or in the lane's egress output register keeps the lane
-  // from reading as idle. The lane's own idle detect sees neither.
+  // A beat taken here, held here, passed to the lane's input register in the
+  // cycle before, waiting in the lane's ingress FIFO or held in the lane's
+  // egress output register keeps the lane from reading as idle. The lane's
+  // own idle detect sees none of these until its gate has opened. Every
+  // hand-over between them is made in this clock domain and leaves no cycle
+  // uncovered, so one synchronizer takes the flag to the core clock.
+  logic rx_passed;
+
   always_ff @(posedge port_clk) begin
-    busy <= rx_holding || lane_tx_tvalid;
+    rx_passed <= lane_rx_tvalid && lane_rx_tready;
+    busy <= (rx_tvalid && rx_tready) || rx_holding || rx_passed || lane_rx_waiting || lane_tx_tvalid;
   end
 
 endmodule

@@ -156,9 +156,8 @@ module jam_regs #(
 
   assign command_busy = (command_state != CMD_IDLE);
 
-  // The acknowledge is registered before any use. In zero-delay simulation
-  // the flop-made ctl_clk lets plain flops see core values of the same edge,
-  // but not the byte clock gates, so every user takes this one copy.
+  // The acknowledge crosses from the lane's gated clock and is registered
+  // once, so every user takes the same copy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_ack <= 1'b0;

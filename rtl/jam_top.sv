@@ -461,6 +461,7 @@ module jam_top #(
       .lane_rx_tvalid (lane_rx_tvalid[lane]),
       .lane_rx_tready (lane_rx_tready[lane]),
       .lane_rx_admit  (lane_rx_admit[lane]),
+      .lane_rx_waiting (rx_waiting[lane]),
       .lane_tx_tdata  (lane_tx_tdata[lane]),
       .lane_tx_tkeep  (lane_tx_tkeep[lane]),
       .lane_tx_tlast  (lane_tx_tlast[lane]),

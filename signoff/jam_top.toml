@@ -75,24 +75,6 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# ctl_clk is made by the divider flop, so in zero-delay simulation the
-# register block's flops see core-domain values of the same edge, and the order
-# in which the simulator takes the selects that the mutant check inserts
-# changes what they see (with them on the clock entry and the register block,
-# no AXI4-Lite access completes even with no mutant on). These modules are
-# simulated as written.
-[[mutants.keep]]
-module = "jam_clkctl"
-reason = "its divider makes ctl_clk from a flop, and inserted selects reorder zero-delay events on that clock"
-
-[[mutants.keep]]
-module = "jam_regs"
-reason = "it runs on the flop-made ctl_clk and samples core-domain values, which inserted selects reorder in zero-delay simulation"
-
-[[mutants.keep]]
-module = "jam_stats"
-reason = "its counters are read on the flop-made ctl_clk, which inserted selects reorder in zero-delay simulation"
-
 # The specification answers every register access with OKAY, and its
 # registers are 32-bit words, so the byte bits of each address go unread
 # (Helmsley-JAM interface, Registers).
@@ -116,7 +98,7 @@ reason = "each lane's data-waiting flag leaves a port_clk register and enters th
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_mac_slice[*].u_mac_slice.busy"]
-reason = "each lane's MAC-slice busy flag leaves a port_clk register and enters the core domain only at its gate's two-stage synchronizer (u_busy_sync), for the idle status"
+reason = "each lane's port-side busy flag (a beat in the MAC slice, the lane's input register or ingress FIFO, or at tx) leaves a port_clk register and enters the core domain only at its gate's two-stage synchronizer (u_busy_sync), for the idle status"
 
 [[crossing]]
 scheme = "reset"

@@ -55,6 +55,15 @@ package jam_bench_pkg;
   localparam int          PAUSE_FRAME_BEATS = 12;
   localparam real         HOLD_NS = 800.0;       // tx_tready low with a last beat unsent
   localparam real         LOW_PHASE_NS = 0.2;    // reset asserted this long after a port clock's falling edge
+  localparam int          GAP_PHASES = 40;
+  localparam real         GAP_LEAD_NS = 16.0;    // reads ahead of the first beat
+  localparam real         GAP_SPAN_NS = 32.0;    // port clock edges searched for each phase
+  localparam real         GAP_SAMPLE_NS = 4.0;   // a status read may sample this long after its acceptance
+  // ST_CMD write to an idle, gated lane, from the rising edge of ctl_clk that takes
+  // it to the rise of bvalid, as the synthesized netlist answers it in gate
+  // simulation. A ctl_clk register that took core values of the same edge would
+  // answer 4 ns early.
+  localparam real         ST_CMD_RESPONSE_NS = 20.0;
 
   localparam logic [15:0] A_ID          = 16'h0000;
   localparam logic [15:0] A_LANE_ENABLE = 16'h0004;
@@ -118,7 +127,8 @@ package jam_bench_pkg;
     endtask
 
     // AXI4-LITE MASTER
-    // Inputs change at the falling edge of vif.ctl_clk; outputs are sampled a quarter period later.
+    // Inputs change at the falling edge of vif.ctl_clk and outputs are sampled
+    // half a core period later. A transfer is dated at the rising edge that took it.
     bit      axi_abort = 1'b0;     // a register reset ends the transfer in flight
     bit      write_busy = 1'b0;
     bit      read_busy = 1'b0;
@@ -138,6 +148,7 @@ package jam_bench_pkg;
       bit b_now;
       bit b_offered;
       bit b_was_offered = 1'b0;
+      realtime edge_time;
       int waited = 0;
       logic [1:0] resp;
       int guard = 0;
@@ -159,6 +170,8 @@ package jam_bench_pkg;
         resp = vif.s_axil_bresp;
         if (b_was_offered && !b_offered) fail($sformatf("write response to %04h withdrawn before it was taken", addr));
         b_was_offered = b_offered && !b_now;
+        @(posedge vif.ctl_clk);
+        edge_time = $realtime;
         @(negedge vif.ctl_clk);
         if (b_offered && !vif.s_axil_bready) begin
           waited++;
@@ -167,7 +180,7 @@ package jam_bench_pkg;
         if (aw_now) begin
           aw_done = 1'b1;
           vif.s_axil_awvalid = 1'b0;
-          last_aw_accept = $realtime - period_ns;
+          last_aw_accept = edge_time;
         end
         if (w_now) begin
           w_done = 1'b1;
@@ -178,7 +191,7 @@ package jam_bench_pkg;
           if (resp !== 2'b00) fail($sformatf("write to %04h answered %0b, not OKAY", addr, resp));
           b_done = 1'b1;
           vif.s_axil_bready = 1'b0;
-          last_b_time = $realtime - period_ns;
+          last_b_time = edge_time;
         end
         if (axi_abort) begin
           vif.s_axil_awvalid = 1'b0;
@@ -204,6 +217,7 @@ package jam_bench_pkg;
       bit r_now;
       bit r_offered;
       bit r_was_offered = 1'b0;
+      realtime edge_time;
       int waited = 0;
       logic [31:0] value;
       logic [31:0] offered_value;
@@ -228,6 +242,8 @@ package jam_bench_pkg;
         end
         r_was_offered = r_offered && !r_now;
         offered_value = value;
+        @(posedge vif.ctl_clk);
+        edge_time = $realtime;
         @(negedge vif.ctl_clk);
         if (r_offered && !vif.s_axil_rready) begin
           waited++;
@@ -236,7 +252,7 @@ package jam_bench_pkg;
         if (ar_now) begin
           ar_done = 1'b1;
           vif.s_axil_arvalid = 1'b0;
-          last_ar_accept = $realtime - period_ns;
+          last_ar_accept = edge_time;
         end
         if (r_now) begin
           if (!ar_done) fail($sformatf("read data from %04h before its address was taken", addr));
@@ -1284,6 +1300,7 @@ package jam_bench_pkg;
       idle_held_beat();
       check_all_counters("idle timing");
       for (int n = 0; n < 8; n++) st_expect(n, 8'hD0, "idle timing");
+      ctl_order_case();
     endtask
 
     // Polls IDLE_STATUS while lone frames leave. A lane may read idle only in a
@@ -1457,6 +1474,7 @@ package jam_bench_pkg;
       end
       enable_cleared_at_wake(psn);
       enable_cleared_in_pause();
+      idle_gap_case();
     endtask
 
     // Every lane idle with its gate closed takes the first beat of a 64-beat frame
@@ -2516,6 +2534,194 @@ package jam_bench_pkg;
         while (!done) #(10.0);
         model_case_end("model_pipeline_clear_first");
       end
+    endtask
+
+    // IDLE_STATUS AGAINST A WAKING LANE
+    // Lane 3 is idle with its gate closed when a lone minimum frame arrives on rx3
+    // while IDLE_STATUS is read back to back. Each phase puts the first beat at
+    // another offset against the reads, so that together the phases place a read
+    // at every point of the wake.
+    jam_item gap_item;
+
+    task idle_gap_case();
+      int          lane = 3;
+      int          qp = 24'h33CC03;
+      realtime     port_period = PORT_PERIOD * (1.0 + 11.0e-6 * 3);
+      realtime     ctl_period = 2.0 * period_ns;
+      logic [31:0] value;
+      realtime     call;
+      realtime     accept_delay;
+      realtime     spacing;
+      realtime     first_reads [$];
+      realtime     widest;
+      int          idle_phases = 0;
+      st_write(lane, 8'h03, plain_entry(qp, 24'h000100, 24'h000040, 24'h000000));
+      set_enable(8'h08);
+      #(200.0 * period_ns);
+      reg_expect(A_IDLE_STATUS, 32'h08, 32'h08, "lane 3 idle after 200 quiet cycles");
+      reg_expect(A_GATE_STATUS, 32'h00, 32'h08, "lane 3 gate closed after 200 quiet cycles");
+
+      // Acceptance of a read against its call, and the spacing of back-to-back reads
+      @(negedge vif.ctl_clk);
+      #(0.1);
+      call = $realtime;
+      axi_read(A_IDLE_STATUS, value);
+      accept_delay = last_ar_accept - call;
+      spacing = last_ar_accept;
+      axi_read(A_IDLE_STATUS, value);
+      spacing = last_ar_accept - spacing;
+      note($sformatf("back-to-back IDLE_STATUS reads are accepted every %0.3f ns", spacing));
+
+      for (int phase = 0; phase < GAP_PHASES; phase++) begin
+        realtime target = (phase + 0.5) * spacing / GAP_PHASES;
+        realtime edge_ref;
+        realtime base;
+        realtime start = 0.0;
+        realtime first_edge = 0.0;
+        realtime best_miss = 1.0e9;
+        realtime beat_edge;
+        realtime first_read = -1.0;
+        realtime accepts [$];
+        logic    idle_bits [$];
+        int      idle_reads = 0;
+        int      polls = 0;
+
+        // The port clock edge and read start that put the first read after the beat nearest the target
+        port_posedge(lane);
+        edge_ref = $realtime;
+        @(negedge vif.ctl_clk);
+        #(0.1);
+        base = $realtime + 2.0 * ctl_period;
+        for (int shift = 0; shift * ctl_period < spacing - 0.001; shift++) begin
+          realtime accept = base + shift * ctl_period + accept_delay;
+          int      m = int'($ceil((accept + GAP_LEAD_NS - edge_ref) / port_period));
+          while (edge_ref + m * port_period < accept + GAP_LEAD_NS + GAP_SPAN_NS) begin
+            realtime candidate = edge_ref + m * port_period;
+            realtime offset = accept - candidate;
+            realtime miss;
+            offset -= spacing * $floor(offset / spacing);
+            miss = (offset > target) ? offset - target : target - offset;
+            if (miss < best_miss) begin
+              best_miss = miss;
+              start = base + shift * ctl_period;
+              first_edge = candidate;
+            end
+            m++;
+          end
+        end
+
+        // Queued a port cycle ahead, the first beat is driven at the falling edge and taken at first_edge
+        gap_item = null;
+        fork
+          begin
+            #(first_edge - 1.5 * port_period - $realtime);
+            port_posedge(lane);
+            gap_item = send_item(lane, roce(lane, OP_SEND_ONLY, qp, 24'h000100 + phase, 2));
+          end
+        join_none
+
+        // Reads until the frame has left and the lane has been quiet past IDLE_LATE_NS
+        #(start - $realtime);
+        forever begin
+          bit gone;
+          axi_read(A_IDLE_STATUS, value);
+          accepts.push_back(last_ar_accept);
+          idle_bits.push_back(value[lane]);
+          gone = (gap_item != null) && (gap_item.t_last >= 0.0) && !rx_busy[lane] && !tx_busy[lane]
+                 && (board[lane].pending_required() == 0) && (board[lane].last_tx > gap_item.t_last);
+          if (gone && accepts[$] - board[lane].last_tx >= IDLE_LATE_NS) break;
+          if ($realtime - start > 2000.0) begin
+            fail($sformatf("phase %0d: the frame on rx3 had not left tx3 %0.1f ns after the reads started", phase, $realtime - start));
+            break;
+          end
+        end
+        if (gap_item == null || gap_item.t_first < 0.0) begin
+          fail($sformatf("phase %0d: the frame was never taken on rx3", phase));
+          continue;
+        end
+
+        // Idle must read 0 from the first beat's edge until IDLE_EARLY_NS after the last tx
+        // beat, and 1 before the frame and from IDLE_LATE_NS after it
+        beat_edge = gap_item.t_first - port_period / 2.0;
+        foreach (accepts[i]) begin
+          realtime after_first = accepts[i] - beat_edge;
+          realtime after_last = accepts[i] - board[lane].last_tx;
+          if (after_first >= 0.0 && first_read < 0.0) first_read = after_first;
+          if (after_first >= 0.0 && after_last < IDLE_EARLY_NS) begin
+            if (idle_bits[i] !== 1'b0) begin
+              idle_reads++;
+              fail($sformatf("phase %0d: IDLE_STATUS read accepted at %0.3f ns, %0.3f ns after the first beat on rx3 (taken at %0.3f ns) and %s, reads lane 3 idle",
+                             phase, accepts[i], after_first, beat_edge,
+                             (after_last < 0.0) ? "before the frame had left tx3" : $sformatf("%0.3f ns after its last tx beat", after_last)));
+            end
+          end else if (after_first < -GAP_SAMPLE_NS || after_last >= IDLE_LATE_NS) begin
+            if (idle_bits[i] !== 1'b1) begin
+              fail($sformatf("phase %0d: IDLE_STATUS read accepted at %0.3f ns, %0.3f ns %s, reads lane 3 not idle",
+                             phase, accepts[i], (after_first < 0.0) ? -after_first : after_last,
+                             (after_first < 0.0) ? "before the first beat on rx3" : "after the last tx beat"));
+            end
+          end
+        end
+        if (idle_reads > 0) idle_phases++;
+        first_reads.push_back(first_read);
+
+        // The next phase starts at a closed gate
+        do begin
+          axi_read(A_GATE_STATUS, value);
+          polls++;
+        end while (value[lane] !== 1'b0 && polls < 8);
+        if (value[lane] !== 1'b0) begin
+          fail($sformatf("phase %0d: lane 3 gate still open %0.1f ns after its last tx beat", phase, last_ar_accept - board[lane].last_tx));
+        end
+      end
+
+      // The phases must cover the interval between two reads
+      first_reads.sort();
+      widest = (first_reads.size() > 0) ? first_reads[0] + spacing - first_reads[$] : spacing;
+      for (int i = 1; i < first_reads.size(); i++) begin
+        if (first_reads[i] - first_reads[i - 1] > widest) widest = first_reads[i] - first_reads[i - 1];
+      end
+      note($sformatf("first reads %0.3f to %0.3f ns after the first beat, widest gap %0.3f ns; lane 3 read idle with the frame inside in %0d of %0d phases",
+                     first_reads[0], first_reads[$], widest, idle_phases, GAP_PHASES));
+      if (widest > 3.0 * spacing / GAP_PHASES) fail($sformatf("the phases leave %0.3f ns of the read interval unvisited; the case proves nothing", widest));
+
+      drain("idle_gap");
+      check_counters(lane, "idle_gap");
+      st_expect(lane, 8'h03, "idle_gap");
+    endtask
+
+    // ST_CMD RESPONSE TIME
+    // A state write to an idle lane with its gate closed, timed from the rising
+    // edge of ctl_clk that took it to the rise of bvalid. Its request and
+    // acknowledge cross from ctl_clk to the core domain and back.
+    task ctl_order_case();
+      realtime rise = -1.0;
+      realtime accepted;
+      realtime latency;
+      entry_t e = plain_entry(24'h00C0D5, 24'h000100, 24'h000040, 24'h000000);
+      logic [127:0] bits = e;
+      for (int k = 0; k < 4; k++) axi_write(a_st_data(0, k), bits[32*k +: 32]);
+      #(200.0 * period_ns);
+      reg_expect(A_IDLE_STATUS, 32'h01, 32'h01, "lane 0 idle before the timed state write");
+      reg_expect(A_GATE_STATUS, 32'h00, 32'h01, "lane 0 gate closed before the timed state write");
+      fork
+        begin
+          @(posedge vif.s_axil_bvalid);
+          rise = $realtime;
+        end
+      join_none
+      axi_write(a_st_cmd(0), 32'h1D5);
+      model.lane[0].bank[8'hD5] = e;
+      accepted = last_aw_accept;
+      latency = rise - accepted;
+      $display("FIGURE st_cmd_response_ns %0.3f", latency);
+      note($sformatf("ST_CMD write accepted at %0.3f ns, bvalid rose at %0.3f ns, %0.3f ns (%0.1f ctl_clk cycles) later",
+                     accepted, rise, latency, latency / (2.0 * period_ns)));
+      if (latency < ST_CMD_RESPONSE_NS - 0.01 || latency > ST_CMD_RESPONSE_NS + 0.01) begin
+        fail($sformatf("ST_CMD write accepted at %0.3f ns answered at %0.3f ns, %0.3f ns (%0.1f ctl_clk cycles) after acceptance; the synthesized netlist answers after %0.3f ns (%0.1f cycles)",
+                       accepted, rise, latency, latency / (2.0 * period_ns), ST_CMD_RESPONSE_NS, ST_CMD_RESPONSE_NS / (2.0 * period_ns)));
+      end
+      st_expect(0, 8'hD5, "entry after the timed state write");
     endtask
 
     task run(string test);
