@@ -56,7 +56,7 @@ From north to south:
      - the MAC slices and port buffers of lanes 4 to 7
 
 Across the die, from west to east, a 15 um west strip holds the clock entry,
-the ctl_clk divider and the register block. Then come four lane columns of
+ctl_clk's gate and the register block. Then come four lane columns of
 the lane width *w* with 10 um channels between them, and at least 5 um at the
 east edge. Lane *k + 4* stands under lane *k*, so the south half is the north
 half mirrored about the centre line.
@@ -410,8 +410,8 @@ balance them against one another, so a store group's chain aims its slower
 stores at the target and every faster store gets a chain of its own ahead of
 its gate. A store whose registers the placer spread over more than 150 um gets
 a copy of its gate for each cluster, and a register placed more than 150 um
-from its lane gate is moved beside the gate. The ctl_clk divider stays on the
-trunk root with nothing ahead of it, so that ctl_clk can come as near the core
+from its lane gate is moved beside the gate. ctl_clk's gate and its toggle flop
+stay on the trunk root with nothing ahead of them, so that ctl_clk can come as near the core
 leaves as its own tree allows.
 
 Measured clock figures

@@ -171,7 +171,8 @@ Clocks, resets and modes
    * - ``ctl_clk``
      - divide-by-2 of ``core_clk`` at the entry
      - 2.000 ns
-     - generated on the clock select after the divider, forwarded on ``ctl_clk_out``
+     - every other ``core_clk`` pulse, passed by a clock gate on the trunk root
+       whose enable toggles (25% duty); forwarded on ``ctl_clk_out``
    * - ``port_clk_0`` .. ``port_clk_7``
      - ports of the same names
      - 1.24108 ns (805.664 MHz + 100 ppm)
@@ -232,13 +233,14 @@ synchronous resets, since ASAP7 scan flops have none.
 
 In ``shift``, ``scan_mode`` selects ``scan_clk`` at every clock select, holds
 the synchronized resets inactive and opens every gate. The selects are in the
-top alone, one at each clock's entry: the core select at the trunk root, the
-ctl_clk select after the divider, and one select for each port clock, which
+top alone, one at each clock's entry: the core select at the trunk root, and one
+select for each port clock, which
 drives both the lane's ``port_clk`` pin and the MAC slice. The lanes have no
 select and no ``scan_clk`` pin, so their trees carry ``scan_clk`` through the
 same buffers and gates as the functional clocks, and skew across a lane's
-edge in the shift mode is the functional skew. The ctl_clk select's scan input
-is delayed by what the divider adds in the functional mode (C1-3). Chains stay within one
+edge in the shift mode is the functional skew. ctl_clk's gate passes every
+``scan_clk`` edge behind the core select, so ctl_clk's tree too carries
+``scan_clk`` as it carries the functional clock. Chains stay within one
 clock tree or cross it through a lockup latch, and none ends on a
 synchronizer's first stage. The top's chains start and end on flops behind
 the gates, since the scan ports are budgeted from the mean arrival at the port
@@ -321,7 +323,7 @@ the gate inputs 280 ps, the gate 40 ps and the lane tree from its clock pin
 earlier budget of 300 + 40 + 220 ps gave 613 ps (R10). The trunk to lane 3 is
 about 810 um, so the trunk spends most of its share before any branch.
 
-``ctl_clk`` (715 ps) is balanced to the core leaves, plus the divider.
+``ctl_clk`` (715 ps) is balanced to the core leaves, plus its gate.
 
 Skew is at most 100 ps across ``core_clk`` and 80 ps within each ``port_clk``,
 and the trunk arrives at the nine gates within 25 ps of each other, at SS and

@@ -277,7 +277,7 @@ proc lane_tree {lib pin} {
   return $values
 }
 
-# Register clock pins of a clock, lanes apart. The ctl_clk divider is
+# Register clock pins of a clock, lanes apart. The toggle flop of ctl_clk's gate is
 # clocked early on purpose, so that ctl_clk meets the core leaves, and is
 # shown apart.
 proc clock_pins {clock} {
@@ -473,7 +473,7 @@ if {$mode eq "func"} {
   set range [clock_range ctl_clk {}]
   figure "ctl_clk insertion" ctl_insertion [lindex $range 0] {*}[lrange $range 3 end]
   foreach pin [get_pins -quiet -hierarchical {*ctl_divide*/CLK}] {
-    puts $out [format "# ctl_clk divider clocked at %.1f ps" [arrival $pin]]
+    puts $out [format "# ctl_clk gate's toggle flop clocked at %.1f ps" [arrival $pin]]
   }
 } else {
   set range [clock_range scan_clk {}]

@@ -31,6 +31,7 @@ KEEPOUT_INSET_UM = 1.5
 GATE_FROM_CLOCK_PIN_UM = 10.0
 GATE_FROM_CENTRE_UM = 25.0
 ENABLE_FROM_GATE_UM = 8.0
+CTL_GATE = "u_clkctl.u_ctl_icg.u_cell"
 CLOCK_PINS_UM = (5.0, 15.0)   # from the south edge
 TOP_CHAINS = 8
 LANE_CHAINS = 4
@@ -406,11 +407,13 @@ def check_chains(design, masters, pin_net, chain_entries, results):
     loose = scan_cells - stitched
     results.check("chains:all", not loose,
                   f"{len(stitched)} of {len(scan_cells)} scan flops in chains" + (f", {sorted(loose)[0]} left out" if loose else ""))
-    by_root = {}
-    for chain, roots in roots_by_chain.items():
-        if len(roots) == 1:
-            by_root.setdefault(next(iter(roots)), []).append(lengths[chain])
-    spread = max((max(values) - min(values) for values in by_root.values()), default=0)
+    # Chains are balanced among those of one clock. ctl_clk's chain shares the
+    # core chains' root through ctl_clk's gate, but holds only ctl_clk's flops.
+    by_clock = {}
+    for chain, clock, _ in ((int(entry[0]), entry[1], entry[2]) for entry in chain_entries):
+        if len(roots_by_chain[chain]) == 1:
+            by_clock.setdefault((clock, next(iter(roots_by_chain[chain]))), []).append(lengths[chain])
+    spread = max((max(values) - min(values) for values in by_clock.values()), default=0)
     results.check("chains:balance", spread <= 2,
                   "lengths " + ", ".join(str(lengths[chain]) for chain in sorted(lengths)))
 
@@ -677,7 +680,7 @@ def check_top(design, masters, settings, results, pin_net, floorplan):
 
     # Regional gates: the lane gates drive a lane's core_clk, the top gate
     # shares their trunk net. The register stores' gates hang on gated clocks.
-    gates = [name for name, item in design.components.items() if item[0].startswith("ICG")]
+    gates = [name for name, item in design.components.items() if item[0].startswith("ICG") and name != CTL_GATE]
     lane_of = {}
     for gate in gates:
         for component, pin in design.nets.get(pin_net.get((gate, "GCLK")), []):
@@ -727,6 +730,39 @@ def check_top(design, masters, settings, results, pin_net, floorplan):
                   f"{placed_gates} of {len(trunk_gates)} trunk gates in place"
                   + ("" if floorplan else " with their enable flops")
                   + (f"; {problems[0]} is not" if problems else ""))
+
+    # ctl_clk's gate sits at the trunk root (behind at most two buffers) in the
+    # west strip, with its toggle flop beside it
+    ctl_problem = ""
+    if CTL_GATE not in design.components:
+        ctl_problem = f"{CTL_GATE} missing"
+    elif design.components[CTL_GATE][1] is None and not floorplan:
+        ctl_problem = "not placed"
+    else:
+        root = driver(design, masters, pin_net.get((CTL_GATE, "CLK")))
+        for _ in range(2):
+            if root is None or root[0] == "PIN" or not PASS_THROUGH.match(design.components[root[0]][0]):
+                break
+            root = driver(design, masters, pin_net.get((root[0], input_pins(masters, design.components[root[0]][0])[0])))
+        if root is None or not root[0].endswith("u_core_clk_mux.u_select"):
+            ctl_problem = f"clocked from {root[0] if root else 'nothing'}, not the trunk root"
+        if not floorplan:
+            gate_centre = centre(placed_box(design, masters, CTL_GATE))
+            if gate_centre[0] - die[0] > WEST_STRIP_UM * dbu:
+                ctl_problem = f"at x {(gate_centre[0] - die[0]) / dbu:.1f} um, outside the west strip"
+            source = driver(design, masters, pin_net.get((CTL_GATE, "ENA")))
+            for _ in range(3):
+                if source is None or source[0] == "PIN" or masters[design.components[source[0]][0]].pins.get("CLK"):
+                    break
+                inputs = input_pins(masters, design.components[source[0]][0])
+                source = driver(design, masters, pin_net.get((source[0], inputs[0]))) if len(inputs) == 1 else None
+            if source is None or source[0] == "PIN" or design.components[source[0]][1] is None:
+                ctl_problem = "no toggle flop found behind its enable"
+            else:
+                flop_centre = centre(placed_box(design, masters, source[0]))
+                if max(abs(flop_centre[0] - gate_centre[0]), abs(flop_centre[1] - gate_centre[1])) > ENABLE_FROM_GATE_UM * dbu:
+                    ctl_problem = f"its toggle flop {source[0]} is more than {ENABLE_FROM_GATE_UM} um away"
+    results.check("top:ctl_gate", not ctl_problem, CTL_GATE + (f": {ctl_problem}" if ctl_problem else " in the west strip on the trunk root"))
 
     # Utilization of the top's own cells over the free rows
     row_height = 0.27 * dbu

@@ -10,14 +10,15 @@ set_case_analysis 0 [get_ports scan_en]
 # CLOCKS
 create_clock -name core_clk -period 1000.0 [get_ports core_clk]
 
-# ctl_clk is defined on the clock select after the divide-by-2 flop, since a
-# generated clock on the divider's own output stops the tree builder.
-set ctl_select [get_pins -of_objects [get_cells -hierarchical *ctl_clk_mux*u_select] -filter "direction == output"]
-create_generated_clock -name ctl_clk -source [get_ports core_clk] -divide_by 2 $ctl_select
+# ctl_clk is the core clock's first pulse of every two, passed by its clock
+# gate at the trunk root (rises at edge 1, falls at edge 2, rises again at
+# edge 5 of core_clk).
+set ctl_gate [get_pins -of_objects [get_cells -hierarchical *u_ctl_icg*] -filter "direction == output"]
+create_generated_clock -name ctl_clk -source [get_ports core_clk] -edges {1 2 5} $ctl_gate
 
 # The fabric receives ctl_clk from ctl_clk_out; the register ports are
 # budgeted against ctl_clk's mean arrival at the registers.
-create_generated_clock -name ctl_clk_out -source $ctl_select -divide_by 1 [get_ports ctl_clk_out]
+create_generated_clock -name ctl_clk_out -source $ctl_gate -divide_by 1 [get_ports ctl_clk_out]
 
 set port_clocks {}
 foreach lane {0 1 2 3 4 5 6 7} {

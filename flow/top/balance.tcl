@@ -105,9 +105,10 @@ proc remove_pad_stage {group pad} {
 
 # TARGETS
 # A lane gate's groups aim at its lane's register latency: the arrival at the
-# lane's clock pin plus the lane's own tree. The top gate aims at the mean of
-# the lanes, and the entry and ctl_clk, which skip the trunk, at that mean
-# plus the trunk's estimate margin. The divider stays at the entry.
+# lane's clock pin plus the lane's own tree. The top gate and ctl_clk aim at
+# the mean of the lanes, and the entry, which skips the trunk, at that mean
+# plus the trunk's estimate margin. ctl_clk's gate and toggle flop stay at
+# the entry.
 # A view written with ideal clocks carries no latency, and then its arcs count
 # from the lane's pin too, so the top's sinks are balanced to the pin.
 set lane_tree [lane_latency [lindex $::env(MACRO_LIBS) end]]
@@ -196,7 +197,6 @@ proc add_gate_stage {gate} {
 }
 set core_select [$block findInst [get_full_name [get_cells -hierarchical *core_clk_mux*u_select]]]
 dict set group_sinks scan_ports [lmap inst $port_selects {$inst findITerm B1}]
-dict set group_sinks scan_ctl [list [$ctl_select findITerm B1]]
 dict set group_sinks scan_core [list [$core_select findITerm B1]]
 dict set group_sinks ctl_out [list [$ctl_out_pad findITerm Y]]
 
@@ -214,8 +214,14 @@ proc group_targets {} {
   foreach name {gate_top store_top free_top} {
     dict set targets $name [expr {$total / 8.0}]
   }
-  foreach name {entry ctl store_ctl} {
-    dict set targets $name [expr {$total / 8.0 + $::trunk_estimate_margin}]
+  dict set targets entry [expr {$total / 8.0 + $::trunk_estimate_margin}]
+
+  # ctl_clk's own tree is estimated as pessimistically as the top gate's, so
+  # it takes the top gate's target. With the entry's margin it came 45 ps
+  # before the top's core registers once routed (51 ps at FF), and
+  # ctl_clk_out, which follows it, missed its shift-mode output hold.
+  foreach name {ctl store_ctl} {
+    dict set targets $name [expr {$total / 8.0}]
   }
 
   # The MAC slice and the slice's reset and busy flops meet their lane's port
@@ -230,13 +236,6 @@ proc group_targets {} {
     dict set targets lane_port_$lane [expr {max([group_level port_tx_$lane], [group_level port_rx_$lane] + $rx_slice_lead) \
       - $port_lane_tree}]
   }
-
-  # The ctl_clk select's scan input lies behind the core select's by what its
-  # clock input lies behind the core select's clock input, so that shift and
-  # functional skew match.
-  global ctl_select core_select
-  dict set targets scan_ctl [expr {[clock_arrival [$core_select findITerm B1]] \
-    + [clock_arrival [$ctl_select findITerm A1]] - [clock_arrival [$core_select findITerm A1]]}]
 
   # Port registers in the shift mode: the select's scan input, plus the select
   # and the lane's port tree, meet the core leaves, which lie behind the core

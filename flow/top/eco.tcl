@@ -56,6 +56,31 @@ foreach mode {func shift} {
 }
 puts "eco: [llength $candidates] lane inputs under $eco_hold_margin ps of hold slack at FF"
 
+# ECO: HOLD AT THE TOP'S OWN REGISTERS
+# The flow's own repair times the FF scenes without parasitics, and left
+# chain hops between the statistics' register stores 1.4 ps short of hold at
+# FF in sign-off. The top's register inputs under eco_top_hold_margin in this
+# extraction get the same treatment, to that smaller margin. The registers
+# beside each lane gate take their clock from the gate's trunk net, which
+# sign-off puts later at FF as it does the gates, and keep the lane inputs'
+# margin: u_regs.lane_enable[5] into lane 5's enable_seen met 5 ps here and
+# missed by 0.6 ps in sign-off.
+set eco_top_hold_margin 5.0
+set eco_gate_pattern {u_clkctl.g_lane*}
+set top_candidates 0
+foreach mode {func shift} {
+  foreach path [find_timing_paths -path_delay min -scenes ${mode}_FF -to [all_registers -data_pins] \
+                  -group_path_count 100000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set margin [expr {[string match $eco_gate_pattern $pin] ? $eco_hold_margin : $eco_top_hold_margin}]
+    if {![string match u_lane* $pin] && [get_property $path slack] < $margin && [lsearch -exact $candidates $pin] < 0} {
+      lappend candidates $pin
+      incr top_candidates
+    }
+  }
+}
+puts "eco: $top_candidates register inputs of the top under their margin of hold slack at FF"
+
 global_route -start_incremental
 set inserted 0
 set touched {}
@@ -71,7 +96,8 @@ foreach name [lsort $candidates] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set stages 0
-  while {$hold < $eco_hold_margin && $setup > $eco_setup_keep && $stages < $eco_max_stages} {
+  set margin [expr {[string match u_lane* $name] || [string match $eco_gate_pattern $name] ? $eco_hold_margin : $eco_top_hold_margin}]
+  while {$hold < $margin && $setup > $eco_setup_keep && $stages < $eco_max_stages} {
     set net [$iterm getNet]
     lappend touched [$net getName]
     set buffer_name eco_hold_${inserted}

@@ -105,7 +105,7 @@ if {$trunk ne ""} {
   foreach iterm [$trunk getITerms] {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK" &&
-        [lsearch -exact [dict values $lane_gates] $inst] < 0} {
+        [lsearch -exact [dict values $lane_gates] $inst] < 0 && ![string match *u_ctl_icg* [$inst getName]]} {
       lappend top_gates $inst
     }
   }
@@ -165,14 +165,14 @@ dict for {gate site} $gate_sites {
 }
 
 # CLOCK ENTRY
-# The core clock select and the ctl_clk divider with its select sit in the
+# The core clock select and ctl_clk's gate with its toggle flop sit in the
 # west strip beside the core_clk pin.
 set entry {}
-foreach cell [get_cells -hierarchical {*core_clk_mux* *ctl_clk_mux*}] {
+foreach cell [get_cells -hierarchical {*core_clk_mux* *u_ctl_icg*}] {
   lappend entry [$block findInst [get_full_name $cell]]
 }
-set ctl_select [$block findInst [get_full_name [get_cells -hierarchical *ctl_clk_mux*u_select]]]
-lappend entry {*}[driving_flop [$ctl_select findITerm A1]]
+set ctl_gate [$block findInst [get_full_name [get_cells -hierarchical *u_ctl_icg*]]]
+lappend entry {*}[driving_flop [$ctl_gate findITerm ENA]]
 
 # The reset synchronizers and the reset hold count are clocked beside the
 # entry too, on a tap of the trunk root.

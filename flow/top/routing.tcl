@@ -21,8 +21,8 @@ set trunk_spacing     0.064
 # The placement estimate of the narrow trunk comes late at the lanes' clock
 # gates against the routed and extracted top (about 504 against 455 ps at SS,
 # route 13), since it prices the wires at the layer's capacitance without
-# their double spacing. The groups that skip the trunk (the entry's flops,
-# ctl_clk and the scan clock's port branch) therefore aim that much earlier
+# their double spacing. The groups that skip the trunk (the entry's flops
+# and the scan clock's port branch) therefore aim that much earlier
 # than the lanes' estimate. With the wide trunk the estimate came 45 ps early;
 # route 13 kept that margin, and the entry's flops came last of all sinks
 # (core_clk insertion 676.1 ps, skew 106.4 ps).
@@ -40,8 +40,9 @@ set pad_buffer        BUFx4_ASAP7_75t_R
 set store_pad_buffer  BUFx12f_ASAP7_75t_SL
 set far_sink          150.0
 # A register store's gate further than this from the middle of its registers
-# is moved there.
-set store_gate_reach  50.0
+# is moved there. At 50 um, statistics stores whose gates stood 20 to 50 um
+# off came up to 36 ps after the top's other registers.
+set store_gate_reach  20.0
 # A chain stage of about 14 ps at SS: with 34 ps stages a group or store came
 # up to half a stage late, and a late group cannot be mended.
 set delay_buffer      BUFx3_ASAP7_75t_SL

@@ -47,7 +47,8 @@ set scan_band_height 5.0
 
 # The ctl_clk divider stays out of the chains. It is clocked at the trunk root,
 # some 540 ps before the leaves, so any chain hop from it needs that much hold
-# delay, and the shift mode does not use it, since scan_clk replaces ctl_clk.
+# delay, and the shift mode does not use it, since ctl_clk's gate then passes
+# every scan_clk edge.
 set scan_excluded {u_clkctl.ctl_divide*}
 
 # The MAC slices' registers that take the MAC inputs are scanned through

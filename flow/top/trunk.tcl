@@ -85,11 +85,14 @@ set net [clock_net clk_trunk_0]
 [$port_buffer_cell findITerm Y] connect $net
 move_loads $port_loads $net
 
+# ctl_clk's gate hangs on the root too, but it is no regional gate.
+set ctl_gate [$block findInst [get_full_name [get_cells -hierarchical *u_ctl_icg*]]]
+
 set lane_gates [dict create]
 set top_gate ""
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
-  if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK" || $inst eq $ctl_gate} {
     continue
   }
   set lane ""
@@ -124,11 +127,13 @@ foreach gate [concat [dict values $lane_gates] [list $top_gate]] {
   swap_master $gate $regional_gate_cell
 }
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact [dict values $lane_gates] $inst] < 0 && $inst ne $top_gate} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact [dict values $lane_gates] $inst] < 0 &&
+      $inst ne $top_gate && $inst ne $ctl_gate} {
     swap_master $inst $store_gate_cell
   }
 }
 swap_master $entry_select $select_cell
+swap_master $ctl_gate $regional_gate_cell
 
 # H-TREE GEOMETRY
 # The tree is centred on the lane gates' clock pins, which sit in the middle of
@@ -355,7 +360,7 @@ proc clusters {iterms} {
 }
 
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact [dict values $gates] $inst] >= 0} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact [dict values $gates] $inst] >= 0 || $inst eq $ctl_gate} {
     continue
   }
   set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -407,8 +412,8 @@ dict for {key gate} $gates {
 }
 set top_enable [enable_flop [$top_gate findITerm ENA]]
 
-# The ctl_clk divider stays on the root net, with no buffer or tree ahead of
-# it, so that ctl_clk can come as near the core leaves as its tree allows. The
+# The ctl_clk gate and its toggle flop stay at the root, with no tree ahead of
+# them, so that ctl_clk can come as near the core leaves as its tree allows. The
 # reset synchronizers of each lane region and of the statistics sit beside
 # their gates and take the free tap there: on the entry's tree, which spans the
 # die, they came 50 to 60 ps before the lane registers once routed.
@@ -430,7 +435,7 @@ foreach iterm $root_loads {
   if {[string match *u_centre_rst_sync.* [$inst getName]]} {
     set owner top
   }
-  if {[regexp {ctl_divide|ctl_rst_root_seen} [$inst getName]]} {
+  if {[regexp {ctl_divide|ctl_rst_root_seen} [$inst getName]] || $inst eq $ctl_gate} {
     set owner divider
   }
   if {[lsearch -exact [dict values $gates] $inst] < 0} {
@@ -476,13 +481,17 @@ dict for {key gate} $gates {
   }
 }
 leaf_group entry $root_net $entry_point [dict get $free_loads entry]
-foreach iterm [dict get $free_loads divider] {
-  $iterm connect $root_net
-}
 
-set ctl_select [$block findInst [get_full_name [get_cells -hierarchical *ctl_clk_mux*u_select]]]
-swap_master $ctl_select $select_cell
-set ctl_net [[$ctl_select findITerm Y] getNet]
+# ctl_clk's gate and its toggle flop take the root through one small buffer,
+# since the gate's clock pin (5.9 fF) on the root itself slowed the root's
+# edge into the trunk by some 20 ps at SS.
+set ctl_entry [clock_cell $entry_buffer clk_ctl_entry [pin_centre [$ctl_gate findITerm CLK]]]
+[$ctl_entry findITerm A] connect $root_net
+set ctl_entry_net [clock_net clk_ctl_entry]
+[$ctl_entry findITerm Y] connect $ctl_entry_net
+move_loads [dict get $free_loads divider] $ctl_entry_net
+
+set ctl_net [[$ctl_gate findITerm GCLK] getNet]
 set ctl_loads {}
 set store_loads {}
 foreach iterm [$ctl_net getITerms] {
@@ -495,22 +504,21 @@ foreach iterm [$ctl_net getITerms] {
     lappend ctl_loads $iterm
   }
 }
-leaf_group ctl $ctl_net [pin_centre [$ctl_select findITerm Y]] $ctl_loads
-leaf_group store_ctl $ctl_net [pin_centre [$ctl_select findITerm Y]] $store_loads
+leaf_group ctl $ctl_net [pin_centre [$ctl_gate findITerm GCLK]] $ctl_loads
+leaf_group store_ctl $ctl_net [pin_centre [$ctl_gate findITerm GCLK]] $store_loads
 
 # SCAN CLOCK
 # In the shift mode scan_clk reaches the core tree through the core select at
-# the trunk root, ctl_clk's tree through its select after the divider, and
-# each lane's port tree through that lane's port clock select. The port gets
-# a root buffer at its pin, and each kind of select a branch of its own from
-# it: the core select's sets the shift arrivals, the port selects' branch is
-# balanced so that the port registers meet the core leaves, and the ctl_clk
-# select's is delayed by what the divider adds in the functional mode. The
+# the trunk root, ctl_clk's tree through the same select and ctl_clk's gate,
+# and each lane's port tree through that lane's port clock select. The port
+# gets a root buffer at its pin, and each kind of select a branch of its own
+# from it: the core select's sets the shift arrivals, and the port selects'
+# branch is balanced so that the port registers meet the core leaves. The
 # buffers that served the selects before are removed: setup repair had left
 # 16 of them on the way to the core select, 850 ps, which the shift mode's
 # 5% derates turned into a 140 ps spread between early and late arrivals.
 set port_selects [lmap cell [get_cells -hierarchical *port_clk_mux*u_select] {$block findInst [get_full_name $cell]}]
-set scan_selects [concat [list $entry_select $ctl_select] $port_selects]
+set scan_selects [concat [list $entry_select] $port_selects]
 set scan_port_net [[$block findBTerm scan_clk] getNet]
 set old_nets {}
 foreach inst $scan_selects {
@@ -531,7 +539,6 @@ set scan_root_net [clock_net clk_scan_0]
 
 leaf_group scan_core $scan_root_net [pin_centre [$entry_select findITerm A1]] [list [$entry_select findITerm B1]]
 leaf_group scan_ports $scan_root_net $scan_point [lmap inst $port_selects {$inst findITerm B1}]
-leaf_group scan_ctl $scan_root_net $scan_point [list [$ctl_select findITerm B1]]
 
 # Nets are found again by name, since one old net can lie behind another and
 # go with it.
@@ -556,14 +563,14 @@ foreach name [lsort -unique $old_nets] {
 # The forwarded clock leaves from a pad of its own, which the balance moves
 # onto a leaf of ctl_clk's tree near the registers' mean arrival, so that the
 # fabric and the tester see the registers' phase in both modes rather than
-# the select's.
+# the gate's.
 set ctl_out_port [$block findBTerm ctl_clk_out]
 set ctl_out_pin [[lindex [$ctl_out_port getBPins] 0] getBBox]
 set ctl_out_point [list [to_um [expr {([$ctl_out_pin xMin] + [$ctl_out_pin xMax]) / 2}]] \
   [to_um [expr {([$ctl_out_pin yMin] + [$ctl_out_pin yMax]) / 2}]]]
 set ctl_out_point [list [expr {max([lindex $ctl_out_point 0], 3.0)}] [lindex $ctl_out_point 1]]
 set ctl_out_pad [clock_cell $pad_buffer clk_ctl_out_pad $ctl_out_point]
-[$ctl_out_pad findITerm A] connect [[$ctl_select findITerm Y] getNet]
+[$ctl_out_pad findITerm A] connect $ctl_net
 set ctl_out_net [clock_net clk_ctl_out]
 [$ctl_out_pad findITerm Y] connect $ctl_out_net
 set ctl_out_old [$ctl_out_port getNet]
@@ -626,7 +633,7 @@ foreach inst $port_selects {
 # Nets for the tree builder: the groups and every gated net below them
 set tree_nets [lmap group $leaf_groups {expr {[regexp {^(ctl_out|lane_port_\d|scan_core)$} [lindex $group 0]] ? [continue] : [[lindex $group 2] getName]}}]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact [dict values $gates] $inst] < 0} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact [dict values $gates] $inst] < 0 && $inst ne $ctl_gate} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
