@@ -327,7 +327,11 @@ Runs
        stalls meet every CRC patch; then, on all eight lanes, 60 IPv6 frames
        with one or two tags (BTH past byte 63) while ``tx_tready`` is held
        low until ``rx_tready`` falls and then toggles every port cycle, so
-       that first beats of these frames wait in the front's skid register
+       that first beats of these frames wait in the front's skid register;
+       then, on all eight lanes, 48 minimum frames whose ICRC ends in another
+       lane than the frame's before, behind the same hold and then an
+       irregular ``tx_tready``, so that the edit stage stalls with an ICRC beat
+       in its patch stage and the next frame's beat behind it
    * - ``+test=throttle``
      - minimum frames at full rate on all eight lanes, three queue pairs a
        lane with offsets, runs of five back-to-back frames of one queue pair,

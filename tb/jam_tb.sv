@@ -1794,6 +1794,36 @@ package jam_bench_pkg;
         check_counters(n, "back-pressure, IPv6 with tags");
         st_expect(n, 8'h12, "back-pressure, IPv6 with tags");
       end
+
+      // Minimum frames whose ICRC ends in another lane than the frame's before,
+      // on every lane, behind the same hold and then an irregular tx_tready, so
+      // that the edit stage stalls with an ICRC beat in its patch stage and the
+      // next frame's beat behind it
+      for (int n = 0; n < 8; n++) begin
+        tx_hold[n] = 1'b1;
+        held_stalls[n] = rx_stalls[n];
+        for (int i = 0; i < 48; i++) begin
+          send(n, roce(n, OP_SEND_ONLY, qp_of(n, 8'h12), 24'h00013C + i, 1 + (5 * i) % 13));
+        end
+      end
+      held = $realtime + 3000.0;
+      while ($realtime < held) begin
+        bit all_full = 1'b1;
+        for (int n = 0; n < 8; n++) if (rx_stalls[n] == held_stalls[n]) all_full = 1'b0;
+        if (all_full) break;
+        #(20.0);
+      end
+      for (int n = 0; n < 8; n++) begin
+        if (rx_stalls[n] == held_stalls[n]) fail($sformatf("lane %0d: rx_tready never fell while tx_tready was held low before the ICRC-lane frames; the case proves nothing", n));
+        tx_shape(n, "1011001000110000100000", 3 * n);
+        tx_hold[n] = 1'b0;
+      end
+      drain("back-pressure, ICRC lanes", 40000.0);
+      for (int n = 0; n < 8; n++) begin
+        tx_steady(n);
+        check_counters(n, "back-pressure, ICRC lanes");
+        st_expect(n, 8'h12, "back-pressure, ICRC lanes");
+      end
     endtask
 
     // Minimum frames at full rate on every lane while tx_tready follows fixed shapes,
