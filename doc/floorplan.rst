@@ -419,8 +419,8 @@ Measured clock figures
 
 ``make jam_top-clock-report`` times the routed top at SS and FF in both
 modes, with the lanes read flat from their routed netlist and parasitics, and
-holds each figure to its limit. On the release run's layout (release-1,
-commit ``ef669ee``; the whole report is runs/release-1-clock-report.txt):
+holds each figure to its limit. On the C4 layout (commit ``0cffc18``; the
+whole report is runs/jam_top-c4-1-clock-report.txt):
 
 .. list-table::
    :header-rows: 1
@@ -430,44 +430,44 @@ commit ``ef669ee``; the whole report is runs/release-1-clock-report.txt):
      - FF
      - limit
    * - trunk arrival at the gates
-     - 422.5 to 446.7 ps
-     - 298.8 to 320.6 ps
+     - 426.0 to 449.5 ps
+     - 301.8 to 323.1 ps
      -
    * - trunk spread
-     - 24.2 ps
-     - 21.8 ps
+     - 23.5 ps
+     - 21.3 ps
      - 25 ps
    * - core_clk insertion
-     - 635.5 ps (miss)
-     - 446.2 ps
+     - 635.7 ps (miss)
+     - 452.5 ps
      - 600 ps
    * - core_clk skew (spread of late arrivals)
-     - 64.8 ps
-     - 88.6 ps
+     - 65.7 ps
+     - 94.2 ps
      - 100 ps
    * - port_clk skew
-     - 45.4 to 68.0 ps
-     - 31.5 to 43.1 ps
+     - 16.6 to 19.8 ps
+     - 10.6 to 14.6 ps
      - 80 ps
    * - ctl_clk insertion
-     - 596.6 ps
-     - 372.5 ps
+     - 665.7 ps
+     - 427.9 ps
      - 715 ps
    * - enable slack, worst gate
-     - 569.7 ps
-     - 752.2 ps
+     - 551.6 ps
+     - 740.7 ps
      - 0
    * - top sinks behind a lane gate against its lane's registers
-     - +7.5 to +14.3 ps
-     - +2.8 to +7.2 ps
+     - +3.8 to +13.2 ps
+     - +0.4 to +6.6 ps
      - 30 ps
 
-The trunk alone takes 422 to 447 ps to the gates at SS, against the plan's
+The trunk alone takes 426 to 450 ps to the gates at SS, against the plan's
 280 ps, because it is about 980 um long now that the lane is 183.6 um wide,
-and the lane's own tree takes 175 to 190 ps behind its pin against its
+and the lane's own tree takes 178 to 188 ps behind its pin against its
 170 ps share, so the lane's registers lie past the 600 ps limit. Three
-trunks missed it (signoff/pending). The west and east halves now reach the
-gates within 24.2 ps of each other.
+trunks missed it (signoff/pending). The gates are reached within 23.5 ps of
+each other.
 
 In the shift mode scan_clk reaches the lanes' port trees through the port
 clock selects, while the core leaves lie behind the trunk. The selects'

@@ -416,7 +416,7 @@ times that synthesis may hold.
 Sizes and outline at release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the run of change C3 (runs/jam_top-c3-1.rst, commit ``e081740``); the
+From the run of change C4 (runs/jam_top-c4-1.rst, commit ``0cffc18``); the
 lane is unchanged since the release run (runs/release-2.rst, commit
 ``9b96971``):
 
@@ -435,21 +435,22 @@ lane is unchanged since the release run (runs/release-2.rst, commit
      - 8,029.2 um2
    * - ``jam_top`` (own cells)
      - 784.62 x 392.31 um (307,814 um2)
-     - 46,558 (bound 48,000)
-     - 105,180
-     - 15,797.2 um2
+     - 47,502 (bound 48,000)
+     - 103,801
+     - 15,654.0 um2
    * - whole design (top and eight lanes)
      -
      -
-     - 466,220
+     - 464,809
      -
 
 The top's synthesized count rose from 42,828 to 59,542 with the MAC slices
 of change C1 and fell to 46,558 with change C2, which keeps one forward
-register on each lane's ingress stream and none on its egress stream. Its
-placed count is still more than twice its synthesized count, because of
-8,928 hold buffers (1,384 of them on the MAC paths), 21,646 long-wire
-buffers and 20,894 setup repair buffers (runs/jam_top-c3-1.rst). Change C3
+register on each lane's ingress stream and none on its egress stream; change
+C4's clock gate and busy flags bring it to 47,502. Its placed count is still
+more than twice its synthesized count, because of 9,039 hold buffers (1,338
+of them on the MAC paths), 23,174 long-wire buffers and 16,883 setup repair
+buffers (runs/jam_top-c4-1.rst). Change C3
 took 4,844 hold buffers off the MAC paths by scanning the slices' capture
 registers through selects of their own, so that the shift mode keeps no hold
 check on a MAC input.

@@ -515,9 +515,10 @@ draws its mutants over all lanes, each in one lane, so a case that runs on a
 single lane only reaches that lane's mutants. The cases that were added for
 survivors therefore run on every lane. The lane is tested where it stands, in
 the top's bench, and its own draw puts each mutant in all eight copies.
-The top's figures come from a mutant run at commit 69a7236, the lane's from
-its whole sign-off run at the same commit, with the bench as it stood before
-the review cases S4 to S6 were added.
+The figures come from the whole sign-off runs ``jam_top-signoff-11`` and
+``jam_lane-signoff-12`` at commit ``02834d8``, whose top draw includes the
+clock entry, register block and statistics. The survivor rows keep the
+numbers under which each was first analysed.
 
 .. list-table::
    :header-rows: 1
@@ -526,10 +527,10 @@ the review cases S4 to S6 were added.
      - all modules
      - control logic
    * - ``jam_top``
-     - 29 of 30 (at least 26)
-     - 18 of 20 (at least 14)
+     - 30 of 30 (at least 26)
+     - 19 of 20 (at least 14)
    * - ``jam_lane``
-     - 26 of 30 (at least 26)
+     - 27 of 30 (at least 26)
      - 20 of 20 (at least 14)
 
 The survivors change nothing that the ports and registers show:
@@ -545,7 +546,7 @@ The survivors change nothing that the ports and registers show:
      - the count feeds only ``tx_bytes`` (counter 10), which does not exist
        with ``STAT_COUNTERS`` at 8, and the bench may not override the
        parameter
-   * - top 94
+   * - top 94 (95 in the C4 draws)
      - ``jam_packer.sv:182``, lane 4 never takes the extra line of a delayed
        frame longer than its IP length
      - only lane 6 meets that case, in ``+test=delay``; on lane 6 the same
@@ -610,6 +611,16 @@ now caught by the enable case (see *Enable cleared in a pause*):
        admits the rest of the frame only while its admit input (the lane's
        enable bit as its port side sees it) is high, so lane 3 refuses the
        beats after the pause until the bits are set again.
+   * - top 104 (``jam_top-signoff-10``)
+     - ``jam_edit.sv:557``, lane 5's edit stage takes the next stage's ICRC
+       lane while it stalls
+     - ``+test=backpressure``, its last part. Minimum frames whose ICRC ends
+       in another lane than the frame's before stall the edit stage with an
+       ICRC beat in its patch stage, and the patch then lands in the wrong
+       lanes. On a copy of the RTL with the change in lane 5 alone (outside
+       the repository), the run fails on lane 5's first frames of that part
+       and passes without the part; the sign-off mutant check of CI at
+       ``02834d8`` reports the mutant caught by ``+test=backpressure``.
 
 No earlier case cleared the enable inside a frame with gaps between its
 beats, so no run saw the change. We checked the new case against a

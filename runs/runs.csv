@@ -54,3 +54,10 @@ jam_lane-signoff-11,2026-12-23,e081740,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,
 jam_top-signoff-9,2026-12-23,408c8aa,jam_top,signoff,47.6,-,9.4,-,-,15797.2,-,jam_top-c3-1.rst
 jam_top-c3-flat,2026-12-23,fe7b19d,jam_top,flat timing,-,-,-61.8,-,-,-,-,jam_top-c3-1.rst
 release-4,2026-12-23,a6c6087,both,make signoff,47.6,-,9.4,-,-,15797.2,-,release-4.rst
+jam_top-c4-trial-a,2026-12-23,5dac308,jam_top,signoff slack,-,-,-5.0,-,-,-,-,jam_top-c4-1.rst
+jam_top-c4-trial-b,2026-12-23,5dac308,jam_top,signoff slack,-,-,-8.8,-,-,-,-,jam_top-c4-1.rst
+jam_top-c4-trial-c,2026-12-23,5dac308,jam_top,signoff slack,35.6,-,-0.6,-,-,-,-,jam_top-c4-1.rst
+jam_top-c4-1,2026-12-24,0cffc18,jam_top,final,129.9,0.0,-13.7,484,0,15654.0,165161.7,jam_top-c4-1.rst
+jam_top-signoff-10,2026-12-24,0cffc18,jam_top,signoff,35.2,-,4.5,-,-,15654.0,-,jam_top-c4-1.rst
+jam_top-c4-flat,2026-12-24,0cffc18,jam_top,flat timing,-,-,-86.0,-,-,-,-,jam_top-c4-1.rst
+jam_lane-signoff-12,2026-12-24,02834d8,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,jam_top-c4-1.rst
