@@ -10,13 +10,12 @@ routed netlist and parasitics, and the lane as abstract, timing models, GDS,
 netlist and parasitics, so that the chip can time the top with its lanes
 either by their models or flat.
 
-Clock, timing, power and drop figures are from the release run (release-2,
-commit ``9b96971``, runs/release-2.rst) and the lane's layout of commit
-``224cb41``, unless a line names another run; pin places are those of run E
-(commit ``190d477``), whose pin scripts the release layout keeps. The design
-is not signed off. The lane's whole run ``jam_lane-signoff-8`` ends in
-SIGNOFF PASS; the top's ``jam_top-signoff-6`` leaves its cell bound open
-(see *What was not checked*).
+The block is signed off at commit ``0cffc18`` (change C4): the lane in
+``jam_lane-signoff-11`` and the top in ``jam_top-signoff-10``, each SIGNOFF
+PASS in one whole run (runs/jam_top-c4-1.rst). Clock, timing, power and drop
+figures are from those runs and from the own checks on the same layouts,
+unless a line names another run. Three targets that the sign-off command does
+not measure are missed and listed under *What was not checked*.
 
 Placement
 ---------
@@ -163,15 +162,16 @@ The chip provides three clocks and receives one:
 * ``port_clk_<N>``, 805.664 MHz ±100 ppm from lane N's SerDes, at the lane's
   edge. The eight are asynchronous to each other and to ``core_clk``.
 * ``scan_clk``, 100 MHz, used in the shift mode only.
-* ``ctl_clk_out`` (output): ``core_clk`` divided by 2 at the entry, which the
-  chip takes to the AXI4-Lite fabric.
+* ``ctl_clk_out`` (output): ``ctl_clk``, which the chip takes to the AXI4-Lite
+  fabric. A clock gate at the entry passes every other ``core_clk`` pulse, so
+  ``ctl_clk_out`` runs at 500 MHz, rises with a rising edge of ``core_clk``
+  and is high for half a core cycle (25% duty).
 
 Insertion delays from each clock pin, at SS and FF, with the 5% derates and
 the lanes timed flat from their routed netlist and parasitics, are those of
-the clock report of the release layout (runs/release-1-clock-report.txt,
-release-1 at ``ef669ee``; release-2 at ``9b96971``, whose ECO added only
-data buffers, gives the same figures). Skew is the spread of late arrivals
-over a clock's registers, as doc/plan.rst defines it.
+the clock report of the C4 layout (runs/jam_top-c4-1-clock-report.txt). Skew
+is the spread of late arrivals over a clock's registers, as doc/plan.rst
+defines it.
 
 .. list-table::
    :header-rows: 1
@@ -181,39 +181,42 @@ over a clock's registers, as doc/plan.rst defines it.
      - FF
      - limit
    * - ``core_clk``, trunk arrival at the nine gates
-     - 422.5 to 446.7 ps
-     - 298.8 to 320.6 ps
+     - 426.0 to 449.5 ps
+     - 301.8 to 323.1 ps
      - within 25 ps
    * - ``core_clk``, latest register
-     - 635.5 ps (miss)
-     - 446.2 ps
+     - 635.7 ps (miss)
+     - 452.5 ps
      - 600 ps
    * - ``core_clk``, skew over all registers
-     - 64.8 ps
-     - 88.6 ps
+     - 65.7 ps
+     - 94.2 ps
      - 100 ps
    * - ``ctl_clk``, latest register
-     - 596.6 ps
-     - 372.5 ps
+     - 665.7 ps
+     - 427.9 ps
      - 715 ps
    * - ``port_clk_<N>``, skew within each lane
-     - 45.4 to 68.0 ps
-     - 31.5 to 43.1 ps
+     - 16.6 to 19.8 ps
+     - 10.6 to 14.6 ps
      - 80 ps
    * - ``scan_clk`` (shift mode), latest register and spread
-     - 831.1 ps, 110.8 ps
-     - 579.2 ps, 113.0 ps
+     - 880.0 ps, 95.7 ps
+     - 599.1 ps, 94.2 ps
      -
 
 Each port clock reaches lane N's ``port_clk`` pin and the MAC slice of
 lane N from one select beside the lane's MAC edge. The slice is balanced to
 the lane's own port registers, so the port budgets count from the latency of
-both and the lane edge is register to register at equal latency. ``ctl_clk_out`` leaves from a
-leaf of ctl_clk's own tree, at a register within 10 ps of the ctl_clk
-registers' mean arrival, through a pad that drives the pin: on the release
-layout the tap is at the mean less 6.0 ps (576.4 against 582.4 ps) and the
-pin 141.8 ps after the mean (724.2 ps) at SS, from the clock stage's
-estimate.
+both and the lane edge is register to register at equal latency.
+
+``ctl_clk`` is balanced to the core registers. ``ctl_clk_out`` leaves from a
+leaf of ``ctl_clk``'s own tree, at a register within 10 ps of the ``ctl_clk``
+registers' mean arrival, through a pad that drives the pin. On the C4
+layout, timed with its extracted parasitics and the late derate, the
+registers' mean is 619.0 ps at SS and 396.3 ps at FF, and the pin follows it
+by 37.1 ps (656.1 ps) and 48.7 ps (445.0 ps). In the shift mode the same
+path carries ``scan_clk``.
 
 The chip balances against these figures as follows:
 
@@ -329,17 +332,15 @@ signed-off modes do not time, and is for the chip's test constraints.
    * - lane N, 3 and the MAC slice
      - bit 11 + 4N, beside lane N's MAC pins
      - lane N's port tree
-     - 2,803 in the lane, then 151 in the top
+     - 2,803 in the lane, then 152 in the top
 
-Lengths are those that the chains' stitching reported for the top at
-``4aa7107`` and lane run ``224cb41``. Each lane's port chain runs from the
-top's scan input through the lane and then through that lane's MAC slice in
-the top to the scan output, so the chain inverts according to its whole
-length of 2,954 (3,398 with change C1's two slices). The scan flush shifted a random pattern through all 40
-chains of top run E with every chain but the eight port chains matching; the
-eight were checked against the slices' length alone, which the flush target
-at ``64c9493`` corrects (runs/c1-closure.rst). The tester drives and samples
-every port within the shift mode's 2 ns budgets on ``scan_clk``.
+Lengths are those that the stitching reported for the C4 top and the lane
+of ``jam_lane-signoff-11``. Each lane's port chain runs from the top's scan
+input through the lane and then through that lane's MAC slice in the top to
+the scan output, so the chain inverts according to its whole length of
+2,955. The scan flush shifted 256 random bits through all 40 chains of the C4
+layout with no mismatch (runs/jam_top-c4-1.rst). The tester drives and
+samples every port within the shift mode's 2 ns budgets on ``scan_clk``.
 
 Power
 -----
@@ -371,7 +372,7 @@ from the chip's bumps above it. Its grid:
      - 10 um
      - whole die
 
-The drop of ``jam_top-signoff-3`` was analysed with the chip's bumps on a
+The drop of ``jam_top-signoff-11`` was analysed with the chip's bumps on a
 50 um pitch, each a 16 um pad. The ``VDD`` bumps stand at (25, 25) um and
 every 50 um from there, and the ``VSS`` bumps on the same grid shifted by
 half a pitch, from (50, 50) um. That gives 128 ``VDD`` and 105 ``VSS``
@@ -390,25 +391,26 @@ add. The top has 2.5% and each lane 0.5%.
      - share
      - run
    * - top, static drop
-     - 1.37% (9.6 mV)
+     - 1.34% (VDD), 1.22% (VSS)
      - 2.5%
-     - ``jam_top-signoff-3``
+     - ``jam_top-signoff-11``
    * - lane, static drop
-     - 0.36% (VDD), 0.25% (VSS)
+     - 0.22% (VDD), 0.23% (VSS)
      - 0.5%
-     - ``jam_lane-signoff-4``
+     - ``jam_lane-signoff-12``
    * - block power at the workload (TT)
-     - 239.5 mW
+     - 237.7 mW
      -
-     - ``jam_top-signoff-3``
+     - ``jam_top-signoff-11``
    * - lane power at the workload (TT)
-     - 13.04 mW
+     - 12.87 mW
      -
-     - ``jam_lane-signoff-4``
+     - ``jam_lane-signoff-12``
 
 The workload is the testbench's sustained run of minimum frames at full rate
-on all eight lanes. The top's figure counts each lane at the 13.04 mW of its
-own run and each bank at 4 mW, 96 mW for the 24 banks.
+on all eight lanes. The top's figure counts each lane at the 12.87 mW of its
+own run and each bank at 4 mW, 96 mW for the 24 banks, on top of the banks'
+own Liberty figures.
 
 Memory macro
 ------------
@@ -504,9 +506,9 @@ lists::
     make BUILD=DIR handoff
 
 builds both levels from synthesis to GDS where ``DIR`` holds no up-to-date
-layout, then every view. ``make all`` from a clean clone took 28 minutes on
-eight threads and gave both levels' DEF and parasitics byte for byte (the
-record *Whole sign-off runs on the frozen RTL, second round*, section *Clean
+layout, then every view. From a clean clone of ``02834d8``, ``make -j2 all``
+built both levels in 21 minutes on this machine and gave their DEF and the
+top's parasitics byte for byte as signed off (runs/jam_top-c4-1.rst, *Clean
 checkout*). The clock report runs only when its summary is older than the
 routed files. It fails on the misses below, so its verdict is kept in the
 file and the build goes on.
@@ -514,14 +516,13 @@ file and the build goes on.
 What was not checked
 --------------------
 
-* The top is not signed off: its synthesized netlist has 59,542 cells
-  against the specification's bound of 48,000 (from the MAC slices), which
-  the sign-off command leaves open, and core_clk reaches its latest register
-  at 635.5 ps at SS against 600 ps. runs/release-2.rst gives the release
-  run's results; signoff/pending lists every miss.
-* Flat timing with the lanes from their netlists meets the functional mode at
-  SS and FF and misses hold in the shift mode inside the lanes, at their FIFO
-  synchronizers (-48.4 ps at SS, -78.7 ps at FF).
+* Three targets that the sign-off command does not measure are missed on
+  the C4 layout, each listed in the project's ``signoff/pending`` with its
+  cause: core_clk reaches its latest register at 635.7 ps at SS against
+  600 ps; flat timing with the lanes from their netlists meets the functional
+  mode at SS and FF but misses hold in the shift mode inside the lanes, at
+  their FIFO synchronizers (-39.3 ps at SS, -86.0 ps at FF); and the MAC
+  paths carry 1,338 hold buffers against the few hundred aimed at.
 * The wires have one set of extraction values at every corner, so neither
   temperature nor process moves them in the SS and FF figures.
 * The views were not read back by a chip flow. The lane's abstract and models

@@ -61,3 +61,4 @@ jam_top-c4-1,2026-12-24,0cffc18,jam_top,final,129.9,0.0,-13.7,484,0,15654.0,1651
 jam_top-signoff-10,2026-12-24,0cffc18,jam_top,signoff,35.2,-,4.5,-,-,15654.0,-,jam_top-c4-1.rst
 jam_top-c4-flat,2026-12-24,0cffc18,jam_top,flat timing,-,-,-86.0,-,-,-,-,jam_top-c4-1.rst
 jam_lane-signoff-12,2026-12-24,02834d8,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,jam_top-c4-1.rst
+jam_top-signoff-11,2026-12-24,02834d8,jam_top,signoff,35.2,-,4.5,-,-,15654.0,-,jam_top-c4-1.rst
