@@ -274,9 +274,10 @@ decremented in the write-back unless it is 255. Then:
 
 * corrupt: byte ``capsule start + param[15:8]`` of the frame is XORed with
   ``param[7:0]``. If that byte is not before the ICRC, no byte changes. In a
-  frame without an ICRC, a byte in the FCS is changed and then replaced by the
-  new FCS, so nothing changes on the wire, but the frame is counted as
-  ``corrupted``. A byte past the frame's end changes nothing and is not counted.
+  frame without an ICRC, a byte in the FCS before the datagram's last 4 bytes is
+  changed and then replaced by the new FCS, so nothing changes on the wire, but
+  the frame is counted as ``corrupted``. A byte past the frame's end changes
+  nothing and is not counted.
 * drop: the frame is discarded and ``rule_drop`` is counted.
 * delay: the frame is sent to the delay ring with a delay of ``param`` times 4
   cycles (see *Delay*).
