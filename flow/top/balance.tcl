@@ -239,7 +239,8 @@ proc group_targets {} {
 
   # Port registers in the shift mode: the select's scan input, plus the select
   # and the lane's port tree, meet the core leaves, which lie behind the core
-  # select's scan input by what they lie behind its clock input.
+  # select's scan input by what they lie behind its clock input, and then lag
+  # them by scan_ports_lag, which the estimate does not see.
   global core_select port_selects port_lane_tree
   set select_delay 0.0
   foreach inst $port_selects {
@@ -249,7 +250,7 @@ proc group_targets {} {
   }
   set select_delay [expr {$select_delay / [llength $port_selects]}]
   dict set targets scan_ports [expr {[clock_arrival [$core_select findITerm B1]] + $total / 8.0 \
-    + $::trunk_estimate_margin - [clock_arrival [$core_select findITerm A1]] - $select_delay - $port_lane_tree}]
+    + $::trunk_estimate_margin + $::scan_ports_lag - [clock_arrival [$core_select findITerm A1]] - $select_delay - $port_lane_tree}]
 
   return $targets
 }

@@ -15,7 +15,6 @@ set scene_corners {SS FF}
 set trunk_buffer      BUFx12f_ASAP7_75t_SL
 set trunk_segment     100.0
 set trunk_layers      M6-M7
-set trunk_root_buffer BUFx24_ASAP7_75t_SL
 set trunk_width       0.032
 set trunk_spacing     0.064
 # The placement estimate of the narrow trunk comes late at the lanes' clock
@@ -39,6 +38,11 @@ set entry_buffer      BUFx4_ASAP7_75t_SL
 set pad_buffer        BUFx4_ASAP7_75t_R
 set store_pad_buffer  BUFx12f_ASAP7_75t_SL
 set far_sink          150.0
+# A register store whose registers span more than this (width plus height)
+# gets a copy of its gate for each half of them. The statistics counters'
+# registers span some 30 by 83 um, and with one gate and tree each, one of
+# them came 24 ps after every other sink of core_clk (change C5, layout a).
+set store_span        80.0
 # A register store's gate further than this from the middle of its registers
 # is moved there. At 50 um, statistics stores whose gates stood 20 to 50 um
 # off came up to 36 ps after the top's other registers.
@@ -48,6 +52,15 @@ set store_gate_reach  20.0
 set delay_buffer      BUFx3_ASAP7_75t_SL
 # The forwarded clock's pad drives the pin from a leaf of ctl_clk's tree.
 set ctl_out_buffer    BUFx12f_ASAP7_75t_SL
+# In the shift mode the port selects' branch, a tree of the tree builder's
+# long wires, comes earlier once routed against the core path than the
+# placement estimate gives: with the port registers aimed at the core leaves
+# their clock pins came 43 to 51 ps before the core registers' at SS, and the lanes' crossings from port
+# to core registers missed hold by 29 to 39 ps while those from core to port
+# registers met it by 14 to 20 ps (change C5, layout a). The branch aims this
+# much later, near the middle of that window at SS; at FF, where the window is
+# narrower, the port side still comes early.
+set scan_ports_lag    30.0
 # The ingress MAC slice clocks this much ahead of the lane's port registers.
 # The slice's registers are the top's only ones on the port clock and set the
 # MAC budgets' reference, so a lead buys the MAC inputs nothing and costs the

@@ -211,7 +211,7 @@ foreach iterm $root_loads {
 
 # SPINE
 # North along the west strip, then east a little south of the centre line to
-# the H-tree centre, where the last repeater is the root of the H-tree. The
+# the H-tree centre, where the root buffers drive the H-tree's arms. The
 # west arm of level 1 runs back along the centre line itself, and with the
 # spine on the same line the router took that arm in short jogs round it.
 # The root sat 28 um west of the centre for a west arm that the router took
@@ -226,12 +226,19 @@ set strip_x [expr {([to_um [$core xMin]] + $west_lane_edge) / 2.0}]
 set net [trunk_path $root_net $entry_point $entry_point 1]
 set spine_start [list $strip_x [lindex $entry_point 1]]
 set spine_end [list [expr {[lindex $centre 0] - $root_offset}] [expr {[lindex $centre 1] - $spine_offset}]]
-set net [trunk_path $net $spine_start $spine_end [stages_for [distance $spine_start $spine_end]] 1 1]
-set h_root_net $net
+set net [trunk_path $net $spine_start $spine_end [stages_for [distance $spine_start $spine_end]] 0 1]
 
-# The root drives three arms, over 500 um of wide wire, and took 56 ps as a
-# trunk stage against 30 to 35 ps for the others.
-swap_master [[$h_root_net getFirstOutput] getInst] $trunk_root_buffer
+# ROOT
+# The root is three trunk buffers side by side on the spine's last net, one
+# for each arm (west, east, and the ninth branch), so that every trunk net
+# has one driver and one load and its length bound holds it to its line. One
+# root buffer for all three arms made one net of three branches, whose bound
+# counted only the sum: the router took the west arm 30 um off the centre
+# line and back inside it, and the west gates came 10 ps late.
+set root_nets [dict create]
+foreach arm {west east ninth} {
+  dict set root_nets $arm [trunk_path $net $spine_end $spine_end 1]
+}
 
 # LEVELS
 set level1_stages [stages_for $level1]
@@ -240,7 +247,7 @@ set level3_stages [stages_for $level3]
 set gate_nets [dict create]
 foreach side {0 1} {
   set pair_point [list [lindex $pair_x $side] [lindex $centre 1]]
-  set pair_net [trunk_path $h_root_net $centre $pair_point $level1_stages]
+  set pair_net [trunk_path [dict get $root_nets [expr {$side ? "east" : "west"}]] $centre $pair_point $level1_stages]
   foreach row {north south} {
     set row_y [expr {$row eq "north" ? $north_y : $south_y}]
     set row_point [list [lindex $pair_x $side] $row_y]
@@ -265,7 +272,7 @@ foreach side {0 1} {
 # the level-2 length, and ends the level-3 length from the top gate.
 set top_point [pin_centre [$top_gate findITerm CLK]]
 set ninth_start [list [lindex $spine_end 0] $north_y]
-set ninth_net [trunk_path $h_root_net $spine_end $ninth_start [stages_for $level2] 1 1]
+set ninth_net [trunk_path [dict get $root_nets ninth] $spine_end $ninth_start [stages_for $level2] 1 1]
 set ninth_run [expr {$level1}]
 set best ""
 set best_error 1e9
@@ -348,7 +355,7 @@ proc span {iterms} {
 
 proc clusters {iterms} {
   lassign [span $iterms] width height
-  if {$width + $height <= $::far_sink || [llength $iterms] < 2} {
+  if {$width + $height <= $::store_span || [llength $iterms] < 2} {
     return [list $iterms]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -537,7 +544,16 @@ set scan_root [clock_cell $entry_buffer clk_scan_0 $scan_point]
 set scan_root_net [clock_net clk_scan_0]
 [$scan_root findITerm Y] connect $scan_root_net
 
-leaf_group scan_core $scan_root_net [pin_centre [$entry_select findITerm A1]] [list [$entry_select findITerm B1]]
+# The core select's branch runs 370 um from the port to the select, and is
+# repeated like the trunk, so that its delay is made of cells as the port
+# selects' branch is and the two scale alike between corners. As one wire
+# behind the root buffer its delay kept most of its SS value at FF (180 ps
+# at SS, 143 ps at FF), while the port selects' tree of cells sped up, and
+# the port registers came 126 ps before the core leaves in the shift mode at
+# FF (flat hold -86.0 ps, change C4).
+set select_point [pin_centre [$entry_select findITerm A1]]
+set scan_core_net [trunk_path $scan_root_net $scan_point $select_point [stages_for [distance $scan_point $select_point]] 0]
+leaf_group scan_core $scan_core_net $select_point [list [$entry_select findITerm B1]]
 leaf_group scan_ports $scan_root_net $scan_point [lmap inst $port_selects {$inst findITerm B1}]
 
 # Nets are found again by name, since one old net can lie behind another and
@@ -649,12 +665,13 @@ create_ndr -name trunk_spaced -width [list M6 $trunk_width M7 $trunk_width] \
 foreach net $trunk_nets {
   assign_ndr -ndr trunk_spaced -net [$net getName]
 }
-set_net_routing -layers $trunk_layers [lmap net $trunk_nets {$net getName}]
 
-# Each trunk net is routed ahead of the signals and gives way last, within a
-# tenth over the sum of its loads' distances, since the west arm of level 1
-# was routed in short jogs through the signals of the centre channel and came
-# 18 ps after the straight east arm.
+# Each trunk net keeps to the trunk's layers and is routed ahead of the
+# signals, giving way last, within a tenth over the sum of its loads'
+# distances, since the west arm of level 1 was routed in short jogs through
+# the signals of the centre channel and came 18 ps after the straight east
+# arm. The bounds go to the router through the flow's hooks.
+set bounds [dict create]
 foreach net $trunk_nets {
   set driver [pin_centre [$net getFirstOutput]]
   set length 0.0
@@ -663,5 +680,9 @@ foreach net $trunk_nets {
       set length [expr {$length + [distance $driver [pin_centre $iterm]]}]
     }
   }
-  set_net_routing -max_length [expr {1.1 * $length}] [$net getName]
+  dict set bounds [$net getName] [expr {1.1 * $length}]
 }
+if {[info procs net_routing_bounds] eq ""} {
+  error "trunk: the flow's hooks give no net_routing_bounds, so the trunk would route unbounded"
+}
+net_routing_bounds $trunk_layers $bounds
