@@ -62,3 +62,10 @@ jam_top-signoff-10,2026-12-24,0cffc18,jam_top,signoff,35.2,-,4.5,-,-,15654.0,-,j
 jam_top-c4-flat,2026-12-24,0cffc18,jam_top,flat timing,-,-,-86.0,-,-,-,-,jam_top-c4-1.rst
 jam_lane-signoff-12,2026-12-24,02834d8,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,jam_top-c4-1.rst
 jam_top-signoff-11,2026-12-24,02834d8,jam_top,signoff,35.2,-,4.5,-,-,15654.0,-,jam_top-c4-1.rst
+jam_top-c5-a,2026-12-24,-,jam_top,flat timing,-,-,-71.1,-,-,-,-,jam_top-c5-1.rst
+jam_top-c5-1,2026-12-24,d60de7b,jam_top,final,119.2,0.0,-15.9,374,0,15670.3,165178.0,jam_top-c5-1.rst
+jam_top-c5-trial-b,2026-12-24,d60de7b,jam_top,signoff slack,78.2,-,4.6,-,-,-,-,jam_top-c5-1.rst
+jam_top-c5-flat,2026-12-24,d60de7b,jam_top,flat timing,-,-,-45.1,-,-,-,-,jam_top-c5-1.rst
+jam_lane-signoff-13,2026-12-24,d60de7b,jam_lane,signoff,19.1,-,5.5,-,-,8029.2,-,release-5.rst
+jam_top-signoff-12,2026-12-24,d60de7b,jam_top,signoff,78.2,-,4.6,-,-,15670.3,-,release-5.rst
+release-5,2026-12-24,d60de7b,both,make signoff,78.2,-,4.6,-,-,15670.3,-,release-5.rst

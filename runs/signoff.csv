@@ -30,16 +30,16 @@ jam_top,bench_throttle_line_rate_pct,100
 jam_top,bench_wake_line_rate_pct,100
 jam_top,bench_workload_end_ns,5038.2
 jam_top,bench_workload_start_ns,3176.6
-jam_top,cell_area_um2,15654
+jam_top,cell_area_um2,15670.3
 jam_top,core_area_um2,305277
 jam_top,die_area_um2,307814
 jam_top,excepted_endpoints,256
 jam_top,exceptions,11
-jam_top,hold_slack_ns,0.004488
+jam_top,hold_slack_ns,0.004606
 jam_top,max_delays_ns,11
 jam_top,period_ns,1
-jam_top,power_mw,237.714
-jam_top,setup_slack_ns,0.035215
+jam_top,power_mw,238.041
+jam_top,setup_slack_ns,0.078234
 jam_top,synth_cells,47502
-jam_top,timed_endpoints,101184
-jam_top,wire_length_um,1.58222e+06
+jam_top,timed_endpoints,101358
+jam_top,wire_length_um,1.57537e+06
