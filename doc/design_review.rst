@@ -409,6 +409,161 @@ the 146 data bits, ``out_valid`` and ``frame_open`` of each slice, chain
 polarity is unchanged, the function with ``scan_en`` low is unchanged, no
 latency, reset or pin changes, and the slices grow by about 8.6 um2 each.
 
+Change C4
+---------
+
+Change C4 makes ``ctl_clk`` from a clock gate on the trunk root whose enable
+toggles every core cycle, so that ``ctl_clk`` passes every other root pulse
+(500 MHz, high for half a core cycle, 25% duty), and hangs that gate and its
+toggle flop on the root at the clock entry. This changes the plan's clocking
+(doc/plan.rst, *Clocks*), so the cases below were worked through it against
+the requirements and the plan, by reading its RTL, constraints and layout
+scripts and by the runs named (runs/jam_top-c4-1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C4-1
+     - ``ctl_clk`` is high for 0.5 ns only. A register, latch or store gate
+       on it that used the falling edge, or a high pulse that the tree
+       shortened below a register's least pulse width, would fail at
+       500 MHz where a 50% clock passed.
+     - risk
+     - None needed: no RTL process uses a falling edge, and the register
+       stores' gates on ``ctl_clk`` latch their enables while it is low, for
+       1.5 ns. Sign-off times pulse width and the gates' enables in both
+       modes.
+     - sign-off ``slack`` (pulse width, gating)
+   * - C4-2
+     - ``ctl_clk_out`` carries the 25% duty to the chip. A fabric that
+       assumed 50%, or sampled on the falling edge, would have 0.5 ns of
+       high phase.
+     - risk
+     - The integration notes give the frequency, the duty and the rising
+       edge that the clock shares with ``core_clk``.
+     - doc/integration.rst, *Clocks*
+   * - C4-3
+     - The gate's clock pin (5.9 fF on ``ICGx8DC``) on the root net slows
+       the root's edge into the whole trunk.
+     - fault
+     - The gate and its toggle flop hang on the root behind one small
+       buffer (``clk_ctl_entry``).
+     - clock report, trunk arrival (layouts a and b of C4: 21 ps)
+   * - C4-4
+     - The toggle flop is clocked at the root, some 500 ps before the core
+       leaves, so a scan chain hop into or out of it would need that much
+       hold delay; and in both test modes its output reaches nothing, since
+       the gate's test enable then passes every root edge.
+     - note
+     - The toggle flop stays out of the chains; its faults are left to the
+       functional tests, where a gate that failed to divide would break the
+       ``regs`` run's timed ``ST_CMD`` answer.
+     - floorplan stage log; scan flush (40 chains); bench ``+test=regs``
+   * - C4-5
+     - With the entry's estimate margin, ``ctl_clk``'s registers came 45 ps
+       before the core registers once routed, and ``ctl_clk_out``, which
+       follows them, missed its shift-mode output hold by 8.8 ps at FF.
+     - fault
+     - ``ctl_clk`` aims at the top gate's target.
+     - sign-off ``slack`` (layouts c and d of C4)
+   * - C4-6
+     - The toggle's phase after reset decides whether ``ctl_clk`` rises on
+       the even or the odd core edges, and the constraints fix edges 1, 2
+       and 5 of ``core_clk``.
+     - note
+     - None needed: ``core_clk``'s period is half of ``ctl_clk``'s, so
+       either phase gives the same relation, and no exception between the
+       two clocks depends on it.
+     - constraints read (sdc/jam_top_func.sdc)
+   * - C4-7
+     - A clock made by a gate rises in the same time step as ``core_clk``, so
+       a model that let ``ctl_clk`` rise a step later would sample the core
+       registers' new values, one core cycle before the netlist does.
+     - fault
+     - The gate's model passes the root pulse in the same step; the bench's
+       AXI4-Lite master dates a transfer at the rising ``ctl_clk`` edge.
+     - bench ``+test=regs`` (``ST_CMD`` answer 20 ns after the edge that
+       took it, in both simulators)
+
+Change C5
+---------
+
+Change C5 rebuilds the top's clock below the entry without changing the RTL
+or the constraints (runs/jam_top-c5-1.rst): the trunk's root is three
+buffers, one for each arm; scan_clk's branch to the core select is repeated
+like the trunk; a register store whose registers span more than 80 um gets a
+copy of its gate for each half; and the port selects' shift branch aims
+30 ps behind the core leaves' estimate. The cases below were worked through
+it in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C5-1
+     - One root buffer drove three arms as one net, whose length bound
+       counted only the sum of its branches: the router took the west arm
+       30 um off its line inside it, and lanes 0, 1, 4 and 5 came 20 ps after
+       the others at their gates.
+     - fault
+     - One root buffer for each arm, so every trunk net has one load and
+       its own bound.
+     - clock report, trunk arrival and spread
+   * - C5-2
+     - Three root buffers put three inputs on the spine's last net, which
+       slows that stage.
+     - risk
+     - Measured at SS: the last spine buffer's output comes 0.7 ps later,
+       and from there to the root buffers' outputs takes 39 to 40 ps,
+       against 49 ps to the one large buffer's output.
+     - runs/jam_top-c5-1.rst
+   * - C5-3
+     - A copy of a store's gate that took another enable or test enable
+       than the original would give its half of the registers other clock
+       pulses than the RTL does; the copies are cells that synthesis never
+       saw.
+     - risk
+     - Each copy takes the original's clock, enable and test enable nets,
+       and stands at its half's registers. The size bound counts the
+       synthesized netlist, which holds no copy.
+     - sign-off ``equiv``, ``gatesim``, ``size``; scan flush (40 chains)
+   * - C5-4
+     - As one long wire, scan_clk's branch to the core select kept most of
+       its SS delay at FF while the port selects' tree of cells sped up, so
+       the two trees that meet at the lanes' crossings parted by 126 ps at
+       FF against about 60 at SS.
+     - fault
+     - The branch is repeated like the trunk.
+     - ``jam_top-flat-timing`` (shift mode, FF)
+   * - C5-5
+     - The 30 ps lag of the port selects' shift branch comes from one routed
+       layout's measure; another layout's estimate may err otherwise, and
+       the lag moves both directions of every lane's crossings at once.
+     - risk
+     - The lag is a setting whose comment gives its measure; the run record
+       gives both directions of each lane's crossings.
+     - ``jam_top-flat-timing``; runs/jam_top-c5-1.rst
+   * - C5-6
+     - At FF the window between a lane's port and core trees in the shift
+       mode (the two directions' slacks added) is -54 to -57 ps, since the
+       derates on two clock paths take more than the crossing's register and
+       inverter give, so no balance at the top can meet both directions.
+     - open
+     - Not fixed in C5: hold delay on the lanes' crossing paths is a change
+       of the lane. Listed in signoff/pending.
+     - ``jam_top-flat-timing``
+
 Results
 -------
 
@@ -566,3 +721,52 @@ also run on the RTL before commit ``69a7236``, where they fail.
        inputs, and the stage check fails on a select whose A2 follows
        ``scan_en``
      - ``jam_top-scan-flush``, ``jam_top-check`` (runs/jam_top-c3-1.rst)
+   * - C4-1
+     - pass: sign-off's pulse-width and gating checks pass in both modes at
+       every corner
+     - ``jam_top-signoff-12``
+   * - C4-2
+     - amended in the integration notes
+     - doc/integration.rst, *Clocks*
+   * - C4-3
+     - the trunk reaches the gates at 406.9 to 420.3 ps at SS with the gate
+       behind its buffer
+     - ``jam_top-clock-report`` in release-5
+   * - C4-4
+     - the toggle flop is in no chain; the flush passes through all 40
+       chains; the ``regs`` run passes
+     - release-5; ``jam_top-signoff-12`` (bench)
+   * - C4-5
+     - pass: ``ctl_clk_out``'s output hold is met in both modes
+     - ``jam_top-signoff-12``
+   * - C4-6
+     - read: no exception between ``ctl_clk`` and ``core_clk`` in the
+       constraints
+     - sdc/jam_top_func.sdc
+   * - C4-7
+     - pass: the ``ST_CMD`` answer comes 20 ns after the accepting edge in
+       both simulators, and fails (16 ns) on the RTL before C4
+     - bench ``+test=regs`` at ``02834d8`` (runs/jam_top-c4-1.rst)
+   * - C5-1
+     - each arm routed along its line (the west and east arms 97.6 and
+       95.9 um of M6, with about 6 um of M7 at their ends); trunk spread
+       13.4 ps at SS and 8.0 ps at FF
+     - ``jam_top-clock-report`` in release-5
+   * - C5-2
+     - measured as stated
+     - runs/jam_top-c5-1.rst
+   * - C5-3
+     - pass: equivalence, gate simulation and size; flush through all 40
+       chains
+     - ``jam_top-signoff-12``; release-5
+   * - C5-4
+     - a port and a core register of each lane's egress FIFO part by 22 to
+       29 ps at FF (late arrivals; 50 to 65 ps on C4), and port to core hold
+       is -45.1 ps at worst (C4 -86.0 ps)
+     - ``jam_top-flat-timing`` in release-5
+   * - C5-5
+     - open as a risk; both directions of each lane are in the run record
+     - runs/jam_top-c5-1.rst
+   * - C5-6
+     - open: -26.7 ps at SS and -45.1 ps at FF
+     - signoff/pending

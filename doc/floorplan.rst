@@ -312,31 +312,30 @@ gate's enable flop, found by following its enable pin back through an
 inverter, and a lane gate's other flops on the ungated clock (wake
 synchronizer, enable change) are held in a 12 x 4.3 um region around the gate.
 
-The core clock select, the ctl_clk select, the divide-by-2 flop, the reset
-synchronizers and the reset hold count are held in a region of the west strip
-beside the ``core_clk`` pin.
+The core clock select (``u_clkctl.u_core_clk_mux``), ctl_clk's clock gate
+(``u_clkctl.u_ctl_icg``) with the toggle flop that drives its enable
+(``u_clkctl.ctl_divide``), the reset synchronizers (``u_core_rst_sync``,
+``u_ctl_rst_root_sync``), ``ctl_rst_root_seen`` and the reset hold count are
+held in a region of the west strip beside the ``core_clk`` pin.
 
 Clock trunk
 -----------
 
 The trunk runs on M6 and M7 at the layers' least width (0.032 um) with
-double spacing (0.064 um), in stages of 100 um, ahead of the signals; its root
-sits 28 um west of the H-tree centre, the top gate's arm leaves the root
-straight north, the gates and the trees below them are SLVT, the clock port's
+double spacing (0.064 um), in stages of at most 100 um, routed ahead of the
+signals, each net within a tenth over its straight length. Its root is three
+buffers side by side at the H-tree centre, one for each arm (west, east and
+the top gate's), so that every trunk net has one driver and one load and its
+bound holds it to its line. Every stage is the same SLVT buffer
+(``BUFx12f``); the gates and the trees below them are SLVT, the clock port's
 buffer is placed with the trunk, and the regional reset synchronizers hang on
-their gates' taps (flow/top/routing.tcl, *Trunk*). An earlier trunk of
-0.16 um wires in 200 um stages came 58 ps later at the gates in sign-off's
-extraction than in the flow's, since the extraction rules hold one width for
-each layer (runs/jam_top-route-13.rst, *Extraction of the trunk*); at the
-least width both extractions agree. The table of stages below gives the
-geometry of the first trunk, whose lengths the present one keeps.
-
-The picture shows the routed top's clock nets over its lanes and banks, from
-the release run (runs/release-1.rst, commit ``ef669ee``). The
-trunk is built by script after detailed placement, from coordinates taken
-from the placed gates. Every stage is the same SLVT buffer (``BUFx12f``), on
-least-width, double-spaced wires kept to M6 and M7, and no stage drives more
-than 100 um.
+their gates' taps (flow/top/routing.tcl, *Trunk*). At the least width the
+flow's extraction and sign-off's give the trunk the same resistance, since
+the extraction rules hold one width for each layer. The trunk is built by
+script after detailed placement, from coordinates taken from the placed
+gates. The picture in the README shows the routed top's clock nets over its
+lanes and banks, from the C5 layout (runs/jam_top-c5-1.rst, commit
+``d60de7b``).
 
 .. list-table::
    :header-rows: 1
@@ -344,35 +343,37 @@ than 100 um.
    * - part
      - from, to
      - length
-     - stages
+     - buffers
    * - spine
-     - core clock select (southwest), north along the west strip, east along
-       the centre line to the H-tree centre
-     - 581 um
-     - one at the select, three repeaters, the root
+     - core clock select (southwest), north along the west strip, east a
+       little south of the centre line to the H-tree centre
+     - 579 um
+     - one at the select, five repeaters, then the three root buffers
    * - level 1
-     - H-tree centre (408.4, 196.2 um) east and west to the middle of each
+     - H-tree centre (406.8, 196.1 um) east and west to the middle of each
        pair of lane columns
      - 193.6 um
-     - one
+     - two
    * - level 2
      - north and south to the fan-out channels
-     - 104.8 um
-     - one
+     - 102.3 um
+     - two
    * - level 3
      - east and west to the lane gates
-     - 96.8 um
+     - 96.9 um
      - none, the wire ends at the gate
 
 The H-tree is centred on the lane gates' clock pins, not on the die, since the
-lane's clock pin lies off its centre. The top gate's branch repeats a lane
-gate's: a level-1 run north from the centre up the channel between the middle
-lanes and west along the fan-out channel, then a bent run of the level-2
-length whose end lies the level-3 length from the top gate. Every gate thus
-sees the same cells driving the same wire lengths, and the root drives three
-arms of equal length. A first layout ran the top gate's level-1 run beside the
-west one, which loaded that side of the root, and the west gates came 36 ps
-after the east ones once routed.
+lane's clock pin lies off its centre. The top gate's arm repeats a lane
+gate's: a run north from the root up the channel between the middle lanes to
+the fan-out channel, then a bent run of the level-1 length whose end lies the
+level-3 length from the top gate. Every gate thus sees the same cells driving
+the same wire lengths.
+
+scan_clk reaches the core select's scan input through three repeaters of the
+same kind, on the trunk's layers and rules, from its root buffer at the
+``scan_clk`` pin, so that the core path in the shift mode is made of cells
+like the port selects' branch and both speed up alike between corners.
 
 Trees below the gates
 ---------------------
@@ -408,8 +409,8 @@ lane's clock pin plus the lane's own tree, which its timing view gives
 lanes. The tree builder gives each store's gate a tree of its own and does not
 balance them against one another, so a store group's chain aims its slower
 stores at the target and every faster store gets a chain of its own ahead of
-its gate. A store whose registers the placer spread over more than 150 um gets
-a copy of its gate for each cluster, and a register placed more than 150 um
+its gate. A store whose registers span more than 80 um (width plus height)
+gets a copy of its gate for each half of them, and a register placed more than 150 um
 from its lane gate is moved beside the gate. ctl_clk's gate and its toggle flop
 stay on the trunk root with nothing ahead of them, so that ctl_clk can come as near the core
 leaves as its own tree allows.
@@ -419,8 +420,8 @@ Measured clock figures
 
 ``make jam_top-clock-report`` times the routed top at SS and FF in both
 modes, with the lanes read flat from their routed netlist and parasitics, and
-holds each figure to its limit. On the C4 layout (commit ``0cffc18``; the
-whole report is runs/jam_top-c4-1-clock-report.txt):
+holds each figure to its limit. On the C5 layout (commit ``d60de7b``, run
+release-5; the whole report is runs/jam_top-c5-1-clock-report.txt):
 
 .. list-table::
    :header-rows: 1
@@ -430,50 +431,53 @@ whole report is runs/jam_top-c4-1-clock-report.txt):
      - FF
      - limit
    * - trunk arrival at the gates
-     - 426.0 to 449.5 ps
-     - 301.8 to 323.1 ps
+     - 406.9 to 420.3 ps
+     - 290.4 to 298.4 ps
      -
    * - trunk spread
-     - 23.5 ps
-     - 21.3 ps
+     - 13.4 ps
+     - 8.0 ps
      - 25 ps
    * - core_clk insertion
-     - 635.7 ps (miss)
-     - 452.5 ps
+     - 611.6 ps (miss)
+     - 437.5 ps
      - 600 ps
    * - core_clk skew (spread of late arrivals)
-     - 65.7 ps
-     - 94.2 ps
+     - 59.9 ps
+     - 88.1 ps
      - 100 ps
    * - port_clk skew
-     - 16.6 to 19.8 ps
-     - 10.6 to 14.6 ps
+     - 16.5 to 19.9 ps
+     - 10.4 to 14.7 ps
      - 80 ps
    * - ctl_clk insertion
-     - 665.7 ps
-     - 427.9 ps
+     - 622.2 ps
+     - 393.9 ps
      - 715 ps
    * - enable slack, worst gate
-     - 551.6 ps
-     - 740.7 ps
+     - 557.7 ps
+     - 744.1 ps
      - 0
    * - top sinks behind a lane gate against its lane's registers
-     - +3.8 to +13.2 ps
-     - +0.4 to +6.6 ps
+     - +3.6 to +13.3 ps
+     - +0.3 to +5.7 ps
      - 30 ps
 
-The trunk alone takes 426 to 450 ps to the gates at SS, against the plan's
+The trunk alone takes 407 to 420 ps to the gates at SS, against the plan's
 280 ps, because it is about 980 um long now that the lane is 183.6 um wide,
-and the lane's own tree takes 178 to 188 ps behind its pin against its
-170 ps share, so the lane's registers lie past the 600 ps limit. Three
-trunks missed it (signoff/pending). The gates are reached within 23.5 ps of
+and the lanes' registers lie about 156 ps behind their gates. The latest
+sinks are the top's register stores, each behind its own gate and tree: a
+statistics counter 205 ps behind the top gate sets the insertion, 11.6 ps
+over the limit (signoff/pending). The gates are reached within 13.4 ps of
 each other.
 
 In the shift mode scan_clk reaches the lanes' port trees through the port
 clock selects, while the core leaves lie behind the trunk. The selects'
 scan_clk inputs therefore get a branch of their own, delayed so that the port
-registers shift with the core leaves. Without it every MAC port failed hold in
-the shift mode by up to 450 ps.
+registers come 30 ps behind the core leaves' estimate (``scan_ports_lag``),
+near the middle of the window that the lanes' crossings between the two
+trees leave at SS. At FF that window is shorter than the timer's derates
+take, and flat shift-mode hold inside the lanes is missed (signoff/pending).
 
 Scan
 ----

@@ -10,12 +10,14 @@ routed netlist and parasitics, and the lane as abstract, timing models, GDS,
 netlist and parasitics, so that the chip can time the top with its lanes
 either by their models or flat.
 
-The block is signed off at commit ``0cffc18`` (change C4): the lane in
-``jam_lane-signoff-11`` and the top in ``jam_top-signoff-10``, each SIGNOFF
-PASS in one whole run (runs/jam_top-c4-1.rst). Clock, timing, power and drop
-figures are from those runs and from the own checks on the same layouts,
-unless a line names another run. Three targets that the sign-off command does
-not measure are missed and listed under *What was not checked*.
+The block is not signed off. One ``make signoff`` from a clean checkout of
+commit ``d60de7b`` (run release-5, runs/release-5.rst) gives SIGNOFF PASS at
+both levels, the lane in ``jam_lane-signoff-13`` and the top in
+``jam_top-signoff-12``, on the layout of change C5, but the own checks of the
+same run miss three targets that the sign-off command does not measure
+(*What was not checked*), and the design counts as signed off only when that
+run passes its own checks as well. Clock, timing, power and drop figures are
+from that run and from its own checks, unless a line names another run.
 
 Placement
 ---------
@@ -169,7 +171,7 @@ The chip provides three clocks and receives one:
 
 Insertion delays from each clock pin, at SS and FF, with the 5% derates and
 the lanes timed flat from their routed netlist and parasitics, are those of
-the clock report of the C4 layout (runs/jam_top-c4-1-clock-report.txt). Skew
+the clock report of the C5 layout (runs/jam_top-c5-1-clock-report.txt). Skew
 is the spread of late arrivals over a clock's registers, as doc/plan.rst
 defines it.
 
@@ -181,28 +183,28 @@ defines it.
      - FF
      - limit
    * - ``core_clk``, trunk arrival at the nine gates
-     - 426.0 to 449.5 ps
-     - 301.8 to 323.1 ps
+     - 406.9 to 420.3 ps
+     - 290.4 to 298.4 ps
      - within 25 ps
    * - ``core_clk``, latest register
-     - 635.7 ps (miss)
-     - 452.5 ps
+     - 611.6 ps (miss)
+     - 437.5 ps
      - 600 ps
    * - ``core_clk``, skew over all registers
-     - 65.7 ps
-     - 94.2 ps
+     - 59.9 ps
+     - 88.1 ps
      - 100 ps
    * - ``ctl_clk``, latest register
-     - 665.7 ps
-     - 427.9 ps
+     - 622.2 ps
+     - 393.9 ps
      - 715 ps
    * - ``port_clk_<N>``, skew within each lane
-     - 16.6 to 19.8 ps
-     - 10.6 to 14.6 ps
+     - 16.5 to 19.9 ps
+     - 10.4 to 14.7 ps
      - 80 ps
    * - ``scan_clk`` (shift mode), latest register and spread
-     - 880.0 ps, 95.7 ps
-     - 599.1 ps, 94.2 ps
+     - 769.7 ps, 70.4 ps
+     - 536.0 ps, 88.1 ps
      -
 
 Each port clock reaches lane N's ``port_clk`` pin and the MAC slice of
@@ -212,10 +214,10 @@ both and the lane edge is register to register at equal latency.
 
 ``ctl_clk`` is balanced to the core registers. ``ctl_clk_out`` leaves from a
 leaf of ``ctl_clk``'s own tree, at a register within 10 ps of the ``ctl_clk``
-registers' mean arrival, through a pad that drives the pin. On the C4
+registers' mean arrival, through a pad that drives the pin. On the C5
 layout, timed with its extracted parasitics and the late derate, the
-registers' mean is 619.0 ps at SS and 396.3 ps at FF, and the pin follows it
-by 37.1 ps (656.1 ps) and 48.7 ps (445.0 ps). In the shift mode the same
+registers' mean is 596.0 ps at SS and 380.0 ps at FF, and the pin follows it
+by 47.6 ps (643.6 ps) and 57.7 ps (437.7 ps). In the shift mode the same
 path carries ``scan_clk``.
 
 The chip balances against these figures as follows:
@@ -334,12 +336,12 @@ signed-off modes do not time, and is for the chip's test constraints.
      - lane N's port tree
      - 2,803 in the lane, then 152 in the top
 
-Lengths are those that the stitching reported for the C4 top and the lane
-of ``jam_lane-signoff-11``. Each lane's port chain runs from the top's scan
+Lengths are those that the stitching reported for the top and the lane in
+release-5. Each lane's port chain runs from the top's scan
 input through the lane and then through that lane's MAC slice in the top to
 the scan output, so the chain inverts according to its whole length of
-2,955. The scan flush shifted 256 random bits through all 40 chains of the C4
-layout with no mismatch (runs/jam_top-c4-1.rst). The tester drives and
+2,955. The scan flush shifted 256 random bits through all 40 chains of the C5
+layout with no mismatch (runs/release-5.rst). The tester drives and
 samples every port within the shift mode's 2 ns budgets on ``scan_clk``.
 
 Power
@@ -372,7 +374,7 @@ from the chip's bumps above it. Its grid:
      - 10 um
      - whole die
 
-The drop of ``jam_top-signoff-11`` was analysed with the chip's bumps on a
+The drop of ``jam_top-signoff-12`` was analysed with the chip's bumps on a
 50 um pitch, each a 16 um pad. The ``VDD`` bumps stand at (25, 25) um and
 every 50 um from there, and the ``VSS`` bumps on the same grid shifted by
 half a pitch, from (50, 50) um. That gives 128 ``VDD`` and 105 ``VSS``
@@ -391,21 +393,21 @@ add. The top has 2.5% and each lane 0.5%.
      - share
      - run
    * - top, static drop
-     - 1.34% (VDD), 1.22% (VSS)
+     - 1.34% (VDD), 1.23% (VSS)
      - 2.5%
-     - ``jam_top-signoff-11``
+     - ``jam_top-signoff-12``
    * - lane, static drop
      - 0.22% (VDD), 0.23% (VSS)
      - 0.5%
-     - ``jam_lane-signoff-12``
+     - ``jam_lane-signoff-13``
    * - block power at the workload (TT)
-     - 237.7 mW
+     - 238.0 mW
      -
-     - ``jam_top-signoff-11``
+     - ``jam_top-signoff-12``
    * - lane power at the workload (TT)
      - 12.87 mW
      -
-     - ``jam_lane-signoff-12``
+     - ``jam_lane-signoff-13``
 
 The workload is the testbench's sustained run of minimum frames at full rate
 on all eight lanes. The top's figure counts each lane at the 12.87 mW of its
@@ -506,10 +508,10 @@ lists::
     make BUILD=DIR handoff
 
 builds both levels from synthesis to GDS where ``DIR`` holds no up-to-date
-layout, then every view. From a clean clone of ``02834d8``, ``make -j2 all``
-built both levels in 21 minutes on this machine and gave their DEF and the
-top's parasitics byte for byte as signed off (runs/jam_top-c4-1.rst, *Clean
-checkout*). The clock report runs only when its summary is older than the
+layout, then every view. ``make signoff`` in a clean clone of ``d60de7b``
+built both levels and gave the lane's DEF, the top's DEF and the top's
+parasitics byte for byte as a separate build of the same scripts had
+(runs/release-5.rst). The clock report runs only when its summary is older than the
 routed files. It fails on the misses below, so its verdict is kept in the
 file and the build goes on.
 
@@ -517,12 +519,12 @@ What was not checked
 --------------------
 
 * Three targets that the sign-off command does not measure are missed on
-  the C4 layout, each listed in the project's ``signoff/pending`` with its
-  cause: core_clk reaches its latest register at 635.7 ps at SS against
+  the C5 layout, each listed in the project's ``signoff/pending`` with its
+  cause: core_clk reaches its latest register at 611.6 ps at SS against
   600 ps; flat timing with the lanes from their netlists meets the functional
   mode at SS and FF but misses hold in the shift mode inside the lanes, at
-  their FIFO synchronizers (-39.3 ps at SS, -86.0 ps at FF); and the MAC
-  paths carry 1,338 hold buffers against the few hundred aimed at.
+  their FIFO synchronizers (-26.7 ps at SS, -45.1 ps at FF); and the MAC
+  paths carry 1,305 hold buffers against the few hundred aimed at.
 * The wires have one set of extraction values at every corner, so neither
   temperature nor process moves them in the SS and FF figures.
 * The views were not read back by a chip flow. The lane's abstract and models

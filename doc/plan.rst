@@ -169,7 +169,7 @@ Clocks, resets and modes
      - 1.000 ns
      - trunk to nine gates
    * - ``ctl_clk``
-     - divide-by-2 of ``core_clk`` at the entry
+     - ``core_clk`` through a clock gate on the trunk root at the entry
      - 2.000 ns
      - every other ``core_clk`` pulse, passed by a clock gate on the trunk root
        whose enable toggles (25% duty); forwarded on ``ctl_clk_out``
@@ -416,9 +416,9 @@ times that synthesis may hold.
 Sizes and outline at release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the run of change C4 (runs/jam_top-c4-1.rst, commit ``0cffc18``); the
-lane is unchanged since the release run (runs/release-2.rst, commit
-``9b96971``):
+From the C5 layout (runs/jam_top-c5-1.rst, commit ``d60de7b``, run
+release-5); the lane's layout is that of the release run (runs/release-2.rst,
+commit ``9b96971``):
 
 .. list-table::
    :header-rows: 1
@@ -436,24 +436,21 @@ lane is unchanged since the release run (runs/release-2.rst, commit
    * - ``jam_top`` (own cells)
      - 784.62 x 392.31 um (307,814 um2)
      - 47,502 (bound 48,000)
-     - 103,801
-     - 15,654.0 um2
+     - 103,536
+     - 15,670.3 um2
    * - whole design (top and eight lanes)
      -
      -
-     - 464,809
+     - 464,544
      -
 
-The top's synthesized count rose from 42,828 to 59,542 with the MAC slices
-of change C1 and fell to 46,558 with change C2, which keeps one forward
-register on each lane's ingress stream and none on its egress stream; change
-C4's clock gate and busy flags bring it to 47,502. Its placed count is still
-more than twice its synthesized count, because of 9,039 hold buffers (1,338
-of them on the MAC paths), 23,174 long-wire buffers and 16,883 setup repair
-buffers (runs/jam_top-c4-1.rst). Change C3
-took 4,844 hold buffers off the MAC paths by scanning the slices' capture
-registers through selects of their own, so that the shift mode keeps no hold
-check on a MAC input.
+The top's placed count is more than twice its synthesized count, because of
+8,672 hold buffers (1,305 of them on the MAC paths), 23,001 long-wire
+buffers, 17,026 setup repair buffers and 87 copies of register stores' clock
+gates (runs/jam_top-c5-1.rst). The MAC slices keep one forward register on
+each lane's ingress stream and none on its egress stream, and their capture
+registers are scanned through selects of their own, so that the shift mode
+keeps no hold check on a MAC input.
 
 RTL freeze
 ----------

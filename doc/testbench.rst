@@ -515,9 +515,9 @@ draws its mutants over all lanes, each in one lane, so a case that runs on a
 single lane only reaches that lane's mutants. The cases that were added for
 survivors therefore run on every lane. The lane is tested where it stands, in
 the top's bench, and its own draw puts each mutant in all eight copies.
-The figures come from the whole sign-off runs ``jam_top-signoff-11`` and
-``jam_lane-signoff-12`` at commit ``02834d8``, whose top draw includes the
-clock entry, register block and statistics. The survivor rows keep the
+The figures come from the whole sign-off runs ``jam_top-signoff-12`` and
+``jam_lane-signoff-13`` of release-5 at commit ``d60de7b``, whose top draw
+includes the clock entry, register block and statistics. The survivor rows keep the
 numbers under which each was first analysed.
 
 .. list-table::
