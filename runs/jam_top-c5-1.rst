@@ -222,6 +222,21 @@ Results
      - 103,801
      - 103,536
 
+The top's latest register, a statistics counter's behind a copy of its
+store's gate, sits 204.7 ps behind the top gate (C3: the top's latest
+192.4 ps, C4 204.1 ps): the top gate, the store group's pad and its
+two-level tree, now feeding 147 store gates (64 without the copies), the
+store's gate and its own two-level tree. The top gate is reached 9.7 ps
+earlier than on C3, so the register comes at 611.6 ps against the top's
+609.0 ps on C3. Timed with the early derate, as the capturing side of its
+setup path, the path from the gate's output to the register takes 155.5 ps
+against 147.7 ps for C3's latest top register: the store's gate and its own
+tree take 76.8 ps against 90.2, but the store group's pad and tree take
+78.7 ps against 57.5, since that tree's root now drives 13 leaf buffers
+(40.3 fF, 5 on C3) and the hop to this store's leaf takes 42.5 ps against
+24.1. The copies shortened the stores' own trees and lengthened the group's
+tree that feeds them.
+
 Gate arrivals and insertion by gate, func mode at SS (ps):
 
 .. list-table::
@@ -345,7 +360,9 @@ Not done
 * core_clk insertion is 611.6 ps against 600 ps: the trunk takes 407 to
   420 ps to the gates, the lanes' registers lie about 156 ps behind their
   gates, and the top's register stores up to 205 ps behind theirs, where the
-  store's gate and its own tree follow the store group's tree.
+  store's gate and its own tree follow the store group's tree. A store
+  group's tree for each region of its stores, so that the copies do not
+  lengthen the group's tree, was not tried.
 * Flat shift-mode hold inside the lanes is not met; at FF the crossings'
   window is shorter than the derates take, which only hold delay in the lane
   can mend.
